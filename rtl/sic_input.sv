@@ -1,0 +1,257 @@
+// Matched-filter input with per-lane packing into ping-pong symbol buffers.
+module sic_input #(
+  parameter int LANES = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 rst_async_n,
+  input  logic                 scan_en,
+
+  input  logic [255:0]         mf_data,
+  input  logic                 mf_valid,
+  output logic                 mf_ready,
+  input  logic                 mf_sym_start,
+  input  logic                 mf_slot_start,
+
+  output logic                 sym_avail,
+  output logic                 sym_slot_start,
+  input  logic                 sym_release,
+
+  input  logic                 rd_en,
+  input  logic [7:0]           rd_addr,
+  output logic [LANES*64-1:0]  rd_data,
+
+  output logic                 err_framing
+);
+
+  localparam int LAST_BEAT = 191;
+
+  // SKID REGISTER
+
+  logic         ready_q;
+  logic         pin_take;
+  logic [255:0] skid_data;
+  logic         skid_sym_start;
+  logic         skid_slot_start;
+  logic         skid_valid;
+  logic [255:0] head_data;
+  logic         head_sym_start;
+  logic         head_slot_start;
+  logic         head_valid;
+  logic         head_free;
+  logic         head_load;
+  logic         skid_load;
+  logic         skid_valid_next;
+  logic         take;
+
+  assign pin_take = mf_valid & ready_q;
+  assign head_free = !head_valid | take;
+  assign head_load = head_free & (skid_valid | pin_take);
+  assign skid_load = pin_take & !head_free;
+  assign skid_valid_next = skid_valid ? !head_free : skid_load;
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_data <= mf_data;
+      skid_sym_start <= mf_sym_start;
+      skid_slot_start <= mf_slot_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (skid_valid) begin
+        head_data <= skid_data;
+        head_sym_start <= skid_sym_start;
+        head_slot_start <= skid_slot_start;
+      end else begin
+        head_data <= mf_data;
+        head_sym_start <= mf_sym_start;
+        head_slot_start <= mf_slot_start;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q <= 1'b1;
+    end else begin
+      if (head_free)
+        head_valid <= skid_valid | pin_take;
+      skid_valid <= skid_valid_next;
+      ready_q <= !skid_valid_next;
+    end
+  end
+
+  // No transfer while the core is in reset.
+  assign mf_ready = ready_q & rst_async_n;
+
+  // BEAT PLACEMENT
+
+  logic [7:0]       beat_count;
+  logic [7:0]       beat_index;
+  logic             beat_last;
+  logic [1:0]       beat_lane;
+  logic             write_bank;
+  logic [1:0]       bank_full;
+  logic [1:0]       bank_slot_start;
+  logic [LANES-1:0] lane_busy;
+  logic [LANES-1:0] pack_load;
+
+  assign beat_index = head_sym_start ? 8'd0 : beat_count;
+  assign beat_last = beat_index == 8'(LAST_BEAT);
+  assign beat_lane = beat_index[1:0];
+  assign take = head_valid & !bank_full[write_bank] & !lane_busy[beat_lane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count <= 8'd0;
+      write_bank <= 1'b0;
+      err_framing <= 1'b0;
+    end else begin
+      err_framing <= take & (head_sym_start ? beat_count != 8'd0 : beat_count == 8'd0);
+
+      if (take) begin
+        if (beat_last) begin
+          beat_count <= 8'd0;
+          write_bank <= !write_bank;
+        end else begin
+          beat_count <= beat_index + 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bank_slot_start <= 2'b00;
+    else if (take && beat_index == 8'd0)
+      bank_slot_start[write_bank] <= head_slot_start;
+  end
+
+  // LANE PACKING
+
+  logic read_bank;
+  logic read_bank_q;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic         pack_clk;
+    logic         active;
+    logic         bank;
+    logic [1:0]   word;
+    logic [5:0]   subcarrier;
+    logic [255:0] data;
+    logic         write0;
+    logic         write1;
+    logic         read0;
+    logic         read1;
+    logic [7:0]   write_addr;
+    logic [63:0]  rdata0;
+    logic [63:0]  rdata1;
+
+    assign pack_load[l] = take & (beat_lane == 2'(l));
+    assign lane_busy[l] = active & (word != 2'd3);
+
+    // The beat register is clocked only when a beat is loaded.
+    sic_clock_gate u_gate (
+      .clk(clk),
+      .enable(pack_load[l] | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(pack_clk)
+    );
+
+    always_ff @(posedge pack_clk) begin
+      data <= head_data;
+      subcarrier <= beat_index[7:2];
+      bank <= write_bank;
+    end
+
+    // one 64-bit word a cycle, lowest first
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        active <= 1'b0;
+        word <= 2'd0;
+      end else if (pack_load[l]) begin
+        active <= 1'b1;
+        word <= 2'd0;
+      end else if (active) begin
+        word <= word + 2'd1;
+        if (word == 2'd3)
+          active <= 1'b0;
+      end
+    end
+
+    // buffer ports
+    assign write0 = active & !bank;
+    assign write1 = active & bank;
+    assign read0 = rd_en & !read_bank;
+    assign read1 = rd_en & read_bank;
+    assign write_addr = {subcarrier, word};
+
+    sic_sram_256x64 u_buf0 (
+      .clk(clk),
+      .ce(write0 | read0),
+      .we(write0),
+      .addr(write0 ? write_addr : rd_addr),
+      .wdata(data[64*word +: 64]),
+      .rdata(rdata0)
+    );
+
+    sic_sram_256x64 u_buf1 (
+      .clk(clk),
+      .ce(write1 | read1),
+      .we(write1),
+      .addr(write1 ? write_addr : rd_addr),
+      .wdata(data[64*word +: 64]),
+      .rdata(rdata1)
+    );
+
+    assign rd_data[64*l +: 64] = read_bank_q ? rdata1 : rdata0;
+  end
+
+  // SYMBOL HAND-OVER
+
+  // The last beat's words are still being written for four cycles after it is taken,
+  // so the bank is marked full only once the last lane has finished.
+  logic [3:0] complete_delay;
+  logic       complete_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_delay <= 4'd0;
+      complete_bank <= 1'b0;
+    end else begin
+      complete_delay <= {complete_delay[2:0], take & beat_last};
+      if (take & beat_last)
+        complete_bank <= write_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_full <= 2'b00;
+      read_bank <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (complete_delay[3] && complete_bank == 1'(b))
+          bank_full[b] <= 1'b1;
+        else if (sym_release && read_bank == 1'(b))
+          bank_full[b] <= 1'b0;
+      end
+
+      if (sym_release)
+        read_bank <= !read_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_en)
+      read_bank_q <= read_bank;
+  end
+
+  assign sym_avail = bank_full[read_bank];
+  assign sym_slot_start = bank_slot_start[read_bank];
+
+endmodule
