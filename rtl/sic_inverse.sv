@@ -1,0 +1,139 @@
+// Inversion engine: takes RBs of each slot in order and writes their regularized inverses to the matrix store.
+module sic_inverse (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  output logic          e_en,
+  output logic          e_we,
+  output logic          e_inv,
+  output logic          e_par,
+  output logic [7:0]    e_addr,
+  output logic [127:0]  e_wdata,
+  input  logic          e_gnt,
+  input  logic [127:0]  e_rdata,
+  input  logic [31:0]   gram_valid,
+  output logic          s_par,
+  output logic [3:0]    s_rb,
+  input  logic [15:0]   s_value,
+  output logic [3:0]    v_rb,
+  input  logic [15:0]   v_value,
+  input  logic          v_hold_valid,
+  input  logic          open_next,
+  input  logic          cfg_valid,
+  input  logic          cfg_v_fix,
+  input  logic [15:0]   cfg_v_init,
+  input  logic [15:0]   cfg_v_min,
+  input  logic [15:0]   cfg_s_min,
+  input  logic [15:0]   cfg_mu_min,
+  output logic [31:0]   inv_valid,
+  input  logic [1:0]    slot_release
+);
+
+  logic [2:0] credit;
+  logic       parity;
+  logic       first_slot;
+  logic [3:0] rb;
+  logic       start;
+  logic       core_busy;
+  logic       core_done;
+  logic       gated_clk;
+  logic [3:0] store_word;
+  logic       ready_rb;
+  logic [15:0] v_start;
+
+  // SLOT AND RB ORDER
+  assign ready_rb = gram_valid[{parity, rb}];
+  assign start = !core_busy && !core_done && (credit != 3'd0) && cfg_valid && ready_rb;
+  assign s_par = parity;
+  assign s_rb = rb;
+  assign v_rb = rb;
+  assign v_start = (first_slot || cfg_v_fix || !v_hold_valid) ? cfg_v_init : v_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 3'd1;
+      parity <= 1'b0;
+      first_slot <= 1'b1;
+      rb <= 4'd0;
+    end else begin
+      credit <= credit + (open_next ? 3'd1 : 3'd0) - ((core_done && rb == 4'd15) ? 3'd1 : 3'd0);
+      if (core_done) begin
+        rb <= rb + 4'd1;
+        if (rb == 4'd15) begin
+          parity <= !parity;
+          first_slot <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // INVERSE VALID BITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_valid <= 32'd0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        for (int b = 0; b < 16; b++) begin
+          if (core_done && parity == 1'(p) && rb == 4'(b))
+            inv_valid[16 * p + b] <= 1'b1;
+          else if (slot_release[p])
+            inv_valid[16 * p + b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // CLOCK GATE
+  sic_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(core_busy | core_done | start | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // SCRATCH
+  logic        scratch_ce;
+  logic        scratch_we;
+  logic [5:0]  scratch_addr;
+  logic [27:0] scratch_wdata;
+  logic [27:0] scratch_rdata;
+
+  sic_sram_64x28 u_scratch (
+    .clk(gated_clk),
+    .ce(scratch_ce),
+    .we(scratch_we),
+    .addr(scratch_addr),
+    .wdata(scratch_wdata),
+    .rdata(scratch_rdata)
+  );
+
+  // ENGINE CORE
+  sic_inverse_core u_core (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .start(start),
+    .s_start(s_value),
+    .v_start(v_start),
+    .v_min(cfg_v_min),
+    .s_min(cfg_s_min),
+    .mu_min(cfg_mu_min),
+    .busy(core_busy),
+    .done(core_done),
+    .store_en(e_en),
+    .store_we(e_we),
+    .store_inverse(e_inv),
+    .store_word(store_word),
+    .store_wdata(e_wdata),
+    .store_gnt(e_gnt),
+    .store_rdata(e_rdata),
+    .scratch_ce(scratch_ce),
+    .scratch_we(scratch_we),
+    .scratch_addr(scratch_addr),
+    .scratch_wdata(scratch_wdata),
+    .scratch_rdata(scratch_rdata)
+  );
+
+  assign e_par = parity;
+  assign e_addr = {rb, store_word};
+
+endmodule
