@@ -29,11 +29,14 @@ module sic_inverse (
   input  logic [1:0]    slot_release
 );
 
-  logic [2:0] credit;
+  logic       slot_open;
+  logic       next_open;
+  logic       configured;
   logic       parity;
   logic       first_slot;
   logic [3:0] rb;
   logic       start;
+  logic       slot_end;
   logic       core_busy;
   logic       core_done;
   logic       gated_clk;
@@ -41,22 +44,47 @@ module sic_inverse (
   logic       ready_rb;
   logic [15:0] v_start;
 
+  // SLOT CONFIGURATION
+  logic        slot_v_fix;
+  logic [15:0] slot_v_init;
+  logic [15:0] slot_v_min;
+  logic [15:0] slot_s_min;
+  logic [15:0] slot_mu_min;
+  logic        next_v_fix;
+  logic [15:0] next_v_init;
+  logic [15:0] next_v_min;
+  logic [15:0] next_s_min;
+  logic [15:0] next_mu_min;
+
   // SLOT AND RB ORDER
   assign ready_rb = gram_valid[{parity, rb}];
-  assign start = !core_busy && !core_done && (credit != 3'd0) && cfg_valid && ready_rb;
+  assign start = !core_busy && !core_done && slot_open && configured && ready_rb;
+  assign slot_end = core_done && (rb == 4'd15);
   assign s_par = parity;
   assign s_rb = rb;
   assign v_rb = rb;
-  assign v_start = (first_slot || cfg_v_fix || !v_hold_valid) ? cfg_v_init : v_value;
+  assign v_start = (first_slot || slot_v_fix || !v_hold_valid) ? slot_v_init : v_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= 3'd1;
+      slot_open <= 1'b1;
+      next_open <= 1'b0;
+      configured <= 1'b0;
       parity <= 1'b0;
       first_slot <= 1'b1;
       rb <= 4'd0;
     end else begin
-      credit <= credit + (open_next ? 3'd1 : 3'd0) - ((core_done && rb == 4'd15) ? 3'd1 : 3'd0);
+      if (cfg_valid)
+        configured <= 1'b1;
+
+      if (slot_end) begin
+        slot_open <= next_open || open_next;
+        next_open <= next_open && open_next;
+      end else if (open_next) begin
+        slot_open <= 1'b1;
+        next_open <= slot_open;
+      end
+
       if (core_done) begin
         rb <= rb + 4'd1;
         if (rb == 4'd15) begin
@@ -64,6 +92,36 @@ module sic_inverse (
           first_slot <= 1'b0;
         end
       end
+    end
+  end
+
+  // Every RB of a slot uses the configuration that was active when the slot's credit came:
+  // open_next, or cfg_valid rising for the first slot after reset. The slot boundary can pass
+  // while the slot is still being inverted, so a credit that arrives during a slot waits here
+  // with its own copy.
+  always_ff @(posedge clk) begin
+    if ((!configured && cfg_valid) || (open_next && (!slot_open || (slot_end && !next_open)))) begin
+      slot_v_fix <= cfg_v_fix;
+      slot_v_init <= cfg_v_init;
+      slot_v_min <= cfg_v_min;
+      slot_s_min <= cfg_s_min;
+      slot_mu_min <= cfg_mu_min;
+    end else if (slot_end && next_open) begin
+      slot_v_fix <= next_v_fix;
+      slot_v_init <= next_v_init;
+      slot_v_min <= next_v_min;
+      slot_s_min <= next_s_min;
+      slot_mu_min <= next_mu_min;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_next && slot_open && !(slot_end && !next_open)) begin
+      next_v_fix <= cfg_v_fix;
+      next_v_init <= cfg_v_init;
+      next_v_min <= cfg_v_min;
+      next_s_min <= cfg_s_min;
+      next_mu_min <= cfg_mu_min;
     end
   end
 
@@ -114,9 +172,9 @@ module sic_inverse (
     .start(start),
     .s_start(s_value),
     .v_start(v_start),
-    .v_min(cfg_v_min),
-    .s_min(cfg_s_min),
-    .mu_min(cfg_mu_min),
+    .v_min(slot_v_min),
+    .s_min(slot_s_min),
+    .mu_min(slot_mu_min),
     .busy(core_busy),
     .done(core_done),
     .store_en(e_en),

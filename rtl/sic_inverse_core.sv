@@ -241,19 +241,7 @@ module sic_inverse_core (
     .shift_half(root_shift_half)
   );
 
-  // MULTIPLY-ACCUMULATE
-  logic                  mac_valid;
-  logic                  mac_first;
-  logic                  mac_last;
-  logic                  mac_normalize;
-  logic                  mac_track;
-  logic signed [6:0]     mac_shift;
-  logic [2:0]            mac_clamp;
-  logic [TAG_BITS-1:0]   mac_tag;
-  logic signed [16:0]    x_real;
-  logic signed [16:0]    x_imag;
-  logic signed [16:0]    y_real;
-  logic signed [16:0]    y_imag;
+  // MULTIPLY-ACCUMULATE RESULTS
   logic                  clear_max;
   logic signed [37:0]    max_value;
   logic                  mac_busy;
@@ -262,34 +250,6 @@ module sic_inverse_core (
   logic [4:0]            out_norm_shift;
   logic signed [31:0]    out_real;
   logic signed [16:0]    out_imag;
-
-  sic_inverse_mac #(
-    .TAG_BITS(TAG_BITS)
-  ) u_mac (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(mac_valid),
-    .in_first(mac_first),
-    .in_last(mac_last),
-    .in_normalize(mac_normalize),
-    .in_track(mac_track),
-    .in_shift(mac_shift),
-    .in_clamp(mac_clamp),
-    .in_tag(mac_tag),
-    .x_real(x_real),
-    .x_imag(x_imag),
-    .y_real(y_real),
-    .y_imag(y_imag),
-    .mu_low(mu_low),
-    .clear_max(clear_max),
-    .max_value(max_value),
-    .busy(mac_busy),
-    .out_valid(out_valid),
-    .out_tag(out_tag),
-    .out_norm_shift(out_norm_shift),
-    .out_real(out_real),
-    .out_imag(out_imag)
-  );
 
   // ISSUE
   logic        want;
@@ -365,7 +325,7 @@ module sic_inverse_core (
   logic        scratch_read_ok;
   logic        pack_room;
 
-  assign pipe_busy = request_op || queue_valid || s1_valid || s2_valid || mac_valid || mac_busy;
+  assign pipe_busy = request_op || queue_valid || s1_valid || s2_valid || mac_busy;
   assign quiet = !pipe_busy && !pending_valid;
   assign scratch_read_ok = !write_back_scratch && !pending_valid;
   assign write_busy = store_en && store_we;
@@ -813,6 +773,19 @@ module sic_inverse_core (
     store_data <= s1_entry[1] ? store_rdata[127:64] : store_rdata[63:0];
   end
 
+  // LAYER SHIFTS
+  // The per-layer shift amounts are looked up a cycle ahead, from the read stage, which keeps the
+  // exponent tables and their sums off the operand path. Their tables were written phases earlier.
+  logic signed [6:0] layer_shift;
+
+  always_ff @(posedge clk) begin
+    case (s1_kind)
+      OP_LAYER_A: layer_shift <= limit_shift(-(10'(e_layer[s1_a]) + a_base));
+      OP_LAYER_A_PRIME: layer_shift <= limit_shift(-(10'(e_layer[s1_a]) + a_prime_base - (10'(u_layer[s1_a]) <<< 2)));
+      default: layer_shift <= 7'(10'sd15 + 10'(u_layer[s1_a]) + 10'(u_layer[s1_a]));
+    endcase
+  end
+
   // OPERAND STAGE
   logic signed [16:0] word_real;
   logic signed [16:0] word_imag;
@@ -825,8 +798,6 @@ module sic_inverse_core (
   logic signed [16:0] mantissa_imag;
   logic signed [16:0] cached_real;
   logic signed [16:0] cached_imag;
-  logic signed [4:0]  layer_u;
-  logic [4:0]         layer_e;
 
   assign word_real = 17'(signed'(scratch_data[13:0])) <<< 2;
   assign word_imag = 17'(signed'(scratch_data[27:14])) <<< 2;
@@ -837,10 +808,22 @@ module sic_inverse_core (
   assign gram_imag = 17'(signed'(store_entry[31:16]));
   assign mantissa_real = 17'(signed'(store_entry[13:0]));
   assign mantissa_imag = 17'(signed'(store_entry[29:16]));
-  assign cached_real = cache_real[s2_c];
-  assign cached_imag = cache_imag[s2_c];
-  assign layer_u = u_layer[s2_a];
-  assign layer_e = e_layer[s2_a];
+  // The cache is read through a one-hot copy of the entry index, which keeps the decode and the
+  // index fanout off the operand path.
+  logic [7:0] cache_select;
+
+  always_ff @(posedge clk) begin
+    cache_select <= 8'd1 << s1_c;
+  end
+
+  always_comb begin
+    cached_real = 17'sd0;
+    cached_imag = 17'sd0;
+    for (int c = 0; c < 8; c++) begin
+      cached_real = cached_real | (cache_select[c] ? cache_real[c] : 17'sd0);
+      cached_imag = cached_imag | (cache_select[c] ? cache_imag[c] : 17'sd0);
+    end
+  end
 
   logic               next_mac;
   logic signed [16:0] next_x_real;
@@ -1024,7 +1007,7 @@ module sic_inverse_core (
       OP_LAYER_A: begin
         next_x_real = word_value;
         next_y_real = 17'(sigma);
-        next_shift = 10'(limit_shift(-(10'(layer_e) + a_base)));
+        next_shift = 10'(layer_shift);
       end
       OP_LAYER_BV_X: begin
         next_x_real = word_value;
@@ -1059,12 +1042,12 @@ module sic_inverse_core (
       OP_LAYER_B2, OP_LAYER_B_PRIME: begin
         next_x_real = cached_imag;
         next_y_real = cached_real;
-        next_shift = 10'sd15 + 10'(layer_u) + 10'(layer_u);
+        next_shift = 10'(layer_shift);
       end
       OP_LAYER_A_PRIME: begin
         next_x_real = word_value;
         next_y_real = cached_real;
-        next_shift = 10'(limit_shift(-(10'(layer_e) + a_prime_base - (10'(layer_u) <<< 2))));
+        next_shift = 10'(layer_shift);
       end
       default: begin
         next_mac = 1'b0;
@@ -1072,27 +1055,34 @@ module sic_inverse_core (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mac_valid <= 1'b0;
-    end else begin
-      mac_valid <= next_mac;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    mac_first <= s2_first;
-    mac_last <= s2_last;
-    mac_normalize <= next_normalize;
-    mac_track <= next_track;
-    mac_shift <= 7'(next_shift);
-    mac_clamp <= next_clamp;
-    mac_tag <= {next_write_scratch, s2_kind, s2_a, s2_b};
-    x_real <= next_x_real;
-    x_imag <= next_x_imag;
-    y_real <= next_y_real;
-    y_imag <= next_y_imag;
-  end
+  // MULTIPLY-ACCUMULATE
+  sic_inverse_mac #(
+    .TAG_BITS(TAG_BITS)
+  ) u_mac (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(next_mac),
+    .in_first(s2_first),
+    .in_last(s2_last),
+    .in_normalize(next_normalize),
+    .in_track(next_track),
+    .in_shift(7'(next_shift)),
+    .in_clamp(next_clamp),
+    .in_tag({next_write_scratch, s2_kind, s2_a, s2_b}),
+    .x_real(next_x_real),
+    .x_imag(next_x_imag),
+    .y_real(next_y_real),
+    .y_imag(next_y_imag),
+    .mu_low(mu_low),
+    .clear_max(clear_max),
+    .max_value(max_value),
+    .busy(mac_busy),
+    .out_valid(out_valid),
+    .out_tag(out_tag),
+    .out_norm_shift(out_norm_shift),
+    .out_real(out_real),
+    .out_imag(out_imag)
+  );
 
   // WRITE-BACK STAGE
   logic       out_write_scratch;

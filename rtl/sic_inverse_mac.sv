@@ -50,6 +50,7 @@ module sic_inverse_mac #(
   } control_t;
 
   control_t control_in;
+  control_t operand_control;
   control_t tree_control;
   control_t running_control;
   control_t sum_control;
@@ -84,6 +85,35 @@ module sic_inverse_mac #(
   localparam logic [SUM_BITS-1:0] REAL_CONSTANT = 38'h3C_0003_0000;
   localparam logic [SUM_BITS-1:0] IMAG_CONSTANT = 38'h3C_0004_0000;
 
+  // OPERAND REGISTERS
+  // Each tree has its own copy of the operands, which halves the fanout in front of the trees.
+  // The real tree's copies are held inverted (x_imag twice, so plain), which keeps synthesis from
+  // merging them with the imaginary tree's copies and costs nothing at the flops' inverted outputs.
+  logic [16:0] real_x_real_inverted;
+  logic [16:0] real_x_imag;
+  logic [16:0] real_y_real_inverted;
+  logic [16:0] real_y_imag_inverted;
+  logic [16:0] imag_x_real;
+  logic [16:0] imag_x_imag;
+  logic [16:0] imag_y_real;
+  logic [16:0] imag_y_imag;
+
+  always_ff @(posedge clk) begin
+    real_x_real_inverted <= ~x_real;
+    real_x_imag <= x_imag;
+    real_y_real_inverted <= ~y_real;
+    real_y_imag_inverted <= ~y_imag;
+    imag_x_real <= x_real;
+    imag_x_imag <= x_imag;
+    imag_y_real <= y_real;
+    imag_y_imag <= y_imag;
+  end
+
+  // PRODUCT TREES
+  // Each sum is reduced in two trees, so that the larger one has seven adder levels; the
+  // accumulate stage adds the four rows with one more level.
+  localparam int FIRST_ROWS = 28;
+
   logic [SUM_BITS-1:0]                 correction_row;
   logic [REAL_ROWS-1:0][SUM_BITS-1:0]  rows_real;
   logic [IMAG_ROWS-1:0][SUM_BITS-1:0]  rows_imag;
@@ -91,49 +121,80 @@ module sic_inverse_mac #(
   logic [SUM_BITS-1:0]                 tree_real_carry;
   logic [SUM_BITS-1:0]                 tree_imag_sum;
   logic [SUM_BITS-1:0]                 tree_imag_carry;
+  logic [SUM_BITS-1:0]                 rest_real_sum;
+  logic [SUM_BITS-1:0]                 rest_real_carry;
+  logic [SUM_BITS-1:0]                 rest_imag_sum;
+  logic [SUM_BITS-1:0]                 rest_imag_carry;
 
-  assign correction_row = SUM_BITS'({!y_imag[16], y_imag[15:0]});
-  assign rows_real = {REAL_CONSTANT, correction_row, product_rows(~x_imag, y_imag), product_rows(x_real, y_real)};
-  assign rows_imag = {IMAG_CONSTANT, product_rows(x_imag, y_real), product_rows(x_real, y_imag)};
+  assign correction_row = SUM_BITS'({real_y_imag_inverted[16], ~real_y_imag_inverted[15:0]});
+  assign rows_real = {REAL_CONSTANT, correction_row, product_rows(~real_x_imag, ~real_y_imag_inverted),
+                      product_rows(~real_x_real_inverted, ~real_y_real_inverted)};
+  assign rows_imag = {IMAG_CONSTANT, product_rows(imag_x_imag, imag_y_real), product_rows(imag_x_real, imag_y_imag)};
 
   sic_csa_tree #(
-    .ROWS(REAL_ROWS),
+    .ROWS(FIRST_ROWS),
     .WIDTH(SUM_BITS)
   ) u_tree_real (
-    .rows(rows_real),
+    .rows(rows_real[FIRST_ROWS-1:0]),
     .sum(tree_real_sum),
     .carry(tree_real_carry)
   );
 
   sic_csa_tree #(
-    .ROWS(IMAG_ROWS),
+    .ROWS(REAL_ROWS - FIRST_ROWS),
+    .WIDTH(SUM_BITS)
+  ) u_rest_real (
+    .rows(rows_real[REAL_ROWS-1:FIRST_ROWS]),
+    .sum(rest_real_sum),
+    .carry(rest_real_carry)
+  );
+
+  sic_csa_tree #(
+    .ROWS(FIRST_ROWS),
     .WIDTH(SUM_BITS)
   ) u_tree_imag (
-    .rows(rows_imag),
+    .rows(rows_imag[FIRST_ROWS-1:0]),
     .sum(tree_imag_sum),
     .carry(tree_imag_carry)
+  );
+
+  sic_csa_tree #(
+    .ROWS(IMAG_ROWS - FIRST_ROWS),
+    .WIDTH(SUM_BITS)
+  ) u_rest_imag (
+    .rows(rows_imag[IMAG_ROWS-1:FIRST_ROWS]),
+    .sum(rest_imag_sum),
+    .carry(rest_imag_carry)
   );
 
   logic [SUM_BITS-1:0] real_sum;
   logic [SUM_BITS-1:0] real_carry;
   logic [SUM_BITS-1:0] imag_sum;
   logic [SUM_BITS-1:0] imag_carry;
+  logic [SUM_BITS-1:0] real_rest;
+  logic [SUM_BITS-1:0] real_rest_carry;
+  logic [SUM_BITS-1:0] imag_rest;
+  logic [SUM_BITS-1:0] imag_rest_carry;
 
   always_ff @(posedge clk) begin
     real_sum <= tree_real_sum;
     real_carry <= tree_real_carry;
     imag_sum <= tree_imag_sum;
     imag_carry <= tree_imag_carry;
+    real_rest <= rest_real_sum;
+    real_rest_carry <= rest_real_carry;
+    imag_rest <= rest_imag_sum;
+    imag_rest_carry <= rest_imag_carry;
   end
 
   // ACCUMULATE
-  // The running sum stays in carry-save form, so the loop holds two adder rows and no carry chain.
+  // The running sum stays in carry-save form, so the loop holds three adder rows and no carry chain.
   logic [SUM_BITS-1:0]                 keep_real_sum;
   logic [SUM_BITS-1:0]                 keep_real_carry;
   logic [SUM_BITS-1:0]                 keep_imag_sum;
   logic [SUM_BITS-1:0]                 keep_imag_carry;
-  logic [3:0][SUM_BITS-1:0]            terms_real;
-  logic [3:0][SUM_BITS-1:0]            terms_imag;
+  logic [5:0][SUM_BITS-1:0]            terms_real;
+  logic [5:0][SUM_BITS-1:0]            terms_imag;
   logic [SUM_BITS-1:0]                 next_real_sum;
   logic [SUM_BITS-1:0]                 next_real_carry;
   logic [SUM_BITS-1:0]                 next_imag_sum;
@@ -147,11 +208,11 @@ module sic_inverse_mac #(
   assign keep_real_carry = tree_control.first ? '0 : running_real_carry;
   assign keep_imag_sum = tree_control.first ? '0 : running_imag_sum;
   assign keep_imag_carry = tree_control.first ? '0 : running_imag_carry;
-  assign terms_real = {keep_real_carry, keep_real_sum, real_carry, real_sum};
-  assign terms_imag = {keep_imag_carry, keep_imag_sum, imag_carry, imag_sum};
+  assign terms_real = {keep_real_carry, keep_real_sum, real_rest_carry, real_rest, real_carry, real_sum};
+  assign terms_imag = {keep_imag_carry, keep_imag_sum, imag_rest_carry, imag_rest, imag_carry, imag_sum};
 
   sic_csa_tree #(
-    .ROWS(4),
+    .ROWS(6),
     .WIDTH(SUM_BITS)
   ) u_running_real (
     .rows(terms_real),
@@ -160,7 +221,7 @@ module sic_inverse_mac #(
   );
 
   sic_csa_tree #(
-    .ROWS(4),
+    .ROWS(6),
     .WIDTH(SUM_BITS)
   ) u_running_imag (
     .rows(terms_imag),
@@ -352,6 +413,7 @@ module sic_inverse_mac #(
   // CONTROL PIPELINE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      operand_control.valid <= 1'b0;
       tree_control.valid <= 1'b0;
       running_control.valid <= 1'b0;
       sum_control.valid <= 1'b0;
@@ -359,7 +421,8 @@ module sic_inverse_mac #(
       shift_control.valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      tree_control <= control_in;
+      operand_control <= control_in;
+      tree_control <= operand_control;
       running_control <= tree_control;
       sum_control <= running_control;
       lead_control <= sum_control;
@@ -369,7 +432,7 @@ module sic_inverse_mac #(
     end
   end
 
-  assign busy = tree_control.valid || running_control.valid || sum_control.valid || lead_control.valid
+  assign busy = operand_control.valid || tree_control.valid || running_control.valid || sum_control.valid || lead_control.valid
                 || shift_control.valid || out_valid;
 
 endmodule
