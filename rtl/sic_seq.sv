@@ -216,15 +216,12 @@ module sic_seq (
           end
         end
 
-        // The engine takes the configuration that is active when an RB starts, and a
-        // slot's RBs are inverted with the previous slot's configuration, so the new
-        // one is applied only once the whole slot is inverted.
+        // The engine copies the configuration when it is given a slot's credit, so the
+        // new slot's configuration follows one cycle after a late open_next.
         APPLY: begin
-          if (par ? &inv_valid[31:16] : &inv_valid[15:0]) begin
-            state <= OPEN;
-            cfg_apply <= 1'b1;
-            stat_slot_start <= 1'b1;
-          end
+          state <= OPEN;
+          cfg_apply <= 1'b1;
+          stat_slot_start <= 1'b1;
         end
 
         // The new configuration is active here.
