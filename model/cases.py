@@ -1,0 +1,430 @@
+import shutil
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import fathom
+import lane
+from fathom import Config, LAYERS, RBS, SUBCARRIERS, SUBCARRIERS_PER_RB, OUT_BEATS_PER_SYMBOL
+
+ANTENNAS = 16
+CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
+NEVER = 0xFFFFFFFF
+
+OP_WRITE = 0
+OP_READ = 1
+OP_AHB_RESET = 2
+
+FLAG_FIGURE = 1
+
+LEVELS = (2, 4, 8, 16)
+ENERGY = tuple(2 * (levels * levels - 1) / 3 for levels in LEVELS)
+ALL_MODULATIONS = 0xE4E4
+
+
+# CONSTELLATIONS
+
+def constellation(mod):
+    levels = LEVELS[mod]
+    pam = (2 * np.arange(levels) - (levels - 1)) / np.sqrt(ENERGY[mod])
+    return (pam[:, None] + 1j * pam[None, :]).ravel()
+
+
+def layer_modulation(mod_register, layer):
+    return (mod_register >> (2 * layer)) & 3
+
+
+def random_symbols(rng, mod_register, count):
+    x = np.zeros((count, LAYERS), dtype=complex)
+    for layer in range(LAYERS):
+        points = constellation(layer_modulation(mod_register, layer))
+        x[:, layer] = rng.choice(points, size=count)
+    return x
+
+
+# TEST CHANNELS
+
+def diagonal_channel(rng):
+    gains = rng.uniform(0.5, 1.5, size=LAYERS)
+    h = np.zeros((ANTENNAS, LAYERS), dtype=complex)
+    h[:LAYERS, :LAYERS] = np.diag(np.sqrt(gains))
+    return h
+
+
+def correlated_channel(rng):
+    gram = np.eye(LAYERS, dtype=complex)
+    gram[0, 1] = 0.9
+    gram[1, 0] = 0.9
+    h = np.zeros((ANTENNAS, LAYERS), dtype=complex)
+    h[:LAYERS, :LAYERS] = np.linalg.cholesky(gram).conj().T
+    return h
+
+
+def rayleigh_channel(rng):
+    shape = (ANTENNAS, LAYERS)
+    return (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)) / np.sqrt(2 * ANTENNAS)
+
+
+def identity_channel(rng):
+    h = np.zeros((ANTENNAS, LAYERS), dtype=complex)
+    h[:LAYERS, :LAYERS] = np.eye(LAYERS)
+    return h
+
+
+def rank_one_channel(rng):
+    h = np.zeros((ANTENNAS, LAYERS), dtype=complex)
+    h[0, :] = 1.0
+    return h
+
+
+def zero_channel(rng):
+    return np.zeros((ANTENNAS, LAYERS), dtype=complex)
+
+
+def weak_channel(rng):
+    return 0.05 * identity_channel(rng)
+
+
+CHANNELS = {
+    "diagonal": diagonal_channel,
+    "correlated": correlated_channel,
+    "rayleigh": rayleigh_channel,
+    "identity": identity_channel,
+    "rank_one": rank_one_channel,
+    "zero": zero_channel,
+    "weak": weak_channel,
+}
+
+
+# QUANTISATION
+
+def quantise_pairs(values, scale):
+    codes = np.stack([np.round(values.real * scale), np.round(values.imag * scale)], axis=-1)
+    return np.clip(codes, -32768, 32767).astype(np.int64)
+
+
+def gram_codes(h):
+    gram = h.conj().T @ h
+    codes = quantise_pairs(gram, 4096)
+    for i in range(LAYERS):
+        codes[i, i, 1] = 0
+        for j in range(i):
+            codes[j, i, 0] = codes[i, j, 0]
+            codes[j, i, 1] = -codes[i, j, 1]
+    return codes
+
+
+def noise_code(noise_variance):
+    return int(np.clip(np.round(noise_variance * 32768), 0, 65535))
+
+
+# SLOTS
+
+@dataclass
+class RbChannel:
+    kind: str
+    noise_variance: float
+    s_code: int = None
+
+
+@dataclass
+class Slot:
+    config: Config
+    channels: list
+    gram: list = None
+    x: np.ndarray = None
+    y: list = None
+    h: list = None
+
+
+def build_slot(rng, config, channels, symbols):
+    slot = Slot(config, channels)
+    slot.h = [CHANNELS[channel.kind](rng) for channel in channels]
+    slot.gram = []
+    for rb, channel in enumerate(channels):
+        s_code = channel.s_code if channel.s_code is not None else noise_code(channel.noise_variance)
+        slot.gram.append((lane.pack_gram_words(gram_codes(slot.h[rb])), s_code))
+    slot.x = random_symbols(rng, config.mod, symbols * SUBCARRIERS).reshape(symbols, SUBCARRIERS, LAYERS)
+    slot.y = []
+    for symbol in range(symbols):
+        y = np.zeros((SUBCARRIERS, LAYERS, 2), dtype=np.int64)
+        for carrier in range(SUBCARRIERS):
+            rb = carrier // SUBCARRIERS_PER_RB
+            h = slot.h[rb]
+            sigma = np.sqrt(channels[rb].noise_variance / 2)
+            noise = sigma * (rng.standard_normal(ANTENNAS) + 1j * rng.standard_normal(ANTENNAS))
+            matched = h.conj().T @ (h @ slot.x[symbol, carrier] + noise)
+            y[carrier] = quantise_pairs(matched, 4096)
+        slot.y.append(y)
+    return slot
+
+
+def uniform_channels(kind, noise_variance):
+    return [RbChannel(kind, noise_variance) for _ in range(RBS)]
+
+
+def mf_beats(slots):
+    beats = []
+    for slot in slots:
+        for index, y in enumerate(slot.y):
+            for carrier in range(SUBCARRIERS):
+                first = carrier == 0
+                beats.append((fathom.pack_mf_beat(y[carrier]), int(first), int(first and index == 0)))
+    return beats
+
+
+def gram_beats(slots):
+    beats = []
+    for slot in slots:
+        for rb, (words, s_code) in enumerate(slot.gram):
+            for index, data in enumerate(fathom.pack_gram_rb(words, s_code)):
+                beats.append((data, int(rb == 0 and index == 0)))
+    return beats
+
+
+# RUNS
+
+@dataclass
+class Segment:
+    slots: list
+    partial: np.ndarray = None
+    partial_beats: int = 0
+    reset_beat: int = NEVER
+    reset_delay: int = 0
+    events: list = field(default_factory=list)
+    automatic_writes: bool = True
+    gram_gates: dict = field(default_factory=dict)
+    expected: list = None
+    mf: list = None
+    gram: list = None
+    mf_override: list = None
+    gram_override: list = None
+
+
+@dataclass
+class Run:
+    name: str
+    segments: list
+    mf_gap_pct: int = 0
+    gram_gap_pct: int = 0
+    out_stall_pct: int = 0
+    flags: int = 0
+    error_bits: int = 0
+
+
+def slot_first_beats(segment):
+    first = []
+    beat = 0
+    for slot in segment.slots:
+        first.append(beat)
+        beat += len(slot.y) * OUT_BEATS_PER_SYMBOL
+    return first
+
+
+def config_writes(trigger, old, new):
+    events = []
+    old_registers = old.registers()
+    for name, value in new.registers().items():
+        if old_registers[name] != value:
+            events.append((trigger, OP_WRITE, fathom.ADDRESS[name], value))
+    return events
+
+
+def schedule_configs(segments, registers):
+    for segment in segments:
+        if not segment.automatic_writes:
+            segment.events = sorted(segment.events, key=lambda event: event[0])
+            registers = segment.slots[-1].config
+            continue
+        first = slot_first_beats(segment)
+        events = list(segment.events) + config_writes(0, registers, segment.slots[0].config)
+        registers = segment.slots[0].config
+        for index in range(1, len(segment.slots)):
+            config = segment.slots[index].config
+            if config != registers:
+                events += config_writes(first[index - 1] + 1, registers, config)
+                registers = config
+        segment.events = sorted(events, key=lambda event: event[0])
+    return registers
+
+
+def status_reads(segment):
+    trigger = OUT_BEATS_PER_SYMBOL + OUT_BEATS_PER_SYMBOL // 2
+    symbols = sum(len(slot.y) for slot in segment.slots)
+    if symbols < 2 or segment.reset_beat <= trigger:
+        return []
+    return [(trigger, OP_READ, fathom.ADDRESS["STATUS"], 3), (trigger, OP_READ, fathom.ADDRESS["SYM_COUNT"], 1)]
+
+
+def finish(run):
+    schedule_configs(run.segments, fathom.RESET_CONFIG)
+    for segment in run.segments:
+        segment.events = sorted(segment.events + status_reads(segment), key=lambda event: event[0])
+        segment.mf = segment.mf_override or mf_beats(segment.slots)
+        segment.gram = segment.gram_override or gram_beats(segment.slots)
+        model = fathom.Fathom()
+        segment.expected = model.run(segment.mf, segment.gram, [slot.config for slot in segment.slots])
+        for carrier in range(segment.partial_beats):
+            first = int(carrier == 0)
+            segment.mf.append((fathom.pack_mf_beat(segment.partial[carrier]), first, first))
+    return run
+
+
+def workload(rng):
+    config = Config(syms_per_slot=2, mod=ALL_MODULATIONS)
+    slots = [build_slot(rng, config, uniform_channels("rayleigh", 0.01), 2) for _ in range(3)]
+    return Run("workload", [Segment(slots)], flags=FLAG_FIGURE)
+
+
+def stalls(rng):
+    config = Config(syms_per_slot=2, mod=0x1B1B)
+    slots = [build_slot(rng, config, uniform_channels("rayleigh", 0.02), 2) for _ in range(2)]
+    return Run("stalls", [Segment(slots)], mf_gap_pct=30, gram_gap_pct=50, out_stall_pct=40)
+
+
+def gram_timing(rng):
+    config = Config(syms_per_slot=2, mod=0x5555)
+    slots = [build_slot(rng, config, uniform_channels("rayleigh", 0.01), 2) for _ in range(3)]
+    segment = Segment(slots)
+    segment.gram_gates[2] = 4 * OUT_BEATS_PER_SYMBOL
+    return Run("gram_timing", [segment], gram_gap_pct=90)
+
+
+def core_reset(rng):
+    config = Config(syms_per_slot=2, mod=0xAAAA)
+    first = Segment([build_slot(rng, config, uniform_channels("rayleigh", 0.01), 2) for _ in range(2)])
+    first.gram_gates[1] = OUT_BEATS_PER_SYMBOL
+    first.reset_beat = OUT_BEATS_PER_SYMBOL
+    first.reset_delay = 120
+    idle = Segment([build_slot(rng, config, uniform_channels("diagonal", 0.01), 2)])
+    idle.partial = build_slot(rng, config, uniform_channels("diagonal", 0.01), 1).y[0]
+    idle.partial_beats = 100
+    idle.reset_beat = 2 * OUT_BEATS_PER_SYMBOL
+    idle.reset_delay = 3000
+    last = Segment([build_slot(rng, config.changed(mod=0xFFFF), uniform_channels("correlated", 0.01), 2)])
+    return Run("core_reset", [first, idle, last], out_stall_pct=30)
+
+
+def register_reads(trigger, config):
+    events = [(trigger, OP_READ, fathom.ADDRESS["ID"], fathom.ID_VALUE)]
+    for name, value in config.registers().items():
+        events.append((trigger, OP_READ, fathom.ADDRESS[name], value))
+    return events
+
+
+def ahb_reset(rng):
+    before = Config(syms_per_slot=2, mod=0x1B1B, v_init=0x6000, v_min=0x80, s_min=0x20, mu_min=0x1000)
+    after = Config(syms_per_slot=2)
+    slots = [build_slot(rng, before, uniform_channels("rayleigh", 0.01), 2),
+             build_slot(rng, after, uniform_channels("rayleigh", 0.01), 2)]
+    segment = Segment(slots, automatic_writes=False)
+    segment.events = config_writes(0, fathom.RESET_CONFIG, before) + register_reads(0, before)
+    trigger = 50
+    segment.events.append((trigger, OP_AHB_RESET, 0, 0))
+    segment.events += config_writes(trigger, fathom.RESET_CONFIG, after)
+    segment.events += register_reads(trigger, after)
+    return Run("ahb_reset", [segment], out_stall_pct=10)
+
+
+def clamp_channels():
+    channels = uniform_channels("rayleigh", 0.01)
+    channels[1] = RbChannel("rayleigh", 0.0, 0)
+    channels[3] = RbChannel("rank_one", 0.01)
+    channels[5] = RbChannel("zero", 0.01)
+    channels[7] = RbChannel("weak", 1.0)
+    channels[9] = RbChannel("identity", 0.0, 0)
+    channels[11] = RbChannel("rank_one", 0.0, 0)
+    return channels
+
+
+def clamps(rng):
+    first = Config(syms_per_slot=2, v_init=0, v_min=0x6000, mu_min=0x2000)
+    floor = Config(syms_per_slot=1, v_fix=1, v_init=0, v_min=0, s_min=0, mu_min=0x800)
+    last = floor.changed(mod=ALL_MODULATIONS)
+    slots = [build_slot(rng, first, clamp_channels(), 2),
+             build_slot(rng, floor, clamp_channels(), 1),
+             build_slot(rng, last, clamp_channels(), 1)]
+    return Run("clamps", [Segment(slots)])
+
+
+def config_change(rng):
+    first = Config(syms_per_slot=2)
+    second = Config(syms_per_slot=3, mod=0xFFFF, v_fix=1, v_init=0x2000, v_min=0x80, s_min=0x40, mu_min=0x1000)
+    third = Config(syms_per_slot=1, mod=0x5A5A, v_init=0x4000)
+    slots = [build_slot(rng, first, uniform_channels("rayleigh", 0.003), 2),
+             build_slot(rng, second, uniform_channels("rayleigh", 0.003), 3),
+             build_slot(rng, third, uniform_channels("rayleigh", 0.003), 1)]
+    return Run("config_change", [Segment(slots)])
+
+
+def framing_errors(rng):
+    config = Config(syms_per_slot=2, mod=ALL_MODULATIONS)
+    slots = [build_slot(rng, config, uniform_channels("rayleigh", 0.01), symbols) for symbols in (2, 3, 1)]
+    segment = Segment(slots)
+    beats = mf_beats(slots)
+    abandoned = build_slot(rng, config, uniform_channels("rayleigh", 0.01), 1).y[0]
+    restart = [(fathom.pack_mf_beat(abandoned[carrier]), int(carrier == 0), 0) for carrier in range(60)]
+    second = SUBCARRIERS
+    fourth = 3 * SUBCARRIERS
+    data, sym_start, slot_start = beats[fourth]
+    beats[fourth] = (data, 0, slot_start)
+    segment.mf_override = beats[:second] + restart + beats[second:]
+    gram = gram_beats(slots)
+    data, slot_start = gram[fathom.GRAM_BEATS_PER_SLOT]
+    gram[fathom.GRAM_BEATS_PER_SLOT] = (data, 0)
+    segment.gram_override = gram
+    return Run("framing_errors", [segment], error_bits=7)
+
+
+GENERATORS = [workload, stalls, gram_timing, core_reset, ahb_reset, clamps, config_change, framing_errors]
+
+
+def hex_line(value, digits):
+    return "%0*x" % (digits, value)
+
+
+def write_run(run, root):
+    folder = root / run.name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    meta = [len(run.segments), run.mf_gap_pct, run.gram_gap_pct, run.out_stall_pct, run.flags, run.error_bits]
+    mf_lines = []
+    gram_lines = []
+    out_lines = []
+    event_lines = []
+    for segment in run.segments:
+        symbols = sum(len(slot.y) for slot in segment.slots)
+        meta += [len(segment.mf), len(segment.gram), len(segment.expected), len(segment.events),
+                 segment.reset_beat, segment.reset_delay, symbols, len(segment.slots)]
+        for data, sym_start, slot_start in segment.mf:
+            mf_lines.append(hex_line((slot_start << 257) | (sym_start << 256) | data, 65))
+        gram_slot = -1
+        for data, slot_start in segment.gram:
+            gram_slot += slot_start
+            gate = segment.gram_gates.get(gram_slot, 0) if slot_start else 0
+            gram_lines.append(hex_line((gate << 129) | (slot_start << 128) | data, 41))
+        for data, header, last in segment.expected:
+            out_lines.append(hex_line((last << 161) | (header << 160) | data, 41))
+        for trigger, op, address, data in segment.events:
+            event_lines.append(hex_line((trigger << 48) | (op << 44) | (address << 32) | data, 20))
+    files = {"meta.hex": [hex_line(value, 8) for value in meta], "mf.hex": mf_lines,
+             "gram.hex": gram_lines, "out.hex": out_lines, "events.hex": event_lines}
+    for name, lines in files.items():
+        (folder / name).write_text("// Generated by model/cases.py.\n" + "".join(line + "\n" for line in lines))
+
+
+def main(names):
+    for generator in GENERATORS:
+        if names and generator.__name__ not in names:
+            continue
+        rng = np.random.default_rng(sum(map(ord, generator.__name__)))
+        run = finish(generator(rng))
+        write_run(run, CASES)
+        print("%s: %d segments, %d output beats" % (run.name, len(run.segments), sum(len(s.expected) for s in run.segments)))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
