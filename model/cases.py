@@ -87,6 +87,14 @@ def weak_channel(rng):
     return 0.05 * identity_channel(rng)
 
 
+def strong_channel(rng):
+    return 2.5 * rayleigh_channel(rng) * np.sqrt(2)
+
+
+def medium_channel(rng):
+    return 1.5 * identity_channel(rng)
+
+
 CHANNELS = {
     "diagonal": diagonal_channel,
     "correlated": correlated_channel,
@@ -95,6 +103,8 @@ CHANNELS = {
     "rank_one": rank_one_channel,
     "zero": zero_channel,
     "weak": weak_channel,
+    "strong": strong_channel,
+    "medium": medium_channel,
 }
 
 
@@ -316,15 +326,19 @@ def register_reads(trigger, config):
 
 def ahb_reset(rng):
     before = Config(syms_per_slot=2, mod=0x1B1B, v_init=0x6000, v_min=0x80, s_min=0x20, mu_min=0x1000)
-    after = Config(syms_per_slot=2)
+    written = Config(syms_per_slot=2, mod=0xB1B1)
     slots = [build_slot(rng, before, uniform_channels("rayleigh", 0.01), 2),
-             build_slot(rng, after, uniform_channels("rayleigh", 0.01), 2)]
+             build_slot(rng, written, uniform_channels("rayleigh", 0.01), 2),
+             build_slot(rng, fathom.RESET_CONFIG, uniform_channels("rayleigh", 0.01), 2)]
     segment = Segment(slots, automatic_writes=False)
     segment.events = config_writes(0, fathom.RESET_CONFIG, before) + register_reads(0, before)
-    trigger = 50
-    segment.events.append((trigger, OP_AHB_RESET, 0, 0))
-    segment.events += config_writes(trigger, fathom.RESET_CONFIG, after)
-    segment.events += register_reads(trigger, after)
+    first = 50
+    segment.events.append((first, OP_AHB_RESET, 0, 0))
+    segment.events += config_writes(first, fathom.RESET_CONFIG, written)
+    segment.events += register_reads(first, written)
+    second = 2 * OUT_BEATS_PER_SYMBOL + 50
+    segment.events.append((second, OP_AHB_RESET, 0, 0))
+    segment.events += register_reads(second, fathom.RESET_CONFIG)
     return Run("ahb_reset", [segment], out_stall_pct=10)
 
 
@@ -336,6 +350,8 @@ def clamp_channels():
     channels[7] = RbChannel("weak", 1.0)
     channels[9] = RbChannel("identity", 0.0, 0)
     channels[11] = RbChannel("rank_one", 0.0, 0)
+    channels[13] = RbChannel("strong", 0.05)
+    channels[15] = RbChannel("medium", 0.02)
     return channels
 
 
@@ -352,7 +368,7 @@ def clamps(rng):
 def config_change(rng):
     first = Config(syms_per_slot=2)
     second = Config(syms_per_slot=3, mod=0xFFFF, v_fix=1, v_init=0x2000, v_min=0x80, s_min=0x40, mu_min=0x1000)
-    third = Config(syms_per_slot=1, mod=0x5A5A, v_init=0x4000)
+    third = Config(syms_per_slot=0, mod=0x5A5A, v_init=0x4000)
     slots = [build_slot(rng, first, uniform_channels("rayleigh", 0.003), 2),
              build_slot(rng, second, uniform_channels("rayleigh", 0.003), 3),
              build_slot(rng, third, uniform_channels("rayleigh", 0.003), 1)]

@@ -420,6 +420,9 @@ module fathom_sic_tb;
     ahb_write(ADDRESS_ID, 32'h0);
     ahb_expect(ADDRESS_ID, ID_VALUE, "ID is read-only");
     ahb_expect(ADDRESS_ID | 12'h003, ID_VALUE, "address bits 1:0 ignored");
+    ahb_write(ADDRESS_CTRL, 32'h0);
+    ahb_expect(ADDRESS_CTRL, 32'h0, "syms_per_slot 0 reads back as 0");
+    ahb_write(ADDRESS_CTRL, 32'h0000_0E00);
   endtask
 
   task automatic run_event(input logic [79:0] entry);
