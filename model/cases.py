@@ -365,11 +365,17 @@ def clamps(rng):
     return Run("clamps", [Segment(slots)])
 
 
+def low_variance_channels():
+    return [RbChannel("correlated", 0.0, int(5400 * 1.02 ** rb)) for rb in range(RBS)]
+
+
 def config_change(rng):
     first = Config(syms_per_slot=2)
     second = Config(syms_per_slot=3, mod=0xFFFF, v_fix=1, v_init=0x2000, v_min=0x80, s_min=0x40, mu_min=0x1000)
     third = Config(syms_per_slot=0, mod=0x5A5A, v_init=0x4000)
-    slots = [build_slot(rng, first, uniform_channels("rayleigh", 0.003), 2),
+    # Noise-free QPSK declared at a noise variance of 0.16 to 0.22 puts about a fifth of slot
+    # 0's soft variances on codes 1 and 3, whose one-LSB decodes move the v that slot 1 inverts with.
+    slots = [build_slot(rng, first, low_variance_channels(), 2),
              build_slot(rng, second, uniform_channels("rayleigh", 0.003), 3),
              build_slot(rng, third, uniform_channels("rayleigh", 0.003), 1)]
     return Run("config_change", [Segment(slots)])
