@@ -239,12 +239,30 @@ module sic_inverse_mac #(
   end
 
   // SUM
+  logic [SUM_BITS-1:0]        total_real;
+  logic [SUM_BITS-1:0]        total_imag;
   logic signed [SUM_BITS-1:0] sum_real;
   logic signed [SUM_BITS-1:0] sum_imag;
 
+  sic_adder #(
+    .WIDTH(SUM_BITS)
+  ) u_total_real (
+    .a(running_real_sum),
+    .b(running_real_carry),
+    .sum(total_real)
+  );
+
+  sic_adder #(
+    .WIDTH(SUM_BITS)
+  ) u_total_imag (
+    .a(running_imag_sum),
+    .b(running_imag_carry),
+    .sum(total_imag)
+  );
+
   always_ff @(posedge clk) begin
-    sum_real <= running_real_sum + running_real_carry;
-    sum_imag <= running_imag_sum + running_imag_carry;
+    sum_real <= total_real;
+    sum_imag <= total_imag;
   end
 
   // LEADING BITS AND SHIFT AMOUNT
