@@ -1,0 +1,24 @@
+import sys
+
+from database import finish, open_block, plain_name
+
+SLVT_LIMIT_PCT = 35.0
+LVT_ONLY = ("DFF", "SDF", "ICG")
+
+block = open_block(sys.argv[1])
+cells = 0
+slvt = 0
+failures = []
+for inst in block.getInsts():
+    name = inst.getMaster().getName()
+    if inst.getMaster().isBlock() or name.startswith("TAPCELL"):
+        continue
+    cells += 1
+    if name.endswith("_SL"):
+        slvt += 1
+        if name.startswith(LVT_ONLY):
+            failures.append(f"{plain_name(inst.getName())} is {name}: flops and clock gates stay LVT")
+share = 100.0 * slvt / max(cells, 1)
+if share > SLVT_LIMIT_PCT:
+    failures.append(f"SLVT is {share:.1f}% of the cells, above {SLVT_LIMIT_PCT:g}%")
+finish("vt_mix", failures, [f"{slvt} SLVT of {cells} cells, {share:.1f}%"])

@@ -1,0 +1,409 @@
+source flow/setup.tcl
+set route_dir $::env(ROUTE_BUILD)
+set report_dir $route_dir/reports
+file mkdir $report_dir
+set stage $::env(ROUTE_STAGE)
+set ::tree_buffer BUFx12_ASAP7_75t_L
+
+# Each register's clock latency at both corners, and whether it sits on a port path, for
+# checks/skew.py. Scan ports and the reset are held or bounded apart, so they do not count.
+proc write_arrivals {file_name} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {![regexp {^(core_clk|hclk|core_rst_n|scan_.*)$} $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs [get_ports {mf_ready gram_ready out_data* out_valid out_header out_last pt_out_* ahb_hrdata* ahb_hreadyout ahb_hresp}]
+  set port_registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+
+  set macros [::clock_arrival::macros]
+  set stream [open $file_name w]
+  puts $stream [join {clock pin sink port corner latency_ps} \t]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set instance [$pin instance]
+      set sink [expr {[[$instance cell] name] in $macros ? "macro" : "register"}]
+      set port [dict exists $port_registers [get_full_name $instance]]
+      dict for {corner seconds} $corners {
+        puts $stream [join [list $clock [get_full_name $pin] $sink $port $corner [format %.2f [expr {$seconds * 1e12}]]] \t]
+      }
+    }
+  }
+  close $stream
+}
+
+proc report_stage {name} {
+  global report_dir
+  set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set buffers 0
+  set hold_buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      incr buffers
+    }
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+    }
+  }
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps; clock buffers %d, hold buffers %d" \
+    $name $setup_wns $setup_tns $hold_wns $buffers $hold_buffers]
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $report_dir/${name}_setup.txt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $report_dir/${name}_hold.txt
+  report_clock_skew -setup -digits 1 > $report_dir/${name}_skew.txt
+  report_clock_skew -hold -digits 1 >> $report_dir/${name}_skew.txt
+  write_arrivals $report_dir/${name}_arrivals.tsv
+  catch {exec python3 checks/skew.py $report_dir/${name}_arrivals.tsv} result
+  puts "$name: [join [split $result \n] "\n$name: "]"
+}
+
+if {$stage eq "4_1_cts"} {
+  load_design $route_dir/3_3_place.odb
+  set_routing_layers -signal M2-M7 -clock M4-M7
+
+  # The kit's clock wire estimate (51 ohm/um) is far from the M5 that the tree routes on.
+  set_wire_rc -clock -layer M5
+  set block [ord::get_db_block]
+
+  # SRAM CLOCK PINS
+  # The tree builder would put the macros on a tree of their own, clocked well before the
+  # registers; they are taken off here and hung on the register tree's nearest leaf after it.
+  set macro_clocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+        lappend macro_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+
+  # CLOCK TREE
+  # Root nets get no non-default rule: with it, repair_timing after the tree stops (ODB-0445).
+  clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+  # Leaf nets below a clock net, not through clock gates: nets that drive a register.
+  proc clock_leaves {net} {
+    set leaves {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        # Dummy loads that balance the tree drive nothing.
+        if {$output ne "NULL"} {
+          lappend leaves {*}[clock_leaves $output]
+        }
+      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+    return $leaves
+  }
+
+  # A tree buffer in front of the given sink pins, at x y in database units. Made in the
+  # database directly: the resizer's insert_buffer stops (EST-0104) once pins were moved there.
+  proc add_tree_buffer {loads x y} {
+    set block [ord::get_db_block]
+    incr ::delay_index
+    set master [[ord::get_db] findMaster $::tree_buffer]
+    set buffer [odb::dbInst_create $block $master clkdelay_$::delay_index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clkdelay_net_$::delay_index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[lindex $loads 0] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm connect $output
+    }
+    return $buffer
+  }
+
+  # GATED BRANCH BALANCING
+  # The tree builder balances the branches behind the clock gates coarsely (over 150 ps apart at
+  # SS). Each gate's branch, and the ungated registers, get tree buffers in front of them
+  # until their mean arrival at SS is within a buffer delay of the latest large branch; a branch
+  # is never pushed past it, so that the target holds still between rounds. Gates inside
+  # another gate's branch are evened out in the later rounds, after their parent.
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  proc collect_sinks {net group} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          collect_sinks $output $group
+        }
+      } elseif {![string match ICG* $master]} {
+        dict set ::sink_group [string map {\\ {}} [$inst getName]] $group
+      }
+    }
+  }
+
+  proc reaches_gate {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        return 1
+      }
+      if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL" && [reaches_gate [[$inst findITerm Y] getNet]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # The gate or clock port net at the head of the tree that a net belongs to.
+  proc tree_head {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    return [tree_head [[$inst findITerm A] getNet]]
+  }
+
+  set ::sink_group [dict create]
+  set entries [dict create]
+  set top_level {}
+  set root_net [$block findNet core_clk]
+  collect_sinks $root_net core_clk
+  set root_loads {}
+  foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![reaches_gate [[$inst findITerm Y] getNet]]} {
+      lappend root_loads $iterm
+    }
+  }
+  dict set entries core_clk $root_loads
+  lappend top_level core_clk
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    collect_sinks [[$inst findITerm GCLK] getNet] $name
+    dict set entries $name [list [$inst findITerm CLK]]
+    if {[tree_head [[$inst findITerm CLK] getNet]] eq "core_clk"} {
+      lappend top_level $name
+    }
+  }
+
+  proc group_means {} {
+    set sums [dict create]
+    set counts [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+      set name [get_full_name [$pin instance]]
+      if {![dict exists $::sink_group $name]} {
+        continue
+      }
+      set group [dict get $::sink_group $name]
+      if {![dict exists $sums $group]} {
+        dict set sums $group 0.0
+      }
+      dict set sums $group [expr {[dict get $sums $group] + [dict get $corners slow]}]
+      dict incr counts $group
+    }
+    set means [dict create]
+    dict for {group sum} $sums {
+      dict set means $group [list [expr {$sum / [dict get $counts $group]}] [dict get $counts $group]]
+    }
+    return $means
+  }
+
+  set buffer_delay 25e-12
+  set ::delay_index 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach round {1 2 3} {
+    set means [group_means]
+    set target 0.0
+    dict for {group figures} $means {
+      lassign $figures mean count
+      if {$count >= 100 && $mean > $target} {
+        set target $mean
+      }
+    }
+    set inserted 0
+    dict for {group figures} $means {
+      lassign $figures mean count
+      if {$round == 1 && $group ni $top_level} {
+        continue
+      }
+      set count [expr {int(floor(($target - $mean) / $buffer_delay))}]
+      set loads [dict get $entries $group]
+      if {$count < 1 || ![llength $loads]} {
+        continue
+      }
+      lassign [[[lindex $loads 0] getInst] getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        add_tree_buffer $loads $x $y
+      }
+      incr inserted $count
+      puts [format "cts: round %d, %s at %.1f ps, %d buffers toward %.1f ps" $round $group [expr {$mean * 1e12}] $count [expr {$target * 1e12}]]
+    }
+    estimate_parasitics -placement
+    if {$inserted == 0} {
+      break
+    }
+  }
+
+  # Each SRAM clock pin gets a tree buffer of its own beside it, on the net that feeds the
+  # nearest register leaf, so that it is clocked like the registers there without the leaf's
+  # long wire.
+  foreach {iterm root} $macro_clocks {
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    foreach leaf [clock_leaves $root] {
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    $iterm connect $parent
+    add_tree_buffer [list $iterm] $pin_x $pin_y
+    puts [format "cts: %s on its own buffer, fed from %s" $name [$parent getName]]
+  }
+  estimate_parasitics -placement
+
+  # LEAF BALANCING
+  # Leaves whose registers are a buffer delay or more ahead of the mean get buffers in front of
+  # their leaf buffer; leaves that far behind it move up to the net above their parent.
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
+        dict lappend leaves [$inst getName] [string map {\\ {}} [[$iterm getInst] getName]]
+      }
+    }
+  }
+  set latency [dict create]
+  set total 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set latency [get_full_name [$pin instance]] [dict get $corners slow]
+    set total [expr {$total + [dict get $corners slow]}]
+  }
+  set target [expr {$total / [dict size $latency]}]
+  set raised 0
+  set lifted 0
+  dict for {buffer registers} $leaves {
+    set times [lmap register $registers {expr {[dict exists $latency $register] ? [dict get $latency $register] : $target}}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set inst [$block findInst $buffer]
+    set input [$inst findITerm A]
+    if {$mean < $target - $buffer_delay} {
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < int(floor(($target - $mean) / $buffer_delay))} {incr index} {
+        add_tree_buffer [list $input] $x $y
+        incr raised
+      }
+    } elseif {$mean > $target + $buffer_delay} {
+      set parent [[$input getNet] getFirstOutput]
+      if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        $input connect [[[$parent getInst] findITerm A] getNet]
+        incr lifted
+      }
+    }
+  }
+  puts [format "cts: leaves %d, mean %.1f ps, %d delay buffers added, %d leaves moved up" \
+    [dict size $leaves] [expr {$target * 1e12}] $raised $lifted]
+
+  # LEGALIZATION
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  check_placement -verbose
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  write_db $route_dir/4_1_cts.odb
+  report_stage 4_1_cts
+}
+
+if {$stage eq "4_2_cts_repair"} {
+  load_design $route_dir/4_1_cts.odb
+  set_routing_layers -signal M2-M7 -clock M4-M7
+
+  # The kit's clock wire estimate (51 ohm/um) is far from the M5 that the tree routes on.
+  # Clock nets get no parasitics while their clocks are ideal.
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Port budgets now count from the tree's mean arrival.
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  report_stage 4_2_before_repair
+
+  # TIMING REPAIR
+  # Setup binds at the slow corner and hold at the fast one. The hold margin covers the
+  # difference to extracted parasitics; the SRAM inputs need about 50 ps of hold by their model.
+  repair_timing -setup -repair_tns 100 -verbose
+  # The platform's list bars the kit's hold cells (HB1xp67 to HB4xp67) with every *xp* cell.
+  # With BUFx2 alone, hold repair stopped 72 ps short after 15,347 buffers.
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 10 -verbose
+
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  estimate_parasitics -placement
+
+  write_db $route_dir/4_2_cts_repair.odb
+  report_stage 4_2_cts_repair
+}

@@ -1,0 +1,42 @@
+ROUTE_BUILD ?= build/route
+ROUTE_THREADS ?= 8
+
+export ROUTE_BUILD
+
+# Each stage keeps its log; on a failure the end of it is printed.
+define route_stage
+	@mkdir -p $(ROUTE_BUILD)
+	@echo "route: $(1)"
+	@FLOW_THREADS=$(ROUTE_THREADS) ROUTE_STAGE=$(1) $(2) > $(ROUTE_BUILD)/$(1).log 2>&1 || (tail -40 $(ROUTE_BUILD)/$(1).log; exit 1)
+	@grep -h "^[0-9a-z_]*: " $(ROUTE_BUILD)/$(1).log || true
+endef
+
+# The placed database is copied, so that placement can be rebuilt while routing runs.
+$(ROUTE_BUILD)/3_3_place.odb: $(FLOW_BUILD)/3_3_place.odb
+	@mkdir -p $(ROUTE_BUILD)
+	cp $< $@
+
+$(ROUTE_BUILD)/4_1_cts.odb: $(ROUTE_BUILD)/3_3_place.odb flow/cts.tcl checks/skew.py $(TIMING_SETUP)
+	$(call route_stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
+
+$(ROUTE_BUILD)/4_2_cts_repair.odb: $(ROUTE_BUILD)/4_1_cts.odb flow/cts.tcl checks/skew.py $(TIMING_SETUP)
+	$(call route_stage,4_2_cts_repair,$(OPENROAD) flow/cts.tcl)
+
+$(ROUTE_BUILD)/5_1_groute.odb: $(ROUTE_BUILD)/4_2_cts_repair.odb flow/route.tcl $(TIMING_SETUP)
+	$(call route_stage,5_1_groute,$(OPENROAD) flow/route.tcl)
+
+$(ROUTE_BUILD)/5_2_droute.odb: $(ROUTE_BUILD)/5_1_groute.odb flow/route.tcl $(TIMING_SETUP)
+	$(call route_stage,5_2_droute,$(OPENROAD) flow/route.tcl)
+
+$(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_2_droute.odb flow/finish.tcl flow/picture.py $(TIMING_SETUP)
+	$(call route_stage,6_final,$(OPENROAD) flow/finish.tcl)
+
+# The tree stage's skew check; it fails on a miss of the specification's 80 ps or 30 ps.
+.PHONY: cts groute droute finish skew
+cts: $(ROUTE_BUILD)/4_2_cts_repair.odb
+groute: $(ROUTE_BUILD)/5_1_groute.odb
+droute: $(ROUTE_BUILD)/5_2_droute.odb
+finish: $(ROUTE_BUILD)/6_final.gds
+
+skew: $(ROUTE_BUILD)/4_2_cts_repair.odb
+	python3 checks/skew.py $(ROUTE_BUILD)/reports/4_2_cts_repair_arrivals.tsv

@@ -1,0 +1,70 @@
+source flow/setup.tcl
+set route_dir $::env(ROUTE_BUILD)
+set report_dir $route_dir/reports
+file mkdir $report_dir
+set stage $::env(ROUTE_STAGE)
+
+# Port budgets count from the tree's mean arrival from here on.
+proc load_routed {database} {
+  load_design $database
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc report_stage {name} {
+  global report_dir
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps" $name \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $report_dir/${name}_setup.txt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $report_dir/${name}_hold.txt
+  foreach group {core_clk hclk} {
+    report_checks -path_group $group -path_delay max -digits 1 -format end >> $report_dir/${name}_groups.txt
+    report_checks -path_group $group -path_delay min -digits 1 -format end >> $report_dir/${name}_groups.txt
+  }
+}
+
+if {$stage eq "5_1_groute"} {
+  load_routed $route_dir/4_2_cts_repair.odb
+
+  # LAYER ADJUSTMENTS
+  # The pass-through takes about a third of the north channel's M4 and M6 tracks from west to
+  # east, and the broadcast and estimator buses cross the macros on M5 to M7. M2 and M3 carry
+  # most pin access, so they keep the larger reserve.
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4 0.20
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.20
+  set_global_routing_layer_adjustment M7 0.20
+
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  report_stage 5_1_groute_before_repair
+
+  # REPAIR ON GLOBAL ROUTES
+  repair_design
+  repair_timing -setup -repair_tns 100
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+
+  write_db $route_dir/5_1_groute.odb
+  report_stage 5_1_groute
+}
+
+if {$stage eq "5_2_droute"} {
+  load_routed $route_dir/5_1_groute.odb
+  detailed_route -output_drc $report_dir/5_2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+
+  # ASAP7's technology LEF has no antenna rules, so this finds nothing by construction.
+  check_antennas -report_file $report_dir/5_2_antennas.txt
+  write_db $route_dir/5_2_droute.odb
+}
