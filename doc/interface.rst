@@ -1,0 +1,416 @@
+====================
+Fathom-SIC interface
+====================
+
+Fathom-SIC has three valid/ready streams on core_clk, a pass-through bus that it only
+delays, an AHB-Lite slave on hclk, and scan ports. This document gives what is seen at
+every port and register, fully enough to build a testbench from. The algorithm, formats
+and schedule behind it are in the Fathom-SIC specification.
+
+
+Ports
+=====
+
+The module header lists the ports in the order of this table. Budgets are the
+specification's external delays in the functional mode, counted from the mean clock
+arrival at the port registers. An input budget is the time the outside takes before the
+pin, and an output budget the time it needs after the pin. Every port is driven by a
+BUFx4_ASAP7_75t_L and loaded with 5 fF. In the shift mode every port gets 30% of the
+10 ns period.
+
+=================== ===== ===== ========== ================= ==================================================
+port                dir   width clock      budget (func)     meaning
+=================== ===== ===== ========== ================= ==================================================
+``core_clk``        in    1                900 ps period     core clock
+``core_rst_n``      in    1     async      none              core reset, active low, asserted asynchronously
+``hclk``            in    1                4 ns period       AHB clock, asynchronous to core_clk
+``ahb_hresetn``     in    1     hclk       1.8 ns            AHB reset, active low, released synchronously
+``mf_data``         in    256   core_clk   in 360 ps         matched-filter beat, one subcarrier
+``mf_valid``        in    1     core_clk   in 360 ps         beat offered
+``mf_ready``        out   1     core_clk   out 405 ps        beat accepted
+``mf_sym_start``    in    1     core_clk   in 360 ps         first beat of a symbol
+``mf_slot_start``   in    1     core_clk   in 360 ps         first beat of the first symbol of a slot
+``gram_data``       in    128   core_clk   in 360 ps         Gram beat
+``gram_valid``      in    1     core_clk   in 360 ps         beat offered
+``gram_ready``      out   1     core_clk   out 405 ps        beat accepted
+``gram_slot_start`` in    1     core_clk   in 360 ps         first beat of a Gram slot
+``out_data``        out   160   core_clk   out 405 ps        SINR header beat or symbol beat
+``out_valid``       out   1     core_clk   out 405 ps        beat offered
+``out_ready``       in    1     core_clk   in 360 ps         beat accepted
+``out_header``      out   1     core_clk   out 405 ps        beat is an RB's SINR header
+``out_last``        out   1     core_clk   out 405 ps        beat is the symbol's last
+``pt_in_data``      in    512   core_clk   in 315 ps         neighbour's bus, west edge
+``pt_in_valid``     in    1     core_clk   in 315 ps         neighbour's valid, west edge
+``pt_out_data``     out   512   core_clk   out 315 ps        the bus two cycles later, east edge
+``pt_out_valid``    out   1     core_clk   out 315 ps        the valid two cycles later, east edge
+``ahb_hsel``        in    1     hclk       in 1.8 ns         AHB select
+``ahb_haddr``       in    12    hclk       in 1.8 ns         AHB address
+``ahb_htrans``      in    2     hclk       in 1.8 ns         AHB transfer type
+``ahb_hwrite``      in    1     hclk       in 1.8 ns         AHB write
+``ahb_hsize``       in    3     hclk       in 1.8 ns         AHB size
+``ahb_hwdata``      in    32    hclk       in 1.8 ns         AHB write data
+``ahb_hready``      in    1     hclk       in 1.8 ns         AHB bus ready
+``ahb_hrdata``      out   32    hclk       out 1.8 ns        AHB read data
+``ahb_hreadyout``   out   1     hclk       out 1.8 ns        always 1
+``ahb_hresp``       out   1     hclk       out 1.8 ns        always 0 (OKAY)
+``scan_en``         in    1     both       30% of period     scan enable, clock-gate test enable
+``scan_mode``       in    1     both       30% of period     test mode, bypasses the reset synchronizer
+``scan_in``         in    8     per chain  30% of period     chain inputs, 0 to 6 core_clk, 7 hclk
+``scan_out``        out   8     per chain  30% of period     chain outputs, 0 in the RTL
+=================== ===== ===== ========== ================= ==================================================
+
+In the ECO revision the stream budgets tighten to 450 ps on every stream input
+(``mf_*``, ``gram_*``, ``out_ready``) and 495 ps on every stream output, and the
+``out_*`` pins move to the lower east edge. Pass-through and AHB budgets are unchanged.
+
+Every stream port is registered at the pin. Data, valid and flags go into a skid
+register on inputs, and the output stream leaves from a register. ``mf_ready`` and
+``gram_ready`` come from the skid registers and ``out_valid`` from the output register,
+each ANDed with the core's reset so that none is 1 while the core is in reset.
+
+
+Streams
+=======
+
+A transfer happens on a rising core_clk edge at which valid and ready are both 1. The
+sender must hold data and flags stable with valid until the transfer. The design accepts
+a beat whenever ready is 1 and does not look at data while valid is 0. On the output,
+``out_valid`` stays 1 and ``out_data``, ``out_header`` and ``out_last`` stay unchanged
+until the beat is taken. ``out_data``, ``out_header`` and ``out_last`` carry meaning only
+while ``out_valid`` is 1.
+
+Matched-filter stream
+---------------------
+
+One beat is one subcarrier of eight layers. A symbol is 192 beats, subcarriers 0 to 191
+in order.
+
+==================== =========================================================
+bits of ``mf_data``  content
+==================== =========================================================
+[32k+15 : 32k]       layer k (0 to 7), I, 16-bit two's complement, code / 2^12
+[32k+31 : 32k+16]    layer k, Q, same format
+==================== =========================================================
+
+``mf_sym_start`` is 1 on subcarrier 0 of every symbol. ``mf_slot_start`` is 1 on
+subcarrier 0 of the first symbol of a slot, together with ``mf_sym_start``.
+
+The input holds two symbol banks. A beat is written to the bank being filled, and after
+192 beats that bank waits for processing. While both banks hold a symbol, the input
+takes up to two more beats into its skid register and then holds ``mf_ready`` at 0 until
+processing releases a bank. At full rate it takes one beat a cycle.
+
+Framing follows a beat counter that resets to 0 and wraps after 192 beats:
+
+* a beat with ``mf_sym_start`` while the count is not 0 restarts the symbol at
+  subcarrier 0 in the same bank and sets ERROR bit 0,
+* a beat without ``mf_sym_start`` while the count is 0 is taken as subcarrier 0 of a new
+  symbol and sets ERROR bit 0,
+* ``mf_slot_start`` is read only on the beat that starts a symbol, by either rule.
+  Elsewhere it is ignored.
+
+Gram stream
+-----------
+
+A Gram slot is 16 RBs of 17 beats, 272 beats in all, RB 0 to 15 in order.
+``gram_slot_start`` is 1 on the first beat, the header of RB 0.
+
+Beat 0 of an RB is its header:
+
+====================== =================================================
+bits of ``gram_data``  content
+====================== =================================================
+[15:0]                 noise variance s of the RB, unsigned, code / 2^15
+[127:16]               ignored (send 0)
+====================== =================================================
+
+Beats 1 to 16 are matrix words w = 0 to 15. Word w holds row ``w >> 1`` and columns
+``4*(w & 1) + c`` for c = 0 to 3:
+
+====================== ================================================
+bits of ``gram_data``  content
+====================== ================================================
+[32c+15 : 32c]         entry c, I, 16-bit two's complement, code / 2^12
+[32c+31 : 32c+16]      entry c, Q, same format
+====================== ================================================
+
+The whole Hermitian 8x8 matrix is sent, both triangles. The lanes cancel with all 64
+entries as sent, while the engine reads only the lower triangle and the real part of the
+diagonal. The design does not check that the matrix is Hermitian.
+
+The first Gram slot after a core reset goes to buffer 0, and each slot start after that
+to the other buffer. A buffer is held for the symbols of its slot until the next symbol
+slot starts, so the Gram stream can run at most one slot ahead. A slot start beat for a
+buffer still held waits with ``gram_ready`` at 0. Within a slot ``gram_ready`` can also
+fall while the inversion engine reads the same buffer.
+
+Framing follows the loader's position in the slot, which starts at the header of RB 0
+after a core reset:
+
+* a beat at the header position of RB 0 without ``gram_slot_start`` is taken as the
+  start of a new slot, in the other buffer as usual, and sets ERROR bit 1,
+* a beat with ``gram_slot_start`` at any other position restarts the current slot at
+  the header of RB 0 in the same buffer, clears the buffer's RBs, and sets ERROR bit 1.
+
+After a restart the stream stays paired with the symbol slots. RBs that the engine had
+already inverted from the interrupted words keep those inverses.
+
+Output stream
+-------------
+
+Per RB b = 0 to 15 of a symbol, one header beat goes out, then 12 symbol beats for
+subcarriers 12b to 12b + 11 in order. A symbol gives 208 beats.
+
+Header beat, ``out_header`` = 1:
+
+===================== ====================================================
+bits of ``out_data``  content
+===================== ====================================================
+[16k+15 : 16k]        SINR of layer k, unsigned, linear SINR = code / 2^4,
+                      saturating at 0xFFFF
+[131:128]             RB index b
+[136:132]             symbol index within the slot (0 to 31)
+[159:137]             0
+===================== ====================================================
+
+Symbol beat, ``out_header`` = 0:
+
+===================== =============================================================
+bits of ``out_data``  content
+===================== =============================================================
+[20k+9 : 20k]         layer k, I of the unbiased estimate, 10-bit two's complement,
+                      code / 2^8, range [-2, 2)
+[20k+19 : 20k+10]     layer k, Q, same format
+===================== =============================================================
+
+``out_last`` is 1 on the symbol beat of subcarrier 191 and 0 on every other beat.
+
+The output holds one pass of four symbol beats and one header. While ``out_ready`` is 0
+the beat on the port waits. Processing of the third sweep waits in turn when the next
+pass has no room, so no beat is lost, and the symbol rate falls to what the receiver
+takes.
+
+Pass-through
+------------
+
+``pt_out_data`` and ``pt_out_valid`` repeat ``pt_in_data`` and ``pt_in_valid`` two
+core_clk cycles later, bit for bit in the same order. Bit i enters and leaves at the same
+height on the west and east edges. The design does not look at the bus. Its two stages
+are the neighbour's pipeline stages and are never removed or added.
+
+
+Registers
+=========
+
+The AHB-Lite slave has zero wait states. ``ahb_hreadyout`` is always 1 and ``ahb_hresp``
+always 0 (OKAY). An address phase is taken when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are 1, and the write or read is done in the following data phase. A
+write takes effect at the clock edge that ends its data phase. ``ahb_hrdata`` shows the
+register of the last address phase seen with ``ahb_hready`` at 1, so it carries meaning
+only in the data phase of a read. A read whose address phase is the data phase of a write
+to the same register returns the written value.
+
+* Only word accesses (``ahb_hsize`` = 3'b010) write. A write of another size is ignored
+  and still answered OKAY.
+* A read of any size returns the whole word.
+* ``ahb_haddr[1:0]`` are ignored.
+* Unmapped addresses read 0 and ignore writes. Writes to read-only registers are
+  ignored.
+* Bits outside the fields below read 0 and ignore writes.
+
+====== =========== ======== ============ ==================================================
+offset name        access   reset        fields
+====== =========== ======== ============ ==================================================
+0x000  ID          RO       0x0F51_0001  design identity
+0x004  CTRL        RW       0x0000_0E00  [0] v_fix, [12:8] syms_per_slot
+0x008  MOD         RW       0x0000_0000  [2k+1:2k] modulation of layer k
+0x00C  V_INIT      RW       0x0000_8000  [15:0] v of the first slot after a core reset
+0x010  V_MIN       RW       0x0000_0040  [15:0] lower clamp of v
+0x014  S_MIN       RW       0x0000_0010  [15:0] lower clamp of s
+0x018  MU_MIN      RW       0x0000_0800  [15:0] lower clamp of mu
+0x020  STATUS      RO       0x0000_0000  [0] configured, [1] busy
+0x024  SYM_COUNT   RO       0x0000_0000  [31:0] symbols sent since core reset
+0x028  SLOT_COUNT  RO       0x0000_0000  [31:0] slots started since core reset
+0x02C  ERROR       RO, W1C  0x0000_0000  [0] mf framing, [1] Gram framing, [2] slot length
+====== =========== ======== ============ ==================================================
+
+Field meanings:
+
+* CTRL.v_fix = 1 makes every inversion use V_INIT as v. CTRL.syms_per_slot is the
+  number of symbols in a slot, 1 to 31. A written 0 reads back as 0, and the core takes
+  it as 1.
+* MOD field k is 0 for QPSK, 1 for 16-QAM, 2 for 64-QAM and 3 for 256-QAM.
+* V_INIT, V_MIN, S_MIN and MU_MIN are unsigned, code / 2^15. MU_MIN = 0x0800 is 1/16.
+  V_INIT also serves every slot while v_fix is 1.
+* STATUS.configured is 1 once the core has taken a configuration since its reset.
+  STATUS.busy is 1 while a symbol is in process.
+* SYM_COUNT counts symbols whose last output beat was taken, and SLOT_COUNT the slots
+  that the core started. Both count from 0 after a core reset and wrap.
+* ERROR bits are sticky. Bit 0 is set by mf framing (a symbol start missing or early),
+  bit 1 by Gram framing (a slot start missing or early), and bit 2 by a slot whose symbol
+  count differs from syms_per_slot. A slot that is too short sets bit 2 when the next
+  slot starts, and a slot that is too long sets it when its first extra symbol starts.
+  Writing 1 clears a bit, and writing 0 leaves it.
+
+
+Crossings
+=========
+
+Configuration
+-------------
+
+CTRL, MOD, V_INIT, V_MIN, S_MIN and MU_MIN (86 bits together) cross to core_clk as one
+word with a toggle request and acknowledge. The hclk side starts a transfer:
+
+* after every write to one of these registers,
+* after its own reset,
+* when the core asks for one after a core reset.
+
+A write made while a transfer is in flight goes with the next transfer, so the newest
+values always arrive. The word lands in a pending register in core_clk within 10 hclk
+cycles of the write's data phase. After an AHB reset the hclk side waits 8 hclk cycles
+before its first transfer, which then carries the newest values, also within 10 cycles
+of the release. The word becomes active when the core starts a slot, or at once while
+the core has no active configuration since its reset. A slot therefore runs with one
+configuration from its start to its end.
+
+The core inverts nothing before it has an active configuration. After a core reset it
+asks for one, which arrives within about 10 hclk cycles if hclk runs and
+``ahb_hresetn`` is high. While the AHB side is held in reset, a core that was reset
+stalls before its first RB and resumes when the configuration arrives.
+
+The inversion of a slot runs during the last symbol of the slot before it, with that
+slot's active configuration. So v_fix, V_INIT, V_MIN, S_MIN and MU_MIN written for slot
+k take effect at the inversion of slot k+1, while MOD and syms_per_slot take effect in
+slot k itself.
+
+Software can rely on one rule. A configuration written before the first beat of a slot's
+first symbol is taken is active for that slot. A write after that beat applies from that
+slot or the next, and the order is free.
+
+Status
+------
+
+STATUS, SYM_COUNT, SLOT_COUNT and the ERROR set bits return to hclk by the same kind of
+handshake, repeated continuously. A read returns values at most 20 hclk cycles old.
+While the core is in reset no status is sent, so the registers keep the last status from
+before the reset. They show the core's reset state (STATUS, SYM_COUNT and SLOT_COUNT 0)
+within 20 hclk cycles after the core leaves reset. Error events between two status
+transfers are collected in core_clk, so no event is lost, and the hclk side ORs them into
+ERROR.
+
+
+Resets
+======
+
+At power-up both resets must be low together for at least four hclk cycles, so that
+both sides of each crossing start from known states. After that each reset can be
+asserted alone, in mid-traffic. No port accepts or offers a transfer while the logic
+behind it is in reset.
+
+Core reset
+----------
+
+``core_rst_n`` is asserted asynchronously. It is released through a two-flop
+synchronizer, so the core leaves reset on the second core_clk rising edge after the pin
+rises (the third if the pin rises within the synchronizer's setup window).
+
+A core reset alone returns every core_clk register to reset. Both symbol banks and the
+output queue are emptied, the Gram and inverse buffers are marked empty, and the next
+Gram slot goes to buffer 0. Symbols, Gram slots and output beats in flight are lost. The
+register file keeps its values, but the counts and STATUS that the core returns start
+again from 0, and ERROR keeps its bits. After the release the core asks for the
+configuration. It produces nothing until the configuration has arrived, and the first
+slot is inverted with V_INIT.
+
+AHB reset
+---------
+
+``ahb_hresetn`` is released synchronously to hclk. An AHB reset alone returns every
+register to its reset value, clears ERROR and the status copies, and sends the reset
+configuration to the core. There it becomes active at the next slot start, or at once
+if the core has none. The core keeps processing, and the status copies are refilled by
+the next status transfer. Error events that reach the hclk side while ``ahb_hresetn`` is
+low are lost.
+
+Outputs during and after reset
+------------------------------
+
+=================== ==================================== ================================== ==========================
+output              during core reset                    first cycle after core reset       during and after AHB reset
+=================== ==================================== ================================== ==========================
+``mf_ready``        0 from the fall of ``core_rst_n``    1                                  unchanged
+``gram_ready``      0 from the fall of ``core_rst_n``    1                                  unchanged
+``out_valid``       0 from the fall of ``core_rst_n``    0, until the first beat is ready   unchanged
+``out_header``      0 from the first core_clk edge       0                                  unchanged
+``out_last``        0 from the first core_clk edge       0                                  unchanged
+``out_data``        no meaning                           no meaning                         unchanged
+``pt_out_valid``    0 from the first core_clk edge       0, then ``pt_in_valid`` two        unchanged
+                                                         cycles late
+``pt_out_data``     keeps flowing, two cycles late       keeps flowing                      unchanged
+``ahb_hrdata``      unchanged                            unchanged                          ID from the first hclk edge
+``ahb_hreadyout``   1                                    1                                  1
+``ahb_hresp``       0                                    0                                  0
+``scan_out``        0 in the RTL                         0 in the RTL                       0 in the RTL
+=================== ==================================== ================================== ==========================
+
+A core reset drops ``pt_out_valid``. Valid beats in the two stages when the reset is
+asserted, and those at ``pt_in`` at a core_clk edge while the core is in reset, are lost.
+A beat at ``pt_in`` in the first cycle after the release leaves ``pt_out`` two cycles
+later as usual. The data path of the bus has no reset.
+
+First access after a reset
+--------------------------
+
+* After a core reset, ``mf_ready`` and ``gram_ready`` rise after the second core_clk
+  edge that follows the rise of ``core_rst_n``, so a beat offered then is taken at the
+  third edge. It is the first beat of a symbol or Gram slot and goes to bank 0 or
+  buffer 0.
+* After an AHB reset, an address phase in the first hclk cycle in which
+  ``ahb_hresetn`` is 1 is taken, and its data phase completes as usual. A write to a
+  configuration register then lands before the first transfer, which carries it, so the
+  written value wins.
+
+
+Where requests meet
+===================
+
+================================================ ===========================================================
+case                                             outcome
+================================================ ===========================================================
+W1C write of an ERROR bit in the cycle in which  the bit stays set
+the core's status sets it
+W1C write of an ERROR bit that is 0              no effect
+configuration written during a transfer          the next transfer carries the newest values
+configuration written while the core runs a slot active from the next slot start, never within the slot
+configuration arriving as a slot starts          applies to that slot or the next, the order is free
+write to ID, STATUS, SYM_COUNT or SLOT_COUNT     ignored
+a Gram slot start while its buffer is held       the beat waits with ``gram_ready`` at 0 until the symbol
+                                                 stream starts the next slot
+``mf_sym_start`` in mid-symbol                   the symbol restarts at subcarrier 0 in the same bank, ERROR
+                                                 bit 0 is set
+a beat without ``mf_sym_start`` at count 0       taken as subcarrier 0 of a new symbol, ERROR bit 0 is set
+``mf_slot_start`` on a beat that starts no       ignored
+symbol
+``gram_slot_start`` missing at RB 0              a new slot starts in the other buffer, ERROR bit 1 is set
+``gram_slot_start`` at any other beat            the slot restarts in the same buffer, ERROR bit 1 is set
+broadcast, engine and Gram loader on one matrix  broadcast first, then engine, then loader. The loader's
+macro in one cycle                               beat waits, ``gram_ready`` falls
+slot with fewer or more symbols than             processed as it comes, ERROR bit 2 is set (see ERROR)
+syms_per_slot
+core reset during an AHB transfer                the AHB transfer completes, its configuration is sent when
+                                                 the core asks after its reset
+AHB reset during a configuration transfer        the core may take the word in flight once more, and the
+                                                 reset values (or newer writes) follow within 10 hclk
+                                                 cycles of the release
+================================================ ===========================================================
+
+
+Scan
+====
+
+In the shift mode both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1.
+``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it. Chains 0 to 6 hold core_clk
+flops and chain 7 the hclk flops. ``scan_mode`` = 1 makes the core reset follow the pin
+``core_rst_n`` directly. ``scan_en`` also opens every clock gate. In the functional mode
+``scan_en`` and ``scan_mode`` are 0.

@@ -1,0 +1,1036 @@
+=========================
+Fathom-SIC specification
+=========================
+
+Fathom-SIC equalizes one slice of 192 subcarriers of a massive-MIMO uplink carrier.
+For every subcarrier of every symbol it takes the matched-filter vector of eight
+layers, cancels the other layers with soft symbols through the Gram matrix, filters
+the residual with a regularized inverse, and refines the soft symbols over three
+sweeps. The unbiased estimates and a per-layer SINR go to the demapper. A chip carries
+36 instances, 18 for each 100 MHz carrier.
+
+The inverse is computed once per resource block (RB, 12 subcarriers) and slot by one
+shared engine. Four lanes work on four subcarriers of the same RB in lock step, so one
+matrix entry read per cycle serves all of them. The block is built in ASAP7 with one
+core clock of 900 ps at the slow corner (1.11 GHz, SS, 0.63 V, 100 C). It has about
+50,000 cells and 17 SRAM macros and is hardened flat as one level named ``fathom_sic``.
+
+What is seen at the ports and registers is specified in the Fathom-SIC interface
+document. The integration notes cover pins, power feed and hand-off views.
+
+
+Algorithm
+=========
+
+Regularized inverse
+-------------------
+
+For each RB and slot the engine forms
+
+.. math::
+
+   A = v\,G + s\,I
+
+where :math:`G` is the RB's 8x8 Gram matrix, :math:`s` its noise variance and
+:math:`v` its average residual variance. It then computes :math:`B = A^{-1}` in three
+steps:
+
+* triangular factor :math:`A = L L^H`, with a real positive diagonal,
+* triangular inverse :math:`M = L^{-1}`,
+* multiply-back :math:`B = M^H M`.
+
+This is the route of the reference paper on QR (modified Gram-Schmidt) matrix
+inversion for MIMO MMSE detection (section III.C for the three steps and section IV for
+their hardware). The paper decomposes the channel as :math:`QR`, inverts the triangular
+:math:`R` and multiplies back. We start from the Gram matrix instead of the channel.
+Because :math:`A = v\,\bar H^H \bar H` for the channel extended by
+:math:`\sqrt{s/v}\,I`, our :math:`L^H` is the :math:`R` factor of the QR decomposition
+of the regularized channel, and it is found column by column:
+
+.. math::
+
+   L_{ii} = \sqrt{d_i}, \qquad d_i = A_{ii} - \sum_{k<i} |L_{ik}|^2
+
+   L_{ji} = \Big(A_{ji} - \sum_{k<i} L_{jk}\,\overline{L_{ik}}\Big)\,\frac{1}{L_{ii}}, \qquad j > i
+
+The paper uses a square root and a divider for each norm. We use one reciprocal square
+root per column, which gives :math:`1/L_{ii}` directly (``sic_rsqrt``), and
+:math:`L_{ii} = d_i \cdot d_i^{-1/2}`. The triangular inverse is
+
+.. math::
+
+   M_{ii} = \frac{1}{L_{ii}}, \qquad
+   M_{ji} = -\frac{1}{L_{jj}} \sum_{k=i}^{j-1} L_{jk}\,M_{ki}, \qquad j > i
+
+and the multiply-back uses :math:`M` itself in place of the paper's :math:`Q^H`:
+
+.. math::
+
+   B_{ij} = \sum_{k \ge \max(i,j)} \overline{M_{ki}}\,M_{kj}
+
+:math:`B` is Hermitian, so the engine computes and stores only its lower triangle.
+
+Gain and noise terms
+--------------------
+
+From the diagonal and the row norms of :math:`B` the engine also delivers, per layer
+:math:`i`,
+
+.. math::
+
+   \mu_i = 1 - s\,B_{ii}
+
+   a_i = s^2 \Big(\sum_j |B_{ij}|^2 - B_{ii}^2\Big)
+
+   b_i = s\,v\,\Big(B_{ii} - s \sum_j |B_{ij}|^2\Big)
+
+together with :math:`1/\mu_i`, :math:`a'_i = a_i/\mu_i^2`, :math:`b'_i = b_i/\mu_i^2`
+and the scaled filter :math:`B' = v\,B`. The row norms cost 64 more complex MACs per RB.
+
+These terms follow from the filter. With the prior error :math:`e = x - \bar x` of
+variance :math:`v` per layer, the filter output is
+:math:`z = v B r = (I - sB)\,e + v B n'`, because :math:`vBG = I - sB`. The diagonal of
+:math:`I - sB` is the gain :math:`\mu`. Its off-diagonal terms carry the other layers'
+residual interference, which gives :math:`a` and scales with the sweep's own prior
+variance. The noise through the filter gives :math:`b`.
+
+Sweeps
+------
+
+Per subcarrier and sweep :math:`t` (1, 2, 3) a lane computes the residual and the
+filter output
+
+.. math::
+
+   r = y - G\,\bar x, \qquad z = v\,B\,r = B'\,r
+
+where :math:`\bar x` holds the soft means of sweep :math:`t-1` (zero in sweep 1). The
+soft-symbol estimator forms the unbiased estimate and its noise variance per layer
+
+.. math::
+
+   \hat x_i = \bar x_i + \frac{z_i}{\mu_i}, \qquad
+   \sigma_i^2 = \frac{v_t\,a_i + b_i}{\mu_i^2} = v_t\,a'_i + b'_i
+
+with :math:`v_t = 1` in sweep 1 and, after that, the previous sweep's mean soft variance
+over the symbol (all subcarriers and layers). When :math:`v_t = v` the noise variance
+reduces to :math:`v\,(1-\mu_i)/\mu_i`.
+
+The estimator then computes the soft mean and soft variance of the layer's
+constellation (QPSK, 16-, 64- or 256-QAM, set per layer in register MOD). After the
+third sweep the unbiased estimates go out, with :math:`\mathrm{SINR} = 1/\sigma_i^2` of
+the third sweep per layer and RB.
+
+Residual variance
+-----------------
+
+:math:`v` for slot :math:`k` is, per RB, the mean of the variances that the sweeps of
+slot :math:`k-1` cancelled with (1 in sweep 1), over the three sweeps, the RB's 12
+subcarriers, its 8 layers and every symbol of slot :math:`k-1` but its last. The last
+symbol is left out because the engine inverts slot :math:`k` during it. In the first
+slot after a core reset, in every slot while CTRL.v_fix is 1, and while the estimator
+holds no value yet, :math:`v` is register V_INIT.
+
+Because the inverse of slot :math:`k` is made during the last symbol of slot
+:math:`k-1`, its clamps and its choice of :math:`v` (V_INIT, v_fix, V_MIN, S_MIN and
+MU_MIN) come from the configuration active in slot :math:`k-1`. All 16 RBs of a slot use
+the same values, however late its Gram arrives. The estimator in slot :math:`k` uses slot
+:math:`k`'s MOD and syms_per_slot.
+
+Clamps
+------
+
+A singular or noiseless RB must give saturated but defined results. The engine applies:
+
+* :math:`v \ge` V_MIN and :math:`s \ge` S_MIN, and both at least one LSB, before
+  :math:`A` is formed,
+* a floor above zero on the input of the reciprocal square root (the pivot at
+  :math:`2^{-22}` of the normalized matrix),
+* :math:`\mathrm{MU\_MIN} \le \mu_i \le 1 - 2^{-15}`,
+* :math:`b_i \ge 0`,
+* saturation of :math:`1/\mu`, :math:`a'` and :math:`b'` at the top of their formats.
+
+The model tests check that the output's mean squared error falls over the three sweeps
+on a correlated pair of layers, and on Rayleigh channels in the second slot at each
+constellation's working SNR (10, 16, 22 and 28 dB for QPSK to 256-QAM). In the first
+slot, with :math:`v` = 1, it stays within 0.1 dB, and it does not rise without
+interference or at high SNR. Below the working SNR the estimate is weaker. At 10 dB the
+first slot's error for 16-, 64- and 256-QAM rises by 0.2 to 0.3 dB over the sweeps,
+because the two-point posterior is far from exact there.
+
+
+Numeric formats
+===============
+
+Every quantity that crosses a unit boundary has one fixed-point format. The reference
+model is bit-exact to the RTL.
+
+========================= ================================== =========================
+quantity                  format                             real value
+========================= ================================== =========================
+y (input)                 16-bit signed I, Q                 code / 2^12
+G (Gram)                  16-bit signed I, Q                 code / 2^12
+s (noise variance)        16-bit unsigned                    code / 2^15
+v, V_INIT, V_MIN, S_MIN,  16-bit unsigned                    code / 2^15
+MU_MIN
+G at the lanes            14-bit mantissa, e_G in 0..2 per   m * 2^e_G / 2^12
+                          RB
+B' = v*B at the lanes     14-bit mantissa, e_B in -16..15    m * 2^(e_B - 12)
+                          per RB
+soft mean                 8-bit signed I, Q                  code / 2^6
+soft variance             5-bit code                         see the estimator
+residual r                12-bit signed I, Q                 code / 2^8
+lane accumulator          30-bit signed I, Q
+filter output z_raw       30-bit signed I, Q                 z_raw * 2^(e_B - 20)
+1/mu                      16-bit unsigned                    code / 2^11
+a', b', noise variance    16-bit unsigned                    code / 2^14
+unbiased estimate         10-bit signed I, Q                 code / 2^8
+SINR                      16-bit unsigned                    code / 2^4
+========================= ================================== =========================
+
+Lane arithmetic
+---------------
+
+The Gram loader picks an exponent for each RB as the RB streams in. :math:`e_G` is 0 if
+every I and Q code of the RB lies in [-8192, 8191], else 1 if every code lies in
+[-16384, 16381], else 2. The broadcast converts each code :math:`c` to
+
+.. math::
+
+   m = \mathrm{sat}_{14}\big((c + h) \gg e_G\big), \qquad h = 2^{e_G - 1} \text{ for } e_G > 0, \; h = 0 \text{ otherwise}
+
+with an arithmetic shift. Saturation is always applied, because a code of 16382 or
+16383 with :math:`e_G = 1` rounds to 8192.
+
+Cancel, for each row :math:`i` with :math:`j` running 0 to 7:
+
+.. math::
+
+   \mathrm{acc}_i = (y_i \ll 6) - \sum_j \big(m_G(i,j)\,\bar x_j\big) \ll e_G
+
+in complex 30-bit arithmetic with exact 14 x 8-bit products. The residual is
+:math:`r_i = \mathrm{sat}_{12}\big((\mathrm{acc}_i + 2^9) \gg 10\big)` for I and Q
+apart.
+
+Filter, for each row :math:`i`:
+
+.. math::
+
+   z_{\mathrm{raw},i} = \sum_j m_{B'}(i,j)\,r_j
+
+where the entry for :math:`j > i` is the conjugate of the stored :math:`(j, i)`. The
+filter neither rounds nor saturates, because 8 products of 14 x 12 bits cannot
+overflow 30 bits. In sweep 1 every :math:`\bar x_j` is 0.
+
+Inversion engine
+----------------
+
+The engine has one complex MAC with exact 17 x 17-bit products summed in a 48-bit
+accumulator. Every result leaves the accumulator through one extract step, which is an
+arithmetic shift right by -16 to 47 bits (a negative shift is a left shift), rounding
+half up, and a clamp to the result's range. Shifts computed from exponents are limited
+to the same range.
+
+The reciprocal square root floors its input :math:`d` at 1 and normalizes it by an even
+shift :math:`u` into :math:`[2^{14}, 2^{16})`. It returns the largest
+:math:`r \le 65535` with :math:`r^2 d_n \le 2^{46}`, found exactly, one bit a cycle in
+19 cycles, so that :math:`1/\sqrt d \approx r \cdot 2^{-23-u/2}`.
+
+Per RB the engine runs these steps, with its matrices in the 64-word scratch:
+
+#. Clamps. :math:`s_c = \max(s, \mathrm{S\_MIN}, 1)` and
+   :math:`v_c = \max(v, \mathrm{V\_MIN}, 1)`, so zero values and zero minimums are
+   defined.
+#. Regularize. :math:`A = v_c G + s_c I` in units of :math:`2^{-27}`. A block exponent
+   :math:`e_A = \max(\mathrm{bitlen}(\max_i A_{ii}) - 27, -14)` brings the largest
+   diagonal into [1/2, 1). Off-diagonal entries are kept as 14-bit Q0.13 (clamped at
+   ±8191) and the diagonal as 16-bit Q0.16.
+#. Factor, by columns in place. Operands are the 14-bit codes as Q0.15 and sums are in
+   units of :math:`2^{-30}`. The pivot :math:`d_j` is floored at 256 (:math:`2^{-22}`),
+   which is the floor of the reciprocal square-root input. :math:`(r_j, u_j) =
+   \mathrm{rsqrt}(d_j)` gives :math:`1/L_{jj} = r_j \cdot 2^{-8-u_j/2}`, and
+   :math:`L_{ij} = \mathrm{ext}(\mathrm{ext}(\Sigma, 8 + u_j/2) \cdot r_j, 17)` as 14-bit
+   Q0.13. The diagonal word keeps :math:`u_j/2` and :math:`r_j`.
+#. Scalars. :math:`\sqrt v = \mathrm{ext}(v_c\,r_v, 14 + u_v)` with
+   :math:`(r_v, u_v) = \mathrm{rsqrt}(2 v_c)`, and :math:`\sigma = s/v` as a 16-bit
+   mantissa with its own exponent.
+#. Triangular inverse, scaled by :math:`\sqrt v` so that :math:`B' = vB` comes out
+   directly. Its diagonal is :math:`\rho_j = \sqrt v / L_{jj}` with one block exponent
+   :math:`e_L = u_v/2 - \min_j(u_j)/2 + 9` for the triangle, which puts the largest
+   :math:`\rho` in :math:`[2^{12}, 2^{14})` and leaves 2 to 8 times headroom in 14 bits
+   for the growth of the off-diagonal entries. Row by row in place,
+   :math:`M'_{ij} = \mathrm{ext}(-\mathrm{ext}(\Sigma_k L_{ik} M'_{kj}, 8 + u_i/2) \cdot
+   r_i, 17)`.
+#. Multiply-back. :math:`e_B = \mathrm{clamp}(\mathrm{bitlen}(\max \text{diagonal sum})
+   - 31 - e_A + 2e_L, -16, 15)`, taken from the largest diagonal of :math:`B'`, which
+   bounds every off-diagonal entry. The mantissas are
+   :math:`m_{ij} = \mathrm{ext}(\Sigma_k \overline{M'_{ki}} M'_{kj}, 18 + e_A + e_B -
+   2e_L)`, clamped at ±8191.
+#. Per-layer terms, from the stored mantissas that the lanes use.
+   :math:`x = s B_{kk}` (Q0.16), :math:`\mu = \mathrm{clamp}(1 - x, \mathrm{MU\_MIN},
+   1 - 2^{-15})`, :math:`1/\mu = \mathrm{ext}(r^2, 19 + u)` from
+   :math:`(r, u) = \mathrm{rsqrt}(\mu)`, in Q5.11. With the off-row energy
+   :math:`O_k = \sum_{j \ne k} |m_{kj}|^2`, :math:`a = \sigma^2 O_k` and
+   :math:`a' = a\,(1/\mu)^2`. Then :math:`b/v = x - x^2 - a`, clamped at 0, and
+   :math:`b' = v\,(b/v)\,(1/\mu)^2`. :math:`a'` and :math:`b'` are Q2.14 and saturate at
+   0xFFFF.
+
+The engine's unit bench (``tb/unit/sic_inverse_tb.sv``) checks the RTL bit for bit
+against the model on 208 RBs, and measured 1,235 cycles an RB with every store cycle
+granted (1,236 at worst), within the budget of 1,344. The breakdown below was measured
+on the version before the store request register, which added one cycle, at 1,234 cycles
+in all:
+
+=========================== ======
+step                        cycles
+=========================== ======
+forming A                   72
+factor                      349
+sqrt(v), sigma, rho         31
+triangular inverse          233
+multiply-back               219
+per-layer terms             309
+final words                 20
+=========================== ======
+
+Accuracy is set by the 14-bit storage of :math:`A` and :math:`L` in the 64x28 scratch,
+so the error grows as cond(:math:`A`) :math:`\cdot 2^{-13}`. A comparison of the model
+with a floating-point inverse over 1,200 random RBs (half random Hermitian matrices with
+condition numbers 1 to :math:`10^4`, half channel Grams) gave:
+
+====================== ========================================= ==================
+condition number of A  max error of B' / max abs B' (median,     significant bits
+                       99th percentile, max)                     (median)
+====================== ========================================= ==================
+1 to 10                4.6e-4, 7.7e-4, 1.1e-3                    11.1
+10 to 100              9.3e-4, 2.9e-3, 6.4e-3                    10.1
+100 to 1,000           4.2e-3, 1.4e-2, 1.5e-2                    7.9
+1,000 to 10,000        2.0e-2 (3 cases)                          5.7
+====================== ========================================= ==================
+
+For the design review's case OP-2 (G = I, s = 0.01, v = 0.005) the model gives
+mu = 0.3335 and an SINR of 100.5 against 1/s = 99.9.
+
+
+Soft-symbol estimator
+---------------------
+
+The estimator works on integers throughout, and every right shift rounds half up (add
+half, then floor) unless said otherwise. Its constants are computed from real values by
+one table generator, which also writes the RTL's tables.
+
+Per RB, layer and sweep, when the RB's terms arrive, it forms the noise variance and its
+reciprocal:
+
+* :math:`n_v = \min(\mathtt{0xFFFF}, \max(1, ((v_t\,a' + 2^{14}) \gg 15) + b'))`, in
+  Q2.14, with :math:`v_t` in Q1.15,
+* :math:`p` is the position of the leading one of :math:`n_v`, and the reciprocal seed
+  is :math:`R = \mathrm{RECIP}[(n_v \ll (15-p))_{14:7}]` with
+  :math:`\mathrm{RECIP}[i] = \mathrm{round}(2^{24}/(256.5 + i))`, so that
+  :math:`1/n_v = R \cdot 2^{-2-p}` within :math:`2^{-9}`,
+* the SINR code is 0xFFFF for :math:`p < 2`, :math:`R` for :math:`p = 2`, and
+  :math:`\min(\mathtt{0xFFFF}, R \gg (p - 2))` above, so that the real SINR is code / 16,
+* the posterior gain :math:`2d^2/n_v` as a 12-bit mantissa and a right shift.
+  :math:`P = R \cdot \mathrm{KD} + 2^{14}`, :math:`h = P \gg 27`,
+  mantissa :math:`C = P \gg (15 + h)` and shift :math:`S = p + \mathrm{KX} + 3 - h`.
+
+For each real dimension (I and Q) of each lane's result:
+
+* :math:`Z = \mathrm{sat}_{18}(z_{\mathrm{raw}} \cdot 2^{e_B - 5})` in Q3.15 (left shifts
+  saturate, right shifts round),
+* :math:`X = \mathrm{sat}_{14}(64\,\bar x + ((Z \cdot (1/\mu) + 2^{13}) \gg 14))`, the
+  unbiased estimate in Q1.12,
+* the output estimate is :math:`\mathrm{sat}_{10}((X + 8) \gg 4)`, Q1.8,
+* :math:`U = (X \cdot \mathrm{INV\_D} + 2^{11}) \gg 12`, the estimate in units of the
+  point spacing, Q5.10,
+* the nearest even point :math:`m = 2k` with
+  :math:`k = \mathrm{clip}((U + 1024) \gg 11, \pm(L/2 - 1))` for :math:`L` levels a
+  dimension (2, 4, 8, 16), and the offset :math:`f = \mathrm{clip}(U - 2048k, -4096, 4095)`,
+* the table index :math:`I = \min(255, (|f| \cdot C + 2^{S-1}) \gg S)`, which is
+  :math:`32\,|2d^2(u - m)/n_v|` rounded,
+* :math:`t = \mathrm{sign}(f)\,\mathrm{TANH}[I]` and :math:`\mathrm{SECH2}[I]`, with
+  :math:`\mathrm{TANH}[i] = \mathrm{round}(256\tanh(i/32))` and
+  :math:`\mathrm{SECH2}[i] = \min(65535, \mathrm{round}(65536/\cosh^2(i/32)))`,
+* the soft mean :math:`((512k + t) \cdot \mathrm{D\_Q14} + 2^{15}) \gg 16` in Q1.6. Its
+  magnitude stays at or below 74, so it needs no saturation.
+
+This is the posterior on the two points of the layer's PAM constellation nearest the
+estimate, with QAM normalized to unit energy and point spacing :math:`2d`. With
+:math:`n_v` per complex symbol the two neighbours have a log-likelihood ratio of
+:math:`4d^2(u-m)/n_v`, so the mean is :math:`d\,(m + \tanh(2d^2(u - m)/n_v))` and the
+variance :math:`d^2(1 - t^2)`. It is exact for QPSK and an approximation for the larger
+constellations.
+
+The layer's soft variance is
+:math:`V = ((\mathrm{SECH2}_I + \mathrm{SECH2}_Q) \cdot \mathrm{KD}) \gg (\mathrm{KX} + 8)`
+in Q0.20, without rounding. It is stored as a 5-bit code on a half-octave scale. The
+code is the number of thresholds :math:`T_j = \mathrm{round}(2^{20 + (j - 31.5)/2})`,
+j = 1 to 31, that :math:`V` reaches, and code :math:`c \ge 1` decodes to
+:math:`\mathrm{round}(2^{15 + (c - 31)/2})` in Q1.15 (code 31 is 1.0, code 0 is 0).
+
+=========== ====== ====== ====== ======
+constant    QPSK   16-QAM 64-QAM 256-QAM
+=========== ====== ====== ====== ======
+d^2         1/2    1/10   1/42   1/170
+INV_D       1448   3238   6636   13351
+D_Q14       11585  5181   2528   1257
+KD          2048   3277   3121   3084
+KX          0      3      5      7
+=========== ====== ====== ====== ======
+
+:math:`\mathrm{INV\_D} = \mathrm{round}(1024/d)`, :math:`\mathrm{D\_Q14} =
+\mathrm{round}(16384\,d)`, and :math:`2d^2 = \mathrm{KD} \cdot 2^{-11-\mathrm{KX}}`.
+
+:math:`v_t` is 1.0 (0x8000) in sweep 1. In sweeps 2 and 3 it is
+:math:`(((\Sigma \gg 10) \cdot 21845) + 2^{14}) \gg 15`, where :math:`\Sigma` (26 bits)
+is the sum of the decoded variance codes of the previous sweep's 1,536 results. That is
+their mean within one LSB.
+
+The estimator also keeps the residual variance for the next slot, per RB:
+
+* a symbol is counted when its sweep 1 starts with index + 2 <= syms_per_slot and fewer
+  than 31 symbols are counted, and sweep 1 of a slot's first symbol clears the sums,
+* in sweeps 1 and 2 of a counted symbol every decoded code of the RB is added to the
+  RB's 28-bit sum, since these are the variances that sweeps 2 and 3 cancel with,
+* at the start of sweep 3 of the last counted symbol the mean over :math:`n` counted
+  symbols is :math:`\max(\mathrm{V\_MIN}, ((\Sigma_{rb} + 3n \cdot 2^{20}) \cdot K_n +
+  2^{28}) \gg 29)` with :math:`K_n = \mathrm{round}(2^{29}/(288n))`. The term
+  :math:`3n \cdot 2^{20}` is sweep 1's variance of 1.0 over the RB's 96 entries,
+* at the start of sweep 1 of the slot's last symbol the held value for the engine takes
+  these means. In a slot with no counted symbol (syms_per_slot = 1) it takes
+  :math:`\max(1.0, \mathrm{V\_MIN})`, because the estimator does not see V_INIT.
+
+After reset the held value is 1.0 and marked not valid, and the engine then uses V_INIT.
+
+
+Schedule and throughput
+=======================
+
+All lanes work on the same RB in lock step. Subcarrier :math:`12b + 4j + l` of RB
+:math:`b` goes to lane :math:`l` in pass :math:`j` (0, 1, 2), so the four lanes finish
+four neighbouring subcarriers together. Each sweep runs over the whole symbol, RB 0 to
+15. The estimator's latency is therefore hidden, and each lane's soft-symbol store holds
+the symbol's 48 x 8 entries between sweeps.
+
+A pass is one subcarrier per lane in one sweep. It cancels with 64 Gram entries and
+filters with 64 entries of :math:`B'`, one entry per cycle to all lanes.
+
+=========================================== ==================================
+step                                        cycles (plan)
+=========================================== ==================================
+cancel, 64 complex MACs                     64
+filter, 64 complex MACs                     64
+pipeline fill, phase change, margin         21
+a pass                                      149
+one subcarrier, three sweeps, per lane      448
+one RB, three subcarriers per lane          1,344
+one symbol, 16 RBs                          21,504 (19.4 us at 1.11 GHz)
+symbol period, 35.7 us                      39,627
+=========================================== ==================================
+
+The plan is 112 cycles a subcarrier. The sequencer as built issues the 128 MAC slots of
+a pass back to back and overlaps the pipeline fill with the next pass, so a symbol takes
+3 x 16 x 3 x 128 = 18,432 issue cycles and 5 cycles of hand-over between symbols, one
+more at a slot start.
+
+The bench's workload run measures the sustained rate as ``FIGURE symbol_cycles N``
+(cycles per symbol in steady state, with input always offered), and the specification's
+bound is one symbol period, 39,627 cycles. The run ``test=workload`` measured 18,437
+cycles a symbol, 47% of the bound and 86% of the plan's 21,504. The first symbol after a
+reset takes about 36,000 cycles, because its first sweep waits for the engine RB by
+RB.
+
+The engine's budget is 1,344 cycles an RB when it gets every store cycle it asks for,
+and its unit bench measured 1,235 (1,236 at worst). It starts about 30 cycles into the
+last symbol of a slot and must finish RB :math:`b` before the lanes reach RB :math:`b`
+in sweep 1 of the next slot's first symbol, 18,438 + 384 :math:`b` cycles after that
+symbol's start. RB :math:`b` is ready after 30 + 1,235 (:math:`b` + 1) cycles, which is
+earlier for every RB (RB 15 after 19,790 cycles against 24,198), so the lanes do not
+wait for the engine in steady state. The last RBs of a slot are inverted after the next
+slot has started, which the configuration rule of the section Residual variance allows
+for.
+
+Lane count
+----------
+
+The lane count is the top parameter ``LANES``, set to 4, and only 4 is built. The soft
+store bounds it from below. A lane holds its subcarriers' entries for the whole symbol,
+and at 21 bits an entry three fit a 64-bit word. Four lanes need
+48 x 8 / 3 = 128 words, which fills the 128-word register file exactly. Three lanes
+would need 64 x 8 / 3 = 171 words. They would also take about 26 us a symbol (four
+passes an RB), which fits the period, but the store does not fit.
+
+Five lanes gain nothing. An RB has 12 subcarriers, which five lanes still cover in three
+passes, so a fifth of the lane slots of each RB stay idle and the rate is that of four
+lanes. If trial synthesis lands far from 50,000 cells, the planned size is corrected,
+never padded or cut.
+
+
+Units
+=====
+
+================== ======================= ============================================== ========== ==========
+unit               module                  job                                            cells      flops
+                                                                                          (plan)     (first
+                                                                                                     synthesis)
+================== ======================= ============================================== ========== ==========
+input buffer       ``sic_input``           mf skid register, packing of beats into lane   3,000      1,604
+                                           words, ping-pong per symbol
+Gram loader        ``sic_gram_load``       gram skid register, Gram words into the        2,500      914
+                                           slot's buffer, s and e_G per RB, valid bits
+matrix store       ``sic_matrix_store``    four 256x128 macros and their port priority
+inversion engine   ``sic_inverse``,        regularize, factor, triangular inverse,        7,000      2,167
+                   ``sic_rsqrt``           multiply-back, gain and noise terms
+broadcast          ``sic_broadcast``       read schedule of G and B', conjugation,        1,500      762
+                                           exponent, two register stages to the lanes
+lane (x4)          ``sic_lane``,           complex MAC, 30-bit accumulators, residual     4 x 5,500  4 x 769
+                   ``sic_cmac``            registers, soft-symbol store
+estimator          ``sic_soft``            gain, soft mean and variance, v accumulation   5,000      3,334
+output             ``sic_output``          subcarrier order, SINR header beats, output    3,000      952
+                                           register
+sequencer          ``sic_seq``             slot, symbol, RB, sweep and phase, ready       1,500      67
+                                           flags
+registers          ``sic_regs``            AHB-Lite slave, register file, crossings       2,000      593
+pass-through       ``sic_pt_stage`` (x2)   the neighbour's 513-bit bus, one stage at      1,100      2 x 513
+                                           each end
+================== ======================= ============================================== ========== ==========
+
+Flops are counted by register name in the flat netlist of the first synthesis, which
+loses the hierarchy of the combinational cells. The whole netlist has 90,079 standard
+cells against the plan's 50,000. The largest excesses are the lanes, whose 14 x 12-bit
+complex product alone needs about 700 adder cells, and the engine, whose 17 x 17-bit
+complex MAC is about half of its cells.
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``sic_sram_256x64``,
+``sic_sram_256x128``, ``sic_rf_128x64``, ``sic_sram_64x28``, ``sic_clock_gate``,
+``sic_sync``, ``sic_reset_sync``). The lane's multiplier is split over two register
+stages. The accumulator loop then holds only the clear mux and the 30-bit add, which
+closes in one cycle and cannot be pipelined away.
+
+
+Memories
+========
+
+=================== ====================== ===== ============= ======= ==============================================
+use                 kit macro              count size (um)     words   content
+=================== ====================== ===== ============= ======= ==============================================
+input ping-pong     fakeram_256x64         8     16.72 x 42.0  192 of  48 subcarriers x 4 words of two layers
+                                                               256
+Gram, two slots     fakeram_256x128        2     16.72 x 84.0  256     16 RBs x 16 words of four entries
+inverse, two slots  fakeram_256x128        2     16.72 x 84.0  256     16 RBs x 16 words, 13 of them used
+soft symbols        fakeregfile_128x64     4     8.36 x 33.6   128     48 x 8 entries of 21 bits, three a word
+scratch             fakeram7_64x28         1     14.63 x 6.0   64      L and its inverse in place, 14-bit I and Q
+=================== ====================== ===== ============= ======= ==============================================
+
+Macro area is 12,447 um2. Every macro has a behavioural model of our own with the LEF's
+pins, because the kit's models are missing, have other ports, or OR their writes. A
+write stores the word, a read returns the word in the next cycle, and a read of the
+register file's address being written returns the old data. The kit's views are typical
+only, so every figure that rests on them is an estimate.
+
+Word layouts
+------------
+
+Input buffer of lane :math:`l`, banks 0 and 1. Subcarrier :math:`n` of a symbol goes to
+lane :math:`n \,\mathrm{mod}\, 4` with lane index :math:`q = n \gg 2` (0 to 47). Word
+:math:`4q + w` (w = 0 to 3) holds ``mf_data[64w +: 64]``, which is layer 2w in bits 31:0
+and layer 2w+1 in bits 63:32, each with I in the low and Q in the high 16 bits. In RB
+:math:`b` and pass :math:`j` the lane works on :math:`q = 3b + j`.
+
+Gram buffer :math:`p` (slot parity). Word :math:`16\,rb + w` is the Gram stream's
+matrix word :math:`w`, which holds row :math:`w \gg 1`, columns :math:`4(w \,\&\, 1)`
+to :math:`4(w \,\&\, 1) + 3`, entry :math:`c` in bits :math:`[32c +: 32]` (Q3.12).
+
+Inverse buffer :math:`p`, word :math:`16\,rb + w`:
+
+========= ==========================================================================
+word      content
+========= ==========================================================================
+0 to 8    lower triangle of B', row-major. Entry (i, j), j <= i, has index
+          t = i(i+1)/2 + j and lies in word t >> 2 at bits [32(t & 3) +: 32]. The
+          I mantissa is in bits 13:0 and the Q mantissa in bits 29:16, both 14-bit
+          two's complement. Other bits are 0.
+9         1/mu of layer k in bits [16k +: 16], unsigned Q5.11
+10        a' of layer k in bits [16k +: 16], unsigned Q2.14
+11        b' of layer k in bits [16k +: 16], unsigned Q2.14
+12        e_B in bits 4:0, 5-bit two's complement. Other bits are 0.
+13 to 15  written 0
+========= ==========================================================================
+
+Soft-symbol store of each lane. Word :math:`8\,rb + k` (layer :math:`k`) holds the
+entries of the lane's three subcarriers of RB :math:`rb` at bits :math:`[21j +: 21]`
+for pass :math:`j`. An entry is the soft mean I (bits 7:0) and Q (bits 15:8), 8-bit
+two's complement Q1.6, and the variance code (bits 20:16). Bit 63 is unused. The
+estimator writes each entry with a bit mask that covers exactly its 21 bits.
+
+The scratch belongs to the engine alone.
+
+Access schedule
+---------------
+
+The Gram and inverse buffers are ping-pong by slot parity. During slot :math:`k` the
+lanes read Gram[:math:`k \,\mathrm{mod}\, 2`] and inverse[:math:`k \,\mathrm{mod}\, 2`]. The loader writes the
+next Gram slot into the other parity, and during the last symbol of slot :math:`k` the
+engine inverts slot :math:`k+1` into inverse[:math:`(k+1) \,\mathrm{mod}\, 2`], one RB in at most
+1,344 cycles.
+
+The loader's parity follows ``gram_slot_start``. It resets to 1 and toggles on every
+beat that carries the flag, so the first Gram slot after reset goes to parity 0. Each
+parity has a busy flag, set when a Gram slot starts in it and cleared when the sequencer
+releases that parity. The sequencer releases the parity of a slot when the next slot
+starts. A Gram slot start waits while its parity is busy, so the Gram stream runs at
+most one slot ahead of the symbols.
+
+Each buffer has a valid bit per RB, cleared by reset:
+
+* a Gram RB becomes valid when its 17th beat is written, and the valid bits of a parity
+  are cleared when the sequencer releases it and when a new Gram slot starts in it, so
+  that a late Gram slot is never inverted from the words of two slots before,
+* an inverse RB becomes valid when its 16 words are written, and the inverse valid bits
+  of a parity are cleared when the sequencer releases it.
+
+The engine holds a credit of slots it may invert. After reset the credit is 1 and its
+first slot is the first after reset, inverted with V_INIT. The sequencer adds one eight
+cycles after sweep 1 of the symbol with index syms_per_slot - 1 starts. If a slot ends
+before that index, it adds the credit when the next slot starts, so the credit grows by
+exactly one a slot. Slots are inverted in order, slot :math:`n` into parity :math:`n \,\mathrm{mod}\, 2`, RBs
+0 to 15 in order. An RB starts when the credit is above zero, a configuration is active,
+and its Gram RB is valid. The credit falls after RB 15.
+
+The lanes start an RB in a sweep only when its inverse RB is valid.
+
+Each 256x128 macro has one port and three requesters. The priority is fixed per macro:
+
+#. broadcast, always granted,
+#. engine,
+#. loader.
+
+Normally the engine and the loader work on the next parity and the broadcast on the
+current one, so they meet only when the engine reads a Gram RB of the slot that the
+loader is still writing. When a late Gram pushes the engine into the slot that reads its
+buffer, the broadcast keeps the port and the engine takes the free cycles. The loader
+holds ``gram_ready`` low for a beat that cannot be written.
+
+
+Sequencing
+==========
+
+The input buffer fills the bank at its write pointer. After 192 beats the bank is full
+and the write pointer flips. While the bank at the write pointer is full, ``mf_ready``
+is 0, so the input runs at most one symbol ahead of processing.
+
+The sequencer waits for a complete symbol in the input bank at the read pointer. At a
+symbol that began with ``mf_slot_start``, or at the first symbol after reset, it starts a
+new slot. It releases the parity of the slot that just ended (none for the first),
+applies the pending configuration and counts the slot. The symbol index within the slot
+counts from 0.
+
+Each symbol is three sweeps over RBs 0 to 15, three passes an RB. Before each RB the
+broadcast reads inverse words 9 to 12 for the estimator. After the third sweep the
+sequencer releases the input bank, which flips the read pointer.
+
+In the third sweep the sequencer waits at the start of each pass's filter until the
+output has room for the pass, so backpressure on ``out_ready`` slows processing and
+loses nothing.
+
+The engine's credit for the next slot is given eight cycles after sweep 1 of the slot's
+last symbol starts. The estimator updates its held :math:`v` at that sweep start, and the
+engine reads the held value as soon as it has the credit, so the order matters.
+
+The engine latches V_INIT, v_fix, V_MIN, S_MIN and MU_MIN when it receives a slot's
+credit (or when the first configuration arrives after reset) and uses that copy for all
+16 RBs of the slot. That keeps the configuration rule of the section Residual variance
+while the last RBs of a slot are inverted after the next slot has started. At a slot
+start the sequencer applies the new configuration one cycle after any credit it gives
+there, so that the engine copies the old one.
+
+A slot whose symbol count differs from syms_per_slot sets ERROR bit 2, when the next
+slot starts for a short slot and when the first extra symbol starts for a long one. The
+symbol index stops at 31. The engine and the buffers stay paired, because the credit and
+the parity follow slot starts, not the count.
+
+A Gram slot start that comes early, before RB 15 of the slot is complete, restarts the
+slot in its own parity and clears that parity's valid bits. The loader's parity thus
+stays in step with the slot count of the engine and the sequencer. A missing slot start
+at the header of RB 0 is taken as a slot start in the other parity as usual. Both set
+ERROR bit 1.
+
+
+Clocks, resets and modes
+========================
+
+========= ============== ========================== ===============================
+clock     port           period                     source
+========= ============== ========================== ===============================
+core_clk  ``core_clk``   0.9 ns, 10 ns in shift      chip PLL
+hclk      ``hclk``       4 ns, 10 ns in shift        fabric, asynchronous to core_clk
+========= ============== ========================== ===============================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps for both clocks in every mode.
+Hold is also met at the fast corner.
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released through ``sic_reset_sync``, two
+flops with asynchronous clear in core_clk. Every other core register takes the
+synchronizer's output as a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. In scan mode the synchronizer passes the pin through, so the reset is
+controlled from the pin in test.
+
+``ahb_hresetn`` follows AHB. It is released synchronously to hclk, so the hclk logic
+takes it directly as a synchronous reset and can accept a transfer in the first cycle
+after release. It does not enter core_clk. The core side of each crossing is reset by
+the core reset alone.
+
+Clock gates are forced open while reset is asserted (enable = unit enable or reset), and
+resets last at least two cycles, so that every gated register is reset too.
+
+What each reset does alone:
+
+* ``core_rst_n`` returns every core_clk register to reset. Buffers are empty, valid bits
+  and busy flags are cleared, the engine's credit is 1 with its first slot marked first
+  after reset, and the output queue is emptied. Data in flight is lost. ``mf_ready``,
+  ``gram_ready`` and ``out_valid`` are 0 from the moment the pin falls until the release
+  has passed the synchronizer. A transfer is possible in the first cycle after release.
+  The core then asks hclk for the configuration and runs on reset values until it
+  arrives, and no RB is inverted before it does. The register file is unchanged.
+* ``ahb_hresetn`` returns the register file to its reset values and sends them to the
+  core, where they become active at the next slot start, or at once if the core has
+  none. The core keeps processing. An AHB transfer in the first hclk cycle after release
+  is accepted.
+
+The interface document gives the state of every output during and after each reset.
+
+Crossings
+---------
+
+The configuration (CTRL, MOD, V_INIT, V_MIN, S_MIN, MU_MIN, 86 bits together) crosses
+to core_clk as one word with a toggle request and acknowledge. The hclk side starts a
+transfer after every write to one of these registers, after its own reset, and when the
+core asks for one after a core reset. Writes made while a transfer is in flight go with
+the next transfer, so the newest values win. The word lands in a pending register and
+becomes active at the next slot start, or at once while the core has no active
+configuration since its reset. Status returns to hclk by the same kind of handshake,
+repeated continuously.
+
+A reset of one side can withdraw a request that the other side is still taking. Each
+side therefore waits before its first request after its own reset, 8 hclk cycles for the
+configuration and 64 core_clk cycles for the status, which is more than four hclk
+periods at the specified clocks. In reset, the acknowledging side follows the request
+without taking it, so only a request made after the reset is taken. The acknowledge
+flops take their reset value from the synchronized request, so at power-up both resets
+must be low together for at least four hclk cycles. After that each reset can be used
+alone.
+
+Modes and scan
+--------------
+
+The SDC modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
+``scan_en`` and ``scan_mode`` are 1, and every port gets 30% of the period. There are
+eight chains. Chains 0 to 6 hold core_clk flops and chain 7 the hclk flops, so each chain
+stays inside one clock domain. No chain ends on the first stage of a synchronizer, and
+those first stages stay plain flops outside the chains. In the first placement the chains
+are 7 x 2,033 core_clk flops and 267 hclk flops, so a load takes 2,033 shift cycles,
+20.3 us at 10 ns.
+
+Clock gates (ASAP7 ICG, ``ICGx1_ASAP7_75t_L``) gate each lane, the engine, the estimator
+and the input packing. ``scan_en`` drives their test enable, so in shift every gated
+register is clocked.
+
+Constraints
+-----------
+
+The constraints are written per mode, in ps and fF, and every port delay counts from
+the mean clock arrival at the port registers:
+
+=============================================== ============== ===================
+ports                                           func           shift
+=============================================== ============== ===================
+``mf_*``, ``gram_*`` inputs, ``out_ready``      360 ps         3,000 ps
+``mf_ready``, ``gram_ready``, ``out_*`` outputs 405 ps         3,000 ps
+``pt_*``, both sides                            315 ps         3,000 ps
+``ahb_*``, ``ahb_hresetn`` included, on hclk    1,800 ps       3,000 ps
+``scan_en``, chains 0 to 6 on core_clk          270 ps         3,000 ps
+chain 7 on hclk                                 1,200 ps       3,000 ps
+=============================================== ============== ===================
+
+Every input is driven by a BUFx4_ASAP7_75t_L and every output loaded with 5 fF. Timing
+derates are 0.95 early and 1.05 late on the whole design, and 0.90 and 1.10 on the cell
+delays of the four fakeram masters, whose views are typical only. In ``func``
+``scan_mode`` is held at 0 and ``scan_en`` is left free, so that the shift paths get
+hold repair and ``scan_en`` is held to its budget. In ``shift`` both are held at 1, and
+``core_rst_n`` is a clocked input, since the tester drives it and the bypass takes it to
+every flop.
+
+The timing exceptions, each with its reason:
+
+* ``core_rst_n`` is bounded to 900 ps from the pin with clock latency ignored, and has no
+  hold check. It is asserted asynchronously and gates the stream handshakes at once, and
+  its release is retimed by the synchronizer.
+* Paths between hclk and core_clk are bounded to 900 ps (10 ns in ``shift``) with clock
+  latency ignored, and have no hold check. The clocks are asynchronous and the words
+  cross behind toggles through two-flop synchronizers, so the bound only keeps each held
+  word ahead of its toggle.
+* ``ahb_hresetn`` does not enter core_clk, so it needs no crossing bound.
+
+
+Floorplan
+=========
+
+The core is a 2:1 rectangle with its long side west to east along the pass-through,
+sized for 50% starting utilization. Utilization counts the standard cells of the
+scan-replaced netlist and the macros over the core. The floorplan script takes both
+areas from the netlist and the LEF views and derives the outline from them, so the
+outline follows the design as synthesized.
+
+The first synthesis came out at 1.8 times the plan's cell count:
+
+============================= ================== ==================================
+figure                        plan estimate      first synthesis and floorplan
+============================= ================== ==================================
+standard cells                50,000             90,079
+flops                         about 8,000        14,505
+cell area after scan          6,800 um2          12,953.0 um2
+macro area                    12,447 um2         12,447.2 um2
+core area at 50%              38,500 um2         50,804.6 um2
+core, width x height          277 x 139 um       318.924 x 159.300 um
+die, width x height                              323.244 x 163.755 um
+============================= ================== ==================================
+
+The height is :math:`\sqrt{50{,}800/2} = 159.4` um, rounded to 590 rows of 0.27 um, and
+the width is 50,800 / 159.3 = 318.9 um on the 0.054 um site grid. A margin of 2.16 um
+(40 sites, 8 rows) all round, and half a row more at the top, keeps the pins off the
+rows. The lane count stays at 4,
+because three lanes do not fit the soft store (section Lane count) and five gain no
+rate, so the size is corrected and not cut.
+
+The first placement, after repair, had 98,885 cells and 13,951.6 um2 of cells and taps,
+which is 52.0% utilization against 50.0% at the start.
+
+Regions
+-------
+
+Coordinates are in um from the core's south-west corner, as placed by the first
+floorplan:
+
+========================================= =====================================================
+region                                    content
+========================================= =====================================================
+south strip, y 0 to 24.3                  scratch flush with the south edge under the matrix
+                                          block (x 142.1, pins west), estimator, sequencer,
+                                          registers, output register south-east of centre
+matrix block, x 103.5 to 195.5,           gram0 (MY), 12.5 um channel, inv0 (R0), gram1 (MY),
+y 24.3 to 108.5                           12.5 um channel, inv1 (R0). The Gram and inverse
+                                          buffers of one parity face one channel, which holds
+                                          the engine's and broadcast's registers.
+west lane column, x 0 to 53.9             lane 0 banks flush with the west edge (MY, pins east),
+                                          a 12 um channel, lane 1 banks (R0, pins west), then
+                                          the soft stores of lanes 0 and 1 stacked in one column
+                                          (MY, pins east), then 49.6 um of lane logic
+east lane column                          the same, mirrored, with the last macro 20 um from the
+                                          east edge and 49.5 um of lane logic
+north channel, y 108.5 to 159.3           pass-through stage A at the west end and stage B at
+                                          the east end, repeaters between, mf and gram skid
+                                          registers under their pins
+========================================= =====================================================
+
+The sizes follow from the macros and the pins:
+
+* The matrix block is four 256x128 macros side by side (4 x 16.72 = 66.9 um) and two
+  pin channels of 12.5 um, 92 um in all. The macros are 84 um tall, 84.24 um on the row
+  grid.
+* The fakeram pins are all on the macro's west edge on M4. R0 turns them west and MY
+  east, so every macro faces a channel of at least 12 um. That leaves room for about five
+  hold buffers an input, which the fakeram inputs need (about 50 ps of hold at every
+  corner).
+* The north channel must be at least 40 um. The pass-through takes 513 pins on each of
+  the west and east edges, odd bits on M6 tracks two apart (0.128 um) and even bits on
+  M4 between them. The band is 512 x 0.064 = 32.8 um, from y 156.1 down to 123.3. No
+  M6 power strap comes within 4 um of its pins.
+* The south strip must be at least 14 um, so that a macro off the edge leaves rows with
+  their taps. The 20.8 um of height beyond both minimums is shared between them in
+  whole rows, which gives 24.3 um south and 50.8 um north.
+* The lane columns take what the matrix block leaves, and each lane logic channel is
+  about 49.5 um wide.
+* The scratch (14.63 x 6.0 um) sits flush with the south edge below the middle of the
+  matrix block, with its pins west into the strip, because the matrix block's channels
+  have no room for it.
+
+The pass-through keeps one bit order. Each bit sits at the same height on both edges,
+data bit 0 at the top of the band and the valid at the bottom.
+
+The macros block M1 to M4 only, so the broadcast and estimator buses cross them on M5 to
+M7. Macros lie flush with the core edge or 14 um or more from it, so that no short row
+loses its taps (ASAP7 needs a tap within 30 um). They stay 20 um or more from the east
+edge below the north channel, where the ECO revision places ``out_*``.
+
+The flow's scripts find macros and pins by query and compute places from the core and
+the macro sizes, rounded to sites and rows. Pin placement reads one table of edge and
+range per interface:
+
+=========== ============================= ====== =================== =====
+interface   ports                         edge   range (fraction)    pins
+=========== ============================= ====== =================== =====
+mf          ``mf_*``                      north  0.06 to 0.60        260
+gram        ``gram_*``                    north  0.64 to 0.92        131
+ahb         ``hclk``, ``ahb_*``           south  0.08 to 0.34        88
+scan        ``scan_*``                    south  0.37 to 0.46        18
+clock       ``core_clk``, ``core_rst_n``  south  0.48 to 0.52        2
+output      ``out_*``                     south  0.56 to 0.88        164
+pass in     ``pt_in_*``                   west   0.74 to 0.98        513
+pass out    ``pt_out_*``                  east   0.74 to 0.98        513
+=========== ============================= ====== =================== =====
+
+Ranges are fractions of the core's width (north, south) or height (west, east). North
+and south pins are on M5.
+
+
+Power
+=====
+
+The grid is built by the power-grid script from these layers:
+
+======= ================================= ===========================================
+layer   straps                            purpose
+======= ================================= ===========================================
+M1, M2  rails and followpins              standard-cell rows
+M5      0.12 um every 2.7 um              joins the macros' M4 rails and the rows
+M6      0.288 um every 2.7 um             the only bridge from M5 to M7
+M7      0.544 um every 10.8 um
+M8, M9  1.6 um every 5.2 um               mesh, block supply pins on M9
+======= ================================= ===========================================
+
+VDD and VSS straps on M8 and M9 stand 1 um apart, the kit's wide-metal spacing. Macro
+grids join the SRAMs' M4 rails to the M5 straps. The vias between M6, M7, M8 and M9 use
+cut pitches of 0.08, 0.08 and 0.114 um, because the default arrays break the kit's via
+spacing. The pass-through pins take every other M6 track of their band on both edges, so
+M6 obstructions over the band's rows (2 um above and below), from the die edge to 4 um
+inside the core, keep the M6 straps away from the pins while the grid is built, and are
+removed after. Further in, the band keeps its M6 straps, because M5 and M7 both run
+north to south and only M6 joins them. The first grid passed the power-grid check with
+VDD and VSS each in one piece.
+
+The block is fed from a bump array over it, with 16 um pads on a 35 um checkerboard
+centred on the core and VDD and VSS alternating, so that a rail's nearest bumps are
+49.5 um apart.
+On the first floorplan that is 9 columns by 5 rows, 45 bumps (23 VDD, 22 VSS). Each pad
+covers three M9 straps of its net and feeds each at three points 5.2 um apart along it.
+These points are the supply's sources in the drop analysis, not the whole top layer.
+Signals route on M1 to M7 only.
+
+The macros alone draw 46.5 mW at the specification's figures:
+
+===================== ===== ============== ==========
+macro                 count mW each        mW
+===================== ===== ============== ==========
+fakeram_256x128       4     4.0            16.0
+fakeram_256x64        8     2.5            20.0
+fakeregfile_128x64    4     2.5            10.0
+fakeram7_64x28        1     0.5            0.5
+total                                      46.5
+===================== ===== ============== ==========
+
+That is 0.9 W/mm2 over the 50,805 um2 core and about 2 W/mm2 over the matrix block
+(16 mW in 92 x 84 um), before the standard cells. On this kit, at 1.6 W/mm2 with each
+rail's bumps 50 um apart, one source point a bump gave 2.7% of drop and points on the
+straps under a 16 um pad gave 1.3%. Scaled to 2 W/mm2 that is about 3.4% and 1.6%, so
+the bump plan above takes the same pitch and pad and feeds each pad at several points.
+The drop is checked at placement, not first at sign-off.
+The specification's limit is 2.5% per rail at the workload's power.
+
+The drop at placement is an estimate: TT at 0.70 V, cell power from static timing at 20%
+input activity with the test and reset inputs still, the SRAMs at the figures above, and
+the bump points as sources. Three grids were tried on the first placement:
+
+=================================================== ======= ============== ==============
+grid                                                power   worst VDD      worst VSS
+=================================================== ======= ============== ==============
+M6 left out of the whole band, M5 and M6 at 5.4 um  194 mW  395 mV (56%)   387 mV (55%)
+(scan_en toggling)
+M6 kept 4 um clear of the edges only, 5.4 um        138 mW  27.0 mV        22.7 mV
+                                                            (3.86%)        (3.24%)
+M5 and M6 at 2.7 um, as built now                   138 mW  12.8 mV        12.3 mV
+                                                            (1.82%)        (1.76%)
+=================================================== ======= ============== ==============
+
+With no M6 in the band's 37 um of rows, the band's cells hung on 0.12 um M5 straps alone.
+With M6 back, the busiest cells (lane CMACs and estimator multipliers, up to six times the
+mean current) still loaded their M5 straps and two-cut V5 arrays with 0.5 to 2 mA each.
+Halving the M5 and M6 pitch halved the drop. It costs M5 about 14% and M6 about 30% of
+their tracks. The flow's own run on the second placement, with the grid at 2.7 um, gave
+13.82 mV (1.97%) on VDD and 12.76 mV (1.82%) on VSS by the same estimate. The drop at the
+workload's power waits for the routed design.
+
+LVT is the main Vt, for the flops and the clock tree. SLVT is used on critical paths and
+may be at most 35% of cells. The first placement used SLVT for 713 cells, 0.7%.
+
+
+Clock tree
+==========
+
+The first synthesis has 14,505 flops, all on core_clk except the hclk part of the register block,
+21 clock gates and 21 macro clock pins (eight 256x64, four 256x128, two on each of the
+four register files, and the scratch). The plan's targets are:
+
+* skew at most 80 ps over all sinks,
+* port registers (both pass-through stages, the skid registers, the output register and
+  the AHB registers) within 30 ps of the mean arrival at SS and FF, inside sign-off's
+  window of 45 ps (5% of 900 ps).
+
+An 80 ps spread can put stage A 40 ps early and stage B 40 ps late, which meets 80 ps and
+still fails the port window, so the port registers get their own target. Port skew is
+checked at the clock-tree stage, because the ECO cannot touch the tree.
+
+The tree is built in these steps:
+
+#. Clock wires are estimated on M5, and the 21 SRAM clock pins are disconnected, because
+   the tree builder would put them on a separate macro tree.
+#. The tree builder makes a BUFx12 tree with sink clustering.
+#. Gated branches are balanced. The builder treats the 21 clock gates as macro sinks on
+   their own tree, so each gate's branch and the ungated registers get BUFx12 in front
+   until they lie within one buffer delay (25 ps) of the latest large branch.
+#. Each SRAM clock pin gets its own BUFx12 beside it, fed from the net above the nearest
+   register leaf. Hung directly on the leaf, the SRAMs came 60 to 90 ps late.
+#. Leaves a buffer delay or more early get a buffer in front, and leaves that far late
+   move up one level.
+
+The first tree, measured by ``checks/skew.py`` from sign-off's own latency figures with
+the 5% derates:
+
+======================================= ======== ============ ======= ===================
+tree                                    SS mean  SS spread    FF      port registers
+                                                 (all sinks)  spread  against the mean
+                                                                      (SS)
+======================================= ======== ============ ======= ===================
+tree builder alone, SRAMs on the leaves 512 ps   193 ps       137 ps  -26 to +36 ps
+with gated branches balanced            520 ps   142 ps       116 ps  -34 to +28 ps
+with SRAM buffers and leaf balancing    521 ps   92 ps        94 ps   -26 to +58 ps
+======================================= ======== ============ ======= ===================
+
+hclk has 270 registers, 142 ps of mean latency at SS and 6 ps of spread. The core_clk
+tree still misses both targets: 92 ps of spread against 80, and one port register, a
+register behind ``out_ready``, is 58 ps late at SS and 65 ps at FF against 30 (sign-off
+allows 45). The
+late tail, about 340 registers of the status crossing and the output unit, hangs on long
+leaf wires at the end of one branch.
+
+
+ECO provisions
+==============
+
+The ECO revision moves ``out_*`` to the lower east edge, below the pass-through pins, and
+tightens the stream budgets to 450 ps on inputs and 495 ps on outputs. We provide for it
+from the first floorplan:
+
+* the output register and its ``out_ready`` logic sit south-east of centre,
+* the lower east corner is kept at low density,
+* macros stay 20 um or more from the east edge below the north channel, which leaves
+  free M4 for the 164 ``out_`` pins (about 16 um at two tracks),
+* stream ports are registered at the pin,
+* pin placement reads one table of edge and range per interface.
+
+The ECO script runs on the routed base database. It adds, resizes or moves at most 4% of
+the standard-cell instances, and new flops join existing clock leaves and scan chains.
+RTL, clock tree, SRAMs and pass-through flops stay as they are. The result is proved
+equivalent to the frozen RTL.
