@@ -1,0 +1,60 @@
+SHELL := /bin/bash
+
+include flow/flow.mk
+include flow/route.mk
+include tb/xcheck/xcheck.mk
+
+SIGNOFF_CONFIG := signoff/fathom_sic.toml
+PLACED := $(FLOW_BUILD)/3_3_place.odb
+
+.PHONY: synth floorplan global place early checks model-test ci signoff clean
+
+synth: flow-synth
+floorplan: flow-floorplan
+global: flow-global
+place: flow-place
+
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(PLACED) --out $(FLOW_BUILD)/early
+
+# Each check reads a database in OpenROAD's Python and exits non-zero on a miss; all run.
+CHECK := openroad -python -no_splash -exit
+checks: $(PLACED)
+	@status=0; \
+	$(CHECK) checks/utilization.py $(FLOW_BUILD)/2_2_floorplan.odb || status=1; \
+	for check in pins macros layers vt_mix; do $(CHECK) checks/$$check.py $(PLACED) || status=1; done; \
+	$(CHECK) checks/scan.py $(PLACED) $(FLOW_BUILD)/sync_first_stages.txt || status=1; \
+	exit $$status
+
+model-test:
+	python3 -m pytest -q model/tests
+
+# CI: the sign-off command's source checks, the flow through global placement and scan
+# stitching in a build folder of its own, the early sign-off run on that database, and the
+# floorplan and scan checks on it. Placement there skips its timing-driven passes, which saves
+# seven minutes: what CI judges on this database (constraints, taps, macros, pins, chains) does
+# not depend on them.
+CI_BUILD := $(FLOW_BUILD)/ci
+GLOBAL := $(CI_BUILD)/3_2_chains.odb
+.PHONY: ci-sources ci-flow ci-early ci-checks
+ci:
+	bash .ci/steps.sh
+
+ci-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-flow:
+	$(MAKE) flow-global FLOW_BUILD=$(CI_BUILD) FLOW_TIMING_DRIVEN=0
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(GLOBAL) --out $(CI_BUILD)/early
+
+ci-checks:
+	$(MAKE) checks FLOW_BUILD=$(CI_BUILD) PLACED=$(GLOBAL)
+
+# The whole run: every stage to GDS, the sign-off command and the own checks.
+signoff: finish checks skew xcheck
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(FLOW_BUILD) $(ROUTE_BUILD)
