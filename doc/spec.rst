@@ -13,7 +13,9 @@ The inverse is computed once per resource block (RB, 12 subcarriers) and slot by
 shared engine. Four lanes work on four subcarriers of the same RB in lock step, so one
 matrix entry read per cycle serves all of them. The block is built in ASAP7 with one
 core clock of 900 ps at the slow corner (1.11 GHz, SS, 0.63 V, 100 C). It has about
-50,000 cells and 17 SRAM macros and is hardened flat as one level named ``fathom_sic``.
+90,000 standard cells and 17 SRAM macros and is hardened flat as one level named
+``fathom_sic``. The plan's 50,000 cells was corrected to this after trial synthesis, with
+four lanes (see Lane count).
 
 What is seen at the ports and registers is specified in the Fathom-SIC interface
 document. The integration notes cover pins, power feed and hand-off views.

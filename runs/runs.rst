@@ -1,0 +1,87 @@
+====
+Runs
+====
+
+Every run of the flow that decided something, in order. WNS and TNS are setup at the slow
+corner (ideal clocks up to placement, propagated after the tree), hold is at the fast corner.
+Area is standard cells and taps, with the utilization of the core. A dash is a figure the stage
+does not give. Each run's record is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - input
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-1
+     - RTL of the first complete top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,632 um2 (90,079 cells)
+     - ``synth-1-trial.rst``
+   * - place-1
+     - synth-1
+     - detailed placement
+     - -5.6
+     - -32.4
+     - -
+     - -
+     - -
+     - 13,952 um2, 52.0%
+     - ``place-1.rst``
+   * - cts-1
+     - place-1
+     - clock tree and repair
+     - -348.3
+     - -102,954
+     - +5.7
+     - -
+     - -
+     - 2.9% more (hold cells)
+     - ``cts-groute-1.rst``
+   * - groute-1
+     - cts-1
+     - global route
+     - -420.9
+     - -328,277
+     - -94.4
+     - 0
+     - -
+     - -
+     - ``cts-groute-1.rst``
+   * - place-2
+     - RTL after the bench fixes
+     - detailed placement
+     - -71.4
+     - -231.6
+     - -
+     - -
+     - -
+     - 14,075 um2, 52.0%
+     - ``place-2-adder.rst``
+   * - place-3
+     - RTL with ``sic_adder``
+     - detailed placement
+     - -45.4
+     - -715.3
+     - -
+     - -
+     - -
+     - 14,057 um2, 51.7%
+     - ``place-2-adder.rst``
+
+The functional runs are recorded in ``bench-first-top.rst``: the bench's eight runs pass,
+``FIGURE symbol_cycles`` is 18,437 against the specification's 39,627, coverage is 98.9% of lines
+and 97.6% of branches, and mutants are caught 27 of 30 over all modules and 16 of 20 in control
+logic.
