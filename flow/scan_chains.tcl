@@ -88,9 +88,9 @@ foreach {clock_name indices} $chains {
 }
 
 # SCAN ENABLE TREE
-# Every SE pin hangs on a two-level buffer tree by location: the flops of each chain strip are
-# cut into groups of 32 along the chain, each group gets a BUFx4 at its centre, and every 24 of
-# those share a BUFx8, driven from the scan_en port.
+# In the functional mode scan_en keeps 70% of the period to reach 14,800 SE pins, so it gets a
+# three-level tree by location: groups of 16 flops along the chain strips under a BUFx6f, 12 of
+# those under a BUFx12f, and 8 of those under a BUFx16f that the port drives.
 proc add_buffer {master_name loads name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -117,17 +117,21 @@ foreach {clock_name indices} $chains {
     }
   }
 }
-set first_level {}
-for {set start 0} {$start < [llength $enable_loads]} {incr start 32} {
-  lappend first_level [add_buffer BUFx4_ASAP7_75t_L [lrange $enable_loads $start [expr {$start + 31}]] scan_enable_[llength $first_level]]
+set leaves {}
+for {set start 0} {$start < [llength $enable_loads]} {incr start 16} {
+  lappend leaves [add_buffer BUFx6f_ASAP7_75t_L [lrange $enable_loads $start [expr {$start + 15}]] scan_enable_[llength $leaves]]
+}
+set branches {}
+for {set start 0} {$start < [llength $leaves]} {incr start 12} {
+  lappend branches [add_buffer BUFx12f_ASAP7_75t_L [lrange $leaves $start [expr {$start + 11}]] scan_enable_branch_[llength $branches]]
 }
 set scan_enable [inner_net scan_en]
-set second_level 0
-for {set start 0} {$start < [llength $first_level]} {incr start 24} {
-  set input [add_buffer BUFx8_ASAP7_75t_L [lrange $first_level $start [expr {$start + 23}]] scan_enable_trunk_$second_level]
+set trunks 0
+for {set start 0} {$start < [llength $branches]} {incr start 8} {
+  set input [add_buffer BUFx16f_ASAP7_75t_L [lrange $branches $start [expr {$start + 7}]] scan_enable_trunk_$trunks]
   $input connect $scan_enable
-  incr second_level
+  incr trunks
 }
-puts "scan: scan_en drives [llength $enable_loads] flops through $second_level trunk and [llength $first_level] leaf buffers"
+puts "scan: scan_en drives [llength $enable_loads] flops through $trunks trunk, [llength $branches] branch and [llength $leaves] leaf buffers"
 
 write_db $build_dir/3_2_chains.odb
