@@ -55,5 +55,5 @@ Open
 Run place-3's 58 worst endpoints all start at ``scan_en``. In the functional mode ``scan_en`` is
 an input with 30% of the period (270 ps) as its budget, and the scan-enable tree built after
 chain stitching (BUFx2 to BUFx5 leaves with slews of 120 to 290 ps) takes 490 to 600 ps to its
-14,811 pins. It needs a proper buffer tree. The bench and the flow's other checks were not
-rerun on this database.
+14,811 pins. It needed a proper buffer tree, which run place-4 added. The bench and the flow's other checks
+were not rerun on this database.

@@ -80,6 +80,16 @@ does not give. Each run's record is named in the last column.
      - -
      - 14,057 um2, 51.7%
      - ``place-2-adder.rst``
+   * - place-4
+     - commit 340f8c6 (scan-enable tree)
+     - detailed placement
+     - -5.9
+     - -18.0
+     - -
+     - -
+     - -
+     - 14,156 um2, 51.9%
+     - ``place-4-scan-enable.rst``
 
 The functional runs are recorded in ``bench-first-top.rst``: the bench's eight runs pass,
 ``FIGURE symbol_cycles`` is 18,437 against the specification's 39,627, coverage is 98.9% of lines

@@ -11,29 +11,29 @@ broadcast. The block is ASAP7 at 900 ps (1.11 GHz at SS), hardened flat as `fath
 
 ![placement](doc/img/placement.png)
 
-**Not signed off.** The full design has been placed, and an earlier netlist has been taken
+**Not signed off.** The full design has been placed with timing met to 6 ps at SS, and an earlier netlist has been taken
 through the clock tree and global routing. Detailed routing, GDS, a whole sign-off run and the
 ECO revision are still to come. The runs are in `runs/runs.rst`; the misses known so far stand
 in `signoff/pending`. Run names refer to `runs/runs.rst`; place-1 and the tree and route runs
-built on it used the RTL before the bench fixes, place-3 the RTL of commit b527480.
+built on it used the RTL before the bench fixes, place-4 the RTL and flow of commit 340f8c6.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -45.4 ps at placement, ideal clocks; -5.7 ps on paths that do not start at `scan_en` | place-3 (b527480) |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -5.9 ps, TNS -18.0 ps at placement with ideal clocks, scan flops, clock gates, 5% OCV and 27 ps uncertainty | place-4 (340f8c6) |
 | hold at FF | met | +5.7 ps after the tree and its repair (earlier netlist) | cts-1 (place-1) |
 | hclk 4 ns, asynchronous | timed, crossings bounded | in both SDCs; early sign-off's sdc and constrained checks pass | early run on place-2 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs | early run on place-2 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs | early run on place-2 |
 | skew within core_clk | 80 ps | 91 ps at SS, 93 ps at FF (missed) | cts-1 (place-1) |
 | port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | -26 to +58 ps at SS (missed by the `out_ready` register) | cts-1 (place-1) |
-| SLVT share | at most 35% of cells | 0.1% | place-3 (b527480) |
-| floorplan | 2:1, long side west to east, 50% starting utilization | core 319.7 x 160.4 um, 50.00% at the floorplan, 51.7% placed | place-3 (b527480) |
+| SLVT share | at most 35% of cells | 0.0% (49 cells) | place-4 (340f8c6) |
+| floorplan | 2:1, long side west to east, 50% starting utilization | core 319.7 x 160.4 um, 50.00% at the floorplan, 51.9% placed | place-4 (340f8c6) |
 | signal layers | M1 to M7 | M2 to M7 at global route, own layer check passes | groute-1 (place-1) |
-| static IR drop | 2.5% per rail | 2.34% VDD, 2.22% VSS (estimate at placement, 20% input activity) | place-3 (b527480) |
+| static IR drop | 2.5% per rail | 2.34% VDD, 2.22% VSS (estimate at placement, 20% input activity) | place-4 (340f8c6) |
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | bench (b527480) |
-| size | about 50,000 cells (plan), ceiling 100,000 | 90,158 standard cells synthesized, 98,627 placed | place-3 (b527480) |
+| size | about 50,000 cells (plan), ceiling 100,000 | about 90,000 standard cells synthesized, 99,124 placed | place-4 (340f8c6) |
 | DRC, LVS, full sign-off | SIGNOFF PASS | not run: no routed database yet | |
 | ECO revision | within 4% of cells, its own budgets | not started | |
 
