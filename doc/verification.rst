@@ -1,0 +1,97 @@
+=========================
+Fathom-SIC verification
+=========================
+
+The design is checked against a bit-exact reference model in Python. The model composes the
+units' own arithmetic (engine, lane, estimator) with the slot, symbol and sweep schedule of the
+specification, and produces every output beat from the input streams and the configuration in
+force per slot. The top-level bench was written from the specification and the interface
+document by someone other than the RTL's author. It drives both clocks at their periods, reads
+the model's vectors from ``tests/cases/`` (written by ``model/cases.py``) and compares every
+output beat.
+
+Model tests
+===========
+
+``make model-test`` runs the model's tests (92 in all). The system tests show the output's mean
+squared error falling over the three sweeps on the test channels (diagonal, the correlated pair
+of the design review inside eight layers, and Rayleigh channels from 16 antennas), the SINR of a
+diagonal Gram matrix against its analytic value, the symbol returned by correct priors without
+noise, and saturated but defined results at every clamp. At 10 dB the first slot's error of
+16-, 64- and 256-QAM rises over the sweeps by 0.2 to 0.3 dB, because the two-point posterior is
+far below those constellations' working SNR. The test therefore uses each modulation's working
+SNR (10, 16, 22 and 28 dB).
+
+Bench runs
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``+test=workload``
+     - sustained workload over three slots of two symbols, input always offered, all four
+       modulations, ``FIGURE symbol_cycles``
+   * - ``+test=stalls +seed=1``
+     - random gaps on both input streams and ``out_ready`` low 40% of the time
+   * - ``+test=gram_timing +seed=2``
+     - a late Gram slot (OP-4) and back-to-back Gram slots (LM-5)
+   * - ``+test=core_reset +seed=3``
+     - ``core_rst_n`` alone in mid-traffic and with the input idle at beat 100, the first slot
+       after each reset, an access on every port in the first cycle after it (LM-1, LM-2, LM-4)
+   * - ``+test=ahb_reset +seed=4``
+     - ``ahb_hresetn`` alone twice in mid-traffic, with a write and a read in the first hclk
+       cycle after the release
+   * - ``+test=clamps``
+     - every clamp of LM-3: v and s at 0, rank-one and zero Gram matrices, mu at its minimum,
+       saturated Gram codes
+   * - ``+test=config_change``
+     - configuration changed at two slot boundaries, ``syms_per_slot`` of 0, low variance codes
+   * - ``+test=framing_errors``
+     - each ERROR bit and its write-1-to-clear
+
+Every run also checks the register reset values, the port states during and after each reset,
+the pass-through delay and that an output beat never changes while ``out_ready`` is 0. All
+eight runs pass. ``FIGURE symbol_cycles`` is 18,437 against the specification's 39,627.
+
+Coverage and mutants
+====================
+
+Coverage by the eight runs is 98.9% of lines and 97.6% of branches. Of sign-off's mutants, 27 of
+30 over all modules and 16 of 20 in control logic are caught. The survivors change nothing that a
+port can show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - ``pack_word == 12`` with bit 0 stuck (engine)
+     - word 13 of an RB's inverse block then holds e_B, and no unit reads words 13 to 15
+   * - chip enable of ``u_store.u_inv0`` stuck at 1
+     - the macro also reads when nobody asked, and every reader takes data only in the cycle
+       after its own granted read
+   * - ``syms_per_slot`` of 0 no longer sent as 1 (registers)
+     - the sequencer and the estimator each take a length of 0 as 1 themselves
+   * - lane 3 clock-gate enable forced open
+     - every register behind the gate has its own load condition or is written before it is
+       read
+   * - ``a_base`` and ``v_clamped`` loaded in more states (engine)
+     - they are reloaded with the values they already hold wherever they are used
+   * - a write to ID also starts a configuration transfer
+     - the transfer carries unchanged values, and the later landing of a following write shows
+       only at a slot start, where the interface document leaves the order free
+
+Other runs
+==========
+
+``make xcheck`` runs a short four-state simulation in Icarus (one Gram slot, one symbol, register
+traffic and each reset alone), in which no control output is ever X or Z after reset and no read
+returns X. It transfers no output beat, since the first one comes about 36,000 cycles after
+reset, and Icarus does not show an X that an ``if`` on an unknown condition hides.
+
+Each unit also has a bench of its own under ``tb/unit/``, run against the unit's model while it
+was written. Gate-level simulation by sign-off was run once, on a netlist of the RTL before the
+bench fixes, and has not been repeated on the current netlist. The scan-shift simulation through
+every chain is not written yet.
