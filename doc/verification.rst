@@ -91,6 +91,14 @@ traffic and each reset alone), in which no control output is ever X or Z after r
 returns X. It transfers no output beat, since the first one comes about 36,000 cycles after
 reset, and Icarus does not show an X that an ``if`` on an unknown condition hides.
 
+The flow's own checks (``make checks``) were each seen to fail once on a bad input: the
+utilization check on a floorplan built at 38%, the pin check on a copy with one pass-through
+bit moved 1 um and ``mf_valid`` put south, the macro check on a copy with a lane bank moved off
+the edge and turned, the layer check on a flow copy that routes to M9, the Vt check on a copy
+with every other cell in SLVT, the scan check on the unstitched database, and the skew check on
+the first clock tree and on an empty arrival file. The four-state run failed on a copy of the
+RTL with one reset removed from the output unit.
+
 Each unit also has a bench of its own under ``tb/unit/``, run against the unit's model while it
 was written. Gate-level simulation by sign-off was run once, on a netlist of the RTL before the
 bench fixes, and has not been repeated on the current netlist. The scan-shift simulation through

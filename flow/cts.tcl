@@ -76,7 +76,7 @@ if {$stage eq "4_1_cts"} {
 
   # SRAM CLOCK PINS
   # The tree builder would put the macros on a tree of their own, clocked well before the
-  # registers; they are taken off here and hung on the register tree's nearest leaf after it.
+  # registers; they are taken off here and hung on the register tree after it.
   set macro_clocks {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -135,7 +135,6 @@ if {$stage eq "4_1_cts"} {
     foreach iterm $loads {
       $iterm connect $output
     }
-    return $buffer
   }
 
   # GATED BRANCH BALANCING
@@ -245,7 +244,6 @@ if {$stage eq "4_1_cts"} {
 
   set buffer_delay 25e-12
   set ::delay_index 0
-  set dbu [$block getDbUnitsPerMicron]
   foreach round {1 2 3} {
     set means [group_means]
     set target 0.0
