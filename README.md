@@ -47,7 +47,7 @@ RTL freeze has not been declared.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on that database, the own floorplan and scan checks, the four-state run |
 | `make place` | synthesis, scan replacement, floorplan, macros, pins, power grid, placement and its reports under `build/flow/` |
-| `make cts groute droute finish` | clock tree, routing, final database and GDS under `build/route/` |
+| `make cts groute droute finish` | clock tree, routing, final database and GDS under `build/route/` (detailed route and finish have not run yet) |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the own checks |
 | `make model-test` | the reference model's tests |
 | `make xcheck` | the four-state (Icarus) run of the RTL |
