@@ -15,22 +15,23 @@ floorplan, clocking and power plan in the Fathom-SIC specification.
 Pins and sides
 ==============
 
-The die is 323.244 x 163.755 um in the first floorplan, a 2:1 rectangle with its long
-side west to east. The pins of the base revision sit in groups, with positions in um
-from the die's south-west corner:
+The die is 324.054 x 164.835 um in the latest placement (run place-4), a 2:1 rectangle
+with its long side west to east. The floorplan script derives the outline from the
+netlist, so these figures move a little with the RTL until it is frozen. The pins of the
+base revision sit in groups, with positions in um from the die's south-west corner:
 
-=============================== ======= ===================== ====== ===================
-ports                           edge    range (um)            pins   layers
-=============================== ======= ===================== ====== ===================
-``mf_*``                        north   x 21.30 to 193.51     260    M5
-``gram_*``                      north   x 206.27 to 295.57    131    M5
-``hclk``, ``ahb_*``             south   x 27.67 to 110.59     88     M5
-``scan_*``                      south   x 120.16 to 148.87    18     M5
-``core_clk``, ``core_rst_n``    south   x 155.24 to 168.00    2      M5
-``out_*``                       south   x 180.76 to 282.81    164    M5
-``pt_in_*``                     west    y 158.22 to 125.46    513    M4 and M6
-``pt_out_*``                    east    y 158.22 to 125.46    513    M4 and M6
-=============================== ======= ===================== ====== ===================
+============================================= ======= ===================== ====== ==========
+ports                                         edge    range (um)            pins   layers
+============================================= ======= ===================== ====== ==========
+``mf_*``                                      north   x 21.34 to 194.00     260    M5
+``gram_*``                                    north   x 206.79 to 296.32    131    M5
+``hclk``, ``ahb_*``                           south   x 27.74 to 110.87     88     M5
+``scan_*``                                    south   x 120.46 to 149.24    18     M5
+``core_clk``, ``core_rst_n``                  south   x 155.63 to 168.42    2      M5
+``out_*``                                     south   x 181.21 to 283.53    164    M5
+``pt_in_*``                                   west    y 159.31 to 126.54    513    M4, M6
+``pt_out_*``                                  east    y 159.31 to 126.54    513    M4, M6
+============================================= ======= ===================== ====== ==========
 
 The ECO revision moves the 164 ``out_*`` pins to the lower east edge, below the
 pass-through band. No macro lies within 20 um of the east edge below the north channel,
@@ -117,7 +118,7 @@ Power
 The block has one supply (VDD) and one ground (VSS). Its supply pins are the M9 straps
 of its grid, 1.6 um wide every 5.2 um, with VDD and VSS alternating. It is fed from a
 bump array over the block, with 16 um pads on a 35 um checkerboard centred on the core
-and VDD and VSS alternating (45 bumps on the first floorplan, each rail's nearest bumps
+and VDD and VSS alternating (45 bumps on the current outline, each rail's nearest bumps
 49.5 um apart). The static drop analysis feeds each pad at three points 5.2 um apart on
 every M9 strap of its net under it. The chip's bump array over the block must match
 this plan, or the drop must be checked again. Signals use M1 to M7 only, so M8 and M9
@@ -147,7 +148,9 @@ SDC            the block's constraints for the modes func and shift
 ============== ============================================================
 
 The timing views are written from an SDC without a driving cell on the clock port, so
-that the chip's own clock driver is not counted twice. Figures that rest on the kit's
-SRAM views are estimates, because those views are typical only. Whether each revision
-passed sign-off, and with what figures, is in the README's table of targets and
-results.
+that the chip's own clock driver is not counted twice. The kit ships no GDS for the
+fakeram macros, so they are empty cells in the block's GDS. Figures that rest on the kit's SRAM views are estimates,
+because those views are typical only. Whether each revision passed sign-off, and with
+what figures, is in the README's table of targets and results. At the time of writing
+the base revision has been placed and its clock tree built, and its first routing run
+stopped after global routing, so none of these views has been built yet.

@@ -732,9 +732,11 @@ The SDC modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 ``scan_en`` and ``scan_mode`` are 1, and every port gets 30% of the period. There are
 eight chains. Chains 0 to 6 hold core_clk flops and chain 7 the hclk flops, so each chain
 stays inside one clock domain. No chain ends on the first stage of a synchronizer, and
-those first stages stay plain flops outside the chains. In the first placement the chains
-are 7 x 2,033 core_clk flops and 267 hclk flops, so a load takes 2,033 shift cycles,
-20.3 us at 10 ns.
+those first stages stay plain flops outside the chains. In run place-1 the chains were
+7 x 2,033 core_clk flops and 267 hclk flops, so a load took 2,033 shift cycles, 20.3 us
+at 10 ns. ``scan_en`` reaches its 14,811 SE pins through a tree of three levels, built by
+location (16 pins under a BUFx6f, 12 of those under a BUFx12f, 8 of those under a
+BUFx16f), because its functional budget of 270 ps leaves the tree about 600 ps.
 
 Clock gates (ASAP7 ICG, ``ICGx1_ASAP7_75t_L``) gate each lane, the engine, the estimator
 and the input packing. ``scan_en`` drives their test enable, so in shift every gated
@@ -786,53 +788,55 @@ scan-replaced netlist and the macros over the core. The floorplan script takes b
 areas from the netlist and the LEF views and derives the outline from them, so the
 outline follows the design as synthesized.
 
-The first synthesis came out at 1.8 times the plan's cell count:
+The first synthesis (run synth-1) came out at 1.8 times the plan's cell count. The
+figures below are the plan's, synth-1's, and those of the latest placement (run place-4,
+with the engine's final adder and the scan-enable tree):
 
-============================= ================== ==================================
-figure                        plan estimate      first synthesis and floorplan
-============================= ================== ==================================
-standard cells                50,000             90,079
-flops                         about 8,000        14,505
-cell area after scan          6,800 um2          12,953.0 um2
-macro area                    12,447 um2         12,447.2 um2
-core area at 50%              38,500 um2         50,804.6 um2
-core, width x height          277 x 139 um       318.924 x 159.300 um
-die, width x height                              323.244 x 163.755 um
-============================= ================== ==================================
+===================== ============== ======================== ========================
+figure                plan estimate  synth-1                  place-4
+===================== ============== ======================== ========================
+standard cells        50,000         90,079                   91,544
+flops                 about 8,000    14,505                   14,818
+cell area after scan  6,800 um2      12,953.0 um2             13,193.8 um2
+macro area            12,447 um2     12,447.2 um2             12,447.2 um2
+core area at 50%      38,500 um2     50,804.6 um2             51,278.9 um2
+core                  277 x 139 um   318.924 x 159.300 um     319.734 x 160.380 um
+die                                  323.244 x 163.755 um     324.054 x 164.835 um
+===================== ============== ======================== ========================
 
-The height is :math:`\sqrt{50{,}800/2} = 159.4` um, rounded to 590 rows of 0.27 um, and
-the width is 50,800 / 159.3 = 318.9 um on the 0.054 um site grid. A margin of 2.16 um
+For place-4 the height is :math:`\sqrt{51{,}283/2} = 160.1` um, rounded to whole pairs of
+rows (594 rows of 0.27 um, 160.38 um), and the width is 51,283 / 160.38 = 319.7 um on the
+0.054 um site grid. A margin of 2.16 um
 (40 sites, 8 rows) all round, and half a row more at the top, keeps the pins off the
 rows. The lane count stays at 4,
 because three lanes do not fit the soft store (section Lane count) and five gain no
 rate, so the size is corrected and not cut.
 
-The first placement, after repair, had 98,885 cells and 13,951.6 um2 of cells and taps,
-which is 52.0% utilization against 50.0% at the start.
+After placement and repair, place-4 had 99,124 cells and 51.9% utilization against
+50.0% at the start.
 
 Regions
 -------
 
-Coordinates are in um from the core's south-west corner, as placed by the first
-floorplan:
+Coordinates are in um from the core's south-west corner, as placed in run place-4:
 
 ========================================= =====================================================
 region                                    content
 ========================================= =====================================================
-south strip, y 0 to 24.3                  scratch flush with the south edge under the matrix
-                                          block (x 142.1, pins west), estimator, sequencer,
+south strip, y 0 to 24.8                  scratch flush with the south edge under the matrix
+                                          block (x 142.6, pins west), estimator, sequencer,
                                           registers, output register south-east of centre
-matrix block, x 103.5 to 195.5,           gram0 (MY), 12.5 um channel, inv0 (R0), gram1 (MY),
-y 24.3 to 108.5                           12.5 um channel, inv1 (R0). The Gram and inverse
+matrix block, x 103.8 to 195.9,           gram0 (MY), 12.5 um channel, inv0 (R0), gram1 (MY),
+y 24.8 to 109.1                           12.5 um channel, inv1 (R0). The Gram and inverse
                                           buffers of one parity face one channel, which holds
                                           the engine's and broadcast's registers.
 west lane column, x 0 to 53.9             lane 0 banks flush with the west edge (MY, pins east),
                                           a 12 um channel, lane 1 banks (R0, pins west), then
                                           the soft stores of lanes 0 and 1 stacked in one column
-                                          (MY, pins east), then 49.6 um of lane logic
+                                          (MY, pins east), then 50.0 um of lane logic
 east lane column                          the same, mirrored, with the last macro 20 um from the
-                                          east edge and 49.5 um of lane logic
-north channel, y 108.5 to 159.3           pass-through stage A at the west end and stage B at
+                                          east edge and 50.0 um of lane logic
+north channel, y 109.1 to 160.4           pass-through stage A at the west end and stage B at
                                           the east end, repeaters between, mf and gram skid
                                           registers under their pins
 ========================================= =====================================================
@@ -848,13 +852,13 @@ The sizes follow from the macros and the pins:
   corner).
 * The north channel must be at least 40 um. The pass-through takes 513 pins on each of
   the west and east edges, odd bits on M6 tracks two apart (0.128 um) and even bits on
-  M4 between them. The band is 512 x 0.064 = 32.8 um, from y 156.1 down to 123.3. No
+  M4 between them. The band is 512 x 0.064 = 32.8 um, from y 157.2 down to 124.4. No
   M6 power strap comes within 4 um of its pins.
 * The south strip must be at least 14 um, so that a macro off the edge leaves rows with
-  their taps. The 20.8 um of height beyond both minimums is shared between them in
-  whole rows, which gives 24.3 um south and 50.8 um north.
+  their taps. The 21.9 um of height beyond both minimums is shared between them in
+  whole rows, which gives 24.8 um south and 51.3 um north.
 * The lane columns take what the matrix block leaves, and each lane logic channel is
-  about 49.5 um wide.
+  50.0 um wide.
 * The scratch (14.63 x 6.0 um) sits flush with the south edge below the middle of the
   matrix block, with its pins west into the strip, because the matrix block's channels
   have no room for it.
@@ -916,7 +920,7 @@ VDD and VSS each in one piece.
 The block is fed from a bump array over it, with 16 um pads on a 35 um checkerboard
 centred on the core and VDD and VSS alternating, so that a rail's nearest bumps are
 49.5 um apart.
-On the first floorplan that is 9 columns by 5 rows, 45 bumps (23 VDD, 22 VSS). Each pad
+On the current outline that is 9 columns by 5 rows, 45 bumps (23 VDD, 22 VSS). Each pad
 covers three M9 straps of its net and feeds each at three points 5.2 um apart along it.
 These points are the supply's sources in the drop analysis, not the whole top layer.
 Signals route on M1 to M7 only.
@@ -960,12 +964,15 @@ With no M6 in the band's 37 um of rows, the band's cells hung on 0.12 um M5 stra
 With M6 back, the busiest cells (lane CMACs and estimator multipliers, up to six times the
 mean current) still loaded their M5 straps and two-cut V5 arrays with 0.5 to 2 mA each.
 Halving the M5 and M6 pitch halved the drop. It costs M5 about 14% and M6 about 30% of
-their tracks. The flow's own run on the second placement, with the grid at 2.7 um, gave
-13.82 mV (1.97%) on VDD and 12.76 mV (1.82%) on VSS by the same estimate. The drop at the
-workload's power waits for the routed design.
+their tracks. By the same estimate, place-4 draws 154 mW and drops 16.41 mV (2.34%) on
+VDD and 15.52 mV (2.22%) on VSS, worst in the north channel's skid and pass-through
+registers. That is within 2.5% with little margin. More power would need M7 at 5.4 um or
+bumps at 30 um. The drop at the workload's power waits for the routed design.
 
 LVT is the main Vt, for the flops and the clock tree. SLVT is used on critical paths and
-may be at most 35% of cells. The first placement used SLVT for 713 cells, 0.7%.
+may be at most 35% of cells. Run place-1 used SLVT for 713 cells (0.7%) and place-3 for
+68 (0.1%). The flops and clock gates stay LVT, because the SLVT flops, latches and clock
+gates are barred from repair.
 
 
 Clock tree
@@ -997,8 +1004,8 @@ The tree is built in these steps:
 #. Leaves a buffer delay or more early get a buffer in front, and leaves that far late
    move up one level.
 
-The first tree, measured by ``checks/skew.py`` from sign-off's own latency figures with
-the 5% derates:
+The first tree (run cts-1, on place-1), measured by ``checks/skew.py`` from sign-off's
+own latency figures with the 5% derates:
 
 ======================================= ======== ============ ======= ===================
 tree                                    SS mean  SS spread    FF      port registers
