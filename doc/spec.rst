@@ -937,7 +937,7 @@ fakeram7_64x28        1     0.5            0.5
 total                                      46.5
 ===================== ===== ============== ==========
 
-That is 0.9 W/mm2 over the 50,805 um2 core and about 2 W/mm2 over the matrix block
+That is 0.9 W/mm2 over the 51,279 um2 core and about 2 W/mm2 over the matrix block
 (16 mW in 92 x 84 um), before the standard cells. On this kit, at 1.6 W/mm2 with each
 rail's bumps 50 um apart, one source point a bump gave 2.7% of drop and points on the
 straps under a 16 um pad gave 1.3%. Scaled to 2 W/mm2 that is about 3.4% and 1.6%, so
