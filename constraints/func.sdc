@@ -15,8 +15,11 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # TEST MODE
-# The reset bypass and the scan path are off while the block runs.
+# The reset bypass and the scan path are off while the block runs: outside test, scan_en and
+# scan_mode are held at 0. scan_en is not timed at speed here; the scan inputs' setup and hold
+# checks stay, since OpenSTA keeps them whatever SE holds, and hold repair covers the chains.
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -92,7 +92,13 @@ if {$stage eq "4_1_cts"} {
 
   # CLOCK TREE
   # Root nets get no non-default rule: with it, repair_timing after the tree stops (ODB-0445).
-  clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  # Leaf clusters of at most ten registers within 30 um: with the defaults (20 within 50 um), the
+  # registers at the far end of the longest leaf wires came 66 ps after the mean at SS.
+  set tree_options {-sink_clustering_enable -sink_clustering_max_diameter 30 -sink_clustering_size 10}
+  if {[info exists ::env(CTS_OPTIONS)]} {
+    set tree_options $::env(CTS_OPTIONS)
+  }
+  clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -repair_clock_nets -apply_ndr none {*}$tree_options
 
   # Leaf nets below a clock net, not through clock gates: nets that drive a register.
   proc clock_leaves {net} {

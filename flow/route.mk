@@ -3,6 +3,11 @@ ROUTE_THREADS ?= 8
 
 export ROUTE_BUILD
 
+$(ROUTE_BUILD)/stamps/%: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Each stage keeps its log; on a failure the end of it is printed.
 define route_stage
 	@mkdir -p $(ROUTE_BUILD)
@@ -16,19 +21,24 @@ $(ROUTE_BUILD)/3_3_place.odb: $(FLOW_BUILD)/3_3_place.odb
 	@mkdir -p $(ROUTE_BUILD)
 	cp $< $@
 
-$(ROUTE_BUILD)/4_1_cts.odb: $(ROUTE_BUILD)/3_3_place.odb flow/cts.tcl checks/skew.py $(TIMING_SETUP)
+INPUTS_4_1_cts := flow/cts.tcl checks/skew.py $(TIMING_SETUP)
+$(ROUTE_BUILD)/4_1_cts.odb: $(ROUTE_BUILD)/3_3_place.odb $(ROUTE_BUILD)/stamps/4_1_cts
 	$(call route_stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
 
-$(ROUTE_BUILD)/4_2_cts_repair.odb: $(ROUTE_BUILD)/4_1_cts.odb flow/cts.tcl checks/skew.py $(TIMING_SETUP)
+INPUTS_4_2_cts_repair := flow/cts.tcl checks/skew.py $(TIMING_SETUP)
+$(ROUTE_BUILD)/4_2_cts_repair.odb: $(ROUTE_BUILD)/4_1_cts.odb $(ROUTE_BUILD)/stamps/4_2_cts_repair
 	$(call route_stage,4_2_cts_repair,$(OPENROAD) flow/cts.tcl)
 
-$(ROUTE_BUILD)/5_1_groute.odb: $(ROUTE_BUILD)/4_2_cts_repair.odb flow/route.tcl $(TIMING_SETUP)
+INPUTS_5_1_groute := flow/route.tcl $(TIMING_SETUP)
+$(ROUTE_BUILD)/5_1_groute.odb: $(ROUTE_BUILD)/4_2_cts_repair.odb $(ROUTE_BUILD)/stamps/5_1_groute
 	$(call route_stage,5_1_groute,$(OPENROAD) flow/route.tcl)
 
-$(ROUTE_BUILD)/5_2_droute.odb: $(ROUTE_BUILD)/5_1_groute.odb flow/route.tcl $(TIMING_SETUP)
+INPUTS_5_2_droute := flow/route.tcl $(TIMING_SETUP)
+$(ROUTE_BUILD)/5_2_droute.odb: $(ROUTE_BUILD)/5_1_groute.odb $(ROUTE_BUILD)/stamps/5_2_droute
 	$(call route_stage,5_2_droute,$(OPENROAD) flow/route.tcl)
 
-$(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_2_droute.odb flow/finish.tcl flow/picture.py $(TIMING_SETUP)
+INPUTS_6_final := flow/finish.tcl flow/picture.py $(TIMING_SETUP)
+$(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_2_droute.odb $(ROUTE_BUILD)/stamps/6_final
 	$(call route_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 # The tree stage's skew check; it fails on a miss of the specification's 80 ps or 30 ps.

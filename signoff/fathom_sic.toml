@@ -1,4 +1,4 @@
-include = "signoff/fathom_sic.limits.toml"
+include = ["signoff/fathom_sic.limits.toml", "signoff/fathom_sic.power.toml"]
 design = "design.json"
 
 [files]
@@ -38,3 +38,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; functional runs hold scan_en and scan_mode at 0"
+
+# GENERATED INPUTS
+# The supply feed points follow the floorplan and the bump plan; the committed copy must equal
+# the one the flow writes.
+[[rebuilt]]
+committed = "signoff/fathom_sic.power.toml"
+built = "build/flow/reports/power_sources.toml"
