@@ -30,7 +30,7 @@ set core_outside [at_mean_arrival core_clk]
 set host_outside [at_mean_arrival hclk]
 
 # MATCHED-FILTER AND GRAM STREAMS, NORTH
-set north_inputs [get_ports {mf_data* mf_valid mf_sym_start mf_slot_start gram_data* gram_valid gram_slot_start}]
+set north_inputs [get_ports -filter "direction == input" {mf_* gram_*}]
 set north_outputs [get_ports {mf_ready gram_ready}]
 set_input_delay {*}$core_outside -max 360 $north_inputs
 set_input_delay {*}$core_outside -min 0 $north_inputs
@@ -74,8 +74,9 @@ set_output_delay {*}$host_outside -max 1200 [get_ports {scan_out[7]}]
 set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[7]}]
 
 # CORE RESET
-# core_rst_n is asserted asynchronously and gates the stream handshakes at once, so it is
-# bounded to one core_clk period from the pin instead of being timed against a clock edge.
+# core_rst_n reaches only the first flop of the reset synchronizer (and the test bypass, off
+# here), so it is bounded to one core_clk period from the pin instead of being timed against a
+# clock edge.
 set_max_delay 900 -ignore_clock_latency -from [get_ports core_rst_n]
 # Its release is retimed by the reset synchronizer, so no hold check applies from the pin.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -30,7 +30,7 @@ set host_outside [at_mean_arrival hclk]
 
 # CORE_CLK PORTS, 30% OF THE PERIOD
 # The tester drives core_rst_n in step with core_clk, and the bypass takes it to every register.
-set core_inputs [get_ports {core_rst_n mf_data* mf_valid mf_sym_start mf_slot_start gram_data* gram_valid gram_slot_start out_ready pt_in_data* pt_in_valid scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs [concat [get_ports -filter "direction == input" {mf_* gram_*}] [get_ports {core_rst_n out_ready pt_in_data* pt_in_valid scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]]
 set core_outputs [get_ports {mf_ready gram_ready out_data* out_valid out_header out_last pt_out_data* pt_out_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
