@@ -2,6 +2,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
 include tb/xcheck/xcheck.mk
 
 SIGNOFF_CONFIG := signoff/fathom_sic.toml

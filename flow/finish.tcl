@@ -34,9 +34,7 @@ exec $::env(PYTHON_EXE) flow/picture.py $route_dir/6_final.def $report_dir/6_fin
 
 # TIMING ON EXTRACTED PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
-  write_spef -corner $corner $route_dir/6_final_$corner.spef
-}
+write_spef $route_dir/6_final.spef
 puts [format "6_final: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps (extracted)" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
