@@ -25,7 +25,11 @@
       "+test=ahb_reset +seed=4",
       "+test=clamps",
       "+test=config_change",
-      "+test=framing_errors"
+      "+test=framing_errors",
+      "+test=slot_pairing",
+      "+test=short_reset",
+      "+test=buffer_reuse",
+      "+test=slot_length"
     ]
   },
   "spec": "doc/spec.rst",

@@ -146,3 +146,108 @@ below has a failing case that it showed. The specification carries every fix.
        The first placement reached 52.0% after repair.
      - ``checks/utilization.py`` on the floorplan (50 +- 0.5% of the scan-replaced
        netlist and macros, 2:1 core)
+
+
+Second review
+=============
+
+A second reading of the plan and the requirements worked five more cases through them,
+by reading alone. Each case was then run as a directed test on the design as built. The
+table gives the case, what the test showed and what was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - SR-1
+     - The lanes are in slot 4 and slot 5's Gram is loaded when ``core_rst_n`` is pulsed
+       alone while both sources keep running. Slot 5's Gram is lost with the buffers, so
+       the next symbol slot start is slot 5's and the next Gram slot start slot 6's.
+       Pairing by order alone equalizes slot 5 with slot 6's matrices, and every later
+       slot stays one off with no error shown. On the design as it stood the run failed
+       at the first output beat after the reset.
+     - high
+     - Both streams carry the slot number modulo 4 with their slot start
+       (``mf_slot_id``, ``gram_slot_id``). After a core reset each input discards beats up
+       to its first slot start, and the two numbers decide: Gram one ahead drops the
+       symbol slot, one behind drops the Gram slot, two apart drops both. Each drop sets
+       ERROR bit 3. The check is made after a core reset only, because in normal running
+       the Gram slot is loaded a slot early and cannot wait for its symbols.
+     - bench run ``test=slot_pairing`` (Gram ahead, Gram behind after a partial Gram
+       slot, numbers two apart), model tests ``test_first_slots_after_reset_pair_by_number``,
+       ``test_later_slots_pair_in_order``,
+       ``test_beats_before_the_first_slot_start_are_discarded``
+   * - SR-2
+     - The plan cleared the Gram and inverse valid bits only by reset. Slot 0 sets all
+       bits of buffer 0, and slot 2's Gram, which uses the same buffers, comes late. In
+       slot 1's last symbol the engine would find buffer 0's Gram valid and invert slot
+       0's matrices for slot 2, and the lanes would start on the old inverse. An early
+       Gram slot 2 could also overwrite buffer 0 while slot 0's last sweep reads it.
+     - high
+     - None needed, the design already did this. The sequencer releases a buffer when the
+       next slot starts, after the last read of the final sweep, and the release clears
+       both buffers' valid bits of that parity. A Gram slot waits for the release of its
+       buffer. Assertions now check that the loader starts a slot only in a released
+       buffer and writes only cleared RBs, that the engine writes only cleared inverse
+       RBs, and that the broadcast and the engine read only valid RBs. Without the
+       release's clear, or without the wait, the run fails.
+     - bench run ``test=buffer_reuse`` (slot 2's Gram held until slot 1's output begins,
+       slot 3's Gram offered right after it), and the assertions in every run
+   * - SR-3
+     - 256-QAM and a non-default V_INIT are programmed and ``core_rst_n`` is pulsed alone,
+       with the next slot's first beats offered in the first cycle after the release. If
+       the configuration were only sent again some hclk cycles later and applied at the
+       next slot boundary, the whole slot would run on reset values. A reset of two
+       core_clk cycles (1.8 ns) can fall between two hclk edges, and a reset sampled in
+       hclk would be missed.
+     - medium
+     - None needed, the design already did this. The core's request for the
+       configuration is a level set by its reset and held until the word is taken, and a
+       core with no active configuration applies the word at once. The word arrives
+       within a few hclk cycles, while the first symbol needs 192 beats. A copy of the
+       RTL that took its request from the core reset itself missed the short reset and
+       hung.
+     - bench run ``test=short_reset`` (a 1.8 ns core reset just after a rising hclk edge,
+       in mid-traffic, with 256-QAM and V_INIT = 0x3000, streams restarted in the first
+       cycle after it)
+   * - SR-4
+     - ``core_rst_n`` asserted alone during a transfer reached the gates of ``mf_ready``,
+       ``gram_ready`` and ``out_valid`` directly, so a ready or valid could fall inside
+       the setup window of a neighbour that keeps running and leave it half updated.
+       Neither RTL simulation nor the timing of an asynchronous reset path shows this.
+       The bench check failed on the design as it stood, with ``mf_ready`` and
+       ``gram_ready`` falling 0.27 ns after an edge.
+     - high
+     - The reset synchronizer now samples the pin on two plain flops, so the core reset
+       asserts and releases on core_clk edges, and the three gates take this registered
+       reset alone. This replaces the asynchronously asserted gate of LM-4. The pin must
+       be low for two core_clk periods plus the first flop's setup and hold window.
+     - a check in every bench run that the three outputs, seen between edges and just
+       before the next edge, equal their value just after the last edge, with resets
+       asserted between edges in ``test=core_reset,seed=3``
+   * - SR-5
+     - The plan starts the engine at a slot's last symbol and leaves that symbol out of
+       v, but no port marks it and no slot length is defined. A sequencer that counts 14
+       symbols hangs on a slot of 12, one that waits for the next slot start lets paced
+       input decide when v is taken, and a one-symbol slot leaves v a mean of nothing.
+       The design counts CTRL.syms_per_slot, and the run failed on it as it stood: a
+       one-symbol slot after a slot of another length was not taken as ending at its
+       first symbol, because the sequencer read the old slot's length there.
+     - medium
+     - The configured length serves, so no port was added. The sequencer now applies a
+       new slot's configuration two cycles before it decides whether the first symbol
+       is the last. After a one-symbol slot the engine takes V_INIT, and such a slot
+       leaves the held v unchanged, so an inversion that runs late never sees it
+       change. A short slot gives the engine its credit at the next slot start and
+       leaves the held v of the last complete count. A long slot is cut at
+       syms_per_slot. The specification states all three.
+     - bench run ``test=slot_length`` (2 symbols, then 12 of 14 with the next slot
+       offered only after the last output, then two one-symbol slots, V_INIT = 0x2000),
+       ``test=framing_errors`` (3 symbols in a slot of 2), model tests
+       ``test_slot_mean_clamps_and_single_symbol_slot``,
+       ``test_v_after_short_and_single_symbol_slots``

@@ -18,13 +18,14 @@ Pins and sides
 The die is 324.054 x 164.835 um in the latest placement (run place-4), a 2:1 rectangle
 with its long side west to east. The floorplan script derives the outline from the
 netlist, so these figures move a little with the RTL until it is frozen. The pins of the
-base revision sit in groups, with positions in um from the die's south-west corner:
+base revision sit in groups, with positions in um from the die's south-west corner (ranges
+of place-4; the counts include the two slot-number ports of each stream, added since):
 
 ============================================= ======= ===================== ====== ==========
 ports                                         edge    range (um)            pins   layers
 ============================================= ======= ===================== ====== ==========
-``mf_*``                                      north   x 21.34 to 194.00     260    M5
-``gram_*``                                    north   x 206.79 to 296.32    131    M5
+``mf_*``                                      north   x 21.34 to 194.00     262    M5
+``gram_*``                                    north   x 206.79 to 296.32    133    M5
 ``hclk``, ``ahb_*``                           south   x 27.74 to 110.87     88     M5
 ``scan_*``                                    south   x 120.46 to 149.24    18     M5
 ``core_clk``, ``core_rst_n``                  south   x 155.63 to 168.42    2      M5

@@ -22,7 +22,7 @@ BUFx4_ASAP7_75t_L and loaded with 5 fF. In the shift mode every port gets 30% of
 port                dir   width clock      budget (func)     meaning
 =================== ===== ===== ========== ================= ==================================================
 ``core_clk``        in    1                900 ps period     core clock
-``core_rst_n``      in    1     async      none              core reset, active low, asserted asynchronously
+``core_rst_n``      in    1     async      none              core reset, active low, sampled by core_clk
 ``hclk``            in    1                4 ns period       AHB clock, asynchronous to core_clk
 ``ahb_hresetn``     in    1     hclk       1.8 ns            AHB reset, active low, released synchronously
 ``mf_data``         in    256   core_clk   in 360 ps         matched-filter beat, one subcarrier
@@ -30,10 +30,12 @@ port                dir   width clock      budget (func)     meaning
 ``mf_ready``        out   1     core_clk   out 405 ps        beat accepted
 ``mf_sym_start``    in    1     core_clk   in 360 ps         first beat of a symbol
 ``mf_slot_start``   in    1     core_clk   in 360 ps         first beat of the first symbol of a slot
+``mf_slot_id``      in    2     core_clk   in 360 ps         slot number modulo 4, with ``mf_slot_start``
 ``gram_data``       in    128   core_clk   in 360 ps         Gram beat
 ``gram_valid``      in    1     core_clk   in 360 ps         beat offered
 ``gram_ready``      out   1     core_clk   out 405 ps        beat accepted
 ``gram_slot_start`` in    1     core_clk   in 360 ps         first beat of a Gram slot
+``gram_slot_id``    in    2     core_clk   in 360 ps         slot number modulo 4, with ``gram_slot_start``
 ``out_data``        out   160   core_clk   out 405 ps        SINR header beat or symbol beat
 ``out_valid``       out   1     core_clk   out 405 ps        beat offered
 ``out_ready``       in    1     core_clk   in 360 ps         beat accepted
@@ -66,7 +68,8 @@ In the ECO revision the stream budgets tighten to 450 ps on every stream input
 Every stream port is registered at the pin. Data, valid and flags go into a skid
 register on inputs, and the output stream leaves from a register. ``mf_ready`` and
 ``gram_ready`` come from the skid registers and ``out_valid`` from the output register,
-each ANDed with the core's reset so that none is 1 while the core is in reset.
+each ANDed with the core's synchronized reset. None is 1 while the core is in reset, and
+all three change only just after a rising core_clk edge.
 
 
 Streams
@@ -93,7 +96,9 @@ bits of ``mf_data``  content
 ==================== =========================================================
 
 ``mf_sym_start`` is 1 on subcarrier 0 of every symbol. ``mf_slot_start`` is 1 on
-subcarrier 0 of the first symbol of a slot, together with ``mf_sym_start``.
+subcarrier 0 of the first symbol of a slot, together with ``mf_sym_start``, and
+``mf_slot_id`` then carries the slot's number modulo 4. The Gram stream numbers its slots
+the same way, so that a symbol slot and its Gram slot have the same number.
 
 The input holds two symbol banks. A beat is written to the bank being filled, and after
 192 beats that bank waits for processing. While both banks hold a symbol, the input
@@ -113,7 +118,8 @@ Gram stream
 -----------
 
 A Gram slot is 16 RBs of 17 beats, 272 beats in all, RB 0 to 15 in order.
-``gram_slot_start`` is 1 on the first beat, the header of RB 0.
+``gram_slot_start`` is 1 on the first beat, the header of RB 0, and ``gram_slot_id``
+then carries the slot's number modulo 4.
 
 Beat 0 of an RB is its header:
 
@@ -154,6 +160,36 @@ after a core reset:
 
 After a restart the stream stays paired with the symbol slots. RBs that the engine had
 already inverted from the interrupted words keep those inverses.
+
+Slot pairing after a core reset
+-------------------------------
+
+A core reset loses whatever the buffers held, while the sources keep running. The
+matched-filter source is then usually inside a slot, and the Gram source may be a slot
+ahead (its next slot was loaded before the reset) or behind (it was late). So after a
+core reset each input discards its beats up to its first slot start: a beat with
+``mf_sym_start`` and ``mf_slot_start`` both 1, and a beat with ``gram_slot_start``. Each
+then holds that beat until the other has reached its own, and the two slot numbers
+decide:
+
+======================================= ===============================================
+Gram number minus symbol number, mod 4  outcome
+======================================= ===============================================
+0                                       both slots are kept and processed as a pair
+1 (Gram a slot ahead)                   the symbol slot is dropped
+3 (Gram a slot behind)                  the Gram slot is dropped
+2                                       both slots are dropped
+======================================= ===============================================
+
+A dropped slot is taken and discarded up to its stream's next slot start, with no
+output, and the numbers are compared again there. Every drop sets ERROR bit 3. Once a
+pair is kept, the streams are paired in order until the next core reset, and the slot
+numbers are no longer read. The check is made after a core reset only, because in
+normal running the Gram stream works a slot ahead of the symbols, and its slot start
+cannot wait for the next symbol slot to arrive.
+
+While an input discards beats it takes one a cycle. While it holds its first slot start
+it takes one more beat into its skid register and then holds its ready at 0.
 
 Output stream
 -------------
@@ -231,7 +267,8 @@ offset name        access   reset        fields
 0x020  STATUS      RO       0x0000_0000  [0] configured, [1] busy
 0x024  SYM_COUNT   RO       0x0000_0000  [31:0] symbols sent since core reset
 0x028  SLOT_COUNT  RO       0x0000_0000  [31:0] slots started since core reset
-0x02C  ERROR       RO, W1C  0x0000_0000  [0] mf framing, [1] Gram framing, [2] slot length
+0x02C  ERROR       RO, W1C  0x0000_0000  [0] mf framing, [1] Gram framing, [2] slot length,
+                                         [3] slot pairing
 ====== =========== ======== ============ ==================================================
 
 Field meanings:
@@ -241,7 +278,9 @@ Field meanings:
   it as 1.
 * MOD field k is 0 for QPSK, 1 for 16-QAM, 2 for 64-QAM and 3 for 256-QAM.
 * V_INIT, V_MIN, S_MIN and MU_MIN are unsigned, code / 2^15. MU_MIN = 0x0800 is 1/16.
-  V_INIT also serves every slot while v_fix is 1.
+  V_INIT also serves every slot while v_fix is 1, and the slot after a slot of one
+  symbol. After a slot shorter than syms_per_slot, the next slot keeps the v of the
+  last slot that reached its count.
 * STATUS.configured is 1 once the core has taken a configuration since its reset.
   STATUS.busy is 1 while a symbol is in process.
 * SYM_COUNT counts symbols whose last output beat was taken, and SLOT_COUNT the slots
@@ -250,6 +289,7 @@ Field meanings:
   bit 1 by Gram framing (a slot start missing or early), and bit 2 by a slot whose symbol
   count differs from syms_per_slot. A slot that is too short sets bit 2 when the next
   slot starts, and a slot that is too long sets it when its first extra symbol starts.
+  Bit 3 is set by every slot that the pairing after a core reset drops.
   Writing 1 clears a bit, and writing 0 leaves it.
 
 
@@ -276,8 +316,12 @@ configuration from its start to its end.
 
 The core inverts nothing before it has an active configuration. After a core reset it
 asks for one, which arrives within about 10 hclk cycles if hclk runs and
-``ahb_hresetn`` is high. While the AHB side is held in reset, a core that was reset
-stalls before its first RB and resumes when the configuration arrives.
+``ahb_hresetn`` is high. The request is a level that the core reset sets and that stays
+until the word is taken, so hclk sees it after a reset of any legal length, also one of
+two core_clk cycles between two hclk edges. The word therefore arrives long before the
+first symbol after the reset is complete (192 beats, at least 173 ns), and the first
+slot runs with the programmed values. While the AHB side is held in reset, a core that
+was reset stalls before its first RB and resumes when the configuration arrives.
 
 The inversion of a slot runs during the last symbol of the slot before it, with that
 slot's active configuration. So v_fix, V_INIT, V_MIN, S_MIN and MU_MIN written for slot
@@ -311,13 +355,22 @@ behind it is in reset.
 Core reset
 ----------
 
-``core_rst_n`` is asserted asynchronously. It is released through a two-flop
-synchronizer, so the core leaves reset on the second core_clk rising edge after the pin
-rises (the third if the pin rises within the synchronizer's setup window).
+``core_rst_n`` may change at any time. Two flip-flops on core_clk sample it, and their
+output is the core's reset, so the core enters reset at the second rising edge at which
+the pin is low and leaves it at the second rising edge at which the pin is high (one edge
+later if the pin changes within the first flop's setup window). The stream handshakes are
+gated by this registered reset alone, so a neighbour that keeps running sees them change
+only at core_clk edges.
+
+A pulse on ``core_rst_n`` must be low for at least two core_clk periods plus the first
+flop's setup and hold window, 1.8 ns and some tens of picoseconds at the specified clock.
+The core then sees at least two reset cycles, one for every edge at which the pin was low.
+A shorter pulse may be missed or give a single reset cycle.
 
 A core reset alone returns every core_clk register to reset. Both symbol banks and the
 output queue are emptied, the Gram and inverse buffers are marked empty, and the next
-Gram slot goes to buffer 0. Symbols, Gram slots and output beats in flight are lost. The
+Gram slot goes to buffer 0. Symbols, Gram slots and output beats in flight are lost,
+and the first slots of both streams are paired by number. The
 register file keeps its values, but the counts and STATUS that the core returns start
 again from 0, and ERROR keeps its bits. After the release the core asks for the
 configuration. It produces nothing until the configuration has arrived, and the first
@@ -339,13 +392,13 @@ Outputs during and after reset
 =================== ==================================== ================================== ==========================
 output              during core reset                    first cycle after core reset       during and after AHB reset
 =================== ==================================== ================================== ==========================
-``mf_ready``        0 from the fall of ``core_rst_n``    1                                  unchanged
-``gram_ready``      0 from the fall of ``core_rst_n``    1                                  unchanged
-``out_valid``       0 from the fall of ``core_rst_n``    0, until the first beat is ready   unchanged
-``out_header``      0 from the first core_clk edge       0                                  unchanged
-``out_last``        0 from the first core_clk edge       0                                  unchanged
+``mf_ready``        0 from the second low edge           1                                  unchanged
+``gram_ready``      0 from the second low edge           1                                  unchanged
+``out_valid``       0 from the second low edge           0, until the first beat is ready   unchanged
+``out_header``      0 from the third low edge            0                                  unchanged
+``out_last``        0 from the third low edge            0                                  unchanged
 ``out_data``        no meaning                           no meaning                         unchanged
-``pt_out_valid``    0 from the first core_clk edge       0, then ``pt_in_valid`` two        unchanged
+``pt_out_valid``    0 from the third low edge            0, then ``pt_in_valid`` two        unchanged
                                                          cycles late
 ``pt_out_data``     keeps flowing, two cycles late       keeps flowing                      unchanged
 ``ahb_hrdata``      unchanged                            unchanged                          ID from the first hclk edge
@@ -354,8 +407,12 @@ output              during core reset                    first cycle after core 
 ``scan_out``        0 in the RTL                         0 in the RTL                       0 in the RTL
 =================== ==================================== ================================== ==========================
 
-A core reset drops ``pt_out_valid``. Valid beats in the two stages when the reset is
-asserted, and those at ``pt_in`` at a core_clk edge while the core is in reset, are lost.
+A low edge is a rising core_clk edge at which ``core_rst_n`` is low, and "0 from the
+second low edge" means 0 just after that edge. Beats that the streams transfer at the
+first two low edges are lost with the reset.
+
+A core reset drops ``pt_out_valid``. Valid beats in the two stages when the reset takes
+effect, and those at ``pt_in`` at a core_clk edge while the core is in reset, are lost.
 A beat at ``pt_in`` in the first cycle after the release leaves ``pt_out`` two cycles
 later as usual. The data path of the bus has no reset.
 
@@ -364,8 +421,8 @@ First access after a reset
 
 * After a core reset, ``mf_ready`` and ``gram_ready`` rise after the second core_clk
   edge that follows the rise of ``core_rst_n``, so a beat offered then is taken at the
-  third edge. It is the first beat of a symbol or Gram slot and goes to bank 0 or
-  buffer 0.
+  third edge. Beats before each stream's first slot start are discarded. The first slot
+  pair that is kept goes to bank 0 and buffer 0.
 * After an AHB reset, an address phase in the first hclk cycle in which
   ``ahb_hresetn`` is 1 is taken, and its data phase completes as usual. A write to a
   configuration register then lands before the first transfer, which carries it, so the
@@ -394,6 +451,10 @@ a beat without ``mf_sym_start`` at count 0       taken as subcarrier 0 of a new 
 symbol
 ``gram_slot_start`` missing at RB 0              a new slot starts in the other buffer, ERROR bit 1 is set
 ``gram_slot_start`` at any other beat            the slot restarts in the same buffer, ERROR bit 1 is set
+first symbol and Gram slots after a core reset   paired by slot number, see Slot pairing after a core
+with different numbers                           reset, ERROR bit 3 is set for every slot dropped
+symbol slot start after a core reset before any  the beat waits, and ``mf_ready`` falls, until the Gram
+Gram slot start (or the reverse)                 stream reaches its slot start
 broadcast, engine and Gram loader on one matrix  broadcast first, then engine, then loader. The loader's
 macro in one cycle                               beat waits, ``gram_ready`` falls
 slot with fewer or more symbols than             processed as it comes, ERROR bit 2 is set (see ERROR)

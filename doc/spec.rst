@@ -130,8 +130,19 @@ Residual variance
 slot :math:`k-1` cancelled with (1 in sweep 1), over the three sweeps, the RB's 12
 subcarriers, its 8 layers and every symbol of slot :math:`k-1` but its last. The last
 symbol is left out because the engine inverts slot :math:`k` during it. In the first
-slot after a core reset, in every slot while CTRL.v_fix is 1, and while the estimator
-holds no value yet, :math:`v` is register V_INIT.
+slot after a core reset, in every slot while CTRL.v_fix is 1, while the estimator
+holds no value yet, and after a slot of one symbol (syms_per_slot = 1), which counts no
+symbol, :math:`v` is register V_INIT.
+
+The last symbol of a slot is known only from CTRL.syms_per_slot, which the input
+streams do not repeat. A slot that ends early, with fewer symbols than syms_per_slot,
+never reaches its last symbol by count. It leaves the held :math:`v` as it was, so the
+slot after it is inverted with the :math:`v` of the last slot that reached its count
+(V_INIT if there is none), and only once its own first symbol has arrived. A slot with
+more symbols than syms_per_slot updates the held :math:`v` at the symbol with index
+syms_per_slot - 1 and counts none of its later symbols. Either way :math:`v` never
+includes a slot's last symbol, the block does not wait for a symbol that never comes,
+and the results do not depend on when the input arrives. Both cases set ERROR bit 2.
 
 Because the inverse of slot :math:`k` is made during the last symbol of slot
 :math:`k-1`, its clamps and its choice of :math:`v` (V_INIT, v_fix, V_MIN, S_MIN and
@@ -399,10 +410,12 @@ The estimator also keeps the residual variance for the next slot, per RB:
   2^{28}) \gg 29)` with :math:`K_n = \mathrm{round}(2^{29}/(288n))`. The term
   :math:`3n \cdot 2^{20}` is sweep 1's variance of 1.0 over the RB's 96 entries,
 * at the start of sweep 1 of the slot's last symbol the held value for the engine takes
-  these means. In a slot with no counted symbol (syms_per_slot = 1) it takes
-  :math:`\max(1.0, \mathrm{V\_MIN})`, because the estimator does not see V_INIT.
+  these means. A slot with no counted symbol (syms_per_slot = 1) leaves the held values
+  as they are, since the engine takes V_INIT after such a slot.
 
-After reset the held value is 1.0 and marked not valid, and the engine then uses V_INIT.
+After reset the held value is marked not valid, and the engine then uses V_INIT. The
+held values change only at the start of a last symbol whose slot counted a symbol. By
+then every RB of that slot has been inverted, so an inversion never sees them change.
 
 
 Schedule and throughput
@@ -503,6 +516,10 @@ cells against the plan's 50,000. The largest excesses are the lanes, whose 14 x 
 complex product alone needs about 700 adder cells, and the engine, whose 17 x 17-bit
 complex MAC is about half of its cells.
 
+The slot pairing after a core reset (``sic_slot_pair``, three flops, and a flop and the
+slot numbers in each input's skid registers) came after the first synthesis and is not
+in these counts.
+
 SRAMs, clock gates and synchronizers sit behind wrappers (``sic_sram_256x64``,
 ``sic_sram_256x128``, ``sic_rf_128x64``, ``sic_sram_64x28``, ``sic_clock_gate``,
 ``sic_sync``, ``sic_reset_sync``). The lane's multiplier is split over two register
@@ -591,6 +608,13 @@ Each buffer has a valid bit per RB, cleared by reset:
 * an inverse RB becomes valid when its 16 words are written, and the inverse valid bits
   of a parity are cleared when the sequencer releases it.
 
+The release comes after the last read of the slot's final sweep, so a buffer is never
+refilled while it is read. The loader starts a Gram slot only in a released parity and
+writes only RBs whose Gram bit is clear, the engine writes only RBs whose inverse bit is
+clear, and the broadcast and the engine read only RBs whose bit is set. A late Gram
+therefore holds the engine and then the lanes, and an early one waits for the release.
+Assertions in the RTL check these rules in every simulation.
+
 The engine holds a credit of slots it may invert. After reset the credit is 1 and its
 first slot is the first after reset, inverted with V_INIT. The sequencer adds one eight
 cycles after sweep 1 of the symbol with index syms_per_slot - 1 starts. If a slot ends
@@ -639,12 +663,14 @@ The engine's credit for the next slot is given eight cycles after sweep 1 of the
 last symbol starts. The estimator updates its held :math:`v` at that sweep start, and the
 engine reads the held value as soon as it has the credit, so the order matters.
 
-The engine latches V_INIT, v_fix, V_MIN, S_MIN and MU_MIN when it receives a slot's
-credit (or when the first configuration arrives after reset) and uses that copy for all
-16 RBs of the slot. That keeps the configuration rule of the section Residual variance
-while the last RBs of a slot are inverted after the next slot has started. At a slot
-start the sequencer applies the new configuration one cycle after any credit it gives
-there, so that the engine copies the old one.
+The engine latches V_INIT, v_fix, V_MIN, S_MIN and MU_MIN, and whether syms_per_slot
+is 1, when it receives a slot's credit (or when the first configuration arrives after
+reset) and uses that copy for all 16 RBs of the slot. That keeps the configuration rule
+of the section Residual variance while the last RBs of a slot are inverted after the
+next slot has started. At a slot start the sequencer applies the new configuration at
+the same clock edge that brings any credit it gives there, so that the engine copies
+the old one, and two cycles before it decides whether the slot's first symbol is also
+its last. That decision thus uses the new slot's syms_per_slot.
 
 A slot whose symbol count differs from syms_per_slot sets ERROR bit 2, when the next
 slot starts for a short slot and when the first extra symbol starts for a long one. The
@@ -656,6 +682,30 @@ slot in its own parity and clears that parity's valid bits. The loader's parity 
 stays in step with the slot count of the engine and the sequencer. A missing slot start
 at the header of RB 0 is taken as a slot start in the other parity as usual. Both set
 ERROR bit 1.
+
+Slot pairing after reset
+------------------------
+
+Everything after the two inputs pairs the n-th symbol slot with the n-th Gram slot. That
+order is lost in a core reset while the sources keep running: the Gram of the next slot
+may already have been loaded and be lost with the buffers, or the Gram source may be
+late. Both streams therefore carry the slot number modulo 4 with their slot start
+(``mf_slot_id``, ``gram_slot_id``). Two bits tell a stream that is one slot ahead from
+one that is one behind, which a parity bit cannot.
+
+After a core reset the input and the Gram loader discard beats up to their first slot
+start and hold it there. ``sic_slot_pair`` compares the two numbers once both are
+held. Equal numbers are kept, and from then on both units take their streams as before.
+With the Gram slot one ahead, the input discards the symbol slot up to its next slot
+start. With it one behind, the loader discards the Gram slot likewise. Two apart, both
+are discarded. Each drop sets ERROR bit 3. A dropped slot never reaches a buffer, so
+nothing behind the inputs changes, and the first kept slot is the first slot after reset
+(buffer 0, V_INIT).
+
+The numbers are compared after a core reset only. In normal running the Gram slot is
+loaded during the symbol slot before it, so comparing at every slot start would hold
+the Gram stream until the next symbol slot arrived and leave the engine too little time
+to invert it.
 
 
 Clocks, resets and modes
@@ -674,11 +724,20 @@ Hold is also met at the fast corner.
 Resets
 ------
 
-``core_rst_n`` is asserted asynchronously and released through ``sic_reset_sync``, two
-flops with asynchronous clear in core_clk. Every other core register takes the
-synchronizer's output as a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. In scan mode the synchronizer passes the pin through, so the reset is
+``core_rst_n`` enters core_clk through ``sic_reset_sync``, two plain flops that sample
+the pin, so the core reset asserts as well as releases on clock edges. Every other core
+register takes the synchronizer's output as a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. The gates of ``mf_ready``, ``gram_ready`` and
+``out_valid`` use the same registered reset, so these outputs change only at core_clk
+edges, and a neighbour that keeps running through our reset never sees them move inside
+its setup window. In scan mode the synchronizer passes the pin through, so the reset is
 controlled from the pin in test.
+
+The synchronizer catches a low level on the pin that covers a rising edge with the first
+flop's setup and hold time met. The core needs two reset cycles (see below), so
+``core_rst_n`` must be low for at least two core_clk periods plus that window, which is
+1.8 ns and some tens of picoseconds at the specified clock. The core enters reset at the
+second edge at which the pin is low, and stays in reset for one cycle per low edge.
 
 ``ahb_hresetn`` follows AHB. It is released synchronously to hclk, so the hclk logic
 takes it directly as a synchronous reset and can accept a transfer in the first cycle
@@ -692,10 +751,12 @@ What each reset does alone:
 
 * ``core_rst_n`` returns every core_clk register to reset. Buffers are empty, valid bits
   and busy flags are cleared, the engine's credit is 1 with its first slot marked first
-  after reset, and the output queue is emptied. Data in flight is lost. ``mf_ready``,
-  ``gram_ready`` and ``out_valid`` are 0 from the moment the pin falls until the release
-  has passed the synchronizer. A transfer is possible in the first cycle after release.
-  The core then asks hclk for the configuration and runs on reset values until it
+  after reset, and the output queue is emptied. Data in flight is lost, including beats
+  taken at the two edges before the reset takes effect. ``mf_ready``, ``gram_ready`` and
+  ``out_valid`` are 0 from the second edge at which the pin is low until the release has
+  passed the synchronizer. A transfer is possible in the first cycle after release, and
+  the first slots of both streams are paired by number (section Slot pairing after
+  reset). The core then asks hclk for the configuration and runs on reset values until it
   arrives, and no RB is inverted before it does. The register file is unchanged.
 * ``ahb_hresetn`` returns the register file to its reset values and sends them to the
   core, where they become active at the next slot start, or at once if the core has
@@ -710,7 +771,8 @@ Crossings
 The configuration (CTRL, MOD, V_INIT, V_MIN, S_MIN, MU_MIN, 86 bits together) crosses
 to core_clk as one word with a toggle request and acknowledge. The hclk side starts a
 transfer after every write to one of these registers, after its own reset, and when the
-core asks for one after a core reset. Writes made while a transfer is in flight go with
+core asks for one after a core reset. That request is a level, set by the core reset and
+held until the word is taken, so a reset shorter than an hclk cycle is not missed. Writes made while a transfer is in flight go with
 the next transfer, so the newest values win. The word lands in a pending register and
 becomes active at the next slot start, or at once while the core has no active
 configuration since its reset. Status returns to hclk by the same kind of handshake,
@@ -770,8 +832,8 @@ every flop.
 The timing exceptions, each with its reason:
 
 * ``core_rst_n`` is bounded to 900 ps from the pin with clock latency ignored, and has no
-  hold check. It is asserted asynchronously and gates the stream handshakes at once, and
-  its release is retimed by the synchronizer.
+  hold check. It is asynchronous to core_clk and reaches only the synchronizer's first
+  flop and the scan-mode bypass, so both its assertion and its release are retimed.
 * Paths between hclk and core_clk are bounded to 900 ps (10 ns in ``shift``) with clock
   latency ignored, and have no hold check. The clocks are asynchronous and the words
   cross behind toggles through two-flop synchronizers, so the bound only keeps each held
@@ -878,8 +940,8 @@ range per interface:
 =========== ============================= ====== =================== =====
 interface   ports                         edge   range (fraction)    pins
 =========== ============================= ====== =================== =====
-mf          ``mf_*``                      north  0.06 to 0.60        260
-gram        ``gram_*``                    north  0.64 to 0.92        131
+mf          ``mf_*``                      north  0.06 to 0.60        262
+gram        ``gram_*``                    north  0.64 to 0.92        133
 ahb         ``hclk``, ``ahb_*``           south  0.08 to 0.34        88
 scan        ``scan_*``                    south  0.37 to 0.46        18
 clock       ``core_clk``, ``core_rst_n``  south  0.48 to 0.52        2

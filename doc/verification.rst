@@ -13,7 +13,7 @@ output beat.
 Model tests
 ===========
 
-``make model-test`` runs the model's tests (92 in all). The system tests show the output's mean
+``make model-test`` runs the model's tests (99 in all). The system tests show the output's mean
 squared error falling over the three sweeps on the test channels (diagonal, the correlated pair
 of the design review inside eight layers, and Rayleigh channels from 16 antennas), the SINR of a
 diagonal Gram matrix against its analytic value, the symbol returned by correct priors without
@@ -49,18 +49,38 @@ Bench runs
    * - ``+test=config_change``
      - configuration changed at two slot boundaries, ``syms_per_slot`` of 0, low variance codes
    * - ``+test=framing_errors``
-     - each ERROR bit and its write-1-to-clear
+     - ERROR bits 0 to 2 and write-1-to-clear, a slot longer than ``syms_per_slot``
+   * - ``+test=slot_pairing``
+     - core resets while both sources keep running: the Gram stream a slot ahead, a slot
+       behind after a partial Gram slot, and numbered two apart, each with its drops and
+       ERROR bit 3 (SR-1)
+   * - ``+test=short_reset``
+     - a core reset of two core_clk cycles between two hclk edges, with 256-QAM and a
+       non-default V_INIT, and the next slot offered in the first cycle after it (SR-3)
+   * - ``+test=buffer_reuse``
+     - a Gram slot that comes after the engine was given its slot, and the next Gram slot
+       offered while its buffer is still read (SR-2)
+   * - ``+test=slot_length``
+     - a slot of 12 symbols where 14 are configured, with the next slot held back until its
+       output is complete, and two one-symbol slots (SR-5)
 
 Every run also checks the register reset values, the port states during and after each reset,
-the pass-through delay and that an output beat never changes while ``out_ready`` is 0. All
-eight runs pass. ``FIGURE symbol_cycles`` is 18,437 against the specification's 39,627.
+that ``mf_ready``, ``gram_ready`` and ``out_valid`` change only at core_clk edges (SR-4), the
+pass-through delay and that an output beat never changes while ``out_ready`` is 0. Assertions in
+the RTL check in every run that the Gram and inverse buffers are written only while their valid
+bits are clear and read only while they are set (SR-2). All twelve runs pass.
+``FIGURE symbol_cycles`` is 18,437 against the specification's 39,627. The twelve runs took
+48 to 52 s of simulation together in three sign-off runs on a loaded machine, more than the
+40 s that keeps the gate-level and mutant runs short. ``test=slot_length`` alone takes about 9 s of it, for its 12
+symbols.
 
 Coverage and mutants
 ====================
 
-Coverage by the eight runs is 98.9% of lines and 97.6% of branches. Of sign-off's mutants, 27 of
-30 over all modules and 16 of 20 in control logic are caught. The survivors change nothing that a
-port can show:
+Coverage by the twelve runs is 99.3% of lines and 98.2% of branches. Of sign-off's mutants, 27 of
+30 over all modules and 17 of 20 in control logic are caught. One more control mutant was set
+aside by sign-off's own rule (it changes only a RAM's idle pins, unused reads, the order of words
+or the scan mode) and redrawn. The survivors change nothing that a port can show:
 
 .. list-table::
    :header-rows: 1
@@ -73,12 +93,12 @@ port can show:
      - the macro also reads when nobody asked, and every reader takes data only in the cycle
        after its own granted read
    * - ``syms_per_slot`` of 0 no longer sent as 1 (registers)
-     - the sequencer and the estimator each take a length of 0 as 1 themselves
+     - the sequencer, the estimator and the engine each take a length of 0 as 1 themselves
    * - lane 3 clock-gate enable forced open
      - every register behind the gate has its own load condition or is written before it is
        read
-   * - ``a_base`` and ``v_clamped`` loaded in more states (engine)
-     - they are reloaded with the values they already hold wherever they are used
+   * - ``a_base`` loaded in more states (engine)
+     - it is reloaded with the value it already holds wherever it is used
    * - a write to ID also starts a configuration transfer
      - the transfer carries unchanged values, and the later landing of a following write shows
        only at a slot start, where the interface document leaves the order free

@@ -18,6 +18,7 @@ OP_READ = 1
 OP_AHB_RESET = 2
 
 FLAG_FIGURE = 1
+FLAG_SHORT_RESET = 2
 
 LEVELS = (2, 4, 8, 16)
 ENERGY = tuple(2 * (levels * levels - 1) / 3 for levels in LEVELS)
@@ -143,6 +144,7 @@ class RbChannel:
 class Slot:
     config: Config
     channels: list
+    number: int = None
     gram: list = None
     x: np.ndarray = None
     y: list = None
@@ -175,22 +177,28 @@ def uniform_channels(kind, noise_variance):
     return [RbChannel(kind, noise_variance) for _ in range(RBS)]
 
 
+def slot_id(slot, position):
+    number = position if slot.number is None else slot.number
+    return number % fathom.SLOT_IDS
+
+
 def mf_beats(slots):
     beats = []
-    for slot in slots:
+    for position, slot in enumerate(slots):
         for index, y in enumerate(slot.y):
             for carrier in range(SUBCARRIERS):
                 first = carrier == 0
-                beats.append((fathom.pack_mf_beat(y[carrier]), int(first), int(first and index == 0)))
+                beats.append((fathom.pack_mf_beat(y[carrier]), int(first), int(first and index == 0),
+                              slot_id(slot, position)))
     return beats
 
 
 def gram_beats(slots):
     beats = []
-    for slot in slots:
+    for position, slot in enumerate(slots):
         for rb, (words, s_code) in enumerate(slot.gram):
             for index, data in enumerate(fathom.pack_gram_rb(words, s_code)):
-                beats.append((data, int(rb == 0 and index == 0)))
+                beats.append((data, int(rb == 0 and index == 0), slot_id(slot, position)))
     return beats
 
 
@@ -205,8 +213,10 @@ class Segment:
     reset_delay: int = 0
     events: list = field(default_factory=list)
     automatic_writes: bool = True
+    mf_gates: dict = field(default_factory=dict)
     gram_gates: dict = field(default_factory=dict)
     expected: list = None
+    drops: int = 0
     mf: list = None
     gram: list = None
     mf_override: list = None
@@ -276,9 +286,10 @@ def finish(run):
         segment.gram = segment.gram_override or gram_beats(segment.slots)
         model = fathom.Fathom()
         segment.expected = model.run(segment.mf, segment.gram, [slot.config for slot in segment.slots])
+        segment.drops = model.drops
         for carrier in range(segment.partial_beats):
             first = int(carrier == 0)
-            segment.mf.append((fathom.pack_mf_beat(segment.partial[carrier]), first, first))
+            segment.mf.append((fathom.pack_mf_beat(segment.partial[carrier]), first, first, len(segment.slots)))
     return run
 
 
@@ -387,20 +398,85 @@ def framing_errors(rng):
     segment = Segment(slots)
     beats = mf_beats(slots)
     abandoned = build_slot(rng, config, uniform_channels("rayleigh", 0.01), 1).y[0]
-    restart = [(fathom.pack_mf_beat(abandoned[carrier]), int(carrier == 0), 0) for carrier in range(60)]
+    restart = [(fathom.pack_mf_beat(abandoned[carrier]), int(carrier == 0), 0, 1) for carrier in range(60)]
     second = SUBCARRIERS
     fourth = 3 * SUBCARRIERS
-    data, sym_start, slot_start = beats[fourth]
-    beats[fourth] = (data, 0, slot_start)
+    data, sym_start, slot_start, number = beats[fourth]
+    beats[fourth] = (data, 0, slot_start, number)
     segment.mf_override = beats[:second] + restart + beats[second:]
     gram = gram_beats(slots)
-    data, slot_start = gram[fathom.GRAM_BEATS_PER_SLOT]
-    gram[fathom.GRAM_BEATS_PER_SLOT] = (data, 0)
+    data, slot_start, number = gram[fathom.GRAM_BEATS_PER_SLOT]
+    gram[fathom.GRAM_BEATS_PER_SLOT] = (data, 0, number)
     segment.gram_override = gram
     return Run("framing_errors", [segment], error_bits=7)
 
 
-GENERATORS = [workload, stalls, gram_timing, core_reset, ahb_reset, clamps, config_change, framing_errors]
+def numbered_slot(rng, config, number, symbols=1):
+    slot = build_slot(rng, config, uniform_channels("rayleigh", 0.01), symbols)
+    slot.number = number
+    return slot
+
+
+def slot_pairing(rng):
+    config = Config(syms_per_slot=1, mod=0x1B1B)
+    slots = [numbered_slot(rng, config, number, 2 if number == 1 else 1) for number in range(9)]
+    # Slot 1's Gram is loaded before the reset and lost with it, so after the reset the Gram
+    # stream starts at slot 2 and the matched-filter stream first offers slot 1 (Gram ahead).
+    ahead = Segment([slots[0]])
+    ahead.gram_override = gram_beats(slots[0:2])
+    ahead.reset_beat = 20
+    tail = slots[8].y[0]
+    lost = Segment(slots[2:4])
+    lost.mf_override = [(fathom.pack_mf_beat(tail[carrier]), 0, 0, 0) for carrier in range(50)]
+    lost.mf_override += mf_beats(slots[1:4])
+    # A late Gram source resumes in the middle of a slot and then sends slot 4 again (Gram behind).
+    behind = Segment(slots[5:7])
+    behind.mf_override = mf_beats(slots[5:7])
+    behind.gram_override = [(data, 0, 3) for data, _, _ in gram_beats([slots[3]])[100:]]
+    behind.gram_override += gram_beats(slots[4:7])
+    # Slot numbers two apart cannot be told apart as ahead or behind, so both slots go.
+    apart = Segment([slots[8]])
+    apart.mf_override = mf_beats(slots[7:9])
+    stray = numbered_slot(rng, config, 5)
+    apart.gram_override = gram_beats([stray, slots[8]])
+    return Run("slot_pairing", [ahead, lost, behind, apart], error_bits=8)
+
+
+def short_reset(rng):
+    config = Config(syms_per_slot=1, mod=0xFFFF, v_init=0x3000)
+    before = Segment([build_slot(rng, config, uniform_channels("rayleigh", 0.005), 1)])
+    before.reset_beat = 100
+    after = Segment([build_slot(rng, config, uniform_channels("rayleigh", 0.005), 1)])
+    return Run("short_reset", [before, after], flags=FLAG_SHORT_RESET)
+
+
+def buffer_reuse(rng):
+    config = Config(syms_per_slot=1, mod=0x5555)
+    slots = [build_slot(rng, config, uniform_channels("rayleigh", 0.01), 1) for _ in range(4)]
+    # Slot 2's Gram comes only once slot 1's output has begun, long after the engine was given
+    # slot 2, and slot 3's Gram follows at once, while slot 1 still reads its own buffer.
+    segment = Segment(slots)
+    segment.gram_gates[2] = OUT_BEATS_PER_SYMBOL + 1
+    return Run("buffer_reuse", [segment])
+
+
+def slot_length(rng):
+    normal = Config(syms_per_slot=2, mod=ALL_MODULATIONS, v_init=0x2000)
+    short = normal.changed(syms_per_slot=14)
+    single = normal.changed(syms_per_slot=1)
+    slots = [build_slot(rng, normal, uniform_channels("rayleigh", 0.02), 2),
+             build_slot(rng, short, uniform_channels("rayleigh", 0.02), 12),
+             build_slot(rng, single, uniform_channels("rayleigh", 0.02), 1),
+             build_slot(rng, single, uniform_channels("rayleigh", 0.02), 1)]
+    # The slot after the short one arrives only once the short slot's output is complete,
+    # as paced traffic would deliver it.
+    segment = Segment(slots)
+    segment.mf_gates[2] = 14 * OUT_BEATS_PER_SYMBOL
+    return Run("slot_length", [segment], error_bits=4)
+
+
+GENERATORS = [workload, stalls, gram_timing, core_reset, ahb_reset, clamps, config_change, framing_errors,
+              slot_pairing, short_reset, buffer_reuse, slot_length]
 
 
 def hex_line(value, digits):
@@ -421,13 +497,17 @@ def write_run(run, root):
         symbols = sum(len(slot.y) for slot in segment.slots)
         meta += [len(segment.mf), len(segment.gram), len(segment.expected), len(segment.events),
                  segment.reset_beat, segment.reset_delay, symbols, len(segment.slots)]
-        for data, sym_start, slot_start in segment.mf:
-            mf_lines.append(hex_line((slot_start << 257) | (sym_start << 256) | data, 65))
+        mf_slot = -1
+        for data, sym_start, slot_start, number in segment.mf:
+            begins = sym_start and slot_start
+            mf_slot += begins
+            gate = segment.mf_gates.get(mf_slot, 0) if begins else 0
+            mf_lines.append(hex_line((gate << 260) | (number << 258) | (slot_start << 257) | (sym_start << 256) | data, 73))
         gram_slot = -1
-        for data, slot_start in segment.gram:
+        for data, slot_start, number in segment.gram:
             gram_slot += slot_start
             gate = segment.gram_gates.get(gram_slot, 0) if slot_start else 0
-            gram_lines.append(hex_line((gate << 129) | (slot_start << 128) | data, 41))
+            gram_lines.append(hex_line((gate << 131) | (number << 129) | (slot_start << 128) | data, 41))
         for data, header, last in segment.expected:
             out_lines.append(hex_line((last << 161) | (header << 160) | data, 41))
         for trigger, op, address, data in segment.events:

@@ -166,47 +166,75 @@ def decode_inverse(words):
 
 # STREAM FRAMING
 
+SLOT_IDS = 4
+
+
 def split_symbols(mf_beats):
     symbols = []
     symbol = []
     starts_slot = False
-    for data, sym_start, slot_start in mf_beats:
+    slot_id = 0
+    for data, sym_start, slot_start, beat_slot_id in mf_beats:
+        if not symbols and not symbol and not (sym_start and slot_start):
+            continue
         if sym_start and symbol:
             symbol = []
         if not symbol:
             starts_slot = bool(slot_start) or not symbols
+            slot_id = beat_slot_id
         symbol.append(unpack_mf_beat(data))
         if len(symbol) == SUBCARRIERS:
-            symbols.append((starts_slot, np.array(symbol)))
+            symbols.append((starts_slot, slot_id, np.array(symbol)))
             symbol = []
     slots = []
-    for starts_slot, y in symbols:
+    for starts_slot, slot_id, y in symbols:
         if starts_slot:
-            slots.append([])
-        slots[-1].append(y)
+            slots.append((slot_id, []))
+        slots[-1][1].append(y)
     return slots
 
 
 def split_gram(gram_beats):
     slots = []
     count = 0
-    for data, slot_start in gram_beats:
+    for data, slot_start, slot_id in gram_beats:
+        if not slots and not slot_start:
+            continue
         if slot_start and count:
             raise ValueError("Gram slot restarted after %d beats" % count)
         if count == 0:
-            slots.append([])
-        slots[-1].append(data)
+            slots.append((slot_id, []))
+        slots[-1][1].append(data)
         count = (count + 1) % GRAM_BEATS_PER_SLOT
     if count:
         raise ValueError("last Gram slot has %d beats" % count)
     result = []
-    for beats in slots:
+    for slot_id, beats in slots:
         rbs = []
         for rb in range(RBS):
             first = GRAM_BEATS_PER_RB * rb
             rbs.append((beats[first + 1:first + GRAM_BEATS_PER_RB], beats[first] & 0xFFFF))
-        result.append(rbs)
+        result.append((slot_id, rbs))
     return result
+
+
+def pair_slots(mf_slots, gram_slots):
+    """Pair the first slots after a reset by number; later slots follow in order."""
+    mf_index = 0
+    gram_index = 0
+    drops = 0
+    while mf_index < len(mf_slots) and gram_index < len(gram_slots):
+        gram_ahead = (gram_slots[gram_index][0] - mf_slots[mf_index][0]) % SLOT_IDS
+        if gram_ahead == 0:
+            break
+        drops += 1
+        if gram_ahead in (1, 2):
+            mf_index += 1
+        if gram_ahead in (2, 3):
+            gram_index += 1
+    symbols = [symbols for _, symbols in mf_slots[mf_index:]]
+    grams = [rbs for _, rbs in gram_slots[gram_index:]]
+    return symbols, grams, drops
 
 
 # SYSTEM
@@ -232,27 +260,29 @@ class Fathom:
         self.store = np.zeros((LANES, 128), dtype=object)
         self.inverses = []
         self.trace = []
+        self.drops = 0
+        self.slot_v_codes = []
 
     def inversion_config(self, configs, slot):
         return configs[max(slot - 1, 0)]
 
     def slot_v(self, config, slot, rb):
-        if slot == 0 or config.v_fix or not self.estimator.v_hold_valid:
+        if slot == 0 or config.v_fix or config.slot_length == 1 or not self.estimator.v_hold_valid:
             return config.v_init
         return self.estimator.v_value(rb)
 
     def invert_slot(self, gram_rbs, config, slot):
         result = []
+        self.slot_v_codes.append([self.slot_v(config, slot, rb) for rb in range(RBS)])
         for rb in range(RBS):
             gram_words, s_code = gram_rbs[rb]
-            v_code = self.slot_v(config, slot, rb)
+            v_code = self.slot_v_codes[-1][rb]
             words = inverse.invert_rb(gram_words, s_code, v_code, config.v_min, config.s_min, config.mu_min)
             result.append(decode_inverse(words))
         return result
 
     def run(self, mf_beats, gram_beats, configs):
-        mf_slots = split_symbols(mf_beats)
-        gram_slots = split_gram(gram_beats)
+        mf_slots, gram_slots, self.drops = pair_slots(split_symbols(mf_beats), split_gram(gram_beats))
         if len(gram_slots) < len(mf_slots):
             raise ValueError("%d mf slots but %d Gram slots" % (len(mf_slots), len(gram_slots)))
         if len(configs) < len(mf_slots):

@@ -161,8 +161,6 @@ class SoftUnit:
         self.means = [0] * RBS
         self.means_ready = False
         self.hold = [0] * RBS
-        self.hold_one = ONE
-        self.hold_from_means = False
         self.v_hold_valid = False
         self.rb_terms = {}
         self.sinr_codes = {}
@@ -188,10 +186,8 @@ class SoftUnit:
                 self.count = 0
                 self.slot_sum = [0] * RBS
                 self.means_ready = False
-            if sym_last:
+            if sym_last and self.means_ready:
                 self.hold = list(self.means)
-                self.hold_from_means = self.means_ready
-                self.hold_one = max(ONE, self.cfg_v_min)
                 self.v_hold_valid = True
             self.counting = sym_index + 2 <= self.slot_length() and self.count < COUNT_MAX
             if self.counting:
@@ -246,7 +242,7 @@ class SoftUnit:
         return writes, (estimates if self.sweep == 3 else None)
 
     def v_value(self, rb):
-        return self.hold[rb] if self.hold_from_means else self.hold_one
+        return self.hold[rb]
 
 
 # BUS PACKING

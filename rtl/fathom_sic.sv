@@ -12,11 +12,13 @@ module fathom_sic #(
   output logic         mf_ready,
   input  logic         mf_sym_start,
   input  logic         mf_slot_start,
+  input  logic [1:0]   mf_slot_id,
 
   input  logic [127:0] gram_data,
   input  logic         gram_valid,
   output logic         gram_ready,
   input  logic         gram_slot_start,
+  input  logic [1:0]   gram_slot_id,
 
   output logic [159:0] out_data,
   output logic         out_valid,
@@ -104,6 +106,7 @@ module fathom_sic #(
   logic        stat_err_slot;
   logic        mf_err_framing;
   logic        gram_err_framing;
+  logic        err_pairing;
 
   sic_regs u_regs (
     .hclk(hclk),
@@ -132,7 +135,30 @@ module fathom_sic #(
     .stat_busy(stat_busy),
     .stat_sym_done(stat_sym_done),
     .stat_slot_start(stat_slot_start),
-    .stat_err({stat_err_slot, gram_err_framing, mf_err_framing})
+    .stat_err({err_pairing, stat_err_slot, gram_err_framing, mf_err_framing})
+  );
+
+  // SLOT PAIRING AFTER RESET
+
+  logic       mf_pair_wait;
+  logic [1:0] mf_pair_id;
+  logic       gram_pair_wait;
+  logic [1:0] gram_pair_id;
+  logic       pair_accept;
+  logic       mf_pair_drop;
+  logic       gram_pair_drop;
+
+  sic_slot_pair u_slot_pair (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .mf_wait(mf_pair_wait),
+    .mf_id(mf_pair_id),
+    .gram_wait(gram_pair_wait),
+    .gram_id(gram_pair_id),
+    .accept(pair_accept),
+    .mf_drop(mf_pair_drop),
+    .gram_drop(gram_pair_drop),
+    .err_pairing(err_pairing)
   );
 
   // INPUT BUFFERS
@@ -149,13 +175,17 @@ module fathom_sic #(
   ) u_input (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .rst_async_n(core_reset_n),
     .scan_en(scan_en),
     .mf_data(mf_data),
     .mf_valid(mf_valid),
     .mf_ready(mf_ready),
     .mf_sym_start(mf_sym_start),
     .mf_slot_start(mf_slot_start),
+    .mf_slot_id(mf_slot_id),
+    .pair_wait(mf_pair_wait),
+    .pair_id(mf_pair_id),
+    .pair_accept(pair_accept),
+    .pair_drop(mf_pair_drop),
     .sym_avail(sym_avail),
     .sym_slot_start(sym_slot_start),
     .sym_release(sym_release),
@@ -197,11 +227,15 @@ module fathom_sic #(
   sic_gram_load u_gram_load (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .rst_async_n(core_reset_n),
     .gram_data(gram_data),
     .gram_valid(gram_valid),
     .gram_ready(gram_ready),
     .gram_slot_start(gram_slot_start),
+    .gram_slot_id(gram_slot_id),
+    .pair_wait(gram_pair_wait),
+    .pair_id(gram_pair_id),
+    .pair_accept(pair_accept),
+    .pair_drop(gram_pair_drop),
     .l_en(l_en),
     .l_par(l_par),
     .l_addr(l_addr),
@@ -270,6 +304,7 @@ module fathom_sic #(
     .open_next(open_next),
     .cfg_valid(cfg_valid),
     .cfg_v_fix(cfg_v_fix),
+    .cfg_syms_per_slot(cfg_syms_per_slot),
     .cfg_v_init(cfg_v_init),
     .cfg_v_min(cfg_v_min),
     .cfg_s_min(cfg_s_min),
@@ -524,7 +559,6 @@ module fathom_sic #(
   ) u_output (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .rst_async_n(core_reset_n),
     .sinr_valid(sinr_valid),
     .sinr_rb(sinr_rb),
     .sinr_data(sinr_data),
@@ -543,5 +577,22 @@ module fathom_sic #(
     .out_header(out_header),
     .out_last(out_last)
   );
+
+  // BUFFER REUSE CHECKS
+
+  // A Gram or inverse RB is written only while its valid bit is clear and read only while it
+  // is set, so no reader meets a buffer that is being refilled or still holds an older slot.
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n) begin
+      loader_writes_cleared_rb: assert (!(l_en && l_gnt)
+                                        || !gram_rb_valid[{l_par, l_addr[7:4]}]);
+      engine_writes_cleared_rb: assert (!(e_en && e_gnt && e_we)
+                                        || !inv_valid[{e_par, e_addr[7:4]}]);
+      engine_reads_loaded_rb: assert (!(e_en && e_gnt && !e_we && !e_inv)
+                                      || gram_rb_valid[{e_par, e_addr[7:4]}]);
+      broadcast_reads_valid_rb: assert (!b_en || (b_inv ? inv_valid[{b_par, b_addr[7:4]}]
+                                                        : gram_rb_valid[{b_par, b_addr[7:4]}]));
+    end
+  end
 
 endmodule

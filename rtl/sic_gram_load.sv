@@ -2,12 +2,17 @@
 module sic_gram_load (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_async_n,
 
   input  logic [127:0] gram_data,
   input  logic         gram_valid,
   output logic         gram_ready,
   input  logic         gram_slot_start,
+  input  logic [1:0]   gram_slot_id,
+
+  output logic         pair_wait,
+  output logic [1:0]   pair_id,
+  input  logic         pair_accept,
+  input  logic         pair_drop,
 
   output logic         l_en,
   output logic         l_par,
@@ -34,9 +39,11 @@ module sic_gram_load (
   logic         pin_take;
   logic [127:0] skid_data;
   logic         skid_slot_start;
+  logic [1:0]   skid_slot_id;
   logic         skid_valid;
   logic [127:0] head_data;
   logic         head_slot_start;
+  logic [1:0]   head_slot_id;
   logic         head_valid;
   logic         head_free;
   logic         head_load;
@@ -54,6 +61,7 @@ module sic_gram_load (
     if (skid_load) begin
       skid_data <= gram_data;
       skid_slot_start <= gram_slot_start;
+      skid_slot_id <= gram_slot_id;
     end
   end
 
@@ -62,9 +70,11 @@ module sic_gram_load (
       if (skid_valid) begin
         head_data <= skid_data;
         head_slot_start <= skid_slot_start;
+        head_slot_id <= skid_slot_id;
       end else begin
         head_data <= gram_data;
         head_slot_start <= gram_slot_start;
+        head_slot_id <= gram_slot_id;
       end
     end
   end
@@ -83,7 +93,26 @@ module sic_gram_load (
   end
 
   // No transfer while the core is in reset.
-  assign gram_ready = ready_q & rst_async_n;
+  assign gram_ready = ready_q & rst_n;
+
+  // SLOT PAIRING
+
+  // After a core reset the beats up to the first slot start are discarded. That beat then
+  // waits until the pairing with the matched-filter stream keeps its slot or drops it, and
+  // a dropped slot is discarded up to the next slot start in the same way.
+  logic paired;
+  logic discard;
+
+  assign pair_wait = !paired & head_valid & head_slot_start;
+  assign pair_id = head_slot_id;
+  assign discard = !paired & head_valid & (!head_slot_start | pair_drop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      paired <= 1'b0;
+    else if (pair_accept)
+      paired <= 1'b1;
+  end
 
   // SLOT AND RB POSITION
 
@@ -109,11 +138,11 @@ module sic_gram_load (
   // A new slot waits until the sequencer has released its buffer. A slot start in the
   // middle of a slot restarts that slot in its own buffer, so that the buffers stay in
   // step with the slot count of the engine and the sequencer.
-  assign header_take = head_valid & is_header & !(slot_zero & busy[!write_par]);
+  assign header_take = paired & head_valid & is_header & !(slot_zero & busy[!write_par]);
   assign word_take = l_en & l_gnt;
-  assign take = header_take | word_take;
+  assign take = header_take | word_take | discard;
 
-  assign l_en = head_valid & !is_header;
+  assign l_en = paired & head_valid & !is_header;
   assign l_par = write_par;
   assign l_addr = {rb, word};
   assign l_wdata = head_data;
@@ -251,6 +280,14 @@ module sic_gram_load (
         if (slot_release[p])
           rb_valid[16*p +: 16] <= 16'd0;
       end
+    end
+  end
+
+  // A new slot starts only in a buffer that the sequencer has released, whose bits are clear.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      slot_starts_in_released_buffer: assert (!(header_take && slot_zero)
+                                              || rb_valid[16*header_par +: 16] == 16'd0);
     end
   end
 

@@ -4,7 +4,6 @@ module sic_input #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 rst_async_n,
   input  logic                 scan_en,
 
   input  logic [255:0]         mf_data,
@@ -12,6 +11,12 @@ module sic_input #(
   output logic                 mf_ready,
   input  logic                 mf_sym_start,
   input  logic                 mf_slot_start,
+  input  logic [1:0]           mf_slot_id,
+
+  output logic                 pair_wait,
+  output logic [1:0]           pair_id,
+  input  logic                 pair_accept,
+  input  logic                 pair_drop,
 
   output logic                 sym_avail,
   output logic                 sym_slot_start,
@@ -33,10 +38,12 @@ module sic_input #(
   logic [255:0] skid_data;
   logic         skid_sym_start;
   logic         skid_slot_start;
+  logic [1:0]   skid_slot_id;
   logic         skid_valid;
   logic [255:0] head_data;
   logic         head_sym_start;
   logic         head_slot_start;
+  logic [1:0]   head_slot_id;
   logic         head_valid;
   logic         head_free;
   logic         head_load;
@@ -55,6 +62,7 @@ module sic_input #(
       skid_data <= mf_data;
       skid_sym_start <= mf_sym_start;
       skid_slot_start <= mf_slot_start;
+      skid_slot_id <= mf_slot_id;
     end
   end
 
@@ -64,10 +72,12 @@ module sic_input #(
         head_data <= skid_data;
         head_sym_start <= skid_sym_start;
         head_slot_start <= skid_slot_start;
+        head_slot_id <= skid_slot_id;
       end else begin
         head_data <= mf_data;
         head_sym_start <= mf_sym_start;
         head_slot_start <= mf_slot_start;
+        head_slot_id <= mf_slot_id;
       end
     end
   end
@@ -86,7 +96,30 @@ module sic_input #(
   end
 
   // No transfer while the core is in reset.
-  assign mf_ready = ready_q & rst_async_n;
+  assign mf_ready = ready_q & rst_n;
+
+  // SLOT PAIRING
+
+  // After a core reset the beats up to the first slot start are discarded. That beat then
+  // waits until the pairing with the Gram stream keeps its slot or drops it, and a dropped
+  // slot is discarded up to the next slot start in the same way.
+  logic paired;
+  logic head_slot_begin;
+  logic place;
+  logic discard;
+
+  assign head_slot_begin = head_sym_start & head_slot_start;
+  assign pair_wait = !paired & head_valid & head_slot_begin;
+  assign pair_id = head_slot_id;
+  assign discard = !paired & head_valid & (!head_slot_begin | pair_drop);
+  assign take = place | discard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      paired <= 1'b0;
+    else if (pair_accept)
+      paired <= 1'b1;
+  end
 
   // BEAT PLACEMENT
 
@@ -103,7 +136,7 @@ module sic_input #(
   assign beat_index = head_sym_start ? 8'd0 : beat_count;
   assign beat_last = beat_index == 8'(LAST_BEAT);
   assign beat_lane = beat_index[1:0];
-  assign take = head_valid & !bank_full[write_bank] & !lane_busy[beat_lane];
+  assign place = paired & head_valid & !bank_full[write_bank] & !lane_busy[beat_lane];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,9 +144,9 @@ module sic_input #(
       write_bank <= 1'b0;
       err_framing <= 1'b0;
     end else begin
-      err_framing <= take & (head_sym_start ? beat_count != 8'd0 : beat_count == 8'd0);
+      err_framing <= place & (head_sym_start ? beat_count != 8'd0 : beat_count == 8'd0);
 
-      if (take) begin
+      if (place) begin
         if (beat_last) begin
           beat_count <= 8'd0;
           write_bank <= !write_bank;
@@ -127,7 +160,7 @@ module sic_input #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       bank_slot_start <= 2'b00;
-    else if (take && beat_index == 8'd0)
+    else if (place && beat_index == 8'd0)
       bank_slot_start[write_bank] <= head_slot_start;
   end
 
@@ -151,7 +184,7 @@ module sic_input #(
     logic [63:0]  rdata0;
     logic [63:0]  rdata1;
 
-    assign pack_load[l] = take & (beat_lane == 2'(l));
+    assign pack_load[l] = place & (beat_lane == 2'(l));
     assign lane_busy[l] = active & (word != 2'd3);
 
     // The beat register is clocked only when a beat is loaded.
@@ -223,8 +256,8 @@ module sic_input #(
       complete_delay <= 4'd0;
       complete_bank <= 1'b0;
     end else begin
-      complete_delay <= {complete_delay[2:0], take & beat_last};
-      if (take & beat_last)
+      complete_delay <= {complete_delay[2:0], place & beat_last};
+      if (place & beat_last)
         complete_bank <= write_bank;
     end
   end

@@ -21,6 +21,7 @@ module sic_inverse (
   input  logic          open_next,
   input  logic          cfg_valid,
   input  logic          cfg_v_fix,
+  input  logic [4:0]    cfg_syms_per_slot,
   input  logic [15:0]   cfg_v_init,
   input  logic [15:0]   cfg_v_min,
   input  logic [15:0]   cfg_s_min,
@@ -45,12 +46,13 @@ module sic_inverse (
   logic [15:0] v_start;
 
   // SLOT CONFIGURATION
-  logic        slot_v_fix;
+  logic        use_v_init;
+  logic        slot_use_v_init;
   logic [15:0] slot_v_init;
   logic [15:0] slot_v_min;
   logic [15:0] slot_s_min;
   logic [15:0] slot_mu_min;
-  logic        next_v_fix;
+  logic        next_use_v_init;
   logic [15:0] next_v_init;
   logic [15:0] next_v_min;
   logic [15:0] next_s_min;
@@ -63,7 +65,7 @@ module sic_inverse (
   assign s_par = parity;
   assign s_rb = rb;
   assign v_rb = rb;
-  assign v_start = (first_slot || slot_v_fix || !v_hold_valid) ? slot_v_init : v_value;
+  assign v_start = (first_slot || slot_use_v_init || !v_hold_valid) ? slot_v_init : v_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,19 +97,22 @@ module sic_inverse (
     end
   end
 
+  // A slot of one symbol counts no symbol for the held v, so the slot after it takes V_INIT.
+  assign use_v_init = cfg_v_fix || cfg_syms_per_slot <= 5'd1;
+
   // Every RB of a slot uses the configuration that was active when the slot's credit came:
   // open_next, or cfg_valid rising for the first slot after reset. The slot boundary can pass
   // while the slot is still being inverted, so a credit that arrives during a slot waits here
   // with its own copy.
   always_ff @(posedge clk) begin
     if ((!configured && cfg_valid) || (open_next && (!slot_open || (slot_end && !next_open)))) begin
-      slot_v_fix <= cfg_v_fix;
+      slot_use_v_init <= use_v_init;
       slot_v_init <= cfg_v_init;
       slot_v_min <= cfg_v_min;
       slot_s_min <= cfg_s_min;
       slot_mu_min <= cfg_mu_min;
     end else if (slot_end && next_open) begin
-      slot_v_fix <= next_v_fix;
+      slot_use_v_init <= next_use_v_init;
       slot_v_init <= next_v_init;
       slot_v_min <= next_v_min;
       slot_s_min <= next_s_min;
@@ -117,7 +122,7 @@ module sic_inverse (
 
   always_ff @(posedge clk) begin
     if (open_next && slot_open && !(slot_end && !next_open)) begin
-      next_v_fix <= cfg_v_fix;
+      next_use_v_init <= use_v_init;
       next_v_init <= cfg_v_init;
       next_v_min <= cfg_v_min;
       next_s_min <= cfg_s_min;

@@ -4,7 +4,6 @@ module sic_output #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               rst_async_n,
 
   // estimator
   input  logic               sinr_valid,
@@ -136,6 +135,6 @@ module sic_output #(
   end
 
   assign out_room = !reserved;
-  assign out_valid = output_valid && rst_async_n;
+  assign out_valid = output_valid && rst_n;
 
 endmodule

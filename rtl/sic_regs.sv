@@ -28,7 +28,7 @@ module sic_regs (
   input  logic        stat_busy,
   input  logic        stat_sym_done,
   input  logic        stat_slot_start,
-  input  logic [2:0]  stat_err
+  input  logic [3:0]  stat_err
 );
 
   // configuration word: MU_MIN, S_MIN, V_MIN, V_INIT, MOD, syms_per_slot, v_fix
@@ -43,7 +43,7 @@ module sic_regs (
   logic [31:0] status_sym_count;
   logic [31:0] status_slot_count;
   logic        error_set_valid;
-  logic [2:0]  error_set;
+  logic [3:0]  error_set;
 
   sic_regs_ahb #(
     .CONFIG_RESET(CONFIG_RESET)

@@ -24,7 +24,7 @@ module sic_regs_ahb #(
   input  logic [31:0] status_sym_count,
   input  logic [31:0] status_slot_count,
   input  logic        error_set_valid,
-  input  logic [2:0]  error_set
+  input  logic [3:0]  error_set
 );
 
   localparam logic [31:0] ID_VALUE = 32'h0F51_0001;
@@ -94,17 +94,17 @@ module sic_regs_ahb #(
 
   // ERROR
 
-  logic [2:0] error_bits;
-  logic [2:0] error_clear;
+  logic [3:0] error_bits;
+  logic [3:0] error_clear;
 
-  assign error_clear = (write_enable && index_q == INDEX_ERROR) ? ahb_hwdata[2:0] : 3'b000;
+  assign error_clear = (write_enable && index_q == INDEX_ERROR) ? ahb_hwdata[3:0] : 4'b0000;
 
   // A bit that the core sets in the cycle of a clear stays set.
   always_ff @(posedge hclk) begin
     if (!hresetn)
-      error_bits <= 3'b000;
+      error_bits <= 4'b0000;
     else
-      error_bits <= (error_bits & ~error_clear) | (error_set & {3{error_set_valid}});
+      error_bits <= (error_bits & ~error_clear) | (error_set & {4{error_set_valid}});
   end
 
   // READ DATA
@@ -121,7 +121,7 @@ module sic_regs_ahb #(
       INDEX_STATUS: ahb_hrdata = {30'd0, status_busy, status_configured};
       INDEX_SYM_COUNT: ahb_hrdata = status_sym_count;
       INDEX_SLOT_COUNT: ahb_hrdata = status_slot_count;
-      INDEX_ERROR: ahb_hrdata = {29'd0, error_bits};
+      INDEX_ERROR: ahb_hrdata = {28'd0, error_bits};
       default: ahb_hrdata = 32'd0;
     endcase
   end

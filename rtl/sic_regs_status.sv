@@ -6,7 +6,7 @@ module sic_regs_status (
   input  logic        stat_busy,
   input  logic        stat_sym_done,
   input  logic        stat_slot_start,
-  input  logic [2:0]  stat_err,
+  input  logic [3:0]  stat_err,
 
   input  logic        hclk,
   input  logic        hresetn,
@@ -15,14 +15,14 @@ module sic_regs_status (
   output logic [31:0] status_sym_count,
   output logic [31:0] status_slot_count,
   output logic        error_set_valid,
-  output logic [2:0]  error_set
+  output logic [3:0]  error_set
 );
 
   // CORE SIDE
 
   logic [31:0] sym_count;
   logic [31:0] slot_count;
-  logic [2:0]  error_seen;
+  logic [3:0]  error_seen;
   logic        request;
   logic        acknowledge;
   logic        acknowledge_sync;
@@ -32,7 +32,7 @@ module sic_regs_status (
   logic        snap_busy;
   logic [31:0] snap_sym_count;
   logic [31:0] snap_slot_count;
-  logic [2:0]  snap_error;
+  logic [3:0]  snap_error;
 
   sic_sync u_acknowledge_sync (
     .clk(clk),
@@ -48,7 +48,7 @@ module sic_regs_status (
     if (!rst_n) begin
       sym_count <= 32'd0;
       slot_count <= 32'd0;
-      error_seen <= 3'b000;
+      error_seen <= 4'b0000;
       request <= 1'b0;
       settle <= 6'd0;
     end else begin
@@ -59,7 +59,7 @@ module sic_regs_status (
         slot_count <= slot_count + 32'd1;
 
       if (start)
-        error_seen <= 3'b000;
+        error_seen <= 4'b0000;
       else
         error_seen <= error_seen | stat_err;
 

@@ -1,4 +1,4 @@
-// Reset synchronizer that asserts at once and releases after two clock edges.
+// Reset synchronizer that samples the pin on two plain flip-flops, so the reset asserts and releases on clock edges.
 module sic_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -8,11 +8,8 @@ module sic_reset_sync (
 
   logic [1:0] stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      stage <= 2'b00;
-    else
-      stage <= {stage[0], 1'b1};
+  always_ff @(posedge clk) begin
+    stage <= {stage[0], rst_n};
   end
 
   // pin reset in test

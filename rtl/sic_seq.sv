@@ -187,15 +187,16 @@ module sic_seq (
           end
         end
 
-        // A slot starts at a flagged symbol, and at the first symbol after reset.
+        // A slot starts at a flagged symbol, and at the first symbol after reset. The engine
+        // copies the configuration at the edge that brings a late credit, which is the edge
+        // at which the new slot's configuration becomes active, so it copies the old one.
         START: begin
           state <= OPEN;
           if (sym_slot_start || first_slot) begin
-            if (first_slot) begin
-              cfg_apply <= 1'b1;
-              stat_slot_start <= 1'b1;
-            end else begin
-              state <= APPLY;
+            state <= APPLY;
+            cfg_apply <= 1'b1;
+            stat_slot_start <= 1'b1;
+            if (!first_slot) begin
               slot_release <= par ? 2'b10 : 2'b01;
               open_next <= !opened;
               stat_err_slot <= !slot_long && sym_index < last_index;
@@ -216,15 +217,12 @@ module sic_seq (
           end
         end
 
-        // The engine copies the configuration when it is given a slot's credit, so the
-        // new slot's configuration follows one cycle after a late open_next.
+        // The new slot's configuration becomes active at the end of this cycle, and its
+        // symbol count decides below whether the first symbol is also the slot's last.
         APPLY: begin
           state <= OPEN;
-          cfg_apply <= 1'b1;
-          stat_slot_start <= 1'b1;
         end
 
-        // The new configuration is active here.
         OPEN: begin
           state <= RUN;
           sym_last <= sym_index == last_index;

@@ -33,7 +33,6 @@ module sic_soft_average (
 );
 
   localparam int RBS = 16;
-  localparam logic [15:0] ONE = 16'h8000;
 
   // NEXT SWEEP
 
@@ -301,10 +300,9 @@ module sic_soft_average (
   logic                 hold_copy;
   logic [RBS-1:0][15:0] hold;
   logic [RBS-1:0][15:0] sums_low;
-  logic [15:0]          hold_one;
-  logic                 hold_from_means;
 
-  assign hold_copy = apply && next_sweep == 2'd1 && next_last;
+  // A slot with no counted symbol leaves the held values as they are.
+  assign hold_copy = apply && next_sweep == 2'd1 && next_last && means_ready && !next_first;
 
   sic_clock_gate u_hold_gate (
     .clk(clk),
@@ -325,17 +323,13 @@ module sic_soft_average (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_one <= ONE;
-      hold_from_means <= 1'b0;
       v_hold_valid <= 1'b0;
     end else if (hold_copy) begin
-      hold_one <= (cfg_v_min > ONE) ? cfg_v_min : ONE;
-      hold_from_means <= means_ready && !next_first;
       v_hold_valid <= 1'b1;
     end
   end
 
-  assign v_value = hold_from_means ? hold[v_rb] : hold_one;
+  assign v_value = hold[v_rb];
   assign busy = pending || converting || add_valid;
 
 endmodule

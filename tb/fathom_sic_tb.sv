@@ -17,6 +17,7 @@ module fathom_sic_tb;
   localparam int OP_AHB_RESET = 2;
 
   localparam int FLAG_FIGURE = 1;
+  localparam int FLAG_SHORT_RESET = 2;
 
   // REGISTER MAP
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -43,10 +44,12 @@ module fathom_sic_tb;
   logic mf_ready;
   logic mf_sym_start = 1'b0;
   logic mf_slot_start = 1'b0;
+  logic [1:0] mf_slot_id = 2'd0;
   logic [127:0] gram_data = '0;
   logic gram_valid = 1'b0;
   logic gram_ready;
   logic gram_slot_start = 1'b0;
+  logic [1:0] gram_slot_id = 2'd0;
   logic [159:0] out_data;
   logic out_valid;
   logic out_ready = 1'b0;
@@ -81,10 +84,12 @@ module fathom_sic_tb;
     .mf_ready(mf_ready),
     .mf_sym_start(mf_sym_start),
     .mf_slot_start(mf_slot_start),
+    .mf_slot_id(mf_slot_id),
     .gram_data(gram_data),
     .gram_valid(gram_valid),
     .gram_ready(gram_ready),
     .gram_slot_start(gram_slot_start),
+    .gram_slot_id(gram_slot_id),
     .out_data(out_data),
     .out_valid(out_valid),
     .out_ready(out_ready),
@@ -111,8 +116,8 @@ module fathom_sic_tb;
   );
 
   // VECTORS
-  logic [257:0] mf_mem [MF_DEPTH];
-  logic [160:0] gram_mem [GRAM_DEPTH];
+  logic [291:0] mf_mem [MF_DEPTH];
+  logic [162:0] gram_mem [GRAM_DEPTH];
   logic [161:0] out_mem [OUT_DEPTH];
   logic [79:0] event_mem [EVENT_DEPTH];
   logic [31:0] meta [META_DEPTH];
@@ -194,6 +199,7 @@ module fathom_sic_tb;
 
   always @(posedge core_clk) begin
     bit offered;
+    logic [291:0] beat;
 
     offered = mf_valid;
     if (mf_segment != segment) begin
@@ -210,8 +216,10 @@ module fathom_sic_tb;
     end
 
     if (!offered) begin
-      if (drive && mf_index < mf_count[mf_segment] && (mf_index == 0 || !chance(mf_gap_pct))) begin
-        {mf_slot_start, mf_sym_start, mf_data} <= mf_mem[mf_base[mf_segment] + mf_index];
+      beat = mf_mem[mf_base[mf_segment] + mf_index];
+      if (drive && mf_index < mf_count[mf_segment] && (mf_index == 0 || !chance(mf_gap_pct))
+          && int'(beat[291:260]) <= received[mf_segment]) begin
+        {mf_slot_id, mf_slot_start, mf_sym_start, mf_data} <= beat[259:0];
         mf_valid <= 1'b1;
       end else begin
         mf_valid <= 1'b0;
@@ -226,7 +234,7 @@ module fathom_sic_tb;
 
   always @(posedge core_clk) begin
     bit offered;
-    logic [160:0] beat;
+    logic [162:0] beat;
 
     offered = gram_valid;
     if (gram_segment != segment) begin
@@ -246,8 +254,8 @@ module fathom_sic_tb;
       beat = gram_mem[gram_base[gram_segment] + gram_index];
       if (drive && gram_index < gram_count[gram_segment]
           && (gram_index == 0 || !chance(gram_gap_pct))
-          && int'(beat[160:129]) <= received[gram_segment]) begin
-        {gram_slot_start, gram_data} <= beat[128:0];
+          && int'(beat[162:131]) <= received[gram_segment]) begin
+        {gram_slot_id, gram_slot_start, gram_data} <= beat[130:0];
         gram_valid <= 1'b1;
       end else begin
         gram_valid <= 1'b0;
@@ -301,25 +309,36 @@ module fathom_sic_tb;
     end
   end
 
+  // The pin is sampled at two edges before the core is in reset, so the ports are 0 from the
+  // third edge at which it is low.
   always @(posedge core_clk) begin
     if (core_rst_n) begin
       reset_edges <= 0;
     end else begin
       reset_edges <= reset_edges + 1;
-      if (reset_edges >= 1) begin
-        check_reset_ports("at a clock edge");
+      if (reset_edges >= 2 && (mf_ready !== 1'b0 || gram_ready !== 1'b0 || out_valid !== 1'b0)) begin
+        fail($sformatf("core reset at a clock edge: mf_ready %b gram_ready %b out_valid %b",
+                       mf_ready, gram_ready, out_valid));
       end
     end
   end
 
-  always @(negedge core_rst_n) begin
-    #0.01;
-    check_reset_ports("after the reset fell");
+  // PORTS CHANGE ONLY AT CORE_CLK EDGES
+  logic [2:0] ports_after_edge;
+
+  always @(posedge core_clk) begin
+    #(period_ns * 0.1);
+    ports_after_edge = {mf_ready, gram_ready, out_valid};
+    #(period_ns * 0.3);
+    check_ports_steady("between edges");
+    #(period_ns * 0.45);
+    check_ports_steady("before the next edge");
   end
 
-  task automatic check_reset_ports(input string when);
-    if (mf_ready !== 1'b0 || gram_ready !== 1'b0 || out_valid !== 1'b0) begin
-      fail($sformatf("core reset %s: mf_ready %b gram_ready %b out_valid %b", when, mf_ready, gram_ready, out_valid));
+  task automatic check_ports_steady(input string when);
+    if (cycle >= 2 && {mf_ready, gram_ready, out_valid} !== ports_after_edge) begin
+      fail($sformatf("mf_ready, gram_ready, out_valid changed %s: %b after the edge, now %b", when,
+                     ports_after_edge, {mf_ready, gram_ready, out_valid}));
     end
   endtask
 
@@ -337,7 +356,7 @@ module fathom_sic_tb;
       if (pt_quiet >= 4 && pt_out_valid !== pt_sent[1][512]) begin
         fail($sformatf("pass-through valid %b, sent two cycles earlier %b", pt_out_valid, pt_sent[1][512]));
       end
-      if (reset_edges >= 2 && pt_out_valid !== 1'b0) begin
+      if (reset_edges >= 3 && pt_out_valid !== 1'b0) begin
         fail("pass-through valid is 1 in core reset");
       end
     end
@@ -491,10 +510,36 @@ module fathom_sic_tb;
   endtask
 
   // SEGMENTS
+  // The reset falls between core_clk edges. A short reset is two core_clk cycles long and lies
+  // between a rising and the next falling edge of hclk. Beats taken in the two cycles before
+  // the core is in reset belong to the old segment, so the streams switch only after them.
+  task automatic assert_core_reset(input int seg);
+    if ((flags & FLAG_SHORT_RESET) != 0) begin
+      @(posedge hclk);
+      #0.05;
+      core_rst_n = 1'b0;
+      fork
+        begin
+          #(2.0 * period_ns);
+          core_rst_n = 1'b1;
+        end
+      join_none
+    end else begin
+      @(posedge core_clk);
+      #(period_ns * 0.3);
+      core_rst_n = 1'b0;
+    end
+    repeat (2) @(posedge core_clk);
+    #(period_ns * 0.2);
+    segment = seg;
+  endtask
+
   task automatic release_core_reset(input int seg);
-    repeat (8) @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
+    if (core_rst_n !== 1'b1) begin
+      repeat (8) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end
     checking = 1'b1;
     fork
       begin
@@ -502,11 +547,12 @@ module fathom_sic_tb;
       end
       begin
         repeat (8) @(posedge core_clk);
-        if (mf_count[seg] > 0 && mf_first_cycle != release_edge + 2) begin
+        if (mf_count[seg] > 0 && mf_mem[mf_base[seg]][291:260] == 0
+            && mf_first_cycle != release_edge + 2) begin
           fail($sformatf("first mf transfer at edge %0d after the core reset release, expected 3",
                          mf_first_cycle - release_edge + 1));
         end
-        if (gram_count[seg] > 0 && gram_mem[gram_base[seg]][160:129] == 0
+        if (gram_count[seg] > 0 && gram_mem[gram_base[seg]][162:131] == 0
             && gram_first_cycle != release_edge + 2) begin
           fail($sformatf("first Gram transfer at edge %0d after the core reset release, expected 3",
                          gram_first_cycle - release_edge + 1));
@@ -615,10 +661,7 @@ module fathom_sic_tb;
 
     for (int seg = 0; seg < segments; seg++) begin
       if (seg > 0) begin
-        @(posedge core_clk);
-        #(period_ns * 0.3);
-        core_rst_n = 1'b0;
-        segment = seg;
+        assert_core_reset(seg);
       end
       run_events(seg, 1'b1);
       release_core_reset(seg);

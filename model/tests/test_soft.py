@@ -258,7 +258,6 @@ def test_sweep_mean_sets_v_t():
 def test_slot_mean_of_cancelled_variances():
     unit = soft.SoftUnit(cfg_mod=0, cfg_v_min=0x40, cfg_syms_per_slot=3)
     assert not unit.v_hold_valid
-    assert unit.v_value(0) == soft.ONE
     run_sweep(unit, 1, 0, False, True, ON_BOUNDARY)
     run_sweep(unit, 2, 0, False, False, ON_POINT)
     run_sweep(unit, 3, 0, False, False, ON_BOUNDARY)
@@ -277,8 +276,10 @@ def test_slot_mean_clamps_and_single_symbol_slot():
     run_sweep(unit, 2, 0, False, False, ON_POINT)
     run_sweep(unit, 3, 0, False, False, ON_POINT)
     run_sweep(unit, 1, 1, True, False, ON_POINT)
+    assert unit.v_hold_valid
     assert unit.v_value(3) == 0x9000
     unit.cfg_v_min = 0x40
     unit.cfg_syms_per_slot = 1
     run_sweep(unit, 1, 0, True, True, ON_POINT)
-    assert unit.v_value(3) == soft.ONE
+    assert unit.v_hold_valid
+    assert unit.v_value(3) == 0x9000

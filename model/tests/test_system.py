@@ -218,3 +218,53 @@ def test_noiseless_sinr_saturates():
     channels = [cases.RbChannel("identity", 0.0, 0) for _ in range(RBS)]
     built, model, beats = simulate(config, channels, slots=1)
     assert np.all(decode_sinr(beats) == 0xFFFF)
+
+
+def test_v_after_short_and_single_symbol_slots():
+    normal = Config(syms_per_slot=2, v_init=0x2000)
+    lengths = [(normal, 2), (normal.changed(syms_per_slot=4), 2), (normal.changed(syms_per_slot=1), 1),
+               (normal.changed(syms_per_slot=1), 1)]
+    rng = np.random.default_rng(5)
+    channels = cases.uniform_channels("rayleigh", 0.02)
+    built = [cases.build_slot(rng, config, channels, symbols) for config, symbols in lengths]
+    model = fathom.Fathom()
+    model.run(cases.mf_beats(built), cases.gram_beats(built), [config for config, _ in lengths])
+    first, after_normal, after_short, after_single = model.slot_v_codes
+    assert first == [0x2000] * RBS
+    assert after_normal != [0x2000] * RBS
+    assert after_short == after_normal
+    assert after_single == [0x2000] * RBS
+
+
+# SLOT PAIRING AFTER RESET
+
+def numbered(numbers):
+    return [(number % fathom.SLOT_IDS, "slot %d" % number) for number in numbers]
+
+
+@pytest.mark.parametrize("mf_numbers, gram_numbers, kept, drops", [
+    ([5, 6], [5, 6], ["slot 5", "slot 6"], 0),
+    ([5, 6, 7], [6, 7], ["slot 6", "slot 7"], 1),
+    ([5, 6], [4, 5, 6], ["slot 5", "slot 6"], 1),
+    ([5, 6], [7, 6], ["slot 6"], 1),
+])
+def test_first_slots_after_reset_pair_by_number(mf_numbers, gram_numbers, kept, drops):
+    symbols, grams, dropped = fathom.pair_slots(numbered(mf_numbers), numbered(gram_numbers))
+    assert symbols == kept
+    assert grams == kept
+    assert dropped == drops
+
+
+def test_later_slots_pair_in_order():
+    symbols, grams, dropped = fathom.pair_slots(numbered([5, 7]), numbered([5, 6]))
+    assert (symbols, grams, dropped) == (["slot 5", "slot 7"], ["slot 5", "slot 6"], 0)
+
+
+def test_beats_before_the_first_slot_start_are_discarded():
+    config = Config(syms_per_slot=1)
+    rng = np.random.default_rng(3)
+    built = [cases.build_slot(rng, config, cases.uniform_channels("rayleigh", 0.01), 1) for _ in range(2)]
+    reference = fathom.Fathom().run(cases.mf_beats(built[1:]), cases.gram_beats(built[1:]), [config])
+    mf = [(data, 0, 0, 0) for data, _, _, _ in cases.mf_beats(built[:1])[:70]] + cases.mf_beats(built[1:])
+    gram = [(data, 0, 0) for data, _, _ in cases.gram_beats(built[:1])[:30]] + cases.gram_beats(built[1:])
+    assert fathom.Fathom().run(mf, gram, [config]) == reference

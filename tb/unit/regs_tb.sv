@@ -31,7 +31,7 @@ module regs_tb;
   logic        stat_busy = 1'b0;
   logic        stat_sym_done = 1'b0;
   logic        stat_slot_start = 1'b0;
-  logic [2:0]  stat_err = 3'b000;
+  logic [3:0]  stat_err = 4'b0000;
 
   sic_regs dut (
     .hclk(hclk),
@@ -203,11 +203,11 @@ module regs_tb;
     end
   endtask
 
-  task automatic pulse_error(input logic [2:0] bits);
+  task automatic pulse_error(input logic [3:0] bits);
     @(negedge clk);
     stat_err = bits;
     @(negedge clk);
-    stat_err = 3'b000;
+    stat_err = 4'b0000;
   endtask
 
   // Waits for the core's active configuration to reach the given V_MIN, with a bound.
@@ -421,16 +421,16 @@ module regs_tb;
     end
 
     // ERROR: sticky, W1C, set wins over a clear in the same cycle
-    pulse_error(3'b101);
-    poll_word("ERROR set", 12'h02C, 32'h0000_0005);
-    pulse_error(3'b010);
-    poll_word("ERROR sticky", 12'h02C, 32'h0000_0007);
+    pulse_error(4'b1101);
+    poll_word("ERROR set", 12'h02C, 32'h0000_000D);
+    pulse_error(4'b0010);
+    poll_word("ERROR sticky", 12'h02C, 32'h0000_000F);
     write_word(12'h02C, 32'h0000_0001);
-    expect_word("ERROR W1C bit 0", 12'h02C, 32'h0000_0006);
-    write_word(12'h02C, 32'h0000_0002);
-    expect_word("ERROR W1C bit 1", 12'h02C, 32'h0000_0004);
+    expect_word("ERROR W1C bit 0", 12'h02C, 32'h0000_000E);
+    write_word(12'h02C, 32'h0000_000A);
+    expect_word("ERROR W1C bits 1 and 3", 12'h02C, 32'h0000_0004);
 
-    pulse_error(3'b010);
+    pulse_error(4'b0010);
     @(negedge hclk);
     while (!(dut.u_status.capture === 1'b1 && dut.u_status.snap_error[1] === 1'b1))
       @(negedge hclk);

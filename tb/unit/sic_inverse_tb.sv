@@ -58,6 +58,7 @@ module sic_inverse_tb;
     .open_next(open_next),
     .cfg_valid(cfg_valid),
     .cfg_v_fix(cfg_v_fix),
+    .cfg_syms_per_slot(5'd14),
     .cfg_v_init(cfg_v_init),
     .cfg_v_min(cfg_v_min),
     .cfg_s_min(cfg_s_min),

@@ -109,7 +109,8 @@ class Schedule:
         rng.shuffle(probes)
         for position, rb in enumerate(probes):
             self.add(probe_cycle + position, f"P {probe_cycle + position} {rb}")
-            self.expected["V"].append((rb, self.unit.v_value(rb), int(self.unit.v_hold_valid)))
+            valid = int(self.unit.v_hold_valid)
+            self.expected["V"].append((rb, self.unit.v_value(rb) if valid else 0, valid))
         for rb in range(16):
             terms_cycle = cycle + 1 if rb == 0 else cycle + rng.randint(1, 8)
             inv_mu = [self.inv_mu() for _ in range(8)]
@@ -203,7 +204,8 @@ def parse_log(path):
             seen["S"].append((int(parts[2]), int(parts[3], 16)))
             cycles["S"].append((int(parts[1]), int(parts[2])))
         elif parts[0] == "V":
-            seen["V"].append((int(parts[2]), int(parts[3], 16), int(parts[4])))
+            valid = int(parts[4])
+            seen["V"].append((int(parts[2]), int(parts[3], 16) if valid else 0, valid))
         elif parts[0] == "END":
             ended = True
     return seen, cycles, ended

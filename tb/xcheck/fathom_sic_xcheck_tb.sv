@@ -29,10 +29,12 @@ module fathom_sic_xcheck_tb;
   wire         mf_ready;
   reg          mf_sym_start = 1'b0;
   reg          mf_slot_start = 1'b0;
+  reg  [1:0]   mf_slot_id = 2'd0;
   reg  [127:0] gram_data = '0;
   reg          gram_valid = 1'b0;
   wire         gram_ready;
   reg          gram_slot_start = 1'b0;
+  reg  [1:0]   gram_slot_id = 2'd0;
   wire [159:0] out_data;
   wire         out_valid;
   reg          out_ready = 1'b0;
@@ -67,10 +69,12 @@ module fathom_sic_xcheck_tb;
     .mf_ready(mf_ready),
     .mf_sym_start(mf_sym_start),
     .mf_slot_start(mf_slot_start),
+    .mf_slot_id(mf_slot_id),
     .gram_data(gram_data),
     .gram_valid(gram_valid),
     .gram_ready(gram_ready),
     .gram_slot_start(gram_slot_start),
+    .gram_slot_id(gram_slot_id),
     .out_data(out_data),
     .out_valid(out_valid),
     .out_ready(out_ready),
@@ -97,8 +101,8 @@ module fathom_sic_xcheck_tb;
   );
 
   // VECTORS
-  reg [257:0] mf_mem [0:WORKLOAD_MF_LINES-1];
-  reg [160:0] gram_mem [0:WORKLOAD_GRAM_LINES-1];
+  reg [291:0] mf_mem [0:WORKLOAD_MF_LINES-1];
+  reg [162:0] gram_mem [0:WORKLOAD_GRAM_LINES-1];
 
   // RUN STATE
   reg     checking = 1'b0;
@@ -203,7 +207,7 @@ module fathom_sic_xcheck_tb;
   task automatic send_mf(input int first, input int count);
     for (int index = first; index < first + count; index++) begin
       @(negedge core_clk);
-      {mf_slot_start, mf_sym_start, mf_data} = mf_mem[index];
+      {mf_slot_id, mf_slot_start, mf_sym_start, mf_data} = mf_mem[index][259:0];
       mf_valid = 1'b1;
       while (mf_ready !== 1'b1) begin
         @(negedge core_clk);
@@ -216,7 +220,7 @@ module fathom_sic_xcheck_tb;
   task automatic send_gram(input int count);
     for (int index = 0; index < count; index++) begin
       @(negedge core_clk);
-      {gram_slot_start, gram_data} = gram_mem[index][128:0];
+      {gram_slot_id, gram_slot_start, gram_data} = gram_mem[index][130:0];
       gram_valid = 1'b1;
       while (gram_ready !== 1'b1) begin
         @(negedge core_clk);
@@ -283,7 +287,10 @@ module fathom_sic_xcheck_tb;
     fork
       read_registers();
       send_gram(GRAM_RB_BEATS);
-      send_mf(MF_BEATS, RESTART_MF_BEATS);
+      begin
+        send_mf(MF_BEATS, RESTART_MF_BEATS);
+        send_mf(0, RESTART_MF_BEATS);
+      end
     join
     repeat (500) @(posedge core_clk);
 
