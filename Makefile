@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/views.mk
 include tb/xcheck/xcheck.mk
+include tb/scan/scan.mk
 
 SIGNOFF_CONFIG := signoff/fathom_sic.toml
 PLACED := $(FLOW_BUILD)/3_3_place.odb
@@ -32,12 +33,12 @@ model-test:
 
 # CI: the sign-off command's source checks, the flow through global placement and scan
 # stitching in a build folder of its own, the early sign-off run on that database, and the
-# floorplan and scan checks on it. Placement there skips its timing-driven passes, which saves
+# floorplan and scan checks and the scan-shift simulation on it. Placement there skips its timing-driven passes, which saves
 # seven minutes: what CI judges on this database (constraints, taps, macros, pins, chains) does
 # not depend on them.
 CI_BUILD := $(FLOW_BUILD)/ci
 GLOBAL := $(CI_BUILD)/3_2_chains.odb
-.PHONY: ci-sources ci-flow ci-early ci-checks
+.PHONY: ci-sources ci-flow ci-early ci-checks ci-scan
 ci:
 	bash .ci/steps.sh
 
@@ -53,9 +54,20 @@ ci-early:
 ci-checks:
 	$(MAKE) checks FLOW_BUILD=$(CI_BUILD) PLACED=$(GLOBAL)
 
-# The whole run: every stage to GDS, the sign-off command and the own checks.
-signoff: finish checks skew xcheck
-	signoff run $(SIGNOFF_CONFIG)
+ci-scan:
+	$(MAKE) scan-sim NETLIST_ODB=$(GLOBAL) SCAN_BUILD=$(CI_BUILD)/scan
+
+# The whole run: every stage to GDS, the hand-off views, the own checks and the sign-off
+# command. The own checks run on the final database; each stops the run on a miss only after
+# all have run.
+signoff: finish views
+	@status=0; \
+	$(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || status=1; \
+	$(MAKE) skew || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-sim NETLIST_ODB=$(ROUTE_BUILD)/6_final.odb || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_BUILD) $(ROUTE_BUILD)
