@@ -237,7 +237,10 @@ table gives the case, what the test showed and what was changed.
        input decide when v is taken, and a one-symbol slot leaves v a mean of nothing.
        The design counts CTRL.syms_per_slot, and the run failed on it as it stood: a
        one-symbol slot after a slot of another length was not taken as ending at its
-       first symbol, because the sequencer read the old slot's length there.
+       first symbol, because the sequencer read the old slot's length there. With the
+       engine and estimator fixed, that sequencer fault alone shows only in a full slot
+       of two or more symbols after a one-symbol slot. It ends that slot at its first
+       symbol, so the next slot is inverted with the v from before it.
      - medium
      - The configured length serves, so no port was added. The sequencer now applies a
        new slot's configuration two cycles before it decides whether the first symbol
@@ -246,8 +249,9 @@ table gives the case, what the test showed and what was changed.
        change. A short slot gives the engine its credit at the next slot start and
        leaves the held v of the last complete count. A long slot is cut at
        syms_per_slot. The specification states all three.
-     - bench run ``test=slot_length`` (2 symbols, then 12 of 14 with the next slot
-       offered only after the last output, then two one-symbol slots, V_INIT = 0x2000),
+     - bench run ``test=slot_length`` (1 symbol, then 2 of 2, then 3 of 4 with the next
+       slot offered only after the last output, then two one-symbol slots,
+       V_INIT = 0x2000),
        ``test=framing_errors`` (3 symbols in a slot of 2), model tests
        ``test_slot_mean_clamps_and_single_symbol_slot``,
        ``test_v_after_short_and_single_symbol_slots``

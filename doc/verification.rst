@@ -61,8 +61,9 @@ Bench runs
      - a Gram slot that comes after the engine was given its slot, and the next Gram slot
        offered while its buffer is still read (SR-2)
    * - ``+test=slot_length``
-     - a slot of 12 symbols where 14 are configured, with the next slot held back until its
-       output is complete, and two one-symbol slots (SR-5)
+     - a full slot of two symbols after a one-symbol slot, then a slot of 3 symbols where 4
+       are configured, with the next slot held back until its output is complete, and two
+       one-symbol slots (SR-5)
 
 Every run also checks the register reset values, the port states during and after each reset,
 that ``mf_ready``, ``gram_ready`` and ``out_valid`` change only at core_clk edges (SR-4), the
@@ -70,17 +71,21 @@ pass-through delay and that an output beat never changes while ``out_ready`` is 
 the RTL check in every run that the Gram and inverse buffers are written only while their valid
 bits are clear and read only while they are set (SR-2). All twelve runs pass.
 ``FIGURE symbol_cycles`` is 18,437 against the specification's 39,627. The twelve runs took
-48 to 52 s of simulation together in three sign-off runs on a loaded machine, more than the
-40 s that keeps the gate-level and mutant runs short. ``test=slot_length`` alone takes about 9 s of it, for its 12
-symbols.
+51 s of simulation together in sign-off with six cores on a loaded machine, more than the 40 s
+that keeps the gate-level and mutant runs short. The longest are ``test=slot_length`` (6.2 s,
+eight symbols in five slots) and ``test=slot_pairing`` (5.9 s).
 
 Coverage and mutants
 ====================
 
-Coverage by the twelve runs is 99.3% of lines and 98.2% of branches. Of sign-off's mutants, 27 of
+Coverage by the twelve runs is 99.0% of lines (3,314 of 3,348) and 97.8% of branches (1,842 of
+1,884). Most of what is not reached are the estimator's reciprocals for averages over 4 to 31
+symbols, since no run counts more than three symbols of a slot. Of sign-off's mutants, 27 of
 30 over all modules and 17 of 20 in control logic are caught. One more control mutant was set
 aside by sign-off's own rule (it changes only a RAM's idle pins, unused reads, the order of words
-or the scan mode) and redrawn. The survivors change nothing that a port can show:
+or the scan mode) and redrawn. These mutant figures come from a run before ``test=slot_length``
+was shortened, and none of its catches was made by that run. The survivors change nothing that
+a port can show:
 
 .. list-table::
    :header-rows: 1

@@ -462,16 +462,19 @@ def buffer_reuse(rng):
 
 def slot_length(rng):
     normal = Config(syms_per_slot=2, mod=ALL_MODULATIONS, v_init=0x2000)
-    short = normal.changed(syms_per_slot=14)
+    short = normal.changed(syms_per_slot=4)
     single = normal.changed(syms_per_slot=1)
-    slots = [build_slot(rng, normal, uniform_channels("rayleigh", 0.02), 2),
-             build_slot(rng, short, uniform_channels("rayleigh", 0.02), 12),
+    # The one-symbol slot in front makes slot 1 a full slot after a slot of another length,
+    # so its v shows in slot 2 only if its last symbol is found from its own syms_per_slot.
+    slots = [build_slot(rng, single, uniform_channels("rayleigh", 0.02), 1),
+             build_slot(rng, normal, uniform_channels("rayleigh", 0.02), 2),
+             build_slot(rng, short, uniform_channels("rayleigh", 0.02), 3),
              build_slot(rng, single, uniform_channels("rayleigh", 0.02), 1),
              build_slot(rng, single, uniform_channels("rayleigh", 0.02), 1)]
     # The slot after the short one arrives only once the short slot's output is complete,
     # as paced traffic would deliver it.
     segment = Segment(slots)
-    segment.mf_gates[2] = 14 * OUT_BEATS_PER_SYMBOL
+    segment.mf_gates[3] = sum(len(slot.y) for slot in slots[:3]) * OUT_BEATS_PER_SYMBOL
     return Run("slot_length", [segment], error_bits=4)
 
 
