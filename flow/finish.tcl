@@ -3,7 +3,7 @@ set route_dir $::env(ROUTE_BUILD)
 set report_dir $route_dir/reports
 file mkdir $report_dir
 
-load_design $route_dir/5_2_droute.odb
+load_design $route_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -35,6 +35,9 @@ exec $::env(PYTHON_EXE) flow/picture.py $route_dir/6_final.def $report_dir/6_fin
 # TIMING ON EXTRACTED PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $route_dir/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $route_dir/6_final.spef
+}
 puts [format "6_final: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps (extracted)" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]

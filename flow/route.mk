@@ -37,15 +37,20 @@ INPUTS_5_2_droute := flow/route.tcl $(TIMING_SETUP)
 $(ROUTE_BUILD)/5_2_droute.odb: $(ROUTE_BUILD)/5_1_groute.odb $(ROUTE_BUILD)/stamps/5_2_droute
 	$(call route_stage,5_2_droute,$(OPENROAD) flow/route.tcl)
 
+INPUTS_5_3_eco := flow/route.tcl $(TIMING_SETUP)
+$(ROUTE_BUILD)/5_3_eco.odb: $(ROUTE_BUILD)/5_2_droute.odb $(ROUTE_BUILD)/stamps/5_3_eco
+	$(call route_stage,5_3_eco,$(OPENROAD) flow/route.tcl)
+
 INPUTS_6_final := flow/finish.tcl flow/picture.py $(TIMING_SETUP)
-$(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_2_droute.odb $(ROUTE_BUILD)/stamps/6_final
+$(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_3_eco.odb $(ROUTE_BUILD)/stamps/6_final
 	$(call route_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 # The tree stage's skew check; it fails on a miss of the specification's 80 ps or 30 ps.
-.PHONY: cts groute droute finish skew
+.PHONY: cts groute droute eco finish skew
 cts: $(ROUTE_BUILD)/4_2_cts_repair.odb
 groute: $(ROUTE_BUILD)/5_1_groute.odb
 droute: $(ROUTE_BUILD)/5_2_droute.odb
+eco: $(ROUTE_BUILD)/5_3_eco.odb
 finish: $(ROUTE_BUILD)/6_final.gds
 
 skew: $(ROUTE_BUILD)/4_2_cts_repair.odb

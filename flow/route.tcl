@@ -46,11 +46,23 @@ if {$stage eq "5_1_groute"} {
   report_stage 5_1_groute_before_repair
 
   # REPAIR ON GLOBAL ROUTES
+  # Slew and capacitance first, on the routes themselves.
   repair_design
+
+  # Timing repair sees the global routes' parasitics on every net it leaves alone and the
+  # placement estimate on the nets it changes. With the global routes as the source, each
+  # inserted buffer reroutes its nets at once, and hold repair of 3,616 endpoints had not left
+  # its first pass after 25 minutes.
+  estimate_parasitics -global_routing -spef_file $report_dir/5_1_groute.spef
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $report_dir/5_1_groute_$corner.spef
+  }
+  report_stage 5_1_groute_repair_design
   repair_timing -setup -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 10
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
   check_placement -verbose
@@ -67,4 +79,77 @@ if {$stage eq "5_2_droute"} {
   # ASAP7's technology LEF has no antenna rules, so this finds nothing by construction.
   check_antennas -report_file $report_dir/5_2_antennas.txt
   write_db $route_dir/5_2_droute.odb
+}
+
+# The pins of every signal net with their cells' places, to find the nets that a repair changes.
+proc net_pins {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+
+proc read_extracted {name} {
+  global report_dir
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $report_dir/$name.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $report_dir/$name.spef
+  }
+}
+
+if {$stage eq "5_3_eco"} {
+  load_routed $route_dir/5_2_droute.odb
+  set block [ord::get_db_block]
+
+  # TIMING ON THE EXTRACTED ROUTES
+  # The placement estimate is the resizer's source for the nets it changes; every other net
+  # keeps its extracted parasitics.
+  estimate_parasitics -placement
+  read_extracted 5_3_eco_before
+  report_stage 5_3_eco_before
+
+  # REPAIR
+  set before [net_pins]
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement -verbose
+
+  # Nets whose pins changed or moved lose their wires and are routed again; the rest keep theirs.
+  set after [net_pins]
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $after $name]} {
+      continue
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "5_3_eco: $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/5_3_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $report_dir/5_3_antennas.txt
+  write_db $route_dir/5_3_eco.odb
+
+  read_extracted 5_3_eco
+  report_stage 5_3_eco
 }
