@@ -6,7 +6,7 @@ The design is checked against a bit-exact reference model in Python. The model c
 units' own arithmetic (engine, lane, estimator) with the slot, symbol and sweep schedule of the
 specification, and produces every output beat from the input streams and the configuration in
 force per slot. The top-level bench was written from the specification and the interface
-document by someone other than the RTL's author. It drives both clocks at their periods, reads
+document, apart from the RTL. It drives both clocks at their periods, reads
 the model's vectors from ``tests/cases/`` (written by ``model/cases.py``) and compares every
 output beat.
 
@@ -125,6 +125,32 @@ the first clock tree and on an empty arrival file. The four-state run failed on 
 RTL with one reset removed from the output unit.
 
 Each unit also has a bench of its own under ``tb/unit/``, run against the unit's model while it
-was written. Gate-level simulation by sign-off was run once, on a netlist of the RTL before the
-bench fixes, and has not been repeated on the current netlist. The scan-shift simulation through
-every chain is not written yet.
+was written.
+
+Scan-shift simulation
+=====================
+
+``make scan-sim`` writes a netlist from a flow database, traces each chain from its
+``scan_in`` through buffers, inverters and SI to QN or Q, and shifts a 256-bit packet (128 bits
+of 0011, then 128 random bits, then zeros) through all eight chains in Icarus, in the shift mode
+of the interface document, with cell models from the kit's Liberty and the project's own
+clock-gate and macro models. A chain passes when every bit arrives after the chain's length,
+inverted as its QN outputs say, with no X once the chain is full; the check also requires all
+scan flops of the netlist in complete chains. It checks connections, polarity, clocking and
+scan enables, not timing, since the simulation has no delays.
+
+On the placed database of the frozen RTL's predecessor (the flow of commit 2462ced): 14,811
+scan flops in eight complete chains, six of 2,078 and one of 2,076 on core_clk and one of 267
+on hclk, all PASS, in about three minutes; on its tree database, with 4,318 hold cells in the
+scan paths, PASS as well. ``make scan-sim-bad`` plants a swapped pair of SI connections, a scan
+enable tied low and a falling-edge flop in a copy, and passes only if each is reported and the
+verdict is SCAN SHIFT FAIL. CI runs the check on the stitched database it builds.
+
+Gate-level simulation
+=====================
+
+Sign-off's gatesim runs every bench run on the synthesized and the final netlists from three
+random starts and from all ones. On the synthesized netlist of the first full pass (RTL of
+b527480, eight runs of that bench) all 32 runs printed BENCH PASS, in 457 s on two cores
+(``signoff run --only gatesim``; the final netlist did not exist yet, so the check as a whole
+failed there). The whole sign-off run of the first full pass repeats it on both netlists.
