@@ -74,7 +74,7 @@ if {$stage eq "5_1_groute"} {
 
 if {$stage eq "5_2_droute"} {
   load_routed $route_dir/5_1_groute.odb
-  detailed_route -output_drc $report_dir/5_2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report_dir/5_2_drc.rpt -droute_end_iter 64 -verbose 1
 
   # ASAP7's technology LEF has no antenna rules, so this finds nothing by construction.
   check_antennas -report_file $report_dir/5_2_antennas.txt
@@ -146,7 +146,7 @@ if {$stage eq "5_3_eco"} {
   }
   puts "5_3_eco: $rerouted nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $report_dir/5_3_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report_dir/5_3_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $report_dir/5_3_antennas.txt
   write_db $route_dir/5_3_eco.odb
 
