@@ -16,6 +16,7 @@ set east_margin 20.0
 set north_channel_min 40.0
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
@@ -100,6 +101,21 @@ set macro_table [list \
 ]
 
 # PLACEMENT
+# Every fakeram pin is a 24 nm square on M4 at the macro's edge. A macro on the row grid can leave
+# all its pins half an M4 track off (0.27 um rows against 0.048 um tracks), and the detailed router
+# then found no path into some of them (DRT-0255, first full pass), so each macro moves by less
+# than half a track until its pins sit on M4 tracks.
+set m4_tracks [$block findTrackGrid [$tech findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_pitch
+proc pin_phase {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set box [$iterm getBBox]
+      return [expr {(([$box yMin] + [$box yMax]) / 2 - $::track_origin) % $::track_pitch}]
+    }
+  }
+  return 0
+}
 foreach {name x y orientation} $macro_table {
   if {![info exists macro($name)]} {
     error "macros: no macro $name in the netlist"
@@ -109,6 +125,12 @@ foreach {name x y orientation} $macro_table {
   set y [expr {$core_y + $y}]
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set phase [pin_phase $inst]
+  if {$phase != 0} {
+    set shift [expr {$phase <= $track_pitch / 2 ? -$phase : $track_pitch - $phase}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) + $shift}]
+    set y [expr {$y + double($shift) / $dbu}]
+  }
   $inst setPlacementStatus FIRM
   unset macro($name)
   puts [format "macros: %-44s %8.3f %8.3f %s" $name $x $y $orientation]
