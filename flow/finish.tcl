@@ -3,7 +3,12 @@ set route_dir $::env(ROUTE_BUILD)
 set report_dir $route_dir/reports
 file mkdir $report_dir
 
-load_design $route_dir/5_3_eco.odb
+# The ECO database by default; a first pass may finish straight from detailed routing.
+set finish_from 5_3_eco
+if {[info exists ::env(FINISH_FROM)]} {
+  set finish_from $::env(FINISH_FROM)
+}
+load_design $route_dir/$finish_from.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
