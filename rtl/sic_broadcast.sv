@@ -182,7 +182,9 @@ module sic_broadcast (
   logic [1:0] stage_pass;
   logic [3:0] stage_rb;
 
-  always_ff @(posedge clk) begin
+  // Some of these registers load the same values as the lane pair registers, and keep stops
+  // synthesis from merging them into one register that serves both the broadcast and a lane pair.
+  (* keep *) always_ff @(posedge clk) begin
     read_filter <= tok_filter;
     read_terms <= {4{terms_read}} & {tok_column == 3'd5, tok_column == 3'd3,
                                      tok_column == 3'd2, tok_column == 3'd1};
@@ -335,9 +337,10 @@ module sic_broadcast (
 
   // LANE PAIR REGISTERS
 
-  // Both copies take the same values; each drives one lane pair.
+  // Both copies take the same values; each drives one lane pair, so keep stops synthesis from
+  // merging them.
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       store_address[p] <= {tok_rb, tok_column};
       x_pass[p] <= read_pass;
       x_index[p] <= data_column;
@@ -353,7 +356,7 @@ module sic_broadcast (
       entry_q_imag[p] <= stage_entry_q_imag;
     end
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
         store_read[p] <= 1'b0;
         y_load[p] <= 1'b0;
@@ -374,14 +377,15 @@ module sic_broadcast (
 
   // RESULT STROBE
 
-  localparam int RESULT_DELAY = 5;
+  localparam int RESULT_DELAY = 6;
 
   logic [RESULT_DELAY-1:0] result_valid;
   logic [3:0]              result_rb [RESULT_DELAY];
   logic [1:0]              result_pass [RESULT_DELAY];
   logic [2:0]              result_layer [RESULT_DELAY];
 
-  always_ff @(posedge clk) begin
+  // The first layer register loads the same value as the lane pairs' row registers.
+  (* keep *) always_ff @(posedge clk) begin
     result_rb[0] <= stage_rb;
     result_pass[0] <= stage_pass;
     result_layer[0] <= stage_row;

@@ -52,6 +52,65 @@ module sic_lane (
     .gated_clk(lane_clk)
   );
 
+  // BROADCAST REGISTERS
+
+  // The broadcast sits between the matrix macros in the middle of the die, 100 to 150 um from
+  // the lanes, so every signal from it is registered here before any logic. Each lane keeps its
+  // own copy, and keep stops synthesis from merging the four lanes' equal registers.
+  logic        local_store_read;
+  logic [6:0]  local_store_address;
+  logic        local_y_load;
+  logic [1:0]  local_x_pass;
+  logic        local_x_write;
+  logic [2:0]  local_x_index;
+  logic        local_x_zero;
+  logic        local_op_cancel;
+  logic [2:0]  local_op_column;
+  logic [1:0]  local_op_shift;
+  logic        local_mac_valid;
+  logic        local_mac_first;
+  logic        local_mac_last;
+  logic        local_mac_cancel;
+  logic        local_mac_conj;
+  logic [2:0]  local_mac_row;
+  logic [13:0] local_entry_i;
+  logic [13:0] local_entry_q_real;
+  logic [13:0] local_entry_q_imag;
+
+  (* keep *) always_ff @(posedge lane_clk) begin
+    local_store_address <= store_address;
+    local_x_pass <= x_pass;
+    local_x_index <= x_index;
+    local_x_zero <= x_zero;
+    local_op_cancel <= op_cancel;
+    local_op_column <= op_column;
+    local_op_shift <= op_shift;
+    local_mac_cancel <= mac_cancel;
+    local_mac_conj <= mac_conj;
+    local_mac_row <= mac_row;
+    local_entry_i <= entry_i;
+    local_entry_q_real <= entry_q_real;
+    local_entry_q_imag <= entry_q_imag;
+  end
+
+  (* keep *) always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      local_store_read <= 1'b0;
+      local_y_load <= 1'b0;
+      local_x_write <= 1'b0;
+      local_mac_valid <= 1'b0;
+      local_mac_first <= 1'b0;
+      local_mac_last <= 1'b0;
+    end else begin
+      local_store_read <= store_read;
+      local_y_load <= y_load;
+      local_x_write <= x_write;
+      local_mac_valid <= mac_valid;
+      local_mac_first <= mac_first;
+      local_mac_last <= mac_last;
+    end
+  end
+
   // SOFT-SYMBOL STORE
 
   // The store runs on the free clock, so that estimator writes arriving after the
@@ -64,8 +123,8 @@ module sic_lane (
     .waddr(ss_waddr),
     .wdata(ss_wdata),
     .wmask(ss_wmask),
-    .re(store_read),
-    .raddr(store_address),
+    .re(local_store_read),
+    .raddr(local_store_address),
     .rdata(store_data)
   );
 
@@ -75,7 +134,7 @@ module sic_lane (
   logic [15:0] x_mean [8];
 
   always_ff @(posedge lane_clk) begin
-    case (x_pass)
+    case (local_x_pass)
       2'd1:    x_entry <= store_data[36:21];
       2'd2:    x_entry <= store_data[57:42];
       default: x_entry <= store_data[15:0];
@@ -83,8 +142,8 @@ module sic_lane (
   end
 
   always_ff @(posedge lane_clk) begin
-    if (x_write) begin
-      x_mean[x_index] <= x_zero ? 16'd0 : x_entry;
+    if (local_x_write) begin
+      x_mean[local_x_index] <= local_x_zero ? 16'd0 : x_entry;
     end
   end
 
@@ -96,14 +155,14 @@ module sic_lane (
   logic [15:0] init_q;
 
   always_ff @(posedge lane_clk) begin
-    if (y_load) begin
+    if (local_y_load) begin
       y_word <= y_data;
     end
   end
 
-  assign y_layer = mac_row[0] ? y_word[63:32] : y_word[31:0];
-  assign init_i = mac_cancel ? y_layer[15:0] : 16'd0;
-  assign init_q = mac_cancel ? y_layer[31:16] : 16'd0;
+  assign y_layer = local_mac_row[0] ? y_word[63:32] : y_word[31:0];
+  assign init_i = local_mac_cancel ? y_layer[15:0] : 16'd0;
+  assign init_q = local_mac_cancel ? y_layer[31:16] : 16'd0;
 
   // OPERAND
 
@@ -115,17 +174,17 @@ module sic_lane (
   logic signed [11:0] operand_q;
 
   // Cancel subtracts G x, so the prior goes in negated and scaled by 2^e_G.
-  assign x_selected = x_mean[op_column];
-  assign x_wide_i = (-12'($signed(x_selected[7:0]))) <<< op_shift;
-  assign x_wide_q = (-12'($signed(x_selected[15:8]))) <<< op_shift;
+  assign x_selected = x_mean[local_op_column];
+  assign x_wide_i = (-12'($signed(x_selected[7:0]))) <<< local_op_shift;
+  assign x_wide_q = (-12'($signed(x_selected[15:8]))) <<< local_op_shift;
 
   always_ff @(posedge lane_clk) begin
-    if (op_cancel) begin
+    if (local_op_cancel) begin
       operand_i <= x_wide_i;
       operand_q <= x_wide_q;
     end else begin
-      operand_i <= residual[op_column][11:0];
-      operand_q <= residual[op_column][23:12];
+      operand_i <= residual[local_op_column][11:0];
+      operand_q <= residual[local_op_column][23:12];
     end
   end
 
@@ -140,15 +199,15 @@ module sic_lane (
   sic_cmac u_cmac (
     .clk(lane_clk),
     .rst_n(rst_n),
-    .mac_valid(mac_valid),
-    .mac_first(mac_first),
-    .mac_last(mac_last),
-    .mac_cancel(mac_cancel),
-    .mac_conj(mac_conj),
-    .mac_row(mac_row),
-    .entry_i(entry_i),
-    .entry_q_real(entry_q_real),
-    .entry_q_imag(entry_q_imag),
+    .mac_valid(local_mac_valid),
+    .mac_first(local_mac_first),
+    .mac_last(local_mac_last),
+    .mac_cancel(local_mac_cancel),
+    .mac_conj(local_mac_conj),
+    .mac_row(local_mac_row),
+    .entry_i(local_entry_i),
+    .entry_q_real(local_entry_q_real),
+    .entry_q_imag(local_entry_q_imag),
     .operand_i(operand_i),
     .operand_q(operand_q),
     .init_i(init_i),

@@ -125,12 +125,17 @@ module sic_seq (
 
   // INPUT READS
 
+  // Reads wait one cycle in these registers, because the lanes register the broadcast's load
+  // strobe on entry and take the word one cycle later than the broadcast issues it.
   logic [5:0] subcarrier;
+  logic       early_read;
+  logic [7:0] early_address;
 
   assign subcarrier = {tok_rb, 1'b0} + 6'(tok_rb) + 6'(tok_pass);
 
   always_ff @(posedge clk) begin
-    rd_addr <= {subcarrier, tok_row[2:1]};
+    early_address <= {subcarrier, tok_row[2:1]};
+    rd_addr <= early_address;
   end
 
   // STATE
@@ -147,6 +152,7 @@ module sic_seq (
       slot_first <= 1'b0;
       drain <= 4'd0;
       tok_valid <= 1'b0;
+      early_read <= 1'b0;
       rd_en <= 1'b0;
       sweep_start <= 1'b0;
       sym_release <= 1'b0;
@@ -154,14 +160,21 @@ module sic_seq (
       open_next <= 1'b0;
       slot_release <= 2'b00;
       out_reserve <= 1'b0;
+      lane_enable <= 1'b0;
       stat_slot_start <= 1'b0;
       stat_err_slot <= 1'b0;
     end else begin
       tok_valid <= issue;
-      rd_en <= tok_valid && !tok_filter && tok_column == 3'd0 && !tok_row[0];
+      early_read <= tok_valid && !tok_filter && tok_column == 3'd0 && !tok_row[0];
+      rd_en <= early_read;
       sweep_start <= tok_valid && tok_rb == 4'd0 && tok_pass == 2'd0 && !tok_filter
                      && tok_row == 3'd3 && tok_column == 3'd0;
       out_reserve <= issue && run_slot == 7'd64 && run_sweep == 2'd3;
+
+      // The lane gates sit at the die's west and east edges and are clocked early, so their
+      // enable is a register, loaded with what state and drain give after this edge.
+      lane_enable <= state == START || state == APPLY || state == OPEN || state == RUN
+                     || state == RELEASE || (state == IDLE && sym_avail) || drain > 4'd1;
 
       sym_release <= 1'b0;
       cfg_apply <= 1'b0;
@@ -250,7 +263,6 @@ module sic_seq (
 
   // STATUS
 
-  assign lane_enable = state != IDLE || drain != 4'd0;
   assign stat_busy = state != IDLE;
   assign stat_sym_done = out_sym_sent;
 

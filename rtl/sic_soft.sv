@@ -56,8 +56,11 @@ module sic_soft #(
 
   // UNIT CLOCK GATE
 
+  // The gate's clock arrives well before that of the registers behind it, so its enable is a
+  // register that holds the busy state one cycle ahead, ORed with the pulses that wake the unit.
   logic unit_clk;
   logic busy;
+  logic busy_next;
 
   sic_clock_gate u_gate (
     .clk(clk),
@@ -116,19 +119,16 @@ module sic_soft #(
   // ISSUE, ONE REAL DIMENSION A CYCLE
 
   logic                issue_active;
+  logic                issue_active_next;
   logic [DIM_BITS-1:0] issue_dim;
   logic [1:0]          issue_seq;
   logic [2:0]          issue_layer;
   logic [3:0]          issue_rb;
 
+  assign issue_active_next = rst_n && (res_valid || (issue_active && issue_dim != DIM_BITS'(DIMS - 1)));
+
   always_ff @(posedge unit_clk) begin
-    if (!rst_n) begin
-      issue_active <= 1'b0;
-    end else if (res_valid) begin
-      issue_active <= 1'b1;
-    end else if (issue_dim == DIM_BITS'(DIMS - 1)) begin
-      issue_active <= 1'b0;
-    end
+    issue_active <= issue_active_next;
   end
 
   always_ff @(posedge unit_clk) begin
@@ -200,7 +200,7 @@ module sic_soft #(
   logic [15:0] active_mod;
   logic [25:0] sweep_sum;
   logic        terms_active;
-  logic        terms_busy;
+  logic        terms_busy_next;
 
   sic_soft_terms u_terms (
     .clk(unit_clk),
@@ -224,7 +224,7 @@ module sic_soft #(
     .sinr_rb(sinr_rb),
     .sinr_data(sinr_data),
     .active(terms_active),
-    .busy(terms_busy)
+    .busy_next(terms_busy_next)
   );
 
   // The modulation is taken at each sweep change-over, when no result is in flight.
@@ -239,6 +239,8 @@ module sic_soft #(
   logic                 estimate_valid;
   logic [TAG_WIDTH-1:0] estimate_tag;
   logic signed [9:0]    estimate;
+  logic                 estimate_valid_next;
+  logic [TAG_WIDTH-1:0] estimate_tag_next;
   logic [TAG_WIDTH-1:0] gain_tag;
   logic [1:0]           gain_seq;
   logic                 sech2_valid;
@@ -249,6 +251,7 @@ module sic_soft #(
   logic [TAG_WIDTH-1:0] mean_tag;
   logic signed [7:0]    mean;
   logic                 dim_busy;
+  logic                 dim_busy_next;
 
   logic [3:0]           gain_rb;
   logic [2:0]           gain_layer;
@@ -286,6 +289,8 @@ module sic_soft #(
     .estimate_valid(estimate_valid),
     .estimate_tag(estimate_tag),
     .estimate(estimate),
+    .estimate_valid_next(estimate_valid_next),
+    .estimate_tag_next(estimate_tag_next),
     .gain_tag(gain_tag),
     .gain_mantissa(lookup_mantissa),
     .gain_shift(lookup_shift),
@@ -296,7 +301,8 @@ module sic_soft #(
     .mean_valid(mean_valid),
     .mean_tag(mean_tag),
     .mean(mean),
-    .busy(dim_busy)
+    .busy(dim_busy),
+    .busy_next(dim_busy_next)
   );
 
   // ESTIMATES
@@ -304,13 +310,30 @@ module sic_soft #(
   logic       estimate_clk;
   logic [1:0] estimate_seq;
   logic       estimate_last;
+  logic [1:0] estimate_seq_next;
+  logic [3:0] context_estimate_next;
+  logic       estimate_wanted;
+  logic       est_valid_next;
 
   assign estimate_seq = estimate_tag[TAG_WIDTH-1 -: 2];
   assign estimate_last = estimate_tag[DIM_BITS-1:0] == DIM_BITS'(DIMS - 1);
+  assign estimate_seq_next = estimate_tag_next[TAG_WIDTH-1 -: 2];
+
+  always_comb begin
+    context_estimate_next = context_estimate;
+    if (res_valid) begin
+      context_estimate_next[write_seq] = sweep_three;
+    end
+  end
+
+  // Estimate gate enable, one stage ahead
+  always_ff @(posedge unit_clk) begin
+    estimate_wanted <= estimate_valid_next && context_estimate_next[estimate_seq_next];
+  end
 
   sic_clock_gate u_estimate_gate (
     .clk(unit_clk),
-    .enable((estimate_valid && context_estimate[estimate_seq]) | !rst_n),
+    .enable(estimate_wanted | !rst_n),
     .test_enable(scan_en),
     .gated_clk(estimate_clk)
   );
@@ -319,12 +342,10 @@ module sic_soft #(
     est_data <= {estimate, est_data[LANES*20-1:10]};
   end
 
+  assign est_valid_next = rst_n && estimate_wanted && estimate_last;
+
   always_ff @(posedge unit_clk) begin
-    if (!rst_n) begin
-      est_valid <= 1'b0;
-    end else begin
-      est_valid <= estimate_valid && estimate_last && context_estimate[estimate_seq];
-    end
+    est_valid <= est_valid_next;
   end
 
   always_ff @(posedge unit_clk) begin
@@ -342,6 +363,7 @@ module sic_soft #(
   logic [4:0]           code;
   logic [15:0]          decoded;
   logic                 variance_busy;
+  logic                 variance_busy_next;
 
   sic_soft_variance #(
     .TAG_WIDTH(TAG_WIDTH)
@@ -356,7 +378,8 @@ module sic_soft #(
     .code_tag(code_tag),
     .code(code),
     .decoded(decoded),
-    .busy(variance_busy)
+    .busy(variance_busy),
+    .busy_next(variance_busy_next)
   );
 
   // MEANS OF A LANE, ALIGNED WITH ITS CODE
@@ -371,20 +394,21 @@ module sic_soft #(
 
   // STORE WRITE
 
-  logic [1:0]  code_seq;
-  logic [20:0] entry;
-  logic [1:0]  entry_pass;
+  logic [1:0]       code_seq;
+  logic [20:0]      entry;
+  logic [1:0]       entry_pass;
+  logic [LANES-1:0] ss_we_next;
 
   assign code_seq = code_tag[TAG_WIDTH-1 -: 2];
 
-  always_ff @(posedge unit_clk) begin
-    if (!rst_n) begin
-      ss_we <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        ss_we[lane] <= code_valid && code_tag[DIM_BITS-1:1] == (DIM_BITS-1)'(lane);
-      end
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      ss_we_next[lane] = rst_n && code_valid && code_tag[DIM_BITS-1:1] == (DIM_BITS-1)'(lane);
     end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    ss_we <= ss_we_next;
   end
 
   always_ff @(posedge unit_clk) begin
@@ -405,7 +429,7 @@ module sic_soft #(
   logic [15:0] variance_value;
   logic [3:0]  variance_rb;
   logic        variance_counted;
-  logic        average_busy;
+  logic        average_busy_next;
   logic        drained;
 
   always_ff @(posedge unit_clk) begin
@@ -448,9 +472,18 @@ module sic_soft #(
     .v_rb(v_rb),
     .v_value(v_value),
     .v_hold_valid(v_hold_valid),
-    .busy(average_busy)
+    .busy_next(average_busy_next)
   );
 
-  assign busy = issue_active || dim_busy || variance_busy || (|ss_we) || variance_valid || est_valid || terms_busy || average_busy;
+  // BUSY, ONE CYCLE AHEAD
+
+  // Each term is the value that a busy register takes at the coming edge; the register below
+  // therefore equals the OR of those registers in every cycle.
+  assign busy_next = issue_active_next || dim_busy_next || variance_busy_next || (|ss_we_next)
+                     || (rst_n && code_valid) || est_valid_next || terms_busy_next || average_busy_next;
+
+  always_ff @(posedge unit_clk) begin
+    busy <= busy_next;
+  end
 
 endmodule

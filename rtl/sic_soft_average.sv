@@ -29,7 +29,7 @@ module sic_soft_average (
   output logic [15:0] v_value,
   output logic        v_hold_valid,
 
-  output logic        busy
+  output logic        busy_next
 );
 
   localparam int RBS = 16;
@@ -37,17 +37,24 @@ module sic_soft_average (
   // NEXT SWEEP
 
   logic       pending;
-  logic [1:0] next_sweep;
-  logic [4:0] next_index;
-  logic       next_last;
-  logic       next_first;
+  logic [1:0] started_sweep;
+  logic [4:0] started_index;
+  logic       started_last;
+  logic       started_first;
+  logic [1:0] started_sweep_next;
+  logic       started_last_next;
+  logic       started_first_next;
+
+  assign started_sweep_next = sweep_start ? sweep : started_sweep;
+  assign started_last_next = sweep_start ? sym_last : started_last;
+  assign started_first_next = sweep_start ? slot_first : started_first;
 
   always_ff @(posedge clk) begin
+    started_sweep <= started_sweep_next;
+    started_last <= started_last_next;
+    started_first <= started_first_next;
     if (sweep_start) begin
-      next_sweep <= sweep;
-      next_index <= sym_index;
-      next_last <= sym_last;
-      next_first <= slot_first;
+      started_index <= sym_index;
     end
   end
 
@@ -58,25 +65,24 @@ module sic_soft_average (
   logic        add_change;
   logic [15:0] add_value;
   logic [3:0]  head_rb;
+  logic        add_valid_next;
+  logic        add_change_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      add_valid <= 1'b0;
-    end else begin
-      add_valid <= variance_valid;
-    end
-  end
+  assign add_valid_next = rst_n && variance_valid;
+  assign add_change_next = variance_rb != head_rb;
 
   // Entries are two cycles apart or more, so the head a change is compared with is already rotated.
   always_ff @(posedge clk) begin
+    add_valid <= add_valid_next;
     add_counted <= variance_counted;
-    add_change <= variance_rb != head_rb;
+    add_change <= add_change_next;
     add_value <= variance_value;
   end
 
   // CHANGE-OVER DECISIONS
 
   logic       idle;
+  logic       idle_next;
   logic       counting;
   logic [4:0] count;
   logic [5:0] slot_length;
@@ -84,30 +90,30 @@ module sic_soft_average (
   logic       counting_new;
   logic       decide_counting;
   logic       decide_fresh;
+  logic       decide_fresh_next;
   logic [4:0] decide_count;
   logic       decide_convert;
   logic       converting;
   logic       align;
   logic       apply;
 
+  assign idle_next = rst_n && drained && !sweep_start;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      idle <= 1'b0;
-    end else begin
-      idle <= drained && !sweep_start;
-    end
+    idle <= idle_next;
   end
 
   assign slot_length = (cfg_syms_per_slot == 5'd0) ? 6'd1 : {1'b0, cfg_syms_per_slot};
-  assign count_base = next_first ? 5'd0 : count;
-  assign counting_new = ({1'b0, next_index} + 6'd2 <= slot_length) && count_base != 5'd31;
+  assign count_base = started_first ? 5'd0 : count;
+  assign counting_new = ({1'b0, started_index} + 6'd2 <= slot_length) && count_base != 5'd31;
+  assign decide_fresh_next = counting_new && count_base == 5'd0;
 
   // The next sweep is held from its start pulse on, and idle is low in the cycle after it, so these are current at the change-over.
   always_ff @(posedge clk) begin
     decide_counting <= counting_new;
-    decide_fresh <= counting_new && count_base == 5'd0;
+    decide_fresh <= decide_fresh_next;
     decide_count <= count_base + 5'(counting_new);
-    decide_convert <= next_sweep == 2'd3 && counting && {1'b0, next_index} + 6'd2 == slot_length;
+    decide_convert <= started_sweep == 2'd3 && counting && {1'b0, started_index} + 6'd2 == slot_length;
   end
 
   assign align = pending && idle && !add_valid && head_rb != 4'd0;
@@ -115,26 +121,26 @@ module sic_soft_average (
 
   // SWEEP STATE
 
-  logic [1:0] active_sweep;
-  logic       fresh;
+  logic fresh;
+  logic pending_next;
+
+  assign pending_next = rst_n && (sweep_start || (pending && !apply));
 
   always_ff @(posedge clk) begin
+    pending <= pending_next;
+  end
+
+  // The sweep number is kept only as this flag, a register because it also gates the SINR clock.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= 1'b0;
-      active_sweep <= 2'd0;
+      sweep_three <= 1'b0;
       counting <= 1'b0;
       count <= '0;
       fresh <= 1'b0;
     end else begin
-      if (sweep_start) begin
-        pending <= 1'b1;
-      end else if (apply) begin
-        pending <= 1'b0;
-      end
-
       if (apply) begin
-        active_sweep <= next_sweep;
-        if (next_sweep == 2'd1) begin
+        sweep_three <= started_sweep == 2'd3;
+        if (started_sweep == 2'd1) begin
           counting <= decide_counting;
           count <= decide_count;
           fresh <= decide_fresh;
@@ -145,10 +151,9 @@ module sic_soft_average (
     end
   end
 
-  assign sweep_three = active_sweep == 2'd3;
   assign counting_sweep = counting && !sweep_three;
-  assign vt_one = apply && next_sweep == 2'd1;
-  assign vt_start = apply && next_sweep != 2'd1;
+  assign vt_one = apply && started_sweep == 2'd1;
+  assign vt_start = apply && started_sweep != 2'd1;
 
   // SWEEP SUM
 
@@ -164,6 +169,9 @@ module sic_soft_average (
 
   logic                 head_clk;
   logic                 ring_clk;
+  logic                 head_enable;
+  logic                 ring_enable;
+  logic [3:0]           head_rb_next;
   logic [27:0]          head_sum;
   logic [RBS-2:0][27:0] ring_sums;
   logic                 accumulate;
@@ -178,7 +186,7 @@ module sic_soft_average (
   assign accumulate = add_valid && add_counted;
   assign rb_change = accumulate && add_change;
   assign rotate = align || rb_change || convert_step;
-  assign clear_head = apply && next_sweep == 2'd1 && decide_fresh;
+  assign clear_head = apply && started_sweep == 2'd1 && decide_fresh;
 
   // Sums are zeroed as they reach the head in the first counted sweep of a slot, so no clear of the whole ring is needed.
   assign tail_next = convert_step ? {12'd0, converted} : head_sum;
@@ -197,14 +205,14 @@ module sic_soft_average (
 
   sic_clock_gate u_head_gate (
     .clk(clk),
-    .enable(rotate | accumulate | clear_head | !rst_n),
+    .enable(head_enable | !rst_n),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
 
   sic_clock_gate u_ring_gate (
     .clk(clk),
-    .enable(rotate | !rst_n),
+    .enable(ring_enable | !rst_n),
     .test_enable(scan_en),
     .gated_clk(ring_clk)
   );
@@ -217,18 +225,28 @@ module sic_soft_average (
     ring_sums <= {tail_next, ring_sums[RBS-2:1]};
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_n) begin
-      head_rb <= '0;
+      head_rb_next = '0;
     end else if (rotate) begin
-      head_rb <= head_rb + 4'd1;
+      head_rb_next = head_rb + 4'd1;
+    end else begin
+      head_rb_next = head_rb;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head_rb <= head_rb_next;
   end
 
   // SERIAL CONVERSION TO THE SLOT MEAN
 
   logic        means_ready;
   logic [4:0]  convert_bit;
+  logic        converting_next;
+  logic        means_ready_next;
+  logic [4:0]  convert_bit_next;
+  logic        convert_end;
   logic        convert_begin;
   logic        convert_load;
   logic        convert_last;
@@ -259,27 +277,40 @@ module sic_soft_average (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      converting <= 1'b0;
-      means_ready <= 1'b0;
-      convert_bit <= '0;
-    end else begin
-      if (convert_begin) begin
-        converting <= 1'b1;
-        convert_bit <= '0;
-      end else if (converting) begin
-        convert_bit <= convert_last ? 5'd0 : convert_bit + 5'd1;
-        if (convert_last && head_rb == 4'd15) begin
-          converting <= 1'b0;
-          means_ready <= 1'b1;
-        end
-      end
+  assign convert_end = !convert_begin && converting && convert_last && head_rb == 4'd15;
 
-      if (apply && next_sweep == 2'd1 && next_first) begin
-        means_ready <= 1'b0;
-      end
+  always_comb begin
+    converting_next = converting;
+    means_ready_next = means_ready;
+    convert_bit_next = convert_bit;
+
+    if (convert_begin) begin
+      converting_next = 1'b1;
+      convert_bit_next = '0;
+    end else if (converting) begin
+      convert_bit_next = convert_last ? 5'd0 : convert_bit + 5'd1;
     end
+
+    if (convert_end) begin
+      converting_next = 1'b0;
+      means_ready_next = 1'b1;
+    end
+
+    if (apply && started_sweep == 2'd1 && started_first) begin
+      means_ready_next = 1'b0;
+    end
+
+    if (!rst_n) begin
+      converting_next = 1'b0;
+      means_ready_next = 1'b0;
+      convert_bit_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    converting <= converting_next;
+    means_ready <= means_ready_next;
+    convert_bit <= convert_bit_next;
   end
 
   // Each step adds one bit of the reciprocal and drops one product bit, which the rounding no longer needs.
@@ -298,15 +329,16 @@ module sic_soft_average (
 
   logic                 hold_clk;
   logic                 hold_copy;
+  logic                 hold_enable;
   logic [RBS-1:0][15:0] hold;
   logic [RBS-1:0][15:0] sums_low;
 
   // A slot with no counted symbol leaves the held values as they are.
-  assign hold_copy = apply && next_sweep == 2'd1 && next_last && means_ready && !next_first;
+  assign hold_copy = apply && started_sweep == 2'd1 && started_last && means_ready && !started_first;
 
   sic_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(hold_copy | !rst_n),
+    .enable(hold_enable | !rst_n),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
@@ -330,6 +362,32 @@ module sic_soft_average (
   end
 
   assign v_value = hold[v_rb];
-  assign busy = pending || converting || add_valid;
+  assign busy_next = pending_next || converting_next || add_valid_next;
+
+  // GATE ENABLES, ONE CYCLE AHEAD
+
+  // The gates' clocks arrive well before those of the registers that decide a step, so each
+  // enable is a register loaded with the decision that the next values of those registers give.
+  logic apply_ahead;
+  logic align_ahead;
+  logic accumulate_ahead;
+  logic rotate_ahead;
+  logic clear_head_ahead;
+  logic hold_copy_ahead;
+
+  assign apply_ahead = pending_next && idle_next && !add_valid_next && head_rb_next == 4'd0 && !converting_next;
+  assign align_ahead = pending_next && idle_next && !add_valid_next && head_rb_next != 4'd0;
+  assign accumulate_ahead = add_valid_next && variance_counted;
+  assign rotate_ahead = align_ahead || (accumulate_ahead && add_change_next)
+                        || (converting_next && convert_bit_next == 5'd22);
+  assign clear_head_ahead = apply_ahead && started_sweep_next == 2'd1 && decide_fresh_next;
+  assign hold_copy_ahead = apply_ahead && started_sweep_next == 2'd1 && started_last_next
+                           && means_ready_next && !started_first_next;
+
+  always_ff @(posedge clk) begin
+    head_enable <= rotate_ahead || accumulate_ahead || clear_head_ahead;
+    ring_enable <= rotate_ahead;
+    hold_enable <= hold_copy_ahead;
+  end
 
 endmodule

@@ -16,6 +16,8 @@ module sic_soft_dim #(
   output logic               estimate_valid,
   output logic [TAG_WIDTH-1:0]         estimate_tag,
   output logic signed [9:0]  estimate,
+  output logic               estimate_valid_next,
+  output logic [TAG_WIDTH-1:0]         estimate_tag_next,
 
   output logic [TAG_WIDTH-1:0]         gain_tag,
   input  logic [11:0]        gain_mantissa,
@@ -30,7 +32,8 @@ module sic_soft_dim #(
   output logic [TAG_WIDTH-1:0]         mean_tag,
   output logic signed [7:0]  mean,
 
-  output logic               busy
+  output logic               busy,
+  output logic               busy_next
 );
 
   // STAGE VALIDS AND TAGS
@@ -53,6 +56,7 @@ module sic_soft_dim #(
   end
 
   assign busy = |stage_valid;
+  assign busy_next = rst_n && (in_valid || (|stage_valid[16:0]));
 
   // STAGE 1: ALIGN Z TO Q3.15
 
@@ -164,6 +168,8 @@ module sic_soft_dim #(
   assign estimate = (estimate_sum_6 > 15'sd511) ? 10'sd511 : estimate_sum_6[9:0];
   assign estimate_valid = stage_valid[5];
   assign estimate_tag = stage_tag[5];
+  assign estimate_valid_next = rst_n && stage_valid[4];
+  assign estimate_tag_next = stage_tag[4];
 
   sic_soft_mod_table u_mod_5 (
     .mod(stage_mod[4]),

@@ -26,7 +26,7 @@ module sic_soft_terms (
   output logic [127:0] sinr_data,
 
   output logic         active,
-  output logic         busy
+  output logic         busy_next
 );
 
   localparam logic [15:0] THIRD = 16'd21845;
@@ -349,6 +349,11 @@ module sic_soft_terms (
 
   assign pipe_busy = op_valid || (|mult_valid) || nv_valid || normal_valid || recip_valid || scaled_valid;
   assign active = running || pipe_busy || sinr_valid;
-  assign busy = active || pending;
+
+  // Busy after the coming edge. A start needs pending or terms_valid, running makes the next
+  // operand valid, and a SINR beat needs recip_valid, so those terms cover the other registers.
+  assign busy_next = rst_n && (pending || terms_valid || running || vt_start || op_valid || mult_valid[0]
+                               || (mult_valid[1] && !mult_vt[1]) || nv_valid || normal_valid
+                               || recip_valid);
 
 endmodule

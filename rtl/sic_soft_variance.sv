@@ -15,7 +15,8 @@ module sic_soft_variance #(
   output logic [4:0]  code,
   output logic [15:0] decoded,
 
-  output logic        busy
+  output logic        busy,
+  output logic        busy_next
 );
 
   // STAGE 16: SUM OF I AND Q
@@ -96,5 +97,6 @@ module sic_soft_variance #(
   end
 
   assign busy = sum_valid || value_valid || code_valid;
+  assign busy_next = rst_n && ((sech2_valid && sech2_tag[0]) || sum_valid || value_valid);
 
 endmodule
