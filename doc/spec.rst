@@ -497,9 +497,10 @@ matrix store       ``sic_matrix_store``    four 256x128 macros and their port pr
 inversion engine   ``sic_inverse``,        regularize, factor, triangular inverse,        7,000      2,167
                    ``sic_rsqrt``           multiply-back, gain and noise terms
 broadcast          ``sic_broadcast``       read schedule of G and B', conjugation,        1,500      762
-                                           exponent, two register stages to the lanes
-lane (x4)          ``sic_lane``,           complex MAC, 30-bit accumulators, residual     4 x 5,500  4 x 769
-                   ``sic_cmac``            registers, soft-symbol store
+                                           exponent, a register copy for each lane pair
+lane (x4)          ``sic_lane``,           registers for every broadcast signal, complex  4 x 5,500  4 x 769
+                   ``sic_cmac``            MAC, 30-bit accumulators, residual registers,
+                                           soft-symbol store
 estimator          ``sic_soft``            gain, soft mean and variance, v accumulation   5,000      3,334
 output             ``sic_output``          subcarrier order, SINR header beats, output    3,000      952
                                            register
@@ -518,7 +519,18 @@ complex MAC is about half of its cells.
 
 The slot pairing after a core reset (``sic_slot_pair``, three flops, and a flop and the
 slot numbers in each input's skid registers) came after the first synthesis and is not
-in these counts.
+in these counts. Nor are three later additions: the engine's second write register (128
+flops, one for each inverse buffer), its four macro selects, and 13 lane flags in the
+input buffer.
+
+The broadcast sits between the matrix macros in the middle of the die and the lanes are
+in columns at its west and east edges, 100 to 150 um away. Each lane therefore registers
+every broadcast signal on entry, before any logic, and the input buffer reads one cycle
+later to match. The broadcast keeps one register copy for each lane pair. These copies,
+the lanes' entry registers and the broadcast registers that load the same values carry
+the keep attribute, so that synthesis does not merge them. The entry registers came
+after the first synthesis (72 flops a lane) and are not in these counts. The extra cycle
+of latency overlaps with the next pass, so the symbol time is unchanged.
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``sic_sram_256x64``,
 ``sic_sram_256x128``, ``sic_rf_128x64``, ``sic_sram_64x28``, ``sic_clock_gate``,
@@ -610,10 +622,11 @@ Each buffer has a valid bit per RB, cleared by reset:
 
 The release comes after the last read of the slot's final sweep, so a buffer is never
 refilled while it is read. The loader starts a Gram slot only in a released parity and
-writes only RBs whose Gram bit is clear, the engine writes only RBs whose inverse bit is
-clear, and the broadcast and the engine read only RBs whose bit is set. A late Gram
-therefore holds the engine and then the lanes, and an early one waits for the release.
-Assertions in the RTL check these rules in every simulation.
+writes only RBs whose Gram bit is clear, the engine writes only the inverse buffers and
+only RBs whose inverse bit is clear, and the broadcast and the engine read only RBs
+whose bit is set. A late Gram therefore holds the engine and then the lanes, and an
+early one waits for the release. Assertions in the RTL check these rules in every
+simulation.
 
 The engine holds a credit of slots it may invert. After reset the credit is 1 and its
 first slot is the first after reset, inverted with V_INIT. The sequencer adds one eight
@@ -637,12 +650,19 @@ loader is still writing. When a late Gram pushes the engine into the slot that r
 buffer, the broadcast keeps the port and the engine takes the free cycles. The loader
 holds ``gram_ready`` low for a beat that cannot be written.
 
+The engine's request reaches the macros already decoded, as one registered select per
+macro, and each inverse buffer has its own write register in the engine, loaded only for
+writes of its parity. The Gram buffers take their write data from the loader alone.
+
 
 Sequencing
 ==========
 
-The input buffer fills the bank at its write pointer. After 192 beats the bank is full
-and the write pointer flips. While the bank at the write pointer is full, ``mf_ready``
+The input buffer fills the bank at its write pointer. Each lane writes a beat that it
+takes as four 64-bit words in the next four cycles, lowest first, from a beat register
+that shifts down one word a cycle. It can take its next beat in the last of these
+cycles, so the four lanes together take one beat a cycle. After 192 beats the bank is
+full and the write pointer flips. While the bank at the write pointer is full, ``mf_ready``
 is 0, so the input runs at most one symbol ahead of processing.
 
 The sequencer waits for a complete symbol in the input bank at the read pointer. At a

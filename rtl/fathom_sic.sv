@@ -215,12 +215,10 @@ module fathom_sic #(
   logic         b_par;
   logic [7:0]   b_addr;
   logic [127:0] b_rdata;
-  logic         e_en;
+  logic [3:0]   e_select;
   logic         e_we;
-  logic         e_inv;
-  logic         e_par;
   logic [7:0]   e_addr;
-  logic [127:0] e_wdata;
+  logic [255:0] e_wdata;
   logic         e_gnt;
   logic [127:0] e_rdata;
 
@@ -259,10 +257,8 @@ module fathom_sic #(
     .b_par(b_par),
     .b_addr(b_addr),
     .b_rdata(b_rdata),
-    .e_en(e_en),
+    .e_select(e_select),
     .e_we(e_we),
-    .e_inv(e_inv),
-    .e_par(e_par),
     .e_addr(e_addr),
     .e_wdata(e_wdata),
     .e_gnt(e_gnt),
@@ -286,10 +282,8 @@ module fathom_sic #(
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
-    .e_en(e_en),
+    .e_select(e_select),
     .e_we(e_we),
-    .e_inv(e_inv),
-    .e_par(e_par),
     .e_addr(e_addr),
     .e_wdata(e_wdata),
     .e_gnt(e_gnt),
@@ -582,14 +576,17 @@ module fathom_sic #(
 
   // A Gram or inverse RB is written only while its valid bit is clear and read only while it
   // is set, so no reader meets a buffer that is being refilled or still holds an older slot.
+  // The engine writes only the inverse buffers, because the Gram buffers take the loader's
+  // write data alone.
   always_ff @(posedge core_clk) begin
     if (core_reset_n) begin
       loader_writes_cleared_rb: assert (!(l_en && l_gnt)
                                         || !gram_rb_valid[{l_par, l_addr[7:4]}]);
-      engine_writes_cleared_rb: assert (!(e_en && e_gnt && e_we)
-                                        || !inv_valid[{e_par, e_addr[7:4]}]);
-      engine_reads_loaded_rb: assert (!(e_en && e_gnt && !e_we && !e_inv)
-                                      || gram_rb_valid[{e_par, e_addr[7:4]}]);
+      engine_writes_inverse_only: assert (!(e_we && (e_select[0] || e_select[1])));
+      engine_writes_cleared_rb: assert (!((e_select[2] || e_select[3]) && e_gnt && e_we)
+                                        || !inv_valid[{e_select[3], e_addr[7:4]}]);
+      engine_reads_loaded_rb: assert (!((e_select[0] || e_select[1]) && e_gnt && !e_we)
+                                      || gram_rb_valid[{e_select[1], e_addr[7:4]}]);
       broadcast_reads_valid_rb: assert (!b_en || (b_inv ? inv_valid[{b_par, b_addr[7:4]}]
                                                         : gram_rb_valid[{b_par, b_addr[7:4]}]));
     end

@@ -126,33 +126,27 @@ module sic_input #(
   logic [7:0]       beat_count;
   logic [7:0]       beat_index;
   logic             beat_last;
-  logic [1:0]       beat_lane;
   logic             write_bank;
   logic [1:0]       bank_full;
   logic [1:0]       bank_slot_start;
-  logic [LANES-1:0] lane_busy;
   logic [LANES-1:0] pack_load;
 
   assign beat_index = head_sym_start ? 8'd0 : beat_count;
   assign beat_last = beat_index == 8'(LAST_BEAT);
-  assign beat_lane = beat_index[1:0];
-  assign place = paired & head_valid & !bank_full[write_bank] & !lane_busy[beat_lane];
+  assign place = |pack_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= 8'd0;
-      write_bank <= 1'b0;
       err_framing <= 1'b0;
     end else begin
       err_framing <= place & (head_sym_start ? beat_count != 8'd0 : beat_count == 8'd0);
 
       if (place) begin
-        if (beat_last) begin
+        if (beat_last)
           beat_count <= 8'd0;
-          write_bank <= !write_bank;
-        end else begin
+        else
           beat_count <= beat_index + 8'd1;
-        end
       end
     end
   end
@@ -162,6 +156,52 @@ module sic_input #(
       bank_slot_start <= 2'b00;
     else if (place && beat_index == 8'd0)
       bank_slot_start[write_bank] <= head_slot_start;
+  end
+
+  // LANE READY FLAGS
+
+  // The packing clock gates sit far from this logic and are clocked early, so their enables
+  // come from flags registered a cycle ahead. A lane's ready flag says that it takes the head
+  // beat unless that beat starts a symbol, and start_ready that lane 0 takes a symbol start.
+  logic             paired_next;
+  logic             write_bank_next;
+  logic [1:0]       bank_full_next;
+  logic [1:0]       count_next;
+  logic             open_next;
+  logic [LANES-1:0] busy_next;
+  logic [LANES-1:0] lane_busy;
+  logic [LANES-1:0] lane_shift;
+  logic [LANES-1:0] lane_ready;
+  logic             start_ready;
+
+  assign paired_next = paired | pair_accept;
+  assign write_bank_next = (place & beat_last) ? !write_bank : write_bank;
+  assign count_next = place ? beat_index[1:0] + 2'd1 : beat_count[1:0];
+  assign open_next = paired_next & !bank_full_next[write_bank_next];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_ready <= '0;
+      start_ready <= 1'b0;
+    end else begin
+      for (int l = 0; l < LANES; l++)
+        lane_ready[l] <= open_next & !busy_next[l] & (count_next == 2'(l));
+      start_ready <= open_next & !busy_next[0];
+    end
+  end
+
+  // There are two copies of the busy flags, one for the gate enables and one for the load
+  // select of the wide beat registers, so that each gate enable starts at a flop of its own.
+  // The keep attribute stops synthesis from merging these equal flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_busy <= '0;
+      lane_shift <= '0;
+    end else begin
+      lane_busy <= busy_next;
+      lane_shift <= busy_next;
+    end
   end
 
   // LANE PACKING
@@ -184,21 +224,30 @@ module sic_input #(
     logic [63:0]  rdata0;
     logic [63:0]  rdata1;
 
-    assign pack_load[l] = place & (beat_lane == 2'(l));
-    assign lane_busy[l] = active & (word != 2'd3);
+    // A symbol start always goes to lane 0.
+    assign pack_load[l] = head_valid & (head_sym_start ? (l == 0) & start_ready : lane_ready[l]);
 
-    // The beat register is clocked only when a beat is loaded.
+    // The beat register is clocked when a beat is loaded and while it shifts.
     sic_clock_gate u_gate (
       .clk(clk),
-      .enable(pack_load[l] | !rst_n),
+      .enable(pack_load[l] | lane_busy[l] | !rst_n),
       .test_enable(scan_en),
       .gated_clk(pack_clk)
     );
 
+    // Words shift down after each write, so the banks take the lowest word straight from the
+    // register. The top word is needed only until the first shift, so it follows the head. A
+    // lane never loads while busy, so its busy flag tells a load from a shift.
     always_ff @(posedge pack_clk) begin
-      data <= head_data;
-      subcarrier <= beat_index[7:2];
-      bank <= write_bank;
+      data[255:192] <= head_data[255:192];
+
+      if (!lane_shift[l]) begin
+        data[191:0] <= head_data[191:0];
+        subcarrier <= beat_index[7:2];
+        bank <= write_bank;
+      end else begin
+        data[191:0] <= data[255:64];
+      end
     end
 
     // one 64-bit word a cycle, lowest first
@@ -216,6 +265,8 @@ module sic_input #(
       end
     end
 
+    assign busy_next[l] = pack_load[l] | (active & !word[1]);
+
     // buffer ports
     assign write0 = active & !bank;
     assign write1 = active & bank;
@@ -228,7 +279,7 @@ module sic_input #(
       .ce(write0 | read0),
       .we(write0),
       .addr(write0 ? write_addr : rd_addr),
-      .wdata(data[64*word +: 64]),
+      .wdata(data[63:0]),
       .rdata(rdata0)
     );
 
@@ -237,7 +288,7 @@ module sic_input #(
       .ce(write1 | read1),
       .we(write1),
       .addr(write1 ? write_addr : rd_addr),
-      .wdata(data[64*word +: 64]),
+      .wdata(data[63:0]),
       .rdata(rdata1)
     );
 
@@ -262,17 +313,25 @@ module sic_input #(
     end
   end
 
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (complete_delay[3] && complete_bank == 1'(b))
+        bank_full_next[b] = 1'b1;
+      else if (sym_release && read_bank == 1'(b))
+        bank_full_next[b] = 1'b0;
+      else
+        bank_full_next[b] = bank_full[b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_full <= 2'b00;
+      write_bank <= 1'b0;
       read_bank <= 1'b0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (complete_delay[3] && complete_bank == 1'(b))
-          bank_full[b] <= 1'b1;
-        else if (sym_release && read_bank == 1'(b))
-          bank_full[b] <= 1'b0;
-      end
+      bank_full <= bank_full_next;
+      write_bank <= write_bank_next;
 
       if (sym_release)
         read_bank <= !read_bank;

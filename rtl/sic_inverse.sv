@@ -3,12 +3,10 @@ module sic_inverse (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
-  output logic          e_en,
+  output logic [3:0]    e_select,
   output logic          e_we,
-  output logic          e_inv,
-  output logic          e_par,
   output logic [7:0]    e_addr,
-  output logic [127:0]  e_wdata,
+  output logic [255:0]  e_wdata,
   input  logic          e_gnt,
   input  logic [127:0]  e_rdata,
   input  logic [31:0]   gram_valid,
@@ -34,6 +32,7 @@ module sic_inverse (
   logic       next_open;
   logic       configured;
   logic       parity;
+  logic       parity_next;
   logic       first_slot;
   logic [3:0] rb;
   logic       start;
@@ -66,6 +65,7 @@ module sic_inverse (
   assign s_rb = rb;
   assign v_rb = rb;
   assign v_start = (first_slot || slot_use_v_init || !v_hold_valid) ? slot_v_init : v_value;
+  assign parity_next = (core_done && rb == 4'd15) ? !parity : parity;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,12 +87,11 @@ module sic_inverse (
         next_open <= slot_open;
       end
 
+      parity <= parity_next;
       if (core_done) begin
         rb <= rb + 4'd1;
-        if (rb == 4'd15) begin
-          parity <= !parity;
+        if (rb == 4'd15)
           first_slot <= 1'b0;
-        end
       end
     end
   end
@@ -182,9 +181,9 @@ module sic_inverse (
     .mu_min(slot_mu_min),
     .busy(core_busy),
     .done(core_done),
-    .store_en(e_en),
+    .store_parity_next(parity_next),
+    .store_select(e_select),
     .store_we(e_we),
-    .store_inverse(e_inv),
     .store_word(store_word),
     .store_wdata(e_wdata),
     .store_gnt(e_gnt),
@@ -196,7 +195,6 @@ module sic_inverse (
     .scratch_rdata(scratch_rdata)
   );
 
-  assign e_par = parity;
   assign e_addr = {rb, store_word};
 
 endmodule

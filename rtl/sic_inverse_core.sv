@@ -10,11 +10,11 @@ module sic_inverse_core (
   input  logic [15:0]   mu_min,
   output logic          busy,
   output logic          done,
-  output logic          store_en,
+  input  logic          store_parity_next,  // slot parity after this edge
+  output logic [3:0]    store_select,
   output logic          store_we,
-  output logic          store_inverse,
   output logic [3:0]    store_word,
-  output logic [127:0]  store_wdata,
+  output logic [255:0]  store_wdata,
   input  logic          store_gnt,
   input  logic [127:0]  store_rdata,
   output logic          scratch_ce,
@@ -216,7 +216,7 @@ module sic_inverse_core (
   logic [4:0]   flight_slots;
   logic [1:0]   issued_slots;
   logic [4:0]   flight_total;
-  logic [127:0] write_data;
+  logic [1:0][127:0] write_data;
   logic         write_busy;
   logic [3:0]   pack_word;
 
@@ -271,6 +271,9 @@ module sic_inverse_core (
   logic        issue_request;
 
   // STORE REQUEST AND QUEUE
+  logic        store_en;
+  logic        store_en_next;
+  logic        store_inverse_next;
   logic        store_mode;
   logic        pack_move;
   logic        final_write;
@@ -619,21 +622,36 @@ module sic_inverse_core (
   assign request_advance = request_op && request_free;
   assign store_wdata = write_data;
 
+  always_comb begin
+    store_en_next = store_en;
+    store_inverse_next = store_select[2] || store_select[3];
+    if (request_free) begin
+      if (request_write) begin
+        store_en_next = 1'b1;
+        store_inverse_next = 1'b1;
+      end else if (queue_valid) begin
+        store_en_next = queue_store;
+        store_inverse_next = queue_inverse;
+      end else begin
+        store_en_next = issue_request && op_store;
+        store_inverse_next = op_store_inverse;
+      end
+    end
+  end
+
+  // The store takes one select per macro, {inverse, parity} one-hot, so that each macro's
+  // enables and address mux start at a register of their own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_en <= 1'b0;
+      store_select <= 4'd0;
       request_op <= 1'b0;
-    end else if (request_free) begin
-      if (request_write) begin
-        store_en <= 1'b1;
-        request_op <= 1'b0;
-      end else if (queue_valid) begin
-        store_en <= queue_store;
-        request_op <= 1'b1;
-      end else begin
-        store_en <= issue_request && op_store;
-        request_op <= issue_request;
-      end
+    end else begin
+      store_en <= store_en_next;
+      for (int m = 0; m < 4; m++)
+        store_select[m] <= store_en_next && ({store_inverse_next, store_parity_next} == 2'(m));
+      if (request_free)
+        request_op <= !request_write && (queue_valid || issue_request);
     end
   end
 
@@ -641,11 +659,9 @@ module sic_inverse_core (
     if (request_free) begin
       if (request_write) begin
         store_we <= 1'b1;
-        store_inverse <= 1'b1;
         store_word <= pack_word;
       end else if (queue_valid) begin
         store_we <= 1'b0;
-        store_inverse <= queue_inverse;
         store_word <= queue_word;
         request_kind <= queue_kind;
         request_first <= queue_first;
@@ -656,7 +672,6 @@ module sic_inverse_core (
         request_entry <= queue_entry;
       end else begin
         store_we <= 1'b0;
-        store_inverse <= op_store_inverse;
         store_word <= op_store_word;
         request_kind <= op_kind;
         request_first <= op_first;
@@ -1231,11 +1246,12 @@ module sic_inverse_core (
       issued_slots <= (issue && op_first) ? op_slots : 2'd0;
       flight_slots <= flight_slots + 5'(issued_slots)
                       - (pack_entry ? (pack_wide ? 5'd2 : 5'd1) : 5'd0);
+      // Each inverse macro has its own write register, loaded only for its own parity.
       if (pack_move) begin
-        write_data <= pack_data;
+        write_data[store_parity_next] <= pack_data;
         pack_word <= pack_word + 4'd1;
       end else if (final_write) begin
-        write_data <= final_data;
+        write_data[store_parity_next] <= final_data;
         pack_word <= pack_word + 4'd1;
       end
       if (state[IDLE])

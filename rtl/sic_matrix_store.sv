@@ -8,12 +8,10 @@ module sic_matrix_store (
   input  logic [7:0]   b_addr,
   output logic [127:0] b_rdata,
 
-  input  logic         e_en,
+  input  logic [3:0]   e_select,
   input  logic         e_we,
-  input  logic         e_inv,
-  input  logic         e_par,
   input  logic [7:0]   e_addr,
-  input  logic [127:0] e_wdata,
+  input  logic [255:0] e_wdata,
   output logic         e_gnt,
   output logic [127:0] e_rdata,
 
@@ -26,7 +24,8 @@ module sic_matrix_store (
 
   // ARBITRATION
 
-  // Macro m is {inverse, parity}: 0 Gram 0, 1 Gram 1, 2 inverse 0, 3 inverse 1.
+  // Macro m is {inverse, parity}: 0 Gram 0, 1 Gram 1, 2 inverse 0, 3 inverse 1. The engine
+  // sends its request already decoded and registered, one select per macro.
   logic [3:0] b_hit;
   logic [3:0] e_hit;
   logic [3:0] l_hit;
@@ -35,9 +34,10 @@ module sic_matrix_store (
 
   for (genvar m = 0; m < 4; m++) begin : g_hit
     assign b_hit[m] = b_en & ({b_inv, b_par} == 2'(m));
-    assign e_hit[m] = e_en & ({e_inv, e_par} == 2'(m));
     assign l_hit[m] = l_en & ({1'b0, l_par} == 2'(m));
   end
+
+  assign e_hit = e_select;
 
   assign e_gnt = !(|(e_hit & b_hit));
   assign l_gnt = !(|(l_hit & (b_hit | e_hit)));
@@ -60,22 +60,23 @@ module sic_matrix_store (
     end
   end
 
-  // Write data follows the engine's request alone, since a broadcast read writes nothing.
+  // The engine only reads the Gram buffers, so their write data comes from the loader alone
+  // and the inverse buffers' from the engine's register of their own parity.
   sic_sram_256x128 u_gram0 (
     .clk(clk),
     .ce(b_hit[0] | e_hit[0] | l_hit[0]),
-    .we(e_access[0] ? e_we : l_access[0]),
+    .we(l_access[0]),
     .addr(gram_addr[0]),
-    .wdata(e_hit[0] ? e_wdata : l_wdata),
+    .wdata(l_wdata),
     .rdata(rdata[0])
   );
 
   sic_sram_256x128 u_gram1 (
     .clk(clk),
     .ce(b_hit[1] | e_hit[1] | l_hit[1]),
-    .we(e_access[1] ? e_we : l_access[1]),
+    .we(l_access[1]),
     .addr(gram_addr[1]),
-    .wdata(e_hit[1] ? e_wdata : l_wdata),
+    .wdata(l_wdata),
     .rdata(rdata[1])
   );
 
@@ -84,7 +85,7 @@ module sic_matrix_store (
     .ce(b_hit[2] | e_hit[2]),
     .we(e_access[2] & e_we),
     .addr(b_hit[2] ? b_addr : e_addr),
-    .wdata(e_wdata),
+    .wdata(e_wdata[127:0]),
     .rdata(rdata[2])
   );
 
@@ -93,7 +94,7 @@ module sic_matrix_store (
     .ce(b_hit[3] | e_hit[3]),
     .we(e_access[3] & e_we),
     .addr(b_hit[3] ? b_addr : e_addr),
-    .wdata(e_wdata),
+    .wdata(e_wdata[255:128]),
     .rdata(rdata[3])
   );
 
@@ -109,8 +110,8 @@ module sic_matrix_store (
   end
 
   always_ff @(posedge clk) begin
-    if (e_en & e_gnt)
-      e_macro <= {e_inv, e_par};
+    if (|e_hit & e_gnt)
+      e_macro <= {e_hit[2] | e_hit[3], e_hit[1] | e_hit[3]};
   end
 
   assign b_rdata = rdata[b_macro];

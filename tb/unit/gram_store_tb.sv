@@ -35,8 +35,9 @@ module gram_store_tb;
   logic         e_we = 1'b0;
   logic         e_inv = 1'b0;
   logic         e_par = 1'b0;
+  logic [3:0]   e_select;
   logic [7:0]   e_addr = '0;
-  logic [127:0] e_wdata = '0;
+  logic [255:0] e_wdata = '0;
   logic         e_gnt;
   logic [127:0] e_rdata;
 
@@ -75,10 +76,8 @@ module gram_store_tb;
     .b_par(b_par),
     .b_addr(b_addr),
     .b_rdata(b_rdata),
-    .e_en(e_en),
+    .e_select(e_select),
     .e_we(e_we),
-    .e_inv(e_inv),
-    .e_par(e_par),
     .e_addr(e_addr),
     .e_wdata(e_wdata),
     .e_gnt(e_gnt),
@@ -91,6 +90,8 @@ module gram_store_tb;
   );
 
   initial forever #450 clk = !clk;
+
+  assign e_select = e_en ? 4'b0001 << {e_inv, e_par} : 4'b0000;
 
   // SLOT CONTENT
 
@@ -198,7 +199,7 @@ module gram_store_tb;
     e_inv <= engine_inv;
     e_par <= 1'($urandom);
     e_addr <= 8'($urandom);
-    e_wdata <= {$urandom, $urandom, $urandom, $urandom};
+    e_wdata <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   end
 
   always @(posedge clk) begin
@@ -247,7 +248,7 @@ module gram_store_tb;
     if (l_en && !l_gnt)
       l_refused++;
     if (e_en && e_gnt && e_we) begin
-      model[e_macro][e_addr] = e_wdata;
+      model[e_macro][e_addr] = e_wdata[128*e_par +: 128];
       e_writes++;
     end
     if (l_en && l_gnt)

@@ -12,12 +12,14 @@ module sic_inverse_tb;
 
   always #0.45 clk = !clk;
 
+  logic [3:0]    e_select;
   logic          e_en;
   logic          e_we;
   logic          e_inv;
   logic          e_par;
   logic [7:0]    e_addr;
-  logic [127:0]  e_wdata;
+  logic [255:0]  e_wdata;
+  logic [127:0]  write_word;
   logic          e_gnt;
   logic [127:0]  e_rdata;
   logic [31:0]   gram_valid = 32'd0;
@@ -40,10 +42,8 @@ module sic_inverse_tb;
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .e_en(e_en),
+    .e_select(e_select),
     .e_we(e_we),
-    .e_inv(e_inv),
-    .e_par(e_par),
     .e_addr(e_addr),
     .e_wdata(e_wdata),
     .e_gnt(e_gnt),
@@ -81,13 +81,30 @@ module sic_inverse_tb;
   assign v_value = v_memory[s_par][v_rb];
   assign e_gnt = e_en && !deny;
 
+  // The select is {inverse, parity} one-hot, and each inverse parity has its own write word.
+  assign e_en = |e_select;
+  assign e_inv = e_select[2] || e_select[3];
+  assign e_par = e_select[1] || e_select[3];
+  assign write_word = e_wdata[128*e_par +: 128];
+
+  always @(posedge clk) begin
+    if (rst_n && $countones(e_select) > 1) begin
+      $error("store select not one-hot: %b", e_select);
+      errors++;
+    end
+    if (rst_n && (e_en !== dut.u_core.store_en || (e_en && e_par !== dut.parity))) begin
+      $error("store select %b does not match the request (parity %b)", e_select, dut.parity);
+      errors++;
+    end
+  end
+
   always @(posedge clk) begin
     deny <= contention && ($urandom_range(3) == 0);
     if (e_en && e_gnt) begin
       if (e_we) begin
         if (!e_inv)
           $error("engine wrote a Gram buffer");
-        inverse_memory[e_par][e_addr] <= e_wdata;
+        inverse_memory[e_par][e_addr] <= write_word;
       end else begin
         e_rdata <= e_inv ? inverse_memory[e_par][e_addr] : gram_memory[e_par][e_addr];
       end
@@ -104,14 +121,14 @@ module sic_inverse_tb;
 
   // A refused request must stay on the port unchanged until it is granted.
   always @(posedge clk) begin
-    if (refused && (!e_en || {e_we, e_inv, e_par, e_addr, e_we ? e_wdata : 128'd0} != refused_request)) begin
+    if (refused && (!e_en || {e_we, e_inv, e_par, e_addr, e_we ? write_word : 128'd0} != refused_request)) begin
       $error("refused store request changed");
       errors++;
     end
     if (rst_n && e_en && !e_gnt)
       refusals++;
     refused <= rst_n && e_en && !e_gnt;
-    refused_request <= {e_we, e_inv, e_par, e_addr, e_we ? e_wdata : 128'd0};
+    refused_request <= {e_we, e_inv, e_par, e_addr, e_we ? write_word : 128'd0};
   end
 
   int compared = 0;
