@@ -15,23 +15,21 @@ floorplan, clocking and power plan in the Fathom-SIC specification.
 Pins and sides
 ==============
 
-The die is 324.054 x 164.835 um in the latest placement (run place-4), a 2:1 rectangle
-with its long side west to east. The floorplan script derives the outline from the
-netlist, so these figures move a little with the RTL until it is frozen. The pins of the
-base revision sit in groups, with positions in um from the die's south-west corner (ranges
-of place-4; the counts include the two slot-number ports of each stream, added since):
+The die is 325.998 x 165.375 um (the frozen outline, run place-6), a 2:1 rectangle with its
+long side west to east. The pins of the base revision sit in groups, with positions in um from
+the die's south-west corner:
 
 ============================================= ======= ===================== ====== ==========
 ports                                         edge    range (um)            pins   layers
 ============================================= ======= ===================== ====== ==========
-``mf_*``                                      north   x 21.34 to 194.00     262    M5
-``gram_*``                                    north   x 206.79 to 296.32    133    M5
-``hclk``, ``ahb_*``                           south   x 27.74 to 110.87     88     M5
-``scan_*``                                    south   x 120.46 to 149.24    18     M5
-``core_clk``, ``core_rst_n``                  south   x 155.63 to 168.42    2      M5
-``out_*``                                     south   x 181.21 to 283.53    164    M5
-``pt_in_*``                                   west    y 159.31 to 126.54    513    M4, M6
-``pt_out_*``                                  east    y 159.31 to 126.54    513    M4, M6
+``mf_*``                                      north   x 21.46 to 195.17     262    M5
+``gram_*``                                    north   x 208.03 to 298.10    133    M5
+``hclk``, ``ahb_*``                           south   x 27.89 to 111.53     88     M5
+``scan_*``                                    south   x 121.18 to 150.13    18     M5
+``core_clk``, ``core_rst_n``                  south   x 156.57 to 169.43    2      M5
+``out_*``                                     south   x 182.30 to 285.24    164    M5
+``pt_in_*``                                   west    y 159.82 to 127.06    513    M4, M6
+``pt_out_*``                                  east    y 159.82 to 127.06    513    M4, M6
 ============================================= ======= ===================== ====== ==========
 
 The ECO revision moves the 164 ``out_*`` pins to the lower east edge, below the

@@ -897,6 +897,28 @@ rate, so the size is corrected and not cut.
 After placement and repair, place-4 had 99,124 cells and 51.9% utilization against
 50.0% at the start.
 
+Frozen outline
+--------------
+
+The RTL is frozen at commit e83a414: the second review's fixes and the registers that the
+first full pass's global-route timing called for. Its scan netlist sets the outline at 50%
+starting utilization (floorplan of run place-6):
+
+===================== ==================================
+figure                frozen RTL (place-6)
+===================== ==================================
+standard cells        93,114 synthesized
+flops                 15,358 (15,353 scan flops)
+cell area after scan  13,433.9 um2
+macro area            12,447.2 um2
+core                  321.678 x 160.920 um = 51,764.4 um2
+die                   325.998 x 165.375 um = 53,911.9 um2
+core origin           2.160, 2.160 um from the die's south-west corner
+===================== ==================================
+
+The core is 596 rows of 0.27 um and 5,957 sites of 0.054 um. These are the outline and area
+that chip integration plans with; the ECO revision keeps them.
+
 Regions
 -------
 

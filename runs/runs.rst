@@ -91,6 +91,56 @@ does not give. Each run's record is named in the last column.
      - 14,156 um2, 51.9%
      - ``place-4-scan-enable.rst``
 
+   * - place-4b
+     - RTL of b527480, constraints of 2462ced (``scan_en`` held in func)
+     - detailed placement
+     - -6.7
+     - -15.2
+     - -
+     - -
+     - -
+     - 14,157 um2, 51.9%
+     - ``first-full-pass.rst``
+   * - cts-2
+     - place-4b
+     - clock tree and repair
+     - -1.0
+     - -1.0
+     - +6.8
+     - -
+     - -
+     - 7,363 hold cells
+     - ``first-full-pass.rst``
+   * - groute-2
+     - cts-2
+     - global route and repair
+     - -222.1
+     - -57,028
+     - -45.4
+     - 0
+     - -
+     - -
+     - ``first-full-pass.rst``
+   * - place-5
+     - RTL of 580b989 (second review's fixes)
+     - detailed placement
+     - -2.9
+     - -13.7
+     - -
+     - -
+     - -
+     - 14,178 um2, 52.1%
+     - ``first-full-pass.rst``
+   * - cts-3
+     - place-5
+     - clock tree and repair
+     - -25.1
+     - -87.8
+     - -20.0
+     - -
+     - -
+     - 6,918 hold cells
+     - ``first-full-pass.rst``
 The functional runs are recorded in ``bench-first-top.rst``: the bench's eight runs pass,
 ``FIGURE symbol_cycles`` is 18,437 against the specification's 39,627, coverage is 98.9% of lines
 and 97.6% of branches, and mutants are caught 27 of 30 over all modules and 16 of 20 in control
