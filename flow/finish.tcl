@@ -14,7 +14,9 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt's rows take its own fillers; repair swaps cells to SLVT, and L fillers alone stop
+# the placer there (DPL-0050).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
