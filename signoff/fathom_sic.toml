@@ -1,5 +1,7 @@
 include = ["signoff/fathom_sic.limits.toml", "signoff/fathom_sic.power.toml"]
 design = "design.json"
+# About 100,000 cells and 17 macros: every tool gets twice its default time.
+patience = 2
 
 [files]
 synth = "build/flow/1_synth.v"
