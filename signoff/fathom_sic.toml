@@ -47,3 +47,37 @@ reason = "scan chains are stitched after synthesis; functional runs hold scan_en
 [[rebuilt]]
 committed = "signoff/fathom_sic.power.toml"
 built = "build/flow/reports/power_sources.toml"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_config.acknowledge", "u_regs.u_config.request", "u_regs.u_config.wanted", "u_regs.u_status.acknowledge", "u_regs.u_status.request"]
+reason = "the configuration and status handshakes' toggles and the core's level request for a configuration, each through two flops (specification, Crossings)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func"]
+reason = "the core reset pin is sampled by the two-flop reset synchronizer, which asserts and releases the core reset on core_clk edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_status.snap_sym_count", "u_regs.u_status.snap_slot_count", "u_regs.u_status.snap_configured", "u_regs.u_status.snap_busy", "u_regs.u_status.snap_error"]
+reason = "status words held in core_clk while their request toggle crosses; hclk loads them only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config.send_word"]
+reason = "the configuration word held in hclk while its request toggle crosses; core_clk loads it only after the synchronized toggle"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register file answers every AHB-Lite transfer with no wait state and OKAY (interface document, AHB-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word-addressed, a transfer is taken on htrans[1] alone (NONSEQ and SEQ alike), and no writable field lies above bit 15"
