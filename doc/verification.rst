@@ -142,7 +142,8 @@ scan enables, not timing, since the simulation has no delays.
 On the placed database of the frozen RTL's predecessor (the flow of commit 2462ced): 14,811
 scan flops in eight complete chains, six of 2,078 and one of 2,076 on core_clk and one of 267
 on hclk, all PASS, in about three minutes; on its tree database, with 4,318 hold cells in the
-scan paths, PASS as well. ``make scan-sim-bad`` plants a swapped pair of SI connections, a scan
+scan paths, PASS as well; on the first full pass's final database (run final-2, 818,482
+instances with fillers), all eight chains PASS, in six minutes. ``make scan-sim-bad`` plants a swapped pair of SI connections, a scan
 enable tied low and a falling-edge flop in a copy, and passes only if each is reported and the
 verdict is SCAN SHIFT FAIL. CI runs the check on the stitched database it builds.
 
@@ -153,4 +154,5 @@ Sign-off's gatesim runs every bench run on the synthesized and the final netlist
 random starts and from all ones. On the synthesized netlist of the first full pass (RTL of
 b527480, eight runs of that bench) all 32 runs printed BENCH PASS, in 457 s on two cores
 (``signoff run --only gatesim``; the final netlist did not exist yet, so the check as a whole
-failed there). The whole sign-off run of the first full pass repeats it on both netlists.
+failed there). In the first full pass's sign-off run, gatesim passed on both the synthesized and
+the final netlist (16 of 16 items). The frozen RTL's netlists have not been through gatesim yet.

@@ -122,6 +122,88 @@ floorplan change:
      - ``u_input.g_lane[3].word[1]`` to ``u_input.g_lane[3].u_buf1``
      - -123.3 ps
 
+Detailed route (droute-2) and finish (final-2)
+==============================================
+
+The first detailed route stopped on DRT-0255: no path into 31 pins of five fakerams. Each
+fakeram pin is a 24 nm M4 square at the macro's edge; macros on the 0.27 um row grid had left all
+pins of 10 of the 17 macros 24 or 30 nm off the 0.048 um M4 tracks. For this pass the ten macros
+were moved onto the tracks in the global-route database (by 18 to 24 nm, a one-off script in an
+OpenROAD session: the same rule that flow/macros.tcl now applies at the floorplan), and detailed
+routing ran again on 12 threads:
+
+.. code-block:: text
+
+   iteration       0       1      2     3    4    5    6 (stubborn tiles)
+   violations  38,062   6,746  5,020   110    1    1    0
+   Total wire length = 1017729 um; vias 1,269,410; 62 minutes, peak 22.5 GB
+
+The post-route ECO stage (5_3_eco) was not run on this pass, to leave time for sign-off; the
+finish ran straight from detailed routing (``FINISH_FROM=5_2_droute``). Its first try stopped in
+filler placement (DPL-0050: no fillers for the SLVT rows that repair's Vt swaps made); with the
+SLVT fillers added it placed 697,293 fillers, wrote the final database, DEF, netlist and GDS
+(the four fakeram cells empty, as the kit ships no layout for them) and extracted 115,791 nets:
+
+.. code-block:: text
+
+   6_final: setup WNS -245.4 ps, TNS -95290.6 ps; hold WNS -45.3 ps (extracted)
+
+Extraction confirms the global-route figures rather than the placement estimate: the same four
+classes lead (-245.4 ps into the input lanes' gate enables, -230.3 ps from ``store_inverse``,
+-225.0 ps from the engine's write data, -164.8 ps in the broadcast to the lanes). Hold misses by
+up to 45.3 ps at FF between registers of the estimator (``u_soft.g_bank[1].inv_mu`` to
+``u_soft.u_dim.inv_mu_1``), which the hold repair at global route had left (RSZ-0064).
+
+On the final database the own checks pass: pins (513 pass-through bits in order on M4 and M6),
+macros, layers, Vt mix (8,045 SLVT instances, fillers included) and scan (14,811 scan flops in
+chains of 2,078 x 6, 2,076 and 267, none ending on a synchronizer's first stage).
+
+Sign-off (signoff-1)
+====================
+
+Sign-off ran on the final database and GDS of final-2 and the synthesized netlist of place-4b,
+in the copy of the repository at commit 222016b, with ``patience = 2``. To fit the session it
+ran as two parts of ``signoff run signoff/fathom_sic.toml --only ...``, which together name
+every check: the source checks (lock, design, bench, coverage, mutants; out folder
+``pass1_sources``) and all others (out folder ``pass1_layout``, with ``--record``). ``lock`` is
+N/A in that copy, which has no locked folder beside it.
+
+.. code-block:: text
+
+   PASS  design 14/14, bench 12/12, coverage 3/3, mutants 2/2   (source part)
+   N/A   lock, frozen, antenna (the kit has no antenna rules)
+   PASS  rebuilt 1/1, size 2/2, placement 4/4, equiv 6/6, grid 7/7, gatesim 16/16,
+         lvs 7/7, power 4/4, drc 3/3, macros 19/19, parasitics 3/3, corners 11/11
+   FAIL  structure 4/6: ahb_hreadyout and ahb_hresp constant, 19 AHB inputs unread
+   FAIL  crossings 1/2: 162 crossings with no entry (drafts written by the check)
+   FAIL  electrical 0/13: slew on 579 pins at SS (worst 1.62 ns at the clock gates' SE pins,
+         the scan_en net, against 0.32 ns); 5 hold cells over their output capacitance
+   FAIL  slack 34/45: setup -245.4 ps at SS (1,545 endpoints); hold -45.3 ps at FF
+         (396 endpoints, estimator registers), -38.1 ps at SS (42 endpoints, north stream
+         inputs into their skid registers); removal in shift -73.9 ps (core_rst_n into the
+         old reset synchronizer's asynchronous clear)
+   FAIL  rtl 4/6: 1,745 of 14,914 registers' next states and 43 macro inputs differ from the
+         RTL of b527480
+
+What each miss calls for:
+
+* structure and crossings: configuration, not design. The constant and unread AHB ports and the
+  crossings' schemes (synchroniser for the toggles and the configuration request, reset for
+  the core reset pin, qualified for the held status and configuration words) are now listed
+  with their reasons in the sign-off configuration (commit 4673b22).
+* electrical: the clock gates' test enables hang on the ``scan_en`` port without the tree that
+  ``flow/scan_chains.tcl`` builds for the flops, and case analysis holds the net, so repair
+  leaves its slew. The tree must take the gates' SE pins too, and repair must run after hold
+  repair for the hold cells' loads.
+* slack: the four setup classes are addressed in the frozen RTL; the input hold at SS and the
+  estimator hold at FF need hold repair that reaches them; removal is gone with the frozen
+  RTL's reset synchronizer, which has no asynchronous clear.
+* rtl: the first pass's netlist was synthesized from the working tree 21 minutes before commit
+  b527480 was made, and it differs from that commit's RTL in these registers; equiv (final
+  against synthesized) and gatesim on both netlists pass, so the layout matches its own
+  netlist. Which edit made the difference was not traced. The frozen RTL's pass is synthesized
+  from its commit by make.
+
 Frozen RTL: placement and tree (place-5, cts-3, place-6)
 =========================================================
 
@@ -147,3 +229,27 @@ other leaves early). None is kept; the tree of the frozen RTL is still open.
 The frozen RTL (commit e83a414) then went to placement as run place-6. Its floorplan, with every
 macro's pins on M4 tracks (commit cba67a0), gives the frozen outline in the specification
 (core 321.678 x 160.920 um).
+
+The frozen RTL's placement (place-6) and tree (cts-4):
+
+.. code-block:: text
+
+   place: setup WNS -7.1 ps, TNS -30.6 ps (slow corner, ideal clocks); cells 101521, SLVT 165 (0.2%);
+   area: cells and taps 14448.5 um2, macros 12447.2 um2, core 51764.4 um2, utilization 52.0%
+   ir: VDD worst static drop 9.62 mV = 1.37% of 0.70 V; VSS 10.32 mV = 1.47%
+   4_2_cts_repair: setup WNS 1.2 ps, TNS 0.0 ps; hold WNS 6.9 ps; clock buffers 1903, hold buffers 8098
+   skew: core_clk slow: mean 488.9 ps, from 446.4 to 543.4 ps, skew 97.0 ps; FAIL
+   skew: core_clk fast: skew 70.6 ps; port registers from -12.1 to +17.9 ps (SS)
+
+The skew at SS misses the specification's 80 ps by 17 ps for the reason given for cts-3.
+
+Global route of the frozen RTL (groute-4):
+
+.. code-block:: text
+
+   5_1_groute_before_repair: setup WNS -62.2 ps, TNS -5286.7 ps; hold WNS -34.2 ps
+   5_1_groute_repair_design: setup WNS -56.5 ps, TNS -2148.9 ps; hold WNS -34.8 ps
+
+Against the first pass at the same points (-431.3 and -184.4 ps, TNS -203,198 and -66,624 ps),
+the frozen RTL's register changes took the four path classes out of the lead. Timing repair on
+the global routes was still running when this record was written.

@@ -141,7 +141,68 @@ does not give. Each run's record is named in the last column.
      - -
      - 6,918 hold cells
      - ``first-full-pass.rst``
-The functional runs are recorded in ``bench-first-top.rst``: the bench's eight runs pass,
-``FIGURE symbol_cycles`` is 18,437 against the specification's 39,627, coverage is 98.9% of lines
-and 97.6% of branches, and mutants are caught 27 of 30 over all modules and 16 of 20 in control
-logic.
+   * - droute-2
+     - groute-2, macros moved onto M4 tracks
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``first-full-pass.rst``
+   * - final-2
+     - droute-2 (no ECO)
+     - fill, GDS, extraction
+     - -245.4
+     - -95,291
+     - -45.3
+     - -
+     - 0
+     - 697,293 fillers
+     - ``first-full-pass.rst``
+   * - place-6
+     - RTL of e83a414 (frozen)
+     - detailed placement
+     - -7.1
+     - -30.6
+     - -
+     - -
+     - -
+     - 14,449 um2, 52.0%
+     - ``first-full-pass.rst``
+   * - cts-4
+     - place-6
+     - clock tree and repair
+     - +1.2
+     - 0.0
+     - +6.9
+     - -
+     - -
+     - 8,098 hold cells
+     - ``first-full-pass.rst``
+   * - signoff-1
+     - final-2, synthesized netlist of place-4b
+     - whole sign-off, in two parts
+     - -245.4
+     - -95,290
+     - -45.3
+     - -
+     - drc and lvs pass
+     - -
+     - ``first-full-pass.rst``
+   * - groute-4
+     - cts-4
+     - global route, slew repair
+     - -56.5
+     - -2,149
+     - -34.8
+     - 0
+     - -
+     - -
+     - ``first-full-pass.rst``
+The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
+(CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
+``FIGURE symbol_cycles`` is 18,437 against the specification's 39,627, coverage is 99.0% of
+lines and 97.8% of branches, and mutants are caught 27 of 30 over all modules and 16 of 20 in
+control logic.
