@@ -185,6 +185,17 @@ N/A in that copy, which has no locked folder beside it.
    FAIL  rtl 4/6: 1,745 of 14,914 registers' next states and 43 macro inputs differ from the
          RTL of b527480
 
+The checks routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record
+of the second part had not finished when the session's work was landed (the timing audits of
+func and shift at SS had run for 25 minutes on one core each), so they have no verdict from
+this run. The drop solver had finished VDD: 1.05% of 0.70 V at the workload's 161 mW; VSS had
+not run.
+
+The hand-off views were made from the first pass's final database by ``make views`` (into a
+folder of their own): GDS, abstract LEF, Liberty at SS and at FF each in its own session,
+netlists with and without supply pins, SPEF of the routed database and the functional SDC, in
+about 15 minutes; the shift SDC and the manifest had not been written at landing.
+
 What each miss calls for:
 
 * structure and crossings: configuration, not design. The constant and unread AHB ports and the

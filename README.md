@@ -18,8 +18,9 @@ red on the west and east edges and the stream and AHB pins on the north and sout
 
 **Not signed off.** The RTL is frozen at commit e83a414 (see below). The first full pass took
 the earlier netlist (RTL of b527480) through the clock tree, global and detailed routing
-(no violation), fill and GDS, and through every sign-off check (run signoff-1): drc, lvs,
-equiv, gatesim, power, placement, grid, macros and corners pass; setup (-245.4 ps), hold
+(no violation), fill and GDS, and through sign-off (run signoff-1, in two `--only` parts; ten
+checks, routing, ir and the timing audits among them, had not finished when this was landed):
+drc, lvs, equiv, gatesim, power, placement, grid, macros and corners pass; setup (-245.4 ps), hold
 (-45.3 ps), slew on the clock gates' test enables, and the netlist's match with the RTL failed;
 structure and crossings failed for want of configuration entries, now written. The frozen RTL
 carries the register changes that the first pass's paths called for: on global-route
@@ -58,7 +59,7 @@ named in its commit. The frozen outline at 50% starting utilization (floorplan o
 | static IR drop | 2.5% per rail | frozen RTL: 1.37% VDD, 1.47% VSS (estimate at placement, 20% input activity) | place-6 |
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | bench (e83a414) |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 93,114 standard cells synthesized (frozen RTL) | place-6 |
-| DRC, LVS, full sign-off | SIGNOFF PASS | first pass: drc 3/3 and lvs 7/7 pass, the run fails on slack, electrical and rtl; not run on the frozen RTL | signoff-1 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | first pass: drc 3/3 and lvs 7/7 pass, the run fails on slack, electrical and rtl, ten checks unfinished; not run on the frozen RTL | signoff-1 |
 | ECO revision | within 4% of cells, its own budgets | not started | |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
