@@ -261,6 +261,8 @@ Global route of the frozen RTL (groute-4):
    5_1_groute_before_repair: setup WNS -62.2 ps, TNS -5286.7 ps; hold WNS -34.2 ps
    5_1_groute_repair_design: setup WNS -56.5 ps, TNS -2148.9 ps; hold WNS -34.8 ps
 
-Against the first pass at the same points (-431.3 and -184.4 ps, TNS -203,198 and -66,624 ps),
-the frozen RTL's register changes took the four path classes out of the lead. Timing repair on
-the global routes was still running when this record was written.
+   5_1_groute: setup WNS -40.4 ps, TNS -3453.0 ps; hold WNS -8.0 ps
+
+Against the first pass at the same points (-431.3, -184.4 and -222.1 ps; TNS -203,198, -66,624
+and -57,028 ps; hold -45.4 ps after repair), the frozen RTL's register changes took the four
+path classes out of the lead.

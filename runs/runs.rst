@@ -193,10 +193,10 @@ does not give. Each run's record is named in the last column.
      - ``first-full-pass.rst``
    * - groute-4
      - cts-4
-     - global route, slew repair
-     - -56.5
-     - -2,149
-     - -34.8
+     - global route and repair
+     - -40.4
+     - -3,453
+     - -8.0
      - 0
      - -
      - -

@@ -24,8 +24,8 @@ drc, lvs, equiv, gatesim, power, placement, grid, macros and corners pass; setup
 (-45.3 ps), slew on the clock gates' test enables, and the netlist's match with the RTL failed;
 structure and crossings failed for want of configuration entries, now written. The frozen RTL
 carries the register changes that the first pass's paths called for: on global-route
-parasitics its setup reads -56.5 ps after slew repair (run groute-4) against -184.4 ps for the
-first pass's netlist at the same point. Its tree misses the 80 ps skew target (97.0 ps at SS).
+parasitics after repair its setup reads -40.4 ps and hold -8.0 ps (run groute-4), against
+-222.1 ps and -45.4 ps for the first pass's netlist (groute-2). Its tree misses the 80 ps skew target (97.0 ps at SS).
 Records: `runs/first-full-pass.rst`; misses: `signoff/pending`; run names refer to
 `runs/runs.rst`.
 
@@ -46,8 +46,8 @@ named in its commit. The frozen outline at 50% starting utilization (floorplan o
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | frozen RTL: -7.1 ps at placement with ideal clocks (place-6), +1.2 ps after the tree (cts-4), -56.5 ps on global-route parasitics after slew repair (groute-4); first pass: -245.4 ps at sign-off (missed) | place-6, cts-4, groute-4, signoff-1 |
-| hold at FF (and SS) | met | frozen RTL: +6.9 ps after the tree (cts-4); first pass: -45.3 ps at FF, -38.1 ps at SS at sign-off (missed) | cts-4, signoff-1 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | frozen RTL: -7.1 ps at placement with ideal clocks (place-6), +1.2 ps after the tree (cts-4), -40.4 ps on global-route parasitics after repair (groute-4); first pass: -245.4 ps at sign-off (missed) | place-6, cts-4, groute-4, signoff-1 |
+| hold at FF (and SS) | met | frozen RTL: +6.9 ps after the tree (cts-4), -8.0 ps at global route (groute-4); first pass: -45.3 ps at FF, -38.1 ps at SS at sign-off (missed) | cts-4, signoff-1 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | in both SDCs; early sign-off's sdc (21/21) and constrained (19/19) checks pass | place-4b |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs | place-4b |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs | place-4b |
