@@ -59,14 +59,14 @@ ci-scan:
 
 # The whole run: every stage to GDS, the hand-off views, the own checks and the sign-off
 # command. The own checks run on the final database; each stops the run on a miss only after
-# all have run.
+# all have run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: finish views
 	@status=0; \
 	$(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || status=1; \
 	$(MAKE) skew || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-sim NETLIST_ODB=$(ROUTE_BUILD)/6_final.odb || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:

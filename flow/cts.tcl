@@ -370,6 +370,57 @@ if {$stage eq "4_1_cts"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
+  # SPREAD
+  # The mean balancing above leaves the early end of the tree about 40 ps ahead of the mean
+  # and the late end, under long leaf wires in the matrix block, about 55 ps behind it. Every
+  # leaf whose earliest sink is more than the window ahead of the latest sink at SS gets a tree
+  # buffer in front of it, in rounds, as long as its own latest sink stays behind the latest
+  # one. Sinks that a clock gate drives directly are left as they are.
+  set window 65e-12
+  foreach round {1 2 3 4} {
+    set leaf_times [dict create]
+    set latest 0.0
+    dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+      set time [dict get $corners slow]
+      set latest [expr {max($latest, $time)}]
+      set clock_term [sta::sta_to_db_pin $pin]
+      if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$clock_term getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      dict lappend leaf_times [[$driver getInst] getName] $time
+    }
+    set raised 0
+    set blocked 0
+    dict for {buffer times} $leaf_times {
+      set earliest [tcl::mathfunc::min {*}$times]
+      set last [tcl::mathfunc::max {*}$times]
+      if {$earliest >= $latest - $window} {
+        continue
+      }
+      if {$last + $buffer_delay >= $latest} {
+        incr blocked
+        continue
+      }
+      set inst [$block findInst $buffer]
+      lassign [$inst getLocation] x y
+      add_tree_buffer [list [$inst findITerm A]] $x $y
+      incr raised
+    }
+    puts [format "cts: spread round %d, latest sink %.1f ps, %d of %d leaves raised, %d too wide to raise" \
+      $round [expr {$latest * 1e12}] $raised [dict size $leaf_times] $blocked]
+    estimate_parasitics -placement
+    if {$raised == 0} {
+      break
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]

@@ -117,21 +117,38 @@ foreach {clock_name indices} $chains {
     }
   }
 }
+
+# The clock gates' SE pins join the tree as leaves of their own, in rows of 20 um by x. Left on
+# the port net, 200 or more of them gave a 1.6 ns slew, which breaks the limit in either mode.
+set scan_enable [inner_net scan_en]
+set gate_loads {}
+foreach iterm [$scan_enable getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+    lassign [$inst getLocation] x y
+    lappend gate_loads [list [expr {$y / 20000}] $x $iterm]
+  }
+}
+set gate_loads [lsort -integer -index 1 $gate_loads]
+set gate_loads [lsort -integer -index 0 $gate_loads]
+set gate_loads [lmap entry $gate_loads {lindex $entry 2}]
+
 set leaves {}
-for {set start 0} {$start < [llength $enable_loads]} {incr start 16} {
-  lappend leaves [add_buffer BUFx6f_ASAP7_75t_L [lrange $enable_loads $start [expr {$start + 15}]] scan_enable_[llength $leaves]]
+foreach loads [list $enable_loads $gate_loads] {
+  for {set start 0} {$start < [llength $loads]} {incr start 16} {
+    lappend leaves [add_buffer BUFx6f_ASAP7_75t_L [lrange $loads $start [expr {$start + 15}]] scan_enable_[llength $leaves]]
+  }
 }
 set branches {}
 for {set start 0} {$start < [llength $leaves]} {incr start 12} {
   lappend branches [add_buffer BUFx12f_ASAP7_75t_L [lrange $leaves $start [expr {$start + 11}]] scan_enable_branch_[llength $branches]]
 }
-set scan_enable [inner_net scan_en]
 set trunks 0
 for {set start 0} {$start < [llength $branches]} {incr start 8} {
   set input [add_buffer BUFx16f_ASAP7_75t_L [lrange $branches $start [expr {$start + 7}]] scan_enable_trunk_$trunks]
   $input connect $scan_enable
   incr trunks
 }
-puts "scan: scan_en drives [llength $enable_loads] flops through $trunks trunk, [llength $branches] branch and [llength $leaves] leaf buffers"
+puts "scan: scan_en drives [llength $enable_loads] flops and [llength $gate_loads] clock gates through $trunks trunk, [llength $branches] branch and [llength $leaves] leaf buffers"
 
 write_db $build_dir/3_2_chains.odb
