@@ -37,9 +37,9 @@ INPUTS_5_2_droute := flow/route.tcl $(TIMING_SETUP)
 $(ROUTE_BUILD)/5_2_droute.odb: $(ROUTE_BUILD)/5_1_groute.odb $(ROUTE_BUILD)/stamps/5_2_droute
 	$(call route_stage,5_2_droute,$(OPENROAD) flow/route.tcl)
 
-INPUTS_5_3_eco := flow/route.tcl $(TIMING_SETUP)
+INPUTS_5_3_eco := flow/post_route.tcl flow/route.tcl $(TIMING_SETUP)
 $(ROUTE_BUILD)/5_3_eco.odb: $(ROUTE_BUILD)/5_2_droute.odb $(ROUTE_BUILD)/stamps/5_3_eco
-	$(call route_stage,5_3_eco,$(OPENROAD) flow/route.tcl)
+	$(call route_stage,5_3_eco,$(OPENROAD) flow/post_route.tcl)
 
 INPUTS_6_final := flow/finish.tcl flow/picture.py $(TIMING_SETUP)
 $(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_3_eco.odb $(ROUTE_BUILD)/stamps/6_final

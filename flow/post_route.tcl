@@ -1,0 +1,114 @@
+# The routing stages' set-up and reports.
+source flow/route.tcl
+
+# The pins of every signal net with their cells' places, to find the nets that a repair changes.
+proc net_pins {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+
+# A hold cell in front of each endpoint that still misses hold by more than the margin, where
+# its setup slack can take the cell's delay at SS.
+proc mend_hold {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set wanted {}
+  set skipped 0
+  # Each query voids the paths of the one before: endpoints first, then their setup slack.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path endpoint] [get_property $path slack]
+  }
+  foreach {pin slack} $endpoints {
+    set need [expr {$margin - $slack}]
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $setup < 3 * $need + 20} {
+      incr skipped
+      continue
+    }
+    lappend wanted [get_full_name $pin] $need $iterm
+  }
+
+  set mended 0
+  foreach {name need iterm} $wanted {
+    set cell [expr {$need > 25 ? "HB4xp67_ASAP7_75t_L" : ($need > 12 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L")}]
+    lassign [[$iterm getInst] getLocation] x y
+    incr mended
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+  }
+  puts "mend_hold: $mended hold cells added, $skipped endpoints left for lack of setup slack"
+}
+
+proc read_extracted {name} {
+  global report_dir
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $report_dir/$name.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $report_dir/$name.spef
+  }
+}
+
+if {$stage eq "5_3_eco"} {
+  load_routed $route_dir/5_2_droute.odb
+  set block [ord::get_db_block]
+
+  # TIMING ON THE EXTRACTED ROUTES
+  # The placement estimate is the resizer's source for the nets it changes; every other net
+  # keeps its extracted parasitics.
+  estimate_parasitics -placement
+  read_extracted 5_3_eco_before
+  report_stage 5_3_eco_before
+
+  # REPAIR
+  # Slew and capacitance after the earlier hold cells, then setup, then hold. Endpoints that the
+  # resizer leaves (RSZ-0064) get a hold cell in front of the pin where setup allows it.
+  set before [net_pins]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 5
+  mend_hold 5
+  detailed_placement
+  check_placement -verbose
+
+  # Nets whose pins changed or moved lose their wires and are routed again; the rest keep theirs.
+  set after [net_pins]
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $after $name]} {
+      continue
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "5_3_eco: $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/5_3_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $report_dir/5_3_antennas.txt
+  write_db $route_dir/5_3_eco.odb
+
+  read_extracted 5_3_eco
+  report_stage 5_3_eco
+}
