@@ -818,7 +818,8 @@ those first stages stay plain flops outside the chains. In run place-1 the chain
 7 x 2,033 core_clk flops and 267 hclk flops, so a load took 2,033 shift cycles, 20.3 us
 at 10 ns. ``scan_en`` reaches its 14,811 SE pins through a tree of three levels, built by
 location (16 pins under a BUFx6f, 12 of those under a BUFx12f, 8 of those under a
-BUFx16f), because its functional budget of 270 ps leaves the tree about 600 ps.
+BUFx16f), because its functional budget of 270 ps leaves the tree about 600 ps. The clock
+gates' SE pins form leaves of their own in the same tree.
 
 Clock gates (ASAP7 ICG, ``ICGx1_ASAP7_75t_L``) gate each lane, the engine, the estimator
 and the input packing. ``scan_en`` drives their test enable, so in shift every gated
@@ -1107,6 +1108,9 @@ The tree is built in these steps:
    register leaf. Hung directly on the leaf, the SRAMs came 60 to 90 ps late.
 #. Leaves a buffer delay or more early get a buffer in front, and leaves that far late
    move up one level.
+#. The early end is raised to the late one. Every leaf whose earliest sink is more than
+   65 ps ahead of the latest sink at SS gets another BUFx12 in front, in rounds, as long as
+   its own latest sink stays behind the latest one.
 
 The first tree (run cts-1, on place-1), measured by ``checks/skew.py`` from sign-off's
 own latency figures with the 5% derates:
@@ -1127,6 +1131,20 @@ register behind ``out_ready``, is 58 ps late at SS and 65 ps at FF against 30 (s
 allows 45). The
 late tail, about 340 registers of the status crossing and the output unit, hangs on long
 leaf wires at the end of one branch.
+
+On the frozen RTL the late tail is about 230 registers under leaves 100 to 150 um from their
+upper tree buffer in the matrix block. Repeaters, tighter clusters and moving the late leaves
+each made the spread worse, so the last step raises the early leaves instead. It adds about 400
+buffers and 6 ps of mean insertion at SS:
+
+======================================= ======== ============ ======= ===================
+tree (frozen RTL, after repair)         SS mean  SS spread    FF      port registers
+                                                 (all sinks)  spread  against the mean
+                                                                      (SS)
+======================================= ======== ============ ======= ===================
+steps 1 to 5 (run cts-4)                489 ps   97.0 ps      70.6 ps -12.1 to +17.9 ps
+steps 1 to 6 (run cts-5)                495 ps   63.8 ps      55.3 ps -13.2 to +12.4 ps
+======================================= ======== ============ ======= ===================
 
 
 ECO provisions
