@@ -77,13 +77,31 @@ if {$stage eq "5_3_eco"} {
   # Slew and capacitance after the earlier hold cells, then setup, then hold. Endpoints that the
   # resizer leaves (RSZ-0064) get a hold cell in front of the pin where setup allows it.
   set before [net_pins]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   global_route -start_incremental
   repair_design
   repair_timing -setup -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 5
   mend_hold 5
+
+  # Cells that the repair left alone keep their places, so that only new and resized cells
+  # move and few routed nets are touched.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # Nets whose pins changed or moved lose their wires and are routed again; the rest keep theirs.
