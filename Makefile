@@ -5,6 +5,7 @@ include flow/route.mk
 include flow/views.mk
 include tb/xcheck/xcheck.mk
 include tb/scan/scan.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/fathom_sic.toml
 PLACED := $(FLOW_BUILD)/3_3_place.odb
@@ -57,17 +58,19 @@ ci-checks:
 ci-scan:
 	$(MAKE) scan-sim NETLIST_ODB=$(GLOBAL) SCAN_BUILD=$(CI_BUILD)/scan
 
-# The whole run: every stage to GDS, the hand-off views, the own checks and the sign-off
-# command. The own checks run on the final database; each stops the run on a miss only after
-# all have run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: finish views
+# The whole run: every stage to GDS for both revisions, the hand-off views, the own checks and
+# the sign-off command on each revision. The own checks run on the final databases; a miss stops
+# the run only after all have run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: finish views eco-finish eco-timing
 	@status=0; \
 	$(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || status=1; \
 	$(MAKE) skew || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-sim NETLIST_ODB=$(ROUTE_BUILD)/6_final.odb || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-check || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(FLOW_BUILD) $(ROUTE_BUILD)
+	rm -rf $(FLOW_BUILD) $(ROUTE_BUILD) $(ECO_BUILD)
