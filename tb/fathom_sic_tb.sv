@@ -646,6 +646,10 @@ module fathom_sic_tb;
     load_vectors();
     $display("run %s seed %0d: %0d segments", test_name, seed, segments);
 
+    // Ready is unknown at power-up until the core reset has passed its second flop, so the
+    // streams start after the second core_clk edge (interface document, Reset).
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
     drive = 1'b1;
     repeat (4) @(negedge hclk);
     ahb_hresetn = 1'b1;
