@@ -68,7 +68,8 @@ if {$stage eq "5_3_eco"} {
 
   # TIMING ON THE EXTRACTED ROUTES
   # The placement estimate is the resizer's source for the nets it changes; every other net
-  # keeps its extracted parasitics.
+  # keeps its extracted parasitics. No incremental global route is started: on the routed
+  # database its routes from the guides fail the first changed net (GRT-0703).
   estimate_parasitics -placement
   read_extracted 5_3_eco_before
   report_stage 5_3_eco_before
@@ -81,7 +82,6 @@ if {$stage eq "5_3_eco"} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  global_route -start_incremental
   repair_design
   repair_timing -setup -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
@@ -104,25 +104,36 @@ if {$stage eq "5_3_eco"} {
   }
   check_placement -verbose
 
-  # Nets whose pins changed or moved lose their wires and are routed again; the rest keep theirs.
+  # ROUTING AGAIN
+  # The detailed router, in a session of its own, routed every net again beside the wires
+  # that it read back, with the guides of the changed nets alone too (1.5 to 3.2 million
+  # violations in its first iteration), and the incremental global route failed on the routed
+  # database (GRT-0703). So every signal net loses its wires and the block is routed again
+  # from a new global route.
   set after [net_pins]
-  set rerouted 0
+  set changed 0
   foreach net [$block getNets] {
     set name [$net getName]
-    if {![dict exists $after $name]} {
-      continue
+    if {[dict exists $after $name] && (![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name])} {
+      incr changed
     }
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
   }
-  puts "5_3_eco: $rerouted nets to route again"
-  global_route -end_incremental
+  puts "5_3_eco: $changed nets changed by the repair"
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4 0.20
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.20
+  set_global_routing_layer_adjustment M7 0.20
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_congestion.rpt -allow_congestion -verbose
   detailed_route -output_drc $report_dir/5_3_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $report_dir/5_3_antennas.txt
   write_db $route_dir/5_3_eco.odb

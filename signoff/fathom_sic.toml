@@ -3,10 +3,14 @@ design = "design.json"
 # About 100,000 cells and 17 macros: every tool gets twice its default time.
 patience = 2
 
+# The flow's routing folder by default; a run on another copy names it with -D route=FOLDER.
+[vars]
+route = "build/route"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/route/6_final.odb"
-gds = "build/route/6_final.gds"
+odb = "$route/6_final.odb"
+gds = "$route/6_final.gds"
 
 # MODES
 [[mode]]
