@@ -155,4 +155,11 @@ random starts and from all ones. On the synthesized netlist of the first full pa
 b527480, eight runs of that bench) all 32 runs printed BENCH PASS, in 457 s on two cores
 (``signoff run --only gatesim``; the final netlist did not exist yet, so the check as a whole
 failed there). In the first full pass's sign-off run, gatesim passed on both the synthesized and
-the final netlist (16 of 16 items). The frozen RTL's netlists have not been through gatesim yet.
+the final netlist (16 of 16 items).
+
+On the frozen RTL's netlists the whole sign-off run (signoff-2) failed every run from random
+and all-ones starts: the bench offered beats from the first clock edge, while the stream ready
+outputs are unknown until the power-up reset has passed the second synchronizer flop, and a
+beat taken then is lost with the reset, as the interface document states. The streams now start
+after the second core_clk edge (commit 942fec2). With that bench, ``signoff run --only gatesim``
+on the synthesized netlist and the final netlist of run final-5 passed 24 of 24 items in 453 s.

@@ -360,6 +360,43 @@ if {$stage eq "4_1_cts"} {
   puts [format "cts: leaves %d, mean %.1f ps, %d delay buffers added, %d leaves moved up" \
     [dict size $leaves] [expr {$target * 1e12}] $raised $lifted]
 
+  # LONE REGISTERS
+  # The builder hangs a few registers straight on a branch net beside its leaf buffers; at the
+  # far end of such a net their clock slew broke the 60 ps limit at TT. Each gets a tree buffer
+  # of its own beside it.
+  set lone 0
+  foreach inst [$block getInsts] {
+    if {![string match clk* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        incr buffers
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DF*} $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers == 0} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      add_tree_buffer [list $iterm] $x $y
+      incr lone
+    }
+  }
+  puts "cts: $lone registers on branch nets given a buffer of their own"
+
   # LEGALIZATION
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -5,8 +5,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # REPAIR
 # Slew, capacitance and fanout first, then setup at the slow corner with ideal clocks. Flops
 # and clock cells stay LVT; the repair may move other cells to SLVT.
+# The scan-enable tree is repaired with scan_en free: held at 0, its top nets kept slews of up
+# to 0.75 ns to sign-off, which judges them in either mode.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 
 # LEGALIZATION

@@ -201,6 +201,77 @@ does not give. Each run's record is named in the last column.
      - -
      - -
      - ``first-full-pass.rst``
+   * - place-7
+     - RTL of e83a414, flow of 68c0b25 (clock gates on the scan-enable tree)
+     - detailed placement
+     - -7.1
+     - -30.6
+     - -
+     - -
+     - -
+     - 14,449 um2, 52.0%
+     - ``frozen-pass.rst``
+   * - cts-5
+     - place-7, early leaves raised
+     - clock tree and repair
+     - -0.2
+     - -0.2
+     - +7.3
+     - -
+     - -
+     - 8,181 hold cells
+     - ``frozen-pass.rst``
+   * - groute-5
+     - cts-5
+     - global route and repair
+     - -31.7
+     - -2,310
+     - -10.5
+     - 0
+     - -
+     - -
+     - ``frozen-pass.rst``
+   * - droute-5
+     - groute-5
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``frozen-pass.rst``
+   * - eco-5
+     - droute-5, repair on extracted parasitics, routed again
+     - post-route ECO
+     - -56.0
+     - -1,867
+     - -21.1
+     - 0
+     - 0
+     - 124 hold cells
+     - ``frozen-pass.rst``
+   * - final-5
+     - droute-5 (no ECO)
+     - fill, GDS, extraction
+     - -89.0
+     - -5,453
+     - -7.9
+     - -
+     - 0
+     - 711,405 fillers
+     - ``frozen-pass.rst``
+   * - signoff-2
+     - final-5, synthesized netlist of place-7
+     - whole sign-off, one run
+     - -89.0
+     - -
+     - -54.7 (shift)
+     - -
+     - drc and lvs pass
+     - 15,804 um2 cells
+     - ``frozen-pass.rst``
+
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
 ``FIGURE symbol_cycles`` is 18,437 against the specification's 39,627, coverage is 99.0% of
