@@ -206,7 +206,10 @@ The misses and their causes, as read from the reports:
   (512), the output data (160) and the status counts, and 56 points in the engine
   (``u_inverse.u_core.pending_data``, ``queue_kind``, ``r_v``) differ. equiv (netlist against the
   synthesized netlist) passes, so the difference lies between the RTL as sign-off reads it and
-  synthesis. Its cause has not been found yet.
+  synthesis. The counterexamples that ABC gives start from all-zero inputs, with the unmatched
+  registers free, and gatesim passes every bench run on both netlists with the fixed bench,
+  which points at the register correspondence rather than a logic difference. Its cause has
+  not been found yet.
 * slack: setup -89.0 ps at SS (168 endpoints, ``u_broadcast.b_inv`` into the Gram loader's skid
   registers); hold -7.9 ps at FF in func (40 scan-input endpoints) and -54.7 ps at SS in shift
   (``core_rst_n`` into ``u_reset_sync.stage[0]``, which func bounds by a maximum delay without a
