@@ -256,13 +256,7 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $changed_nets] nets to route again"
 
-# The layer adjustments of the base's global route.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.20
-set_global_routing_layer_adjustment M7 0.20
+adjust_routing_layers
 global_route -start_incremental
 foreach net $changed_nets {
   set iterm [lindex [$net getITerms] 0]

@@ -126,12 +126,7 @@ if {$stage eq "5_3_eco"} {
     }
   }
   puts "5_3_eco: $changed nets changed by the repair"
-  set_global_routing_layer_adjustment M2 0.30
-  set_global_routing_layer_adjustment M3 0.25
-  set_global_routing_layer_adjustment M4 0.20
-  set_global_routing_layer_adjustment M5 0.20
-  set_global_routing_layer_adjustment M6 0.20
-  set_global_routing_layer_adjustment M7 0.20
+  adjust_routing_layers
   pin_access
   global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_congestion.rpt -allow_congestion -verbose
   detailed_route -output_drc $report_dir/5_3_drc.rpt -droute_end_iter 64 -verbose 1

@@ -29,16 +29,7 @@ proc report_stage {name} {
 if {$stage eq "5_1_groute"} {
   load_routed $route_dir/4_2_cts_repair.odb
 
-  # LAYER ADJUSTMENTS
-  # The pass-through takes about a third of the north channel's M4 and M6 tracks from west to
-  # east, and the broadcast and estimator buses cross the macros on M5 to M7. M2 and M3 carry
-  # most pin access, so they keep the larger reserve.
-  set_global_routing_layer_adjustment M2 0.30
-  set_global_routing_layer_adjustment M3 0.25
-  set_global_routing_layer_adjustment M4 0.20
-  set_global_routing_layer_adjustment M5 0.20
-  set_global_routing_layer_adjustment M6 0.20
-  set_global_routing_layer_adjustment M7 0.20
+  adjust_routing_layers
 
   pin_access
   global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -allow_congestion -verbose

@@ -32,3 +32,15 @@ proc load_design {database} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
+
+# Global-route layer reserves, for every stage that routes. The pass-through takes about a third
+# of the north channel's M4 and M6 tracks from west to east, and the broadcast and estimator buses
+# cross the macros on M5 to M7. M2 and M3 carry most pin access, so they keep the larger reserve.
+proc adjust_routing_layers {} {
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4 0.20
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.20
+  set_global_routing_layer_adjustment M7 0.20
+}
