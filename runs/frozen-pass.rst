@@ -238,3 +238,24 @@ the stage they change. Neither has been through routing or sign-off yet.
 Still open: the shift-mode hold from ``core_rst_n`` (the flow repairs hold with the functional
 constraints only), the post-route repair that keeps the other wires, the register matching of
 the rtl check, and the ECO revision's routing.
+
+The flow of commit 1172d5d then ran again from scan replacement to global route (runs place-8,
+cts-6 and groute-6, 38 minutes with 8 threads):
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 13 slew violations.
+   [INFO RSZ-0038] Inserted 26 buffers in 13 nets.
+   cts: 5 registers on branch nets given a buffer of their own
+   4_2_cts_repair: setup WNS -0.2 ps, TNS -0.2 ps; hold WNS 7.0 ps; clock buffers 1903, hold buffers 8103
+   skew: core_clk slow: skew 63.5 ps; fast: skew 55.3 ps; port registers -12.9 to +12.7 ps
+   5_1_groute_before_repair: setup WNS -62.7 ps, TNS -8825.0 ps; hold WNS -29.2 ps
+   5_1_groute_repair_design: setup WNS -47.5 ps, TNS -3780.8 ps; hold WNS -29.1 ps
+   5_1_groute: setup WNS -69.4 ps, TNS -7994.1 ps; hold WNS -23.8 ps
+
+The tree and its repair are as in cts-5. At global route the setup repair reached +0.05 ps and
+hold repair +2.5 ps on the placement estimate of the nets it changed, but once those nets were
+routed the loader's skid enable from ``u_broadcast.b_inv`` came back at -69.4 ps (-31.7 ps in
+groute-5). That path has seven logic levels and a 128-way fanout behind a register, and each
+routing of it lands 30 to 90 ps from the resizer's estimate. It is the same class that leads
+signoff-2 (-89.0 ps), so it calls for a change in the loader's enable rather than more repair.

@@ -271,6 +271,36 @@ does not give. Each run's record is named in the last column.
      - drc and lvs pass
      - 15,804 um2 cells
      - ``frozen-pass.rst``
+   * - place-8
+     - flow of 1172d5d (scan-enable tree repaired with scan_en free)
+     - detailed placement
+     - -7.1
+     - -
+     - -
+     - -
+     - -
+     - 26 more buffers
+     - ``frozen-pass.rst``
+   * - cts-6
+     - place-8, registers on branch nets buffered
+     - clock tree and repair
+     - -0.2
+     - -0.2
+     - +7.0
+     - -
+     - -
+     - 8,103 hold cells
+     - ``frozen-pass.rst``
+   * - groute-6
+     - cts-6
+     - global route and repair
+     - -69.4
+     - -7,994
+     - -23.8
+     - 0
+     - -
+     - -
+     - ``frozen-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
