@@ -57,8 +57,11 @@ module sic_gram_load (
   assign skid_load = pin_take & !head_free;
   assign skid_valid_next = skid_valid ? !head_free : skid_load;
 
+  // Every accepted beat is written to the skid, whose valid bit alone says whether it is held.
+  // A beat is accepted only while the skid is empty, and the enable then no longer waits for the
+  // store's grant of this cycle, which set the block's worst path into 128 flops.
   always_ff @(posedge clk) begin
-    if (skid_load) begin
+    if (pin_take) begin
       skid_data <= gram_data;
       skid_slot_start <= gram_slot_start;
       skid_slot_id <= gram_slot_id;
@@ -288,6 +291,7 @@ module sic_gram_load (
     if (rst_n) begin
       slot_starts_in_released_buffer: assert (!(header_take && slot_zero)
                                               || rb_valid[16*header_par +: 16] == 16'd0);
+      beat_taken_into_empty_skid: assert (!pin_take || !skid_valid);
     end
   end
 

@@ -39,7 +39,11 @@ names refer to `runs/runs.rst`.
 RTL freeze is declared at commit e83a414: the second review's fixes (commit 580b989) and the
 registers that the first full pass's global-route timing called for (commits e6e548a and
 e83a414). From here an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. The frozen outline at 50% starting utilization (floorplan of run place-6):
+named in its commit. Since the freeze one change was made: the Gram loader's skid registers
+load every accepted beat, because runs signoff-2 and groute-6 put their enable, which waited for
+the store's grant, at the head of the setup misses. The bench passes with it and an assertion
+of the skid being empty on every accepted beat; its effect on timing has not been run through
+the flow yet. The frozen outline at 50% starting utilization (floorplan of run place-6):
 
 | figure | value |
 |---|---|
