@@ -2,9 +2,9 @@ source flow/setup.tcl
 load_design $build_dir/2_1_scan.odb
 
 # OUTLINE
-# The core is a 2:1 rectangle, long side west to east, sized so that the scan netlist's cells
-# and the macros fill half of it.
-set utilization $::env(FLOW_UTILIZATION)
+# The core is a 2:1 rectangle, long side west to east, frozen with the RTL at 5,957 sites by 596
+# rows. That is the size at which the frozen netlist's cells and the macros filled half of it,
+# and later netlists keep it, since integration and the ECO revision plan with this outline.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -18,13 +18,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Height in whole pairs of rows, width on the placement site.
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {round(sqrt($core_area / 2.0) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_height [expr {596 * $row_height}]
+set core_width [expr {5957 * $site_width}]
 
 # A margin of whole sites and rows keeps the pins off the rows.
 set margin_x [expr {40 * $site_width}]
