@@ -918,7 +918,10 @@ core origin           2.160, 2.160 um from the die's south-west corner
 ===================== ==================================
 
 The core is 596 rows of 0.27 um and 5,957 sites of 0.054 um. These are the outline and area
-that chip integration plans with; the ECO revision keeps them.
+that chip integration plans with; the ECO revision keeps them. The floorplan script holds
+this outline for every later netlist instead of sizing the core again, so a change after the
+freeze moves the starting utilization, not the outline (49.99% for the loader change of commit
+5d4a62c).
 
 Regions
 -------
