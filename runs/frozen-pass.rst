@@ -259,3 +259,16 @@ routed the loader's skid enable from ``u_broadcast.b_inv`` came back at -69.4 ps
 groute-5). That path has seven logic levels and a 128-way fanout behind a register, and each
 routing of it lands 30 to 90 ps from the resizer's estimate. It is the same class that leads
 signoff-2 (-89.0 ps), so it calls for a change in the loader's enable rather than more repair.
+
+The loader's skid registers then load every accepted beat (commit 5d4a62c, the one RTL change
+since the freeze), and the floorplan holds the frozen outline (commit ef30e08). Placement of
+that netlist (place-9, 49.99% starting utilization):
+
+.. code-block:: text
+
+   place: setup WNS -7.4 ps, TNS -37.5 ps (slow corner, ideal clocks); cells 101690, SLVT 183 (0.2%);
+   area: cells and taps 14465.0 um2, macros 12447.2 um2, core 51764.4 um2, utilization 52.0%
+
+The worst setup slack into the 128 skid data registers at placement (ideal clocks, placement
+parasitics) went from +134.3 ps (place-8) to +180.5 ps. The tree, routing and sign-off of this
+netlist have not run yet.

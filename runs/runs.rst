@@ -301,6 +301,16 @@ does not give. Each run's record is named in the last column.
      - -
      - -
      - ``frozen-pass.rst``
+   * - place-9
+     - RTL of 5d4a62c (loader's skid enable), frozen outline (ef30e08)
+     - detailed placement
+     - -7.4
+     - -37.5
+     - -
+     - -
+     - -
+     - 14,465 um2, 52.0%
+     - ``frozen-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
