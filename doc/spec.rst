@@ -844,11 +844,18 @@ chain 7 on hclk                                 1,200 ps       3,000 ps
 
 Every input is driven by a BUFx4_ASAP7_75t_L and every output loaded with 5 fF. Timing
 derates are 0.95 early and 1.05 late on the whole design, and 0.90 and 1.10 on the cell
-delays of the four fakeram masters, whose views are typical only. In ``func``
-``scan_mode`` is held at 0 and ``scan_en`` is left free, so that the shift paths get
-hold repair and ``scan_en`` is held to its budget. In ``shift`` both are held at 1, and
+delays of the four fakeram masters, whose views are typical only. In ``func`` both
+``scan_mode`` and ``scan_en`` are held at 0. The scan inputs' setup and hold checks stay,
+since OpenSTA keeps them whatever SE holds. In ``shift`` both are held at 1, and
 ``core_rst_n`` is a clocked input, since the tester drives it and the bypass takes it to
 every flop.
+
+The flow repairs timing under the ``func`` constraints, which give ``core_rst_n`` no hold
+check. The synchronizer's first flop is clocked about 60 ps after the mean arrival, so in
+``shift`` that path missed hold by 54.7 ps at SS (run signoff-2). A stage after the tree
+therefore reads the ``shift`` constraints alone and puts a hold cell in front of every
+endpoint that a port reaches with less than 10 ps of hold slack. Paths between registers
+are left to the functional repair, because they are timed alike in both modes.
 
 The timing exceptions, each with its reason:
 

@@ -29,15 +29,20 @@ INPUTS_4_2_cts_repair := flow/cts.tcl checks/skew.py $(TIMING_SETUP)
 $(ROUTE_BUILD)/4_2_cts_repair.odb: $(ROUTE_BUILD)/4_1_cts.odb $(ROUTE_BUILD)/stamps/4_2_cts_repair
 	$(call route_stage,4_2_cts_repair,$(OPENROAD) flow/cts.tcl)
 
+# Hold in the shift mode, from the ports, in a session with the shift constraints alone.
+INPUTS_4_3_shift_hold := flow/shift_hold.tcl flow/hold.tcl constraints/shift.sdc $(FLOW_SETUP)
+$(ROUTE_BUILD)/4_3_shift_hold.odb: $(ROUTE_BUILD)/4_2_cts_repair.odb $(ROUTE_BUILD)/stamps/4_3_shift_hold
+	$(call route_stage,4_3_shift_hold,$(OPENROAD) flow/shift_hold.tcl)
+
 INPUTS_5_1_groute := flow/route.tcl $(TIMING_SETUP)
-$(ROUTE_BUILD)/5_1_groute.odb: $(ROUTE_BUILD)/4_2_cts_repair.odb $(ROUTE_BUILD)/stamps/5_1_groute
+$(ROUTE_BUILD)/5_1_groute.odb: $(ROUTE_BUILD)/4_3_shift_hold.odb $(ROUTE_BUILD)/stamps/5_1_groute
 	$(call route_stage,5_1_groute,$(OPENROAD) flow/route.tcl)
 
 INPUTS_5_2_droute := flow/route.tcl $(TIMING_SETUP)
 $(ROUTE_BUILD)/5_2_droute.odb: $(ROUTE_BUILD)/5_1_groute.odb $(ROUTE_BUILD)/stamps/5_2_droute
 	$(call route_stage,5_2_droute,$(OPENROAD) flow/route.tcl)
 
-INPUTS_5_3_eco := flow/post_route.tcl flow/route.tcl $(TIMING_SETUP)
+INPUTS_5_3_eco := flow/post_route.tcl flow/hold.tcl flow/route.tcl $(TIMING_SETUP)
 $(ROUTE_BUILD)/5_3_eco.odb: $(ROUTE_BUILD)/5_2_droute.odb $(ROUTE_BUILD)/stamps/5_3_eco
 	$(call route_stage,5_3_eco,$(OPENROAD) flow/post_route.tcl)
 

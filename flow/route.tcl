@@ -27,7 +27,7 @@ proc report_stage {name} {
 }
 
 if {$stage eq "5_1_groute"} {
-  load_routed $route_dir/4_2_cts_repair.odb
+  load_routed $route_dir/4_3_shift_hold.odb
 
   adjust_routing_layers
 
