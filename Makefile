@@ -60,16 +60,19 @@ ci-scan:
 
 # The whole run: every stage to GDS for both revisions, the hand-off views, the own checks and
 # the sign-off command on each revision. The own checks run on the final databases; a miss stops
-# the run only after all have run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: finish views eco-finish eco-timing
+# the run only after all have run. SIGNOFF_ARGS=--record renews runs/signoff.csv. The two
+# revisions are separate targets, so that 'make -k -j 2 signoff' signs off the base while the
+# ECO revision is routed (eco-signoff, with ECO_THREADS).
+.PHONY: signoff-base
+signoff: signoff-base eco-signoff
+
+signoff-base: finish views
 	@status=0; \
 	$(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || status=1; \
 	$(MAKE) skew || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-sim NETLIST_ODB=$(ROUTE_BUILD)/6_final.odb || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-check || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:

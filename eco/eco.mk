@@ -19,7 +19,7 @@ define eco_stage
 endef
 
 # The ECO reads the base revision's final database and its SPEF, both made with its GDS.
-INPUTS_eco_groute := eco/eco.tcl constraints/func_eco.sdc $(FLOW_SETUP)
+INPUTS_eco_groute := eco/eco.tcl flow/reroute.tcl constraints/func_eco.sdc $(FLOW_SETUP)
 $(ECO_BUILD)/eco_groute.odb: $(ROUTE_BUILD)/6_final.gds $(ECO_BUILD)/stamps/eco_groute
 	$(call eco_stage,eco_groute,ECO_START=$(ECO_START) $(OPENROAD) eco/eco.tcl)
 
@@ -52,5 +52,5 @@ eco-check: $(ECO_BUILD)/6_final.gds
 eco-signoff: eco-finish eco-timing
 	@status=0; \
 	$(MAKE) eco-check || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_THREADS) --out $(ECO_BUILD)/signoff || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_THREADS) $(SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff || status=1; \
 	exit $$status

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/reroute.tcl
 set base_dir $::env(ROUTE_BUILD)
 set eco_dir $::env(ECO_BUILD)
 set report_dir $eco_dir/reports
@@ -234,12 +235,9 @@ puts [format "eco: %d standard cells added, resized or moved and %d removed, of 
   $changed $removed [dict size $base_cells] [expr {100.0 * ($changed + $removed) / [dict size $base_cells]}]]
 
 # ROUTING
-# Nets whose pins changed, moved or were resized lose their wires and get new global routes,
-# and the rest keep theirs. The incremental global route starts only now, since started before
-# the repair its routes failed the first changed net (GRT-0703), so each changed net is
-# connected again to mark it for new guides.
+# Nets whose pins changed, moved or were resized get new global routes, and the rest keep theirs.
 set after [net_pins]
-set changed_nets {}
+set changed_nets [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $after $name]} {
@@ -248,34 +246,8 @@ foreach net [$block getNets] {
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  lappend changed_nets $net
+  dict set changed_nets $name 1
 }
-puts "eco: [llength $changed_nets] nets to route again"
-
-adjust_routing_layers
-global_route -start_incremental
-foreach net $changed_nets {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# The detailed router routes every net that has guides again, beside its old wires, so only
-# the changed nets keep theirs.
-set kept_guides [dict create]
-foreach net $changed_nets {
-  dict set kept_guides [$net getName] 1
-}
-foreach net [$block getNets] {
-  if {![dict exists $kept_guides [$net getName]]} {
-    $net clearGuides
-  }
-}
+puts "eco: [dict size $changed_nets] nets to route again"
+reroute_keeping_guides $changed_nets $report_dir/eco_congestion.rpt
 write_db $eco_dir/eco_groute.odb

@@ -1,6 +1,7 @@
 # The routing stages' set-up and reports.
 source flow/route.tcl
 source flow/hold.tcl
+source flow/reroute.tcl
 
 # The pins of every signal net with their cells' places, to find the nets that a repair changes.
 proc net_pins {} {
@@ -34,8 +35,8 @@ if {$stage eq "5_3_eco"} {
 
   # TIMING ON THE EXTRACTED ROUTES
   # The placement estimate is the resizer's source for the nets it changes; every other net
-  # keeps its extracted parasitics. No incremental global route is started: on the routed
-  # database its routes from the guides fail the first changed net (GRT-0703).
+  # keeps its extracted parasitics. No incremental global route is started: the routes that it
+  # reads back from the guides reach no pin, and the repair's first change stops it (GRT-0703).
   estimate_parasitics -placement
   read_extracted 5_3_eco_before
   report_stage 5_3_eco_before
@@ -71,30 +72,16 @@ if {$stage eq "5_3_eco"} {
   check_placement -verbose
 
   # ROUTING AGAIN
-  # The detailed router, in a session of its own, routed every net again beside the wires
-  # that it read back, with the guides of the changed nets alone too (1.5 to 3.2 million
-  # violations in its first iteration), and the incremental global route failed on the routed
-  # database (GRT-0703). So every signal net loses its wires and the block is routed again
-  # from a new global route.
   set after [net_pins]
-  set changed 0
+  set changed [dict create]
   foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $after $name] && (![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name])} {
-      incr changed
-    }
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+      dict set changed $name 1
     }
   }
-  puts "5_3_eco: $changed nets changed by the repair"
-  adjust_routing_layers
-  pin_access
-  global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_congestion.rpt -allow_congestion -verbose
+  puts "5_3_eco: [dict size $changed] nets changed by the repair"
+  reroute_keeping_guides $changed $report_dir/5_3_congestion.rpt
   detailed_route -output_drc $report_dir/5_3_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $report_dir/5_3_antennas.txt
   write_db $route_dir/5_3_eco.odb

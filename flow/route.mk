@@ -42,7 +42,7 @@ INPUTS_5_2_droute := flow/route.tcl $(TIMING_SETUP)
 $(ROUTE_BUILD)/5_2_droute.odb: $(ROUTE_BUILD)/5_1_groute.odb $(ROUTE_BUILD)/stamps/5_2_droute
 	$(call route_stage,5_2_droute,$(OPENROAD) flow/route.tcl)
 
-INPUTS_5_3_eco := flow/post_route.tcl flow/hold.tcl flow/route.tcl $(TIMING_SETUP)
+INPUTS_5_3_eco := flow/post_route.tcl flow/hold.tcl flow/reroute.tcl flow/route.tcl $(TIMING_SETUP)
 $(ROUTE_BUILD)/5_3_eco.odb: $(ROUTE_BUILD)/5_2_droute.odb $(ROUTE_BUILD)/stamps/5_3_eco
 	$(call route_stage,5_3_eco,$(OPENROAD) flow/post_route.tcl)
 
