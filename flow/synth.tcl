@@ -27,8 +27,14 @@ puts $stage_file [join [lsort $first_stages] "\n"]
 close $stage_file
 
 # GENERIC SYNTHESIS
+# Registers are kept as the RTL has them, with no merging, state recoding or move into memory
+# read ports, because sign-off's check against the RTL pairs each flop with its register. Array
+# words become flops only in memory_map, so they are marked again after it.
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -run :fine -extra-map $adder_map
+setattr -set keep 1 t:\$*dff*
+synth -top $top -run :fine -nofsm -nordff -extra-map $adder_map
+memory_map
+setattr -set keep 1 t:\$*dff*
 synth -top $top -run fine: -noabc -extra-map $adder_map
 chformal -remove
 delete t:\$print
@@ -37,6 +43,10 @@ delete t:\$print
 splitnets
 yosys rename -wire t:\$_*DFF*
 opt -purge
+
+# Unread flops lose the mark and go, without merging equal ones.
+setattr -unset keep t:\$_*DFF*
+opt_clean -purge
 
 # MAPPING
 set dont_use_args {}
