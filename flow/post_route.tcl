@@ -49,7 +49,11 @@ if {$stage eq "5_3_eco"} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  repair_design
+  # The scan-enable tree is repaired with scan_en free, as at placement: held at 0 it is skipped,
+  # and seven of its pins reached 0.336 ns against 0.32 ns at sign-off (run signoff-3).
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 5
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 5

@@ -37,8 +37,10 @@ if {$stage eq "5_1_groute"} {
   report_stage 5_1_groute_before_repair
 
   # REPAIR ON GLOBAL ROUTES
-  # Slew and capacitance first, on the routes themselves.
+  # Slew and capacitance first, on the routes themselves, with scan_en free for its tree.
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
 
   # Timing repair sees the global routes' parasitics on every net it leaves alone and the
   # placement estimate on the nets it changes. With the global routes as the source, each
