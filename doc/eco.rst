@@ -80,16 +80,17 @@ and its extracted SPEF, in one OpenROAD session with 4 threads:
    margin).
 #. Lock every cell that is as in the base, legalize the rest, and report the count of changed
    cells against the 4% limit.
-#. Remove the wires of every net whose pins changed, moved or were resized, start incremental
-   global routing, connect each such net again so that it gets new guides, and end it.
-#. Clear the guides of every other net and write the database. ``eco/route.tcl`` then routes
-   the changed nets in detail in a session of its own.
+#. Remove the wires of every signal net. Run a new global route, keep its guides for the nets
+   whose pins changed, moved or were resized, and give every other net its old guides back.
+   Write the database. ``eco/route.tcl`` then routes the block in detail in a session of its
+   own, along those guides.
 
 The resizer runs without incremental global routing. On a detailed-routed database it stopped
 at its first change with GRT-0703 ("No segment was found in the routing that connects to the
 pin position"), also after a full global route in the same session and with the moved nets'
-wires removed first. On a database from global routing the same steps ran. After a complete
-global route the detailed router routed every net again, so only the changed nets keep guides.
+wires removed first. Started after the repair, the incremental route left new nets without
+guides. The detailed router, given the old wires of unchanged nets, routed every net again
+beside them. The base's post-route ECO uses the same routing step (``flow/reroute.tcl``).
 
 ``make eco-finish`` then runs the base finish script on the ECO folder (fill, final database,
 DEF, netlist, GDS, layout picture and SPEF), ``make eco-timing`` times the result on that SPEF
@@ -204,3 +205,35 @@ stage on the ECO folder did not run, and ``eco/eco.mk`` ran only as a dry run (`
 ``eco/timing.tcl`` ran on a stand-in, the base's ``5_2_droute.odb`` with our SPEF, and gave the
 base figures of the first column again (shift mode: setup +3,634.9 ps, hold -57.4 ps at the
 slow corner and -42.4 ps at the fast one, all of the base).
+
+
+Routed revision (run eco-final-7)
+=================================
+
+``make -k -j 2 signoff`` made the revision from the base's final database of run final-7
+(setup -21.9 ps under the base budgets). The routing step keeps the old global routes of every
+net that the ECO leaves alone. The detailed route took 60 minutes on 6 threads and left no
+violation. Figures are from the script's reports and from ``eco/timing.tcl`` on the final SPEF
+of the revision, one mode a session:
+
+=============================== =================== =================== ===================
+figure                          base, ECO budgets   after repair        routed, extracted
+=============================== =================== =================== ===================
+setup WNS at SS, func (ps)      -86.0               +0.2                -38.4
+setup TNS at SS, func (ps)      -21,176.6           0.0                 -1,225.5
+hold WNS SS / FF, func (ps)     +1.3 / +2.3         +5.6 / +5.0         +6.3 / +4.5
+hold WNS SS / FF, shift (ps)    -                   -                   -2.5 / -10.6
+=============================== =================== =================== ===================
+
+``checks/eco_changes.py`` passes: 402 of 113,945 standard cells changed (0.35%; 129 added, 1
+removed, 109 resized, 163 moved), macros, 1,026 pass-through flops and 3,238 clock tree cells in
+place, the 164 ``out_*`` pins in bit order from 27.85 down to 5.44 um.
+
+The setup miss is on paths from the stream inputs under the 450 ps budget (-38.4 ps), which
+the repair had met on the placement estimate. The shift-mode hold miss (TNS -1,256.1 ps at FF)
+is on input paths, the pass-through inputs into ``u_pt_a`` (-10.6 ps) and the stream inputs
+(-9.4 ps). Sign-off passes shift-mode hold on the base (run signoff-3), and the revision runs no
+shift-mode hold step of its own, so we have not shown whether the ECO or the measurement moved
+these paths. Both need another round of the script with a setup margin and a shift
+hold pass. The revision's whole sign-off run was started in the same make invocation and had
+not finished when these figures were written.

@@ -1154,6 +1154,7 @@ tree (frozen RTL, after repair)         SS mean  SS spread    FF      port regis
 ======================================= ======== ============ ======= ===================
 steps 1 to 5 (run cts-4)                489 ps   97.0 ps      70.6 ps -12.1 to +17.9 ps
 steps 1 to 6 (run cts-5)                495 ps   63.8 ps      55.3 ps -13.2 to +12.4 ps
+steps 1 to 6, loader change (cts-7)     522 ps   67.6 ps      52.6 ps -12.6 to +29.3 ps
 ======================================= ======== ============ ======= ===================
 
 

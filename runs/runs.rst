@@ -311,6 +311,86 @@ does not give. Each run's record is named in the last column.
      - -
      - 14,465 um2, 52.0%
      - ``frozen-pass.rst``
+   * - cts-7
+     - place-9
+     - clock tree and repair
+     - -0.4
+     - -0.8
+     - -1.5
+     - -
+     - -
+     - 8,118 hold cells
+     - ``second-pass.rst``
+   * - groute-7
+     - cts-7 and the shift-mode hold stage (80be0ac)
+     - global route and repair
+     - -19.4
+     - -1,282.6
+     - +9.9
+     - 0
+     - -
+     - -
+     - ``second-pass.rst``
+   * - droute-7
+     - groute-7
+     - detailed route
+     - -47.8 (extracted)
+     - -2,697.7
+     - -19.8 (at SS)
+     - -
+     - 0
+     - -
+     - ``second-pass.rst``
+   * - eco-7
+     - droute-7
+     - post-route repair, routed again along the old guides
+     - -21.9 (extracted)
+     - -575.3
+     - +1.3
+     - 0
+     - 0
+     - -
+     - ``second-pass.rst``
+   * - final-7
+     - eco-7
+     - fill, final database, GDS, SPEF
+     - -21.9
+     - -575.3
+     - +1.3
+     - -
+     - -
+     - -
+     - ``second-pass.rst``
+   * - rtl-1 to rtl-3
+     - synthesis of place-9 and the changed synthesis (183fa49)
+     - sign-off's rtl check alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``second-pass.rst``
+   * - eco-final-7
+     - final-7, ECO script of cef1ff1
+     - ECO revision routed and finished
+     - -38.4 (ECO budgets)
+     - -1,225.5
+     - +4.5
+     - -
+     - 0
+     - 0.35% of cells changed
+     - ECO revision note
+   * - signoff-3
+     - final-7
+     - whole sign-off, both modes, every corner (make signoff)
+     - -21.9
+     - -590
+     - +2.0
+     - -
+     - 0
+     - 15,838 um2, 55.0%
+     - ``second-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

@@ -11,28 +11,39 @@ broadcast. The block is ASAP7 at 900 ps (1.11 GHz at SS), hardened flat as `fath
 
 ![layout of the frozen RTL](doc/img/layout-frozen.png)
 
-The routed layout of the frozen RTL (run final-5, drawn by `flow/picture.py` from its DEF):
-the matrix block's Gram and inverse buffers in the middle, the lanes' symbol banks and soft
-stores in the west and east columns, the scratch at the south edge, the pass-through pins in
-red on the west and east edges and the stream and AHB pins on the north and south edges.
+The routed layout of the frozen RTL with the loader change (run final-7, drawn by
+`flow/picture.py` from its DEF): the matrix block's Gram and inverse buffers in the middle, the
+lanes' symbol banks and soft stores in the west and east columns, the scratch at the south edge,
+the pass-through pins in red on the west and east edges and the stream and AHB pins on the north
+and south edges.
 
-**Not signed off.** The frozen RTL (commit e83a414) went from synthesis to detailed routing
-with `make` in an empty build folder. Its final database and GDS were finished straight from
-detailed routing (the flow's finish script with `FINISH_FROM=5_2_droute`, run final-5), since the
-post-route ECO stage had not converged, and the whole sign-off command ran on them in one
-invocation (run signoff-2, 60 minutes); `make signoff` itself has not run end to end yet.
-24 checks pass, among them drc, lvs, routing (0 violations), ir
-(1.11% per rail), power (163 mW), equiv, structure, crossings, sdc, constrained and exceptions.
-It fails on slack (setup -89.0 ps at SS, hold -54.7 ps in shift and -7.9 ps at FF), clocks
-(slew on 4 clock pins), electrical (the scan-enable tree's top net), rtl (register matching
-against the RTL, cause not found) and gatesim (a bench fault at power-up; with the fixed
-bench, `signoff run --only gatesim` passes 24 of 24 on the same netlists). The
-tree now meets the 80 ps skew target (63.8 ps at SS, run cts-5). The post-route repair reached
-+0.1 ps on estimates, but routing the block again after it left -56.0 ps (run eco-5). The ECO
-revision's script, constraints and configuration exist; its routing has not finished, and its
-tighter stream budgets do not bind in sign-off until the lock carries an ECO limits file.
-Records: `runs/frozen-pass.rst`, `runs/first-full-pass.rst`; misses: `signoff/pending`; run
-names refer to `runs/runs.rst`.
+**Not signed off.** `make -k -j 2 signoff SIGNOFF_ARGS=--record` ran the base revision end to
+end on the RTL of commit 5d4a62c and the flow of commit cef1ff1 (run signoff-3, whose stages up
+to the final database had been built by the same make targets beforehand). 25 checks pass,
+among them drc, lvs, routing (0 violations), equiv, gatesim (24 of 24 runs), crossings, sdc,
+constrained, exceptions, ir (1.12% of VDD) and power (164.8 mW). Four fail:
+
+* slack: setup -21.9 ps at SS in func, 83 endpoints, two classes that start at registers on the
+  late end of the tree (`u_inverse.rb[2]` into the engine's write data, `u_broadcast.b_inv` into
+  the Gram loader's head registers, each with about 90 ps of clock skew against it). Hold passes
+  in both modes at every corner.
+* clocks: 2 registers of the estimator's capture gate at 114.4 ps of clock slew at TT against
+  60 ps, on a leaf whose buffer sits 135 um away from them.
+* electrical: 7 pins of the scan-enable tree at up to 0.336 ns against 0.32 ns, and three
+  `scan_out` ports whose buffers the resizer removed.
+* rtl: 1,054 of 15,441 registers not proved against the RTL, because synthesis merged,
+  recoded and moved registers.
+
+The fixes for electrical and rtl were committed after the run (commits 183fa49 and eb7834a) and
+have not been through the flow yet, so the checkout no longer rebuilds signoff-3's netlist.
+Synthesis keeps every register as the RTL has it (the rtl check passes on the changed
+synthesis and on its placed database, runs rtl-2 and rtl-3), output port buffers are kept, and
+the scan-enable tree is repaired with `scan_en` free at global route and in the post-route ECO.
+The ECO revision was routed in the same make invocation (0.35% of cells changed, 0 router
+violations, run eco-final-7), but its sign-off run had not finished at landing. Its figures are
+in the ECO revision note. Records: `runs/second-pass.rst`,
+`runs/frozen-pass.rst`, `runs/first-full-pass.rst`; misses: `signoff/pending`; run names refer
+to `runs/runs.rst`.
 
 ## RTL freeze
 
@@ -42,8 +53,9 @@ e83a414). From here an RTL change needs a reason from a report, a review or a fa
 named in its commit. Since the freeze one change was made: the Gram loader's skid registers
 load every accepted beat, because runs signoff-2 and groute-6 put their enable, which waited for
 the store's grant, at the head of the setup misses. The bench passes with it and an assertion
-of the skid being empty on every accepted beat; its effect on timing has not been run through
-the flow yet. The frozen outline at 50% starting utilization (floorplan of run place-6):
+of the skid being empty on every accepted beat. With it the skid registers left the setup
+misses; `b_inv` still leads into the head registers (-20.0 ps in run final-7, against -89.0 ps
+into the skid registers in final-5). The frozen outline at 50% starting utilization (floorplan of run place-6):
 
 | figure | value |
 |---|---|
@@ -55,21 +67,21 @@ the flow yet. The frozen outline at 50% starting utilization (floorplan of run p
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -7.1 ps at placement with ideal clocks (place-7), -0.2 ps after the tree (cts-5), -31.7 ps at global route (groute-5), -89.0 ps at sign-off (missed) | place-7, cts-5, groute-5, signoff-2 |
-| hold at FF (and SS) | met | +7.3 ps after the tree (cts-5); at sign-off -7.9 ps at FF in func and -54.7 ps at SS in shift (missed) | cts-5, signoff-2 |
-| hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-2 |
-| uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-2 |
-| port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-2 |
-| skew within core_clk | 80 ps | 63.8 ps at SS, 55.3 ps at FF (own check at the tree stage) | cts-5 |
-| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | -13.2 to +12.4 ps at SS (cts-5); 24.9 ps at sign-off | cts-5, signoff-2 |
-| SLVT share | at most 35% of cells | 0.2% at placement (place-7) | place-7 |
-| floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um at 50.00% | place-7 |
-| signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-2 |
-| static IR drop | 2.5% per rail | 1.11% VDD, 1.11% VSS at 163 mW | signoff-2 |
-| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-2 |
-| size | about 90,000 cells (corrected plan), ceiling 100,000 | 93,097 standard cells synthesized | signoff-2 |
-| DRC, LVS, full sign-off | SIGNOFF PASS | drc 3/3 and lvs 7/7 pass; the run fails on slack, clocks, electrical, rtl and gatesim | signoff-2 |
-| ECO revision | within 4% of cells, its own budgets | repair on a copy of the detailed-routed base: 0.41% of cells changed, setup 0.0 ps on estimates; not routed, not signed off | eco-trial-4 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -7.4 ps at placement with ideal clocks (place-9), -0.4 ps after the tree (cts-7), -19.4 ps at global route (groute-7), -47.8 ps after detailed routing, -21.9 ps after the post-route ECO and at sign-off (missed) | place-9, cts-7, groute-7, eco-7, signoff-3 |
+| hold at FF (and SS) | met | +9.9 ps at global route (groute-7), +1.3 ps after the post-route ECO; sign-off passes hold in func and shift at every corner | groute-7, eco-7, signoff-3 |
+| hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
+| uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
+| port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
+| skew within core_clk | 80 ps | 67.6 ps at SS, 52.6 ps at FF (own check at the tree stage); 78.3 ps at sign-off | cts-7, signoff-3 |
+| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | -12.6 to +29.3 ps at SS (cts-7); 34.6 ps at sign-off | cts-7, signoff-3 |
+| SLVT share | at most 35% of cells | 0.2% at placement (place-9) | place-9 |
+| floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.99% for the netlist of place-9 | place-9 |
+| signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-3 |
+| static IR drop | 2.5% per rail | 1.12% VDD, 1.11% VSS at 164.8 mW | signoff-3 |
+| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-3 |
+| size | about 90,000 cells (corrected plan), ceiling 100,000 | 93,073 standard cells synthesized; the size check passes | place-9, signoff-3 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | drc 3/3 and lvs 7/7 pass; the run fails on slack, clocks, electrical and rtl | signoff-3 |
+| ECO revision | within 4% of cells, its own budgets | 0.35% of standard cells changed, routed with 0 violations; setup -38.4 ps at SS under the ECO budgets, hold -10.6 ps at FF in shift (flow extraction); its whole sign-off run had not finished at landing | eco-final-7 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
 with four lanes, and the specification carries that figure (`runs/synth-1-trial.rst`).
@@ -80,11 +92,11 @@ with four lanes, and the specification carries that figure (`runs/synth-1-trial.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on that database, the own floorplan and scan checks and the scan-shift simulation on it, the four-state run |
 | `make place` | synthesis, scan replacement, floorplan, macros, pins, power grid, placement and its reports under `build/flow/` |
-| `make cts groute droute eco finish` | clock tree, global and detailed routing, the post-route ECO, final database and GDS under `build/route/` |
+| `make cts groute droute eco finish` | clock tree, the shift-mode hold stage, global and detailed routing, the post-route ECO, final database and GDS under `build/route/` |
 | `make eco-finish eco-timing eco-check` | the ECO revision on the routed base, its timing per mode and corner, and its change check, under `build/eco/` |
 | `make views` | the hand-off views under `build/views/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlists, SPEF, SDC per mode |
 | `make scan-sim` | the scan-shift simulation through every chain of a database (`NETLIST_ODB`, the final one by default) |
-| `make signoff` | everything from a clean checkout to GDS for both revisions and the views, then the own checks and the whole sign-off run of each revision |
+| `make signoff` | everything from a clean checkout to GDS for both revisions and the views, then the own checks and the whole sign-off run of each revision (`make -k -j 2 signoff` signs off the base while the ECO revision is routed) |
 | `make model-test` | the reference model's tests |
 | `make xcheck` | the four-state (Icarus) run of the RTL |
 
