@@ -73,3 +73,8 @@ load_ff = 5.0
 [[goal]]                        # one symbol of 35.7 us at 1.11 GHz
 figure = "bench_symbol_cycles"
 max = 39627
+
+# OUTLINE, FROZEN AT 50% STARTING UTILIZATION
+[[goal]]                        # die 325.998 x 165.375 um (core 321.678 x 160.920 um)
+figure = "die_area_um2"
+max = 53912
