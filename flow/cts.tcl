@@ -90,6 +90,89 @@ if {$stage eq "4_1_cts"} {
     }
   }
 
+  # CLOCK GATES BY REGION
+  # A gate whose registers spread over the die got a full tree of its own behind it, so the
+  # gated branches were about as deep as the free one and were then padded to match it. The
+  # registers of each gate are split into compact groups, each behind its own copy of the gate
+  # at the group's centre, so that a gate stands where a leaf's parent buffer would. Gates
+  # behind another gate are split first, and their copies join the parent's groups.
+  set gate_group_size 64
+  set gate_group_span 40000
+  proc gate_groups {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $::gate_group_size && max($width, $height) <= $::gate_group_span} {
+      return [list $items]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]]] [gate_groups [lrange $sorted $half end]]]
+  }
+
+  proc split_gate {gate} {
+    set block [ord::get_db_block]
+    set output [[$gate findITerm GCLK] getNet]
+    set items {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend items [list $iterm $x $y]
+    }
+    set groups [gate_groups $items]
+    set index 0
+    foreach group $groups {
+      set xs [lmap item $group {lindex $item 1}]
+      set ys [lmap item $group {lindex $item 2}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      if {$index == 0} {
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr index
+        continue
+      }
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_r$index"]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_r$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach item $group {
+        [lindex $item 0] connect $net
+      }
+      incr index
+    }
+    return [llength $groups]
+  }
+
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set inner {}
+  set outer {}
+  foreach gate $gates {
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend inner $gate
+    } else {
+      lappend outer $gate
+    }
+  }
+  foreach gate [concat $inner $outer] {
+    puts [format "cts: gate %s split into %d groups" [$gate getName] [split_gate $gate]]
+  }
+
   # CLOCK TREE
   # Root nets get no non-default rule: with it, repair_timing after the tree stops (ODB-0445).
   # Leaf clusters of at most ten registers within 30 um: with the defaults (20 within 50 um), the
@@ -284,14 +367,20 @@ if {$stage eq "4_1_cts"} {
   }
 
   # Each SRAM clock pin gets a tree buffer of its own beside it, on the net that feeds the
-  # nearest register leaf, so that it is clocked like the registers there without the leaf's
-  # long wire.
+  # nearest register leaf of its clock or gate, so that it is clocked like the registers there
+  # without the leaf's long wire.
   foreach {iterm root} $macro_clocks {
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set nearest ""
-    foreach leaf [clock_leaves $root] {
+    set roots [list $root]
+    foreach net [$block getNets] {
+      if {[string match "[$root getName]_r*" [$net getName]]} {
+        lappend roots $net
+      }
+    }
+    foreach leaf [concat {*}[lmap net $roots {clock_leaves $net}]] {
       set driver [$leaf getFirstOutput]
       if {$driver eq "NULL"} {
         continue
@@ -303,7 +392,15 @@ if {$stage eq "4_1_cts"} {
         set best $distance
       }
     }
-    set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+    # A leaf driven by a clock gate has no tree buffer above it: the pin joins that leaf.
+    set parent $root
+    if {$nearest ne ""} {
+      set driver [[$nearest getFirstOutput] getInst]
+      set parent $nearest
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+      }
+    }
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     $iterm connect $parent
     add_tree_buffer [list $iterm] $pin_x $pin_y
@@ -484,7 +581,11 @@ if {$stage eq "4_2_cts_repair"} {
   # TIMING REPAIR
   # Setup binds at the slow corner and hold at the fast one. The hold margin covers the
   # difference to extracted parasitics; the SRAM inputs need about 50 ps of hold by their model.
-  repair_timing -setup -repair_tns 100 -verbose
+  # The copies of each clock gate share its enable, which now spans the gate's old region.
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -skip_buffer_removal -repair_tns 100 -verbose
   # The platform's list bars the kit's hold cells (HB1xp67 to HB4xp67) with every *xp* cell.
   # With BUFx2 alone, hold repair stopped 72 ps short after 15,347 buffers.
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]

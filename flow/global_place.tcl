@@ -10,20 +10,6 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 remove_buffers
 buffer_ports
 
-# Output port buffers are kept from here on. The resizer's buffer removal took three scan_out
-# buffers in the last pass, and every switching port needs a buffer at sign-off.
-foreach term [[ord::get_db_block] getBTerms] {
-  if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$term getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-}
-
 # GLOBAL PLACEMENT
 # Timing-driven by default; CI may turn it off to save the resizer's passes, since it judges
 # constraints, macros and supplies, not slack.

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -skip_buffer_removal -repair_tns 100
 
 # LEGALIZATION
 set_placement_padding -global -left 0 -right 0

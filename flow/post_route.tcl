@@ -54,7 +54,9 @@ if {$stage eq "5_3_eco"} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 5
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -repair_tns 100
+  # Routing the block again cost 22.3 ps of setup against the repair's own figure (+0.4 ps on
+  # estimates, -21.9 ps extracted in run eco-7), so the repair works to a 25 ps margin.
+  repair_timing -setup -skip_buffer_removal -setup_margin 25 -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 5
   mend_hold 5

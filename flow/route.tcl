@@ -53,7 +53,7 @@ if {$stage eq "5_1_groute"} {
     read_spef -corner $corner $report_dir/5_1_groute_$corner.spef
   }
   report_stage 5_1_groute_repair_design
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -skip_buffer_removal -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 10
   detailed_placement
