@@ -426,36 +426,57 @@ if {$stage eq "4_1_cts"} {
       }
     }
   }
-  set latency [dict create]
-  set total 0.0
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    dict set latency [get_full_name [$pin instance]] [dict get $corners slow]
-    set total [expr {$total + [dict get $corners slow]}]
-  }
-  set target [expr {$total / [dict size $latency]}]
-  set raised 0
-  set lifted 0
-  dict for {buffer registers} $leaves {
-    set times [lmap register $registers {expr {[dict exists $latency $register] ? [dict get $latency $register] : $target}}]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set inst [$block findInst $buffer]
-    set input [$inst findITerm A]
-    if {$mean < $target - $buffer_delay} {
-      lassign [$inst getLocation] x y
-      for {set index 0} {$index < int(floor(($target - $mean) / $buffer_delay))} {incr index} {
-        add_tree_buffer [list $input] $x $y
-        incr raised
-      }
-    } elseif {$mean > $target + $buffer_delay} {
-      set parent [[$input getNet] getFirstOutput]
-      if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
-        $input connect [[[$parent getInst] findITerm A] getNet]
-        incr lifted
+  # A late leaf right behind a clock gate moves the gate up instead, since the leaf cannot
+  # pass it. Late leaves move again in later rounds while they stay behind.
+  foreach round {1 2 3} {
+    set latency [dict create]
+    set total 0.0
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+      dict set latency [get_full_name [$pin instance]] [dict get $corners slow]
+      set total [expr {$total + [dict get $corners slow]}]
+    }
+    set target [expr {$total / [dict size $latency]}]
+    set raised 0
+    set lifted 0
+    set moved_gates [dict create]
+    dict for {buffer registers} $leaves {
+      set times [lmap register $registers {expr {[dict exists $latency $register] ? [dict get $latency $register] : $target}}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set inst [$block findInst $buffer]
+      set input [$inst findITerm A]
+      if {$round == 1 && $mean < $target - $buffer_delay} {
+        lassign [$inst getLocation] x y
+        for {set index 0} {$index < int(floor(($target - $mean) / $buffer_delay))} {incr index} {
+          add_tree_buffer [list $input] $x $y
+          incr raised
+        }
+      } elseif {$mean > $target + $buffer_delay} {
+        set parent [[$input getNet] getFirstOutput]
+        if {$parent eq "NULL"} {
+          continue
+        }
+        set parent_inst [$parent getInst]
+        if {[string match BUF* [[$parent_inst getMaster] getName]]} {
+          $input connect [[$parent_inst findITerm A] getNet]
+          incr lifted
+        } elseif {[string match ICG* [[$parent_inst getMaster] getName]] && ![dict exists $moved_gates [$parent_inst getName]]} {
+          set clock_input [$parent_inst findITerm CLK]
+          set driver [[$clock_input getNet] getFirstOutput]
+          if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            $clock_input connect [[[$driver getInst] findITerm A] getNet]
+            dict set moved_gates [$parent_inst getName] 1
+            incr lifted
+          }
+        }
       }
     }
+    puts [format "cts: leaf round %d, %d leaves, mean %.1f ps, %d delay buffers added, %d leaves or gates moved up" \
+      $round [dict size $leaves] [expr {$target * 1e12}] $raised $lifted]
+    estimate_parasitics -placement
+    if {$lifted == 0} {
+      break
+    }
   }
-  puts [format "cts: leaves %d, mean %.1f ps, %d delay buffers added, %d leaves moved up" \
-    [dict size $leaves] [expr {$target * 1e12}] $raised $lifted]
 
   # LONE REGISTERS
   # The builder hangs a few registers straight on a branch net beside its leaf buffers; at the
