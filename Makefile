@@ -32,6 +32,14 @@ checks: $(PLACED)
 model-test:
 	python3 -m pytest -q model/tests
 
+# HAND-OFF TABLES
+# Pin tables of both revisions' final databases into doc/. It stops on a missing database or a
+# pin that is not on exactly one edge.
+.PHONY: pin-tables
+pin-tables: $(ROUTE_BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	$(CHECK) flow/pin_table.py $(ROUTE_BUILD)/6_final.odb doc/pins_$(DESIGN_TOP).rst $(DESIGN_TOP)
+	$(CHECK) flow/pin_table.py $(ECO_BUILD)/6_final.odb doc/pins_$(DESIGN_TOP)_eco.rst $(DESIGN_TOP)_eco
+
 # CI: the sign-off command's source checks, the flow through global placement and scan
 # stitching in a build folder of its own, the early sign-off run on that database, and the
 # floorplan and scan checks and the scan-shift simulation on it. Placement there skips its timing-driven passes, which saves
