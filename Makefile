@@ -33,12 +33,19 @@ model-test:
 	python3 -m pytest -q model/tests
 
 # HAND-OFF TABLES
-# Pin tables of both revisions' final databases into doc/. It stops on a missing database or a
-# pin that is not on exactly one edge.
-.PHONY: pin-tables
+# Pin tables of both revisions' final databases into doc/, and summaries of their sign-off runs
+# into runs/. Each stops on a missing database, report or section, and on a pin that is not on
+# exactly one edge. SIGNOFF_RUN and ECO_SIGNOFF_RUN name the runs in the summaries.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff
+.PHONY: pin-tables summaries
 pin-tables: $(ROUTE_BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
 	$(CHECK) flow/pin_table.py $(ROUTE_BUILD)/6_final.odb doc/pins_$(DESIGN_TOP).rst $(DESIGN_TOP)
 	$(CHECK) flow/pin_table.py $(ECO_BUILD)/6_final.odb doc/pins_$(DESIGN_TOP)_eco.rst $(DESIGN_TOP)_eco
+
+summaries:
+	python3 flow/summary.py $(SIGNOFF_OUT) runs/summary_$(DESIGN_TOP).rst --name $(DESIGN_TOP) $(if $(SIGNOFF_RUN),--run $(SIGNOFF_RUN))
+	python3 flow/summary.py $(ECO_SIGNOFF_OUT) runs/summary_$(DESIGN_TOP)_eco.rst --name $(DESIGN_TOP)_eco $(if $(ECO_SIGNOFF_RUN),--run $(ECO_SIGNOFF_RUN))
 
 # CI: the sign-off command's source checks, the flow through global placement and scan
 # stitching in a build folder of its own, the early sign-off run on that database, and the
