@@ -2,10 +2,10 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/route.mk
-include flow/views.mk
 include tb/xcheck/xcheck.mk
 include tb/scan/scan.mk
 include eco/eco.mk
+include flow/views.mk
 
 SIGNOFF_CONFIG := signoff/fathom_sic.toml
 PLACED := $(FLOW_BUILD)/3_3_place.odb
@@ -81,7 +81,7 @@ ci-scan:
 .PHONY: signoff-base
 signoff: signoff-base eco-signoff
 
-signoff-base: finish views
+signoff-base: finish views-base
 	@status=0; \
 	$(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || status=1; \
 	$(MAKE) skew || status=1; \

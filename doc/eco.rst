@@ -95,9 +95,9 @@ beside them. The base's post-route ECO uses the same routing step (``flow/rerout
 ``make eco-finish`` then runs the base finish script on the ECO folder (fill, final database,
 DEF, netlist, GDS, layout picture and SPEF), ``make eco-timing`` times the result on that SPEF
 with the ECO constraints, per mode and corner, and ``make eco-check`` compares it with the
-base. ``make eco-signoff`` runs all of them and the sign-off command on the ECO configuration,
-with its reports under ``build/eco/signoff``. No flop is added, so no clock leaf or scan chain
-changes.
+base. ``make eco-signoff`` runs all of them, builds the revision's hand-off views
+(``make views-eco``) and runs the sign-off command on the ECO configuration, with its reports
+under ``build/eco/signoff``. No flop is added, so no clock leaf or scan chain changes.
 
 
 Sign-off configuration

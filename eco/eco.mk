@@ -49,7 +49,7 @@ eco-timing: $(ECO_BUILD)/reports/eco_timing.txt
 eco-check: $(ECO_BUILD)/6_final.gds
 	openroad -python -no_splash -exit checks/eco_changes.py $(ROUTE_BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
 
-eco-signoff: eco-finish eco-timing
+eco-signoff: eco-finish eco-timing views-eco
 	@status=0; \
 	$(MAKE) eco-check || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_THREADS) $(SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff || status=1; \

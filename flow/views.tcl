@@ -1,8 +1,8 @@
 set step $::env(VIEWS_STEP)
 set views_dir $::env(VIEWS_BUILD)
 set database $::env(VIEWS_DATABASE)
-set design $::env(DESIGN_TOP)
-set view $views_dir/$design
+set revision $::env(VIEWS_NAME)
+set view $views_dir/$revision
 
 # MANIFEST
 if {$step eq "manifest"} {
@@ -76,14 +76,14 @@ if {$step eq "liberty"} {
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc $::env(VIEWS_SDC)
   rename set_driving_cell {}
   rename sdc_set_driving_cell set_driving_cell
   set_propagated_clock [all_clocks]
 
   # The SPEF is read after the SDC, since a load set later is timed wrongly until it is read again.
   read_spef -corner $corner ${view}_$corner.spef
-  write_timing_model -scene $corner -library_name ${design}_$corner ${view}_$corner.lib
+  write_timing_model -scene $corner -library_name ${revision}_$corner ${view}_$corner.lib
 }
 
 # CONSTRAINTS
@@ -95,6 +95,6 @@ if {$step eq "sdc"} {
     read_spef -corner $corner ${view}_$corner.spef
   }
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc $::env(VIEWS_SDC)
   write_sdc -no_timestamp ${view}_$mode.sdc
 }

@@ -94,7 +94,9 @@ with four lanes, and the specification carries that figure (`runs/synth-1-trial.
 | `make place` | synthesis, scan replacement, floorplan, macros, pins, power grid, placement and its reports under `build/flow/` |
 | `make cts groute droute eco finish` | clock tree, the shift-mode hold stage, global and detailed routing, the post-route ECO, final database and GDS under `build/route/` |
 | `make eco-finish eco-timing eco-check` | the ECO revision on the routed base, its timing per mode and corner, and its change check, under `build/eco/` |
-| `make views` | the hand-off views under `build/views/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlists, SPEF, SDC per mode |
+| `make views` | the hand-off views of both revisions, the base's under `build/views/` and the ECO revision's under `build/views/fathom_sic_eco/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlists, SPEF, SDC per mode (`make views-base`, `make views-eco` for one) |
+| `make pin-tables` | the pin table of each revision's final database, per die edge, into `doc/` |
+| `make summaries` | setup, hold, IR drop and power of each revision's sign-off run into `runs/`; it stops on a missing section |
 | `make scan-sim` | the scan-shift simulation through every chain of a database (`NETLIST_ODB`, the final one by default) |
 | `make signoff` | everything from a clean checkout to GDS for both revisions and the views, then the own checks and the whole sign-off run of each revision (`make -k -j 2 signoff` signs off the base while the ECO revision is routed) |
 | `make model-test` | the reference model's tests |
