@@ -9,33 +9,82 @@ same RTL, clock tree, SRAM placement and pass-through flops. A chip uses the rev
 that matches its floorplan, 36 instances in all, 18 for each carrier.
 
 The ports and registers are specified in the Fathom-SIC interface document, and the
-floorplan, clocking and power plan in the Fathom-SIC specification.
+floorplan, clocking and power plan in the Fathom-SIC specification. Neither revision has
+passed sign-off yet. Where each stands, and what was not run, is given at the end.
+
+Figures below name the run that made them. For the base revision that is the final database
+of run final-7 and its sign-off run signoff-3. For the ECO revision it is the database of run
+eco-final-7 and a sign-off run on it that was stopped before its end. The generated tables
+(*Pins of fathom_sic*, *Pins of fathom_sic_eco* and *Sign-off summary of fathom_sic*) are
+rewritten by ``make pin-tables`` and ``make summaries`` from each new run and take precedence
+over the figures copied here.
 
 
 Pins and sides
 ==============
 
-The die is 325.998 x 165.375 um (the frozen outline, run place-6), a 2:1 rectangle with its
-long side west to east. The pins of the base revision sit in groups, with positions in um from
-the die's south-west corner:
+The die is 325.998 x 165.375 um (the frozen outline), a 2:1 rectangle with its long side
+west to east. Every signal pin, with its layer and position, is listed in order along its
+edge in the pin tables. The pins sit in groups. Positions are pin centres in um from the
+die's south-west corner (runs final-7 and eco-final-7):
 
-============================================= ======= ===================== ====== ==========
-ports                                         edge    range (um)            pins   layers
-============================================= ======= ===================== ====== ==========
-``mf_*``                                      north   x 21.46 to 195.17     262    M5
-``gram_*``                                    north   x 208.03 to 298.10    133    M5
-``hclk``, ``ahb_*``                           south   x 27.89 to 111.53     88     M5
-``scan_*``                                    south   x 121.18 to 150.13    18     M5
-``core_clk``, ``core_rst_n``                  south   x 156.57 to 169.43    2      M5
-``out_*``                                     south   x 182.30 to 285.24    164    M5
-``pt_in_*``                                   west    y 159.82 to 127.06    513    M4, M6
-``pt_out_*``                                  east    y 159.82 to 127.06    513    M4, M6
-============================================= ======= ===================== ====== ==========
+============================== ========= ====== =============== ====== ========
+ports                          revision  edge   range (um)      pins   layers
+============================== ========= ====== =============== ====== ========
+``mf_*``                       both      north  x 21.80-194.84  262    M5
+``gram_*``                     both      north  x 208.38-297.76 133    M5
+``hclk``, ``ahb_*``            both      south  x 28.38-111.04  88     M5
+``scan_*``                     both      south  x 121.98-149.34 18     M5
+``core_clk``, ``core_rst_n``   both      south  x 159.80-166.24 2      M5
+``out_*``                      base      south  x 182.60-284.94 164    M5
+``out_*``                      ECO       east   y 27.85-5.44    164    M4
+``pt_in_*``                    both      west   y 159.80-127.02 513    M4, M6
+``pt_out_*``                   both      east   y 159.80-127.02 513    M4, M6
+============================== ========= ====== =============== ====== ========
 
-The ECO revision moves the 164 ``out_*`` pins to the lower east edge, below the
-pass-through band. No macro lies within 20 um of the east edge below the north channel,
-which keeps that edge free for them. No M6 power strap comes within 4 um of the
-pass-through pins.
+On the north and south edges each group runs west to east, and on the west and east edges
+north to south, with bit 0 at the top.
+
+In the ECO revision ``out_data[0]`` is the next pin below ``pt_out_valid``, the last
+pass-through pin, and ``out_data[1]`` to ``out_data[159]``, ``out_header``, ``out_last``,
+``out_ready`` and ``out_valid`` follow it down the edge. No macro lies within 20 um of the
+east edge below the north channel, and no M4 or M6 power strap comes within 3 um of either
+edge in the pass-through band. The supply pins VDD and VSS are the M9 straps of the grid
+over the whole block.
+
+
+Port budgets
+============
+
+Every stream port is registered at the pin. Budgets count from the mean clock arrival at the
+port registers and are the outside's share of the period, with a BUFx4_ASAP7_75t_L driving
+every input and 5 fF on every output:
+
+=============================================== ========== ========== =========
+ports                                           base func  ECO func   shift
+=============================================== ========== ========== =========
+``mf_*``, ``gram_*`` inputs, ``out_ready``      360 ps     450 ps     3,000 ps
+``mf_ready``, ``gram_ready``, ``out_*`` outputs 405 ps     495 ps     3,000 ps
+``pt_*``, both sides                            315 ps     315 ps     3,000 ps
+``ahb_*``, ``ahb_hresetn`` included, on hclk    1,800 ps   1,800 ps   3,000 ps
+``scan_en``, chains 0 to 6 on core_clk          270 ps     270 ps     3,000 ps
+chain 7 on hclk                                 1,200 ps   1,200 ps   3,000 ps
+=============================================== ========== ========== =========
+
+The SDC view of each revision holds these budgets with the reference register that stands for
+the mean arrival. The mean arrival from the clock pin is the same in both revisions, since the
+ECO leaves the tree alone:
+
+=========== ========== ========== ================================
+clock       SS         FF         runs
+=========== ========== ========== ================================
+core_clk    532.5 ps   319.4 ps   signoff-3, eco-final-7's sign-off
+hclk        136.1 ps   81.6 ps    signoff-3, eco-final-7's sign-off
+=========== ========== ========== ================================
+
+The chip's clock tree must balance the block against its neighbours with this latency. The
+Liberty views carry it in their arcs.
+
 
 Pass-through
 ============
@@ -44,13 +93,13 @@ The 512-bit sample bus from the fronthaul block to the channel estimator, with i
 crosses the block from west to east on core_clk. Bit i enters on the west edge and
 leaves on the east edge at the same height and on the same layer, so the neighbours abut
 with straight wires and keep one bit order. Data bit 0 is at the top of the band, bit
-511 below it in order, and the valid last, at the bottom. Odd positions are on M6 tracks
-two apart (0.128 um) and even positions on M4 tracks between them.
+511 below it in order, and the valid last, at the bottom. Even bits are on M4 and odd
+bits on M6, at least two tracks apart on their layer.
 
 Exactly two pipeline stages of the bus sit inside the outline, one at each end, and
 belong to the bus's own pipeline. The chip counts them as two cycles of latency, from
 ``pt_in_*`` to ``pt_out_*``. The budget on each side is 315 ps of the 900 ps period for
-the neighbour, counted from the mean clock arrival at the stage registers.
+the neighbour, in both revisions.
 
 A core reset of Fathom-SIC clears the valid of both stages. Valid beats in the stages or
 at ``pt_in_*`` during the reset are dropped, and the data bits keep flowing. The chip
@@ -73,11 +122,6 @@ port            functional / shift         source and use
 The two clocks need no phase relation. Every crossing inside the block goes through a
 synchronizer or a toggle handshake.
 
-The port budgets count from the mean clock arrival at the port registers, which the
-block holds within 30 ps of that mean. The block's Liberty view carries its clock
-latency from the ``core_clk`` pin to those registers, and the chip's clock tree must
-balance the block against its neighbours with that latency.
-
 At power-up both resets must be low together for at least four hclk cycles. After that
 ``core_rst_n`` can be asserted at any time and may be asynchronous. It must stay low for
 at least two core_clk cycles. ``ahb_hresetn`` must be released synchronously to hclk, as
@@ -88,9 +132,85 @@ After a core reset the core fetches its configuration from the hclk side and inv
 nothing until it has one. hclk must therefore run, with ``ahb_hresetn`` high, for the
 block to produce output after a core reset.
 
-In the shift mode both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1. The
-eight chains are ``scan_in[7:0]`` to ``scan_out[7:0]``, chains 0 to 6 on core_clk and
-chain 7 on hclk. In the functional mode ``scan_en`` and ``scan_mode`` must be 0.
+
+Scan
+====
+
+The scan ports are ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``. In
+the shift mode both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1. In the
+functional mode both must be 0. ``scan_mode`` makes the core reset follow ``core_rst_n``
+directly, and ``scan_en`` opens every clock gate. ``scan_in[i]`` feeds chain i and
+``scan_out[i]`` ends it. Each chain stays inside one clock domain.
+
+The scan-shift simulation of make signoff traced and shifted every chain of the base
+revision's final database (final-7, run signoff-3):
+
+======== =========== ======== =======================
+chain    clock       flops    ``scan_out`` against
+                              ``scan_in``
+======== =========== ======== =======================
+0 to 5   core_clk    2,155    inverted
+6        core_clk    2,154    same polarity
+7        hclk        269      inverted
+======== =========== ======== =======================
+
+That is 15,353 scan flops, and a load takes 2,155 shift cycles (21.6 us at 10 ns). The first
+stages of the synchronizers stay outside the chains. The ECO revision adds no flop and
+leaves the chains as they are, but the simulation has not been run on it.
+
+
+Power
+=====
+
+The block has one supply (VDD, 0.70 V at TT) and one ground (VSS). Its supply pins are the
+M9 straps of its grid, 1.6 um wide every 5.2 um, with VDD and VSS alternating. It is fed
+from a bump array over the block, with 16 um pads on a 35 um checkerboard centred on the
+core and VDD and VSS alternating: 45 bumps on the frozen outline (23 VDD, 22 VSS), each
+rail's nearest bumps 49.5 um apart. The static drop analysis feeds each pad at three points
+5.2 um apart on every M9 strap of its net under it, 213 points on VDD and 207 on VSS. The
+chip's bump array over the block must match this plan, or the drop must be checked again.
+Signals use M1 to M7 only, so M8 and M9 belong to the power mesh.
+
+The block takes 2.5% of the supply per rail (17.5 mV) of the chip's static IR budget,
+measured from its bumps at the power of its workload run. The drop of the package, the
+bumps and the chip's grid above them adds to it and must be budgeted at the chip level. The
+block uses less than half of its share:
+
+======================== ====================== ============
+figure                   base revision          run
+======================== ====================== ============
+power on the workload    164.8 mW (estimate)    signoff-3
+VDD drop                 7.81 mV, 1.12%         signoff-3
+VSS drop                 7.80 mV, 1.11%         signoff-3
+======================== ====================== ============
+
+The power includes 63.5 mW that the kit's typical-only SRAM views give at the workload's
+activity and the specification's 46.5 mW for the 17 macros, so it and the drop are estimates.
+The ECO revision's drop and power have not been measured, because its sign-off run was
+stopped before it reached them.
+
+
+SRAM timing
+===========
+
+The kit's views of the 17 SRAM macros are typical only. Sign-off times them at every corner
+from that view, with 10% derates on their cell delays in place of the 5% elsewhere, so every
+slack on a path into or out of a macro is an estimate. No port of the block reaches a macro
+without a register, so the port timing in the Liberty views does not rest on them. The
+worst such paths:
+
+============================== ======================== ======================== =====================
+path (estimate)                base, signoff-3          ECO, eco-final-7's       worst at
+                                                        sign-off
+============================== ======================== ======================== =====================
+setup into macro pins, SS      +12.0 ps                 +16.4 ps                 scratch address
+setup from macro outputs, SS   +232.8 ps                +234.3 ps                Gram read data
+hold into macro pins, FF       +5.1 ps                  +5.9 ps                  soft store address
+hold from macro outputs, FF    +174.3 ps                +175.0 ps                scratch read data
+============================== ======================== ======================== =====================
+
+The tightest, ``u_inverse.u_scratch.u_macro/addr_in[4]`` at +12.0 ps, would fail if the
+scratch's real setup time were more than 12 ps longer than the typical view's derated one.
 
 
 ECO revision
@@ -104,52 +224,69 @@ revisions are delivered. The ECO revision differs from the base in:
 * the stream budgets, which tighten to 450 ps on stream inputs (``mf_*``, ``gram_*``,
   ``out_ready``) and 495 ps on stream outputs, from 360 ps and 405 ps.
 
-The pass-through (315 ps both sides) and AHB-Lite (1.8 ns) budgets stay. The ECO is a
+The pass-through (315 ps both sides), AHB-Lite (1.8 ns) and scan budgets stay. The ECO is a
 script on the routed base database. RTL, clock tree, SRAMs and pass-through flops are
-unchanged, and at most 4% of the standard-cell instances are added, resized or moved.
-The ECO revision is proved equivalent to the base RTL, so the interface document holds
-for both.
-
-
-Power
-=====
-
-The block has one supply (VDD) and one ground (VSS). Its supply pins are the M9 straps
-of its grid, 1.6 um wide every 5.2 um, with VDD and VSS alternating. It is fed from a
-bump array over the block, with 16 um pads on a 35 um checkerboard centred on the core
-and VDD and VSS alternating (45 bumps on the current outline, each rail's nearest bumps
-49.5 um apart). The static drop analysis feeds each pad at three points 5.2 um apart on
-every M9 strap of its net under it. The chip's bump array over the block must match
-this plan, or the drop must be checked again. Signals use M1 to M7 only, so M8 and M9
-belong to the power mesh.
-
-The block's share of static IR drop is 2.5% per rail, measured from its bumps at the
-power of its workload run. The chip's package and bump drop above that adds to it and
-must be budgeted at the chip level. The SRAMs alone draw 46.5 mW at the specification's
-figures. The block's measured power comes from its workload run.
+unchanged, and at most 4% of the standard-cell instances are added, resized or moved (0.35%
+in eco-final-7). The ECO revision is proved equivalent to the base RTL, so the interface
+document holds for both. The ECO revision note gives the change and its figures.
 
 
 Hand-off views
 ==============
 
-For each revision the Makefile builds the views that chip integration needs:
+``make views`` builds the views of both revisions, and ``make views-base`` or
+``make views-eco`` one of them. The base revision's views lie in ``build/views/``, named
+``fathom_sic.*``, and the ECO revision's in ``build/views/fathom_sic_eco/``, named
+``fathom_sic_eco.*``. Inside the views the block is ``fathom_sic`` in both, so a chip reads one
+revision only.
 
 ============== ============================================================
 view           content
 ============== ============================================================
 GDS            the full layout
 LEF            the abstract, pins and obstructions
-Liberty        timing views at the slow and fast corners, written one corner
-               to a session
-netlist        the final Verilog netlist
-SPEF           parasitics of each corner
-SDC            the block's constraints for the modes func and shift
+Liberty        timing views at the slow (SS) and fast (FF) corners, each
+               written in a session with its own corner alone
+netlist        the final Verilog netlist, with and without supply pins
+SPEF           parasitics, the same for both corners (the kit has one set of
+               extraction rules)
+SDC            the block's constraints for the modes func and shift; the ECO
+               revision's func from its own constraints
 ============== ============================================================
 
-The timing views are written from an SDC without a driving cell on the clock port, so
-that the chip's own clock driver is not counted twice. The kit ships no GDS for the
-fakeram macros, so they are empty cells in the block's GDS. Figures that rest on the kit's SRAM views are estimates,
-because those views are typical only. Whether each revision passed sign-off, and with
-what figures, is in the README's table of targets and results. At the time of writing
-the base revision has been placed and its clock tree built, and its first routing run
-stopped after global routing, so none of these views has been built yet.
+Each folder also holds ``MANIFEST.txt`` with the size and checksum of the database and GDS
+that its views came from. The timing views are written from an SDC without a driving cell on
+the clock port, so that the chip's own clock driver is not counted twice. The kit ships no
+GDS for the fakeram macros, so they are empty cells in the block's GDS and must be merged at
+the chip level. The views of both revisions were built by ``make views`` from the final
+databases of final-7 and eco-final-7.
+
+
+Status and what was not run
+===========================
+
+The base revision is not signed off. Run signoff-3 passed 25 checks and failed four:
+
+* slack: setup -21.9 ps at SS in func, 83 endpoints, -589.9 ps in all. Hold passes in both
+  modes at every corner (+2.0 ps at FF).
+* clocks: 2 registers at 114.4 ps of clock slew at TT against 60 ps.
+* electrical: 7 scan-enable pins at up to 0.336 ns against 0.32 ns, and three ``scan_out``
+  ports without buffers.
+* rtl: 1,054 of 15,441 registers not proved against the RTL.
+
+The fixes for electrical and rtl were committed after that run and have not been through the
+flow, so the views built so far are those of final-7.
+
+The ECO revision is not signed off either. Its sign-off run on eco-final-7 was stopped before
+its end. Its timing records are complete: setup -44.2 ps at SS in func, 181 endpoints,
+-2,056.5 ps in all, on stream input paths under the 450 ps budget, and hold +4.0 ps at FF in
+both modes. IR drop and power were not run, and no check of that run has a verdict, so
+``make summaries`` stops on the ECO revision and no summary of it exists yet. The ECO's
+450 ps and 495 ps budgets do not bind in sign-off's constraint check, because the locked
+limits hold only the base budgets (ECO revision note, Sign-off configuration).
+
+Not run for either revision:
+
+* a comparison of the Liberty views against flat timing of the block,
+* the scan-shift simulation of the ECO revision,
+* any analysis of the drop above the block's bumps.
