@@ -2,10 +2,10 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/route.mk
-include flow/views.mk
 include tb/xcheck/xcheck.mk
 include tb/scan/scan.mk
 include eco/eco.mk
+include flow/views.mk
 
 SIGNOFF_CONFIG := signoff/fathom_sic.toml
 PLACED := $(FLOW_BUILD)/3_3_place.odb
@@ -31,6 +31,21 @@ checks: $(PLACED)
 
 model-test:
 	python3 -m pytest -q model/tests
+
+# HAND-OFF TABLES
+# Pin tables of both revisions' final databases into doc/, and summaries of their sign-off runs
+# into runs/. Each stops on a missing database, report or section, and on a pin that is not on
+# exactly one edge. SIGNOFF_RUN and ECO_SIGNOFF_RUN name the runs in the summaries.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff
+.PHONY: pin-tables summaries
+pin-tables: $(ROUTE_BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	$(CHECK) flow/pin_table.py $(ROUTE_BUILD)/6_final.odb doc/pins_$(DESIGN_TOP).rst $(DESIGN_TOP)
+	$(CHECK) flow/pin_table.py $(ECO_BUILD)/6_final.odb doc/pins_$(DESIGN_TOP)_eco.rst $(DESIGN_TOP)_eco
+
+summaries:
+	python3 flow/summary.py $(SIGNOFF_OUT) runs/summary_$(DESIGN_TOP).rst --name $(DESIGN_TOP) $(if $(SIGNOFF_RUN),--run $(SIGNOFF_RUN))
+	python3 flow/summary.py $(ECO_SIGNOFF_OUT) runs/summary_$(DESIGN_TOP)_eco.rst --name $(DESIGN_TOP)_eco $(if $(ECO_SIGNOFF_RUN),--run $(ECO_SIGNOFF_RUN))
 
 # CI: the sign-off command's source checks, the flow through global placement and scan
 # stitching in a build folder of its own, the early sign-off run on that database, and the
@@ -66,7 +81,7 @@ ci-scan:
 .PHONY: signoff-base
 signoff: signoff-base eco-signoff
 
-signoff-base: finish views
+signoff-base: finish views-base
 	@status=0; \
 	$(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || status=1; \
 	$(MAKE) skew || status=1; \
