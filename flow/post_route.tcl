@@ -29,6 +29,50 @@ proc read_extracted {name} {
   }
 }
 
+# Registers that launch the worst setup misses from the late end of the tree move from their
+# leaf to the net in front of the leaf buffer, so that they are clocked one buffer earlier. Only
+# registers whose own inputs keep the setup margin and whose paths keep the hold margin move.
+# Returns the number of registers moved.
+proc clock_earlier {setup_margin hold_margin {count 300}} {
+  set starts [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count $count -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port]} {
+      dict set starts [get_full_name $pin] $pin
+    }
+  }
+  set moves {}
+  dict for {name pin} $starts {
+    set pins [dict create]
+    foreach register_pin [get_pins -of_objects [$pin instance]] {
+      dict set pins [get_property $register_pin lib_pin_name] $register_pin
+    }
+    if {![dict exists $pins CLK] || ![dict exists $pins D]} {
+      continue
+    }
+    set clock [sta::sta_to_db_pin [dict get $pins CLK]]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set leaf [[$clock getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+      continue
+    }
+    set setup [get_property [lindex [find_timing_paths -to [dict get $pins D] -path_delay max] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -from [dict get $pins CLK] -path_delay min] 0] slack]
+    puts [format "clock_earlier: %s behind %s, input setup %.1f ps, output hold %.1f ps" [get_full_name [$pin instance]] [[$leaf getInst] getName] $setup $hold]
+    if {$setup < $setup_margin || $hold < $hold_margin} {
+      continue
+    }
+    lappend moves $clock [[[$leaf getInst] findITerm A] getNet]
+  }
+  foreach {clock input} $moves {
+    $clock connect $input
+  }
+  puts "clock_earlier: [expr {[llength $moves] / 2}] of [dict size $starts] launching registers moved in front of their leaf"
+  return [expr {[llength $moves] / 2}]
+}
+
 if {$stage eq "5_3_eco"} {
   load_routed $route_dir/5_2_droute.odb
   set block [ord::get_db_block]
@@ -49,6 +93,13 @@ if {$stage eq "5_3_eco"} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # USEFUL SKEW
+  # The worst paths of runs groute-8 and signoff-3 start at registers clocked from the late end
+  # of the tree, about 80 ps after the gated registers that capture them. Moved one buffer up,
+  # three of seven such registers halved TNS on the detailed routes of droute-7 (-2,697.7 ps
+  # to -1,363.7 ps); the others would lose hold.
+  clock_earlier 60 40
+
   # The scan-enable tree is repaired with scan_en free, as at placement: held at 0 it is skipped,
   # and seven of its pins reached 0.336 ns against 0.32 ns at sign-off (run signoff-3).
   unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,181 @@
+==========================================
+Third pass: clock structure and closure
+==========================================
+
+The third pass takes the fixes committed after signoff-3 (synthesis that keeps every register,
+scan enable free during repair_design) through the whole flow, together with a new clock
+structure, a port-buffer fix and a setup margin in the post-route repair. The flow ran from an
+empty build folder: ``make place`` (run place-10), then ``make -k signoff-base
+SIGNOFF_ARGS=--record`` from the tree to the base revision's sign-off (runs cts-8 to
+signoff-4). Figures are at SS unless a corner is named.
+
+Port buffers
+============
+
+The don't-touch mark on the output port buffers (commit eb7834a) stopped timing-driven global
+placement in the first attempt of place-10::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output1476/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net1475
+
+The mark is gone. The buffers of scan_out[5..7] were lost to the buffer removal of timing
+repair, so every ``repair_timing -setup`` now runs with ``-skip_buffer_removal``. Run place-10
+then ended at setup -20.3 ps with ideal clocks (the same as run rtl-3), 102,036 cells, 52.0%
+utilization, static drop estimate 1.56% VDD and 1.53% VSS.
+
+Clock insertion delay
+=====================
+
+Before
+------
+
+The tree of cts-7 (and of final-7, which signoff-3 judged) had a mean register latency of
+522.2 ps. The tree builder treats clock gates as sinks with an insertion delay, so it builds
+one tree for the ungated registers and another for the gates, and joins them at the clock port
+with chains of balancing buffers (seven on each side of the worst path). Each gate then drives a
+tree of its own over its registers, which spread over up to 213 by 111 um (u_inverse).
+signoff-3's worst path shows what that costs:
+
+.. code-block:: text
+
+   launch   core_clk -> delaybuf_33..39 (7 x 25 ps) -> 7 register tree levels -> clkbuf_leaf_29   585.6 ps
+   capture  core_clk -> clkbuf_0 -> delaybuf_26..32 -> u_inverse gate -> 6 gated tree levels     492.8 ps
+            clock reconvergence pessimism   0.0 ps
+            slack                         -21.9 ps   u_inverse.rb[2] -> u_inverse.u_core.write_data[57]
+
+The two clock paths share only the port, so the 5% derate applies to about 1,000 ps of clock
+path and no pessimism is given back. The branch report (``flow/branch_latency.tcl`` on the
+database after the tree's repair) gives the depth per gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - registers
+     - gate's clock pin, cts-7 (ps)
+     - registers' mean, cts-7 (ps)
+     - gate's clock pin, cts-8 (ps)
+     - registers' mean, cts-8 (ps)
+   * - no gate
+     - 4,914
+     - -
+     - 523.4
+     - -
+     - 480.0
+   * - u_inverse.u_clock_gate
+     - 2,457
+     - 303.2
+     - 520.0
+     - 386.8
+     - 481.5
+   * - u_soft.u_gate (parent of 11 gates)
+     - 1,295
+     - 128.7
+     - 523.4
+     - 267.3
+     - 480.7
+   * - g_lane[0..3].u_lane.u_clock_gate
+     - 841 each
+     - 358.3 to 372.1
+     - 518.6 to 525.4
+     - 380.5 to 393.5
+     - 478.3 to 486.3
+   * - u_input.g_lane[0..3].u_gate
+     - 263 each
+     - 357.8 to 401.2
+     - 517.4 to 528.2
+     - 386.8 to 398.1
+     - 477.2 to 489.5
+   * - u_soft.u_capture_gate
+     - 304
+     - 376.3
+     - 517.8 (max 561.0)
+     - 395.3
+     - 468.8 (max 473.4)
+   * - all registers
+     - 15,096
+     - -
+     - 522.2 (508.5 to 561.0)
+     - -
+     - 480.1 (464.3 to 529.6)
+
+In cts-7 the gated trees were 42 to 395 ps deep behind their gates. The leading gate
+(u_soft.u_gate, 128.7 ps) held 395 ps of tree and child gates behind it.
+
+Gates split by region
+---------------------
+
+Before the tree is built, the registers of every gate are split into compact groups (at most 64
+registers within 40 um, by halving the longer side), and each group gets its own copy of the
+gate at the group's centre, on the same clock, enable and scan enable. Child gates of
+u_soft.u_gate are split first and their copies join the parent's groups. The gate copies are a
+netlist change below the RTL, which the equivalence check must prove. 21 gates became 326
+copies; u_inverse's gate alone became 82. Each copy then drives a tree of one or two levels,
+about 85 ps deep (gate pin at 387 ps, registers at 481 ps), so a gate stands where a leaf's
+parent buffer would. The enables and the scan enable of the copies are repaired after the tree.
+
+We tried three variants on the placement of place-9 before settling on this one (study runs,
+not committed, in the tree stage alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - mean (ps)
+     - spread after the tree (ps)
+     - outcome
+   * - a: split gates, 64 within 40 um, insertion-aware tree
+     - 477.9
+     - 454.0 to 527.8
+     - used; after repair setup -4.8 ps, hold +7.0 ps, skew 76.1 ps
+   * - d: split gates, 16 within 20 um, one tree for registers and gates (-no_insertion_delay)
+     - 401.8
+     - 294.9 to 518.4
+     - gated registers 150 ps behind the free ones; 1,945 port registers over 30 ps
+   * - e: as d, 12 within 15 um, gates drive their registers without a tree
+     - 384.9
+     - 308.7 to 566.7
+     - ICGx1 too weak for 12 registers, and child gates add a second gate delay
+
+A single tree with the gates as balanced branch points (variant d and e) would share the
+upper levels between launch and capture and cut the derate's cost to the leaf levels. It needs
+stronger gate cells (with their own simulation models for the scan and four-state runs) and a
+balancing step that delays the free registers by one gate delay. That is open.
+
+Late leaves
+-----------
+
+On place-10 the first tree of this kind had its latest sinks 96 ps after the median: copies of
+the input lanes' gates sat behind seven of the tree builder's balancing buffers, and the spread
+step then raised 2,896 leaves to meet them. The leaf balancing now runs up to three rounds, and a
+late leaf right behind a gate moves the gate up one level instead (run cts-8: 138, 37 and 30
+moves). The latest sink came down from 569.2 ps to 533.6 ps, and the spread step raised 704
+leaves.
+
+Tree after repair
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-7
+     - cts-8
+   * - mean register latency SS / FF (ps)
+     - 522.2 / 311.2
+     - 480.1 / 285.5
+   * - skew SS / FF (ps)
+     - 67.6 / 52.6
+     - 65.3 / 44.8
+   * - port registers from the mean, SS (ps)
+     - -12.6 to +29.3
+     - -14.0 to +13.0
+   * - setup WNS after repair (ps)
+     - -0.4
+     - +0.3
+   * - hold WNS after repair (ps)
+     - -1.5
+     - -2.0
+   * - hold cells
+     - 8,118
+     - 7,905
