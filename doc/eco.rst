@@ -103,10 +103,11 @@ changes.
 Sign-off configuration
 ======================
 
-``signoff/fathom_sic_eco.toml`` includes the locked limits of the block and the supply feed
-points, reads ``constraints/func_eco.sdc`` in the functional mode, and points at the ECO's
-final database and GDS. The synthesized netlist stays the base's, since the ECO changes no
-logic, so equiv and rtl prove the ECO revision against the frozen RTL.
+``signoff/fathom_sic_eco.toml`` includes the ECO's own limits
+(``signoff/fathom_sic_eco.limits.toml``), then the locked limits of the block and the supply feed
+points. It reads ``constraints/func_eco.sdc`` in the functional mode and points at the ECO's final
+database and GDS. The synthesized netlist stays the base's, since the ECO changes no logic, so
+equiv and rtl prove the ECO revision against the frozen RTL.
 
 Its ``[frozen]`` start is the base revision's ``6_final.odb``, not ``5_3_eco.odb``. That is
 the database the ECO reads and the base sign-off judges, so the comparison is between the two
@@ -119,13 +120,20 @@ A goal bounds the changed cells: (added + removed + resized + moved) over the ba
 cells (``placed_cells - cells_added + cells_removed``), at most 4%. The command counts a cell
 that was resized and moved in both figures, so the goal errs on the safe side.
 
-The ECO budgets stand in the configuration as a ``[[timing.port]]`` entry, but they do not
-bind there. The locked base limits hold an entry for the same ports, and the locked entries are
-matched first, so the sdc check holds the ECO constraints only to 360 ps and 405 ps. An early
-run with the base ``func.sdc`` in the ECO configuration passed, and failed on 394 inputs and
-165 outputs only when an unlocked copy of the base limits stood in for the locked file. The
-ECO budgets bind once the lock holds an ECO limits file with this entry, which the project
-cannot write. Until then they are held by ``constraints/func_eco.sdc`` alone.
+The ECO limits file holds one ``[[timing.port]]`` entry for the stream ports (``mf_*``,
+``gram_*`` and ``out_*``, so ``out_ready`` is among the inputs) with 450 ps in and 495 ps out. The
+locked base limits hold an entry for the same names at 360 ps and 405 ps, and the first entry that
+matches a port binds, so the ECO file is included ahead of them. A copy of the checkout with this
+order passed ``signoff validate`` and the lock check (``--only lock``). A second copy whose
+``constraints/func_eco.sdc`` had the base's 360 ps and 405 ps on the stream ports failed the sdc
+check of an early run (``--early``) on the final database of run eco-final-7, on 394 inputs and
+165 outputs:
+
+.. code-block:: text
+
+   FAIL  sdc          19 of 21 items passed, 303 s
+           fail input_delay/func: gram_data[0], gram_data[100], gram_data[101] and 391 more: [0, 0.36] ns as written at SS (min at most 0, max at least 0.45)
+           fail output_delay/func: gram_ready, mf_ready, out_data[0] and 162 more: [0, 0.405] ns as written at SS (min at most 0, max at least 0.495)
 
 
 Own check

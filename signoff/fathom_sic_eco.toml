@@ -1,4 +1,4 @@
-include = ["signoff/fathom_sic.limits.toml", "signoff/fathom_sic.power.toml"]
+include = ["signoff/fathom_sic_eco.limits.toml", "signoff/fathom_sic.limits.toml", "signoff/fathom_sic.power.toml"]
 design = "design.json"
 # About 100,000 cells and 17 macros: every tool gets twice its default time.
 patience = 2
@@ -23,17 +23,6 @@ sdc = ["constraints/func_eco.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# ECO BUDGETS
-# The specification's ECO tightens every stream input (mf_*, gram_*, out_ready) to 450 ps and
-# every stream output to 495 ps. Pass-through, AHB-Lite and scan keep the base limits. The
-# locked base limits match these ports first, so the sdc check holds the SDC to these budgets
-# only once a locked ECO limits file carries them (ECO revision note, Sign-off configuration).
-[[timing.port]]
-name = ["mf_*", "gram_*", "out_*"]
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.495]
 
 # FROZEN BASE
 # The start is the base revision's final database, the one that the ECO reads and the base
