@@ -7,9 +7,13 @@ file mkdir $report_dir
 set start $::env(ECO_START)
 
 # BASE DATABASE
-# The routed base with the ECO's budgets. Its own constraints are never read here, so that no
-# base port delay stays behind the ECO's.
-read_db $base_dir/$start.odb
+# The routed base with the shift-mode hold cells of eco/shift_hold.tcl, under the ECO's
+# budgets. Its own constraints are never read here, so that no base port delay stays behind the
+# ECO's.
+read_db $eco_dir/eco_shift_hold.odb
+set stream [open $eco_dir/eco_shift_hold.txt]
+lassign [read $stream] shift_cells shift_nets
+close $stream
 set_dont_use [concat [lsearch -all -inline -not $::dont_use_cells SDF*] $::lvt_only_cells]
 source $::platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
@@ -36,6 +40,192 @@ proc report_stage {name} {
   report_checks -from [get_ports out_ready] -path_delay max -digits 1 -format end >> $streams
   report_checks -to [get_ports {mf_ready gram_ready}] -path_delay max -digits 1 -format end >> $streams
   report_checks -from [get_ports -filter "direction == input" {mf_* gram_*}] -path_delay max -digits 1 -format end >> $streams
+}
+
+# Each register's clock arrival at both corners, as the tree stage writes it, for
+# checks/skew.py: the ECO moves port registers on leaves that it cannot change.
+proc report_port_arrivals {name} {
+  global report_dir
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(core_clk|hclk|core_rst_n|scan_.*)$} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs [get_ports {mf_ready gram_ready out_data* out_valid out_header out_last pt_out_* ahb_hrdata* ahb_hreadyout ahb_hresp}]
+  set port_registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+    }
+  }
+  set macros [::clock_arrival::macros]
+  set file_name $report_dir/${name}_arrivals.tsv
+  set stream [open $file_name w]
+  puts $stream [join {clock pin sink port corner latency_ps} \t]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set instance [$pin instance]
+      set sink [expr {[[$instance cell] name] in $macros ? "macro" : "register"}]
+      set port [dict exists $port_registers [get_full_name $instance]]
+      dict for {corner seconds} $corners {
+        puts $stream [join [list $clock [get_full_name $pin] $sink $port $corner [format %.2f [expr {$seconds * 1e12}]]] \t]
+      }
+    }
+  }
+  close $stream
+  catch {exec python3 checks/skew.py $file_name} result
+  foreach line [split $result \n] {
+    puts "$name: $line"
+  }
+}
+
+# The worst path to each out_* pin, each load with its distance from its driver.
+proc report_output_wires {name} {
+  global report_dir
+  set block [ord::get_db_block]
+  set stream [open $report_dir/${name}_out_wires.txt w]
+  set longest 0.0
+  foreach path [find_timing_paths -to [get_ports {out_data* out_valid out_header out_last}] -path_delay max \
+      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set lines {}
+    set total 0.0
+    set from {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        set box [[lindex [[$block findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
+        set place [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        set load [expr {[sta::pin_direction $pin] eq "output"}]
+      } else {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set place [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        set load [expr {[sta::pin_direction $pin] eq "input"}]
+      }
+      set wire ""
+      if {$load && [llength $from] == 2} {
+        set length [expr {abs([lindex $place 0] - [lindex $from 0]) + abs([lindex $place 1] - [lindex $from 1])}]
+        set total [expr {$total + $length}]
+        set wire [format "%.1f um" $length]
+      } else {
+        set from $place
+      }
+      lappend lines [format "  %-44s %7.1f %7.1f %8.1f ps  %s" [get_full_name $pin] {*}$place [get_property $point arrival] $wire]
+    }
+    set longest [expr {max($longest, $total)}]
+    puts $stream [format "%s to %s: slack %.1f ps, %.1f um from driver to load" [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack] $total]
+    puts $stream [join $lines \n]
+  }
+  close $stream
+  puts [format "%s: out_* paths, longest %.1f um from driver to load" $name $longest]
+}
+
+# NETLIST WALKS
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+proc movable {inst} {
+  return [expr {[$inst getPlacementStatus] eq "PLACED" && ![string match u_pt_* [$inst getName]]}]
+}
+
+# The gates that feed a pin and nothing else, up to depth levels back.
+proc feeding_gates {iterm depth} {
+  set net [$iterm getNet]
+  if {$depth == 0 || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return {}
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [is_register $driver] || ![movable $driver]
+      || [llength [loads_of $net]] != 1 || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set gates [list $driver]
+  foreach input [$driver getITerms] {
+    if {[$input isInputSignal]} {
+      lappend gates {*}[feeding_gates $input [expr {$depth - 1}]]
+    }
+  }
+  return $gates
+}
+
+proc register_cone {register} {
+  set cells [list $register]
+  set data [$register findITerm D]
+  if {$data ne "NULL"} {
+    lappend cells {*}[feeding_gates $data 2]
+  }
+  return $cells
+}
+
+proc place_at {cells x y} {
+  foreach inst $cells {
+    if {![info exists ::origin([$inst getName])]} {
+      set ::origin([$inst getName]) [$inst getLocation]
+    }
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc middle_of_loads {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [loads_of $net] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# The buffers and inverters of a tree move to the middle of their loads, the deepest first.
+# Returns the cells that moved.
+proc follow_loads {net depth} {
+  set moved {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {$depth == 0 || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || ![movable $inst]} {
+      continue
+    }
+    set below [output_net $inst]
+    if {$below eq "NULL"} {
+      continue
+    }
+    lappend moved {*}[follow_loads $below [expr {$depth - 1}]]
+    set middle [middle_of_loads $below]
+    if {[llength $middle] == 2} {
+      place_at [list $inst] {*}$middle
+      lappend moved $inst
+    }
+  }
+  return $moved
 }
 
 # The pins of every signal net with their cells' masters and places, and the port shapes, to
@@ -104,17 +294,27 @@ set block [ord::get_db_block]
 set before [net_pins]
 set base_cells [dict create]
 foreach inst [$block getInsts] {
-  if {[standard_cell $inst]} {
+  if {[standard_cell $inst] && [$inst getName] ni $shift_cells} {
     dict set base_cells [$inst getName] [cell_state $inst]
   }
 }
 
 # BASE TIMING
-# The base as it stands, with its extracted parasitics, under the ECO's budgets.
+# The base as it stands, with its extracted parasitics, under the ECO's budgets. The nets of the
+# shift-mode hold cells take the placement estimate.
+estimate_parasitics -placement
 foreach corner $::corners {
   read_spef -corner $corner $base_dir/$start.spef
 }
+if {[llength $shift_cells] > 0} {
+  foreach net [get_nets -of_objects [get_pins -of_objects [get_cells eco_shift_hold_*]]] {
+    est::estimate_parasitic_net $net
+  }
+}
+sta::delays_invalid
 report_stage eco_0_start
+report_port_arrivals eco_0_start
+report_output_wires eco_0_start
 
 # OUT PINS
 # The symbol stream leaves on the lower east edge, from bit 0 at the top down, spread over its
@@ -194,8 +394,129 @@ foreach name $names {
   $inst setPlacementStatus PLACED
   lappend port_buffers [$inst getName]
 }
-legalize_changed
 puts "eco: [llength $port_buffers] port buffers moved to their pins"
+
+# OUTPUT REGISTERS
+# Each out_* register moves to its pin's height beside the port buffers, with the gates between
+# them and those that feed its D pin alone. The wire to the pin and the enable from out_ready
+# then no longer cross the south strip.
+set register_x [expr {[$core xMax] - 8 * $dbu}]
+set moved_cells {}
+set moved_registers {}
+set moved_cones [dict create]
+foreach name $port_buffers {
+  set buffer [$block findInst $name]
+  set y [lindex [$buffer getLocation] 1]
+  set starts [lmap pin [get_fanin -to [get_pins $name/A] -startpoints_only -flat] {
+    expr {[$pin is_top_level_port] ? [continue] : [sta::sta_to_db_inst [$pin instance]]}}]
+  set register [lindex $starts 0]
+  if {[llength $starts] != 1 || ![is_register $register] || ![movable $register]} {
+    continue
+  }
+  set cells [register_cone $register]
+  set net [[$buffer findITerm A] getNet]
+  while {[set driver [driver_of $net]] ne "NULL" && $driver ne $register && [movable $driver]} {
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    lappend cells $driver
+    set net [[lindex $inputs 0] getNet]
+  }
+  lappend moved_registers $register
+  dict set moved_cones $register $cells
+  place_at $cells $register_x $y
+  lappend moved_cells {*}$cells
+}
+puts "eco: [llength $moved_registers] out_* registers moved to the east edge with [expr {[llength $moved_cells] - [llength $moved_registers]}] gates"
+
+# The out_ready input buffer's loads move to the middle of the buffer and their own loads, after
+# the tree buffers below them.
+set ready_net [[$block findBTerm out_ready] getNet]
+foreach iterm [loads_of $ready_net] {
+  set input_buffer [$iterm getInst]
+  set buffered [output_net $input_buffer]
+  foreach load [loads_of $buffered] {
+    set gate [$load getInst]
+    if {![movable $gate] || [is_register $gate]} {
+      continue
+    }
+    lappend moved_cells {*}[follow_loads [output_net $gate] 4]
+    lassign [middle_of_loads [output_net $gate]] x y
+    lassign [$input_buffer getLocation] buffer_x buffer_y
+    place_at [list $gate] [expr {($x + $buffer_x) / 2}] [expr {($y + $buffer_y) / 2}]
+    lappend moved_cells $gate
+  }
+}
+
+# CLOCK ARRIVAL OF MOVED REGISTERS
+# A moved register keeps its leaf, so its clock wire grows with the move. One whose arrival
+# leaves the window of 30 ps around the mean, and lies further out than in the base, goes
+# halfway back with its cone, up to three times, and then to its base place.
+set arrival_window 30.0
+set leaf_nets [lsort -unique [lmap register $moved_registers {[$register findITerm CLK] getNet}]]
+proc clock_offsets {} {
+  foreach net $::leaf_nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+  sta::delays_invalid
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set offsets [dict create]
+  dict for {pin corners} $pins {
+    set worst 0.0
+    dict for {corner seconds} $corners {
+      set offset [expr {($seconds - [dict get $means $corner]) * 1e12}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    dict set offsets [get_full_name [$pin instance]] $worst
+  }
+  return $offsets
+}
+proc sta_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# The base offsets come from the places before the move.
+foreach inst $moved_cells {
+  set moved_place([$inst getName]) [$inst getLocation]
+  $inst setLocation {*}$origin([$inst getName])
+}
+set base_offsets [clock_offsets]
+foreach inst $moved_cells {
+  $inst setLocation {*}$moved_place([$inst getName])
+}
+for {set round 0} {$round <= 3} {incr round} {
+  set offsets [clock_offsets]
+  set outside {}
+  foreach register $moved_registers {
+    set name [sta_name $register]
+    if {![dict exists $offsets $name] || ![dict exists $base_offsets $name]} {
+      continue
+    }
+    set offset [dict get $offsets $name]
+    if {abs($offset) > max($arrival_window, abs([dict get $base_offsets $name]))} {
+      lappend outside $register
+    }
+  }
+  puts [format "eco: round %d, %d of %d moved registers outside the clock arrival window" $round [llength $outside] [llength $moved_registers]]
+  if {[llength $outside] == 0} {
+    break
+  }
+  foreach register $outside {
+    foreach inst [dict get $moved_cones $register] {
+      lassign $origin([$inst getName]) base_x base_y
+      lassign [$inst getLocation] x y
+      if {$round == 3} {
+        $inst setLocation $base_x $base_y
+      } else {
+        $inst setLocation [expr {($x + $base_x) / 2}] [expr {($y + $base_y) / 2}]
+      }
+    }
+  }
+}
+legalize_changed
 
 # EXTRACTED PARASITICS
 # The placement estimate is the resizer's source for every net that the ECO touches, and the
@@ -205,28 +526,79 @@ foreach corner $::corners {
   read_spef -corner $corner $base_dir/$start.spef
 }
 
-# The moved buffers' nets take the placement estimate again, in place of the base's extracted
-# wires to the south edge.
-foreach name $port_buffers {
-  foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $name]]] {
-    est::estimate_parasitic_net $net
+# The moved cells' nets, clock leaves included, take the placement estimate again, in place of
+# the base's extracted wires.
+set moved_nets [dict create]
+foreach inst [concat [lmap name $port_buffers {$block findInst $name}] $moved_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set moved_nets $net 1
+    }
   }
+}
+foreach net [dict keys $moved_nets] {
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
 }
 sta::delays_invalid
 report_stage eco_1_pins
+report_port_arrivals eco_1_pins
+report_output_wires eco_1_pins
+
+# CLOCK TREE
+# Every buffer and inverter from the clock ports down is kept from the repair, and the clock
+# gates by their masters: a first repair with the setup margin swapped the Vt of clock gates on
+# enable paths, which moved the mean arrival by 15 ps and put 576 port registers outside the
+# 30 ps window. The gates themselves stay touchable, since repair_design stops (RSZ-3006) where
+# it buffers a scan enable in front of a don't-touch clock gate.
+set tree_cells {}
+set tree_nets [lmap name {core_clk hclk} {[$block findBTerm $name] getNet}]
+set seen [dict create]
+while {[llength $tree_nets] > 0} {
+  set tree_nets [lassign $tree_nets net]
+  if {[dict exists $seen $net]} {
+    continue
+  }
+  dict set seen $net 1
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV|ICG|CKINV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend tree_cells $inst
+    if {[output_net $inst] ne "NULL"} {
+      lappend tree_nets [output_net $inst]
+    }
+  }
+}
+set untouched [lmap inst $tree_cells {expr {[$inst isDoNotTouch] || [string match ICG* [[$inst getMaster] getName]] ? [continue] : $inst}}]
+set_dont_use [get_lib_cells */ICG*]
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+puts "eco: [llength $tree_cells] clock tree cells kept from the repair"
 
 # REPAIR
+# The setup margin covers what routing takes back from the placement estimate: the base's
+# post-route repair met +0.4 ps and read -21.9 ps once routed again (runs eco-7, signoff-3).
+set setup_margin 25
 # scan_en is free while slews are repaired, so that its tree is not skipped.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
+
+foreach inst $untouched {
+  $inst setDoNotTouch 0
+}
 
 # LEGALIZATION
 set changed [legalize_changed]
 report_stage eco_2_repair
+report_port_arrivals eco_2_repair
+report_output_wires eco_2_repair
 
 set removed 0
 dict for {name state} $base_cells {
@@ -251,6 +623,26 @@ foreach net [$block getNets] {
   }
   dict set changed_nets $name 1
 }
+foreach name $shift_nets {
+  dict set changed_nets $name 1
+}
 puts "eco: [dict size $changed_nets] nets to route again"
 reroute_keeping_guides $changed_nets $report_dir/eco_congestion.rpt
 write_db $eco_dir/eco_groute.odb
+
+# GLOBAL-ROUTE ESTIMATE
+# The changed nets on their new global routes, the rest on the base's extraction.
+estimate_parasitics -global_routing
+foreach corner $::corners {
+  read_spef -corner $corner $base_dir/$start.spef
+}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+}
+sta::delays_invalid
+report_stage eco_3_groute
+report_port_arrivals eco_3_groute
+report_output_wires eco_3_groute
