@@ -65,25 +65,47 @@ register in the south strip, so the stream wires run east through the strip.
 The script
 ==========
 
-``eco/eco.tcl`` runs on the base revision's final database (``6_final.odb`` of the routed base)
-and its extracted SPEF, in one OpenROAD session with 4 threads:
+The ECO runs on the base revision's final database (``6_final.odb`` of the routed base) and its
+extracted SPEF, in two OpenROAD sessions with 4 threads. The first, ``eco/shift_hold.tcl``, is
+the base's shift-mode hold stage run again on that database:
+
+#. Read the database with the shift constraints and the base SPEF, and report hold from the
+   ports at both corners.
+#. Add hold cells for every path from a port that misses 10 ps of hold, in up to four rounds.
+   A stream data input (``mf_data*``, ``gram_data*``) gets one cell for the port, in front of
+   its input buffer, because each of its D pins is shared with the valid enable, which is the
+   tightest setup path of the ECO. Every other port uses the base's ``mend_hold``, which puts
+   the cell at the endpoint.
+#. Legalize the new cells with every other cell locked and write the database.
+
+The shift and functional constraints both set port delays against reference pins, which
+OpenSTA cannot replace in one session, so the functional part reads this database afresh.
+``eco/eco.tcl`` then runs:
 
 #. Read the database with the ECO constraints and propagated clocks, read the base SPEF for
-   each corner and report the base's timing under the ECO budgets.
+   each corner (the hold cells' nets take the placement estimate) and report the base's timing
+   under the ECO budgets, the port registers' clock arrival and the wire lengths of the
+   ``out_*`` paths.
 #. Place the ``out_*`` pins on the east edge and remove the fillers.
-#. Move each ``out_*`` port buffer next to its pin and legalize it with every other cell
-   locked.
-#. Take a placement estimate for every net, read the base SPEF over it again, and estimate the
-   nets of the moved buffers once more, since the SPEF still holds their wires to the south
-   edge.
-#. ``repair_design``, then ``repair_timing`` for setup and for hold (hold cells freed, 5 ps of
-   margin).
+#. Move each ``out_*`` port buffer next to its pin. Move each ``out_*`` register to its pin's
+   height, 8 um inside the core edge, with the cells between it and the buffer and the gates
+   that feed its D pin alone. The gates that ``out_ready`` drives, and the tree buffers below
+   them, move to the middle of their loads.
+#. Re-estimate the clock leaves of the moved registers. A moved register keeps its leaf, so its
+   clock wire grows with the move. One that ends more than 30 ps from the mean arrival, and
+   further out than in the base, goes halfway back with its cells, up to three times, and then
+   to its base place. Legalize every moved cell with the rest locked.
+#. Take a placement estimate for the nets of every moved cell and report again.
+#. Keep the clock tree (every buffer, inverter and clock gate below the clock ports) from the
+   repair. Then ``repair_design``, ``repair_timing`` for setup with 25 ps of margin, and for
+   hold (hold cells freed, 5 ps of margin).
 #. Lock every cell that is as in the base, legalize the rest, and report the count of changed
    cells against the 4% limit.
 #. Remove the wires of every signal net. Run a new global route, keep its guides for the nets
    whose pins changed, moved or were resized, and give every other net its old guides back.
-   Write the database. ``eco/route.tcl`` then routes the block in detail in a session of its
-   own, along those guides.
+   Write the database, and report timing with the changed nets on their global routes and
+   the rest on the base's extraction. ``eco/route.tcl`` then routes the block in detail in a
+   session of its own, along those guides.
 
 The resizer runs without incremental global routing. On a detailed-routed database it stopped
 at its first change with GRT-0703 ("No segment was found in the routing that connects to the
@@ -96,8 +118,8 @@ beside them. The base's post-route ECO uses the same routing step (``flow/rerout
 DEF, netlist, GDS, layout picture and SPEF), ``make eco-timing`` times the result on that SPEF
 with the ECO constraints, per mode and corner, and ``make eco-check`` compares it with the
 base. ``make eco-signoff`` runs all of them and the sign-off command on the ECO configuration,
-with its reports under ``build/eco/signoff``. No flop is added, so no clock leaf or scan chain
-changes.
+with its reports under ``build/eco/signoff``. No flop is added, and the moved registers keep
+their clock leaves and their places in the scan chains.
 
 
 Sign-off configuration
@@ -245,3 +267,116 @@ shift-mode hold step of its own, so we have not shown whether the ECO or the mea
 these paths. Both need another round of the script with a setup margin and a shift
 hold pass. The revision's whole sign-off run was started in the same make invocation and had
 not finished when these figures were written.
+
+
+Second round at global route (runs eco-try1 to eco-try5)
+========================================================
+
+The second round added the shift-mode hold session, the moves of the output registers, the
+setup margin and the clock tree guard to the script. It ran on the base's final database of
+run final-7 and stopped after global routing, so every figure below is an estimate: the nets
+that the ECO changed are timed on their global routes (placement estimates in the repair
+columns), and every other net on the base's extraction. No detailed route, extraction or
+sign-off run was made of it. Setup is at SS and hold at FF, in the functional mode under the
+ECO budgets unless named.
+
+Shift-mode hold (ports)
+-----------------------
+
+The base database itself misses shift-mode hold from the ports in the flow's timing
+(-13.7 ps at SS, -13.2 ps at FF, TNS -1,674.9 ps), before any ECO change, while sign-off passed
+shift-mode hold on the same database (run signoff-3). The timing reports of the stopped
+sign-off run of the routed revision (run eco-final-7) also read shift-mode hold at +4.0 ps at FF
+and +6.3 ps at SS, against -10.6 ps in the flow's timing, and functional setup at -44.2 ps
+(``out_ready`` into ``u_output.out_data[58]``). So the shift-mode miss comes from the flow's
+measurement and not from the ECO. The pass was added all the same, with the base's 10 ps
+margin, so that the flow's figures hold too:
+
+=================================== ========================= =========================
+figure                              base ``mend_hold``        port-side stream cells
+                                    (eco-try1 and eco-try3)   (eco-try4)
+=================================== ========================= =========================
+shift hold from ports, SS / FF      +16.2 / +10.0 ps          +16.2 / +10.0 ps
+hold cells                          906                       768 (277 on the port side)
+functional setup after the pass     -121.9 ps                 -86.0 ps
+functional setup TNS                -31,605.0 ps              -21,285.0 ps
+=================================== ========================= =========================
+
+With the base's ``mend_hold`` every hold cell sits at a D pin, and the D pin of a stream input
+register is also the end of its valid enable, so ``mf_valid`` lost 36 ps against the base's
+-86.0 ps. With one cell in front of each stream data port's input buffer the functional figures
+are those of the base.
+
+Register moves
+--------------
+
+Moving every stream input register that lay more than 20 um from its pin under the pin (572
+registers, run eco-try2) made things worse: the valid enables must still reach every register
+from the loader's control gates, and the ``gram_*`` registers moved by up to about 100 um
+east. Setup went from -121.9 ps to -230.1 ps before the repair and -95.3 ps after it. Without
+a bound on the clock arrival (run eco-try1, whose functional session stopped after this step)
+the moved registers reached +57.6 ps from the mean arrival and the skew 93.3 ps. The script
+therefore moves no input register.
+
+The ``out_*`` registers moved to the east edge (162 registers with 486 gates). Their leaves
+stay in the south strip, and 60 of them left the 30 ps window in the first place, so they went
+halfway back once. With that, the moved registers stay within the window at both corners.
+Across all port registers the range is -32.2 to +29.6 ps at SS (run eco-try5), against -32.0
+to +29.9 ps in the base. The 52 registers outside 30 ps (59 in the base) are ones that the ECO
+does not move: 41 of the Gram loader's, 9 of the second pass-through stage, and two of the
+output control that share leaves with moved registers (``u_output.header_full`` at -30.3 ps and
+``u_output.read_lane[1]`` at -30.2 ps, -30.0 ps and -29.9 ps in the base).
+
+Clock tree
+----------
+
+A repair with the setup margin (run eco-try4) swapped the Vt of clock gates on enable paths:
+the mean arrival at SS went from 532.7 ps to 517.9 ps, the skew to 97.0 ps, and 576 port
+registers left the 30 ps window. The script now keeps the clock tree's buffers and inverters
+don't-touch and the clock gates' masters out of the repair.
+
+Results
+-------
+
+The figures of the routed revision (run eco-final-7) are extracted after detailed routing,
+the others are global-route estimates, so the columns are not alike. The wire lengths are the
+sum of the driver-to-load distances along each path to an ``out_data`` pin.
+
+=================================== =================== =================== ===================
+figure                              eco-final-7,        eco-try3,           eco-try5,
+                                    routed              global route        global route
+=================================== =================== =================== ===================
+setup WNS / TNS (ps)                -38.4 / -1,225.5    -10.2 / -52.5       +4.4 / 0.0
+hold WNS (ps)                       +4.5                +5.0                +5.0
+shift hold from ports, FF (ps)      -10.6               +10.0 (estimate)    +10.0 (estimate)
+``out_ready`` to its registers      -38.4               +14.6               +20.0
+``mf_*``, ``gram_*`` inputs         -21.8               -10.2               +4.4
+to ``out_*`` outputs                +2.2                +19.1               +19.1
+``out_data`` wire, max / median     161.8 / 103.8 um    90.6 / 17.1 um      90.6 / 17.1 um
+output registers from the mean, SS  -31.1 to -7.8 ps    -25.6 to +23.8 ps   -25.6 to +23.9 ps
+                                    (base places)
+changed standard cells              0.35%               2.42%               2.76%
+global-route overflow               -                   0                   0
+=================================== =================== =================== ===================
+
+Run eco-try3 has the base ``mend_hold`` cells and reads -10.2 ps on ``gram_valid`` into the
+Gram loader's head registers. Run eco-try5 is the script as committed. Its worst path is the
+same one at +4.4 ps, ``out_ready`` into ``u_output.reserved`` is at +20.0 ps and ``out_header``
+at +19.1 ps. The longest path to an ``out_*`` pin is ``out_valid`` (179.0 um, +39.8 ps), which
+starts at the reset synchronizer and is left in place. ``checks/eco_changes.py`` passes on the
+global-routed database of run eco-try5: 3,148 of 113,945 standard cells changed (2.76%; 850
+added, 1,482 resized, 816 moved), 17 macros, 1,026 pass-through flops and 3,238 clock tree
+cells in place, the ``out_*`` pins in bit order from 27.85 down to 5.44 um. Of the added cells
+768 are shift-mode hold cells, and 1,468 of the repair's 1,616 resizes were Vt swaps.
+
+Setup margin
+------------
+
+The repair's setup margin is 25 ps. The base's post-route repair met +0.4 ps on placement
+estimates and read -21.9 ps once routed again (runs eco-7 and signoff-3), and run eco-final-7's
+repair met +0.2 ps and read -38.4 ps after routing. The repair with this margin stopped at
++4.2 ps on placement estimates (run eco-try5), short of the margin, and read +4.4 ps at global
+route. The long ``out_ready`` wire of run eco-final-7 (99.6 um from the input buffer to the
+enable gate), which the placement estimate underrated, is gone, but whether detailed routing
+takes back more than 4 ps has not been measured: detailed routing, extraction and the
+sign-off run of this round are still to be made.

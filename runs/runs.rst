@@ -391,6 +391,56 @@ does not give. Each run's record is named in the last column.
      - 0
      - 15,838 um2, 55.0%
      - ``second-pass.rst``
+   * - eco-try1
+     - final-7, ECO shift-mode hold session with the base mend_hold
+     - shift-mode hold cells (functional session stopped by an edit of the script during the run)
+     - -
+     - -
+     - +10.0 (shift, from ports)
+     - -
+     - -
+     - 906 hold cells
+     - ECO revision note
+   * - eco-try2
+     - eco-try1, stream input registers moved under their pins
+     - repair (stopped before global route)
+     - -95.3
+     - -1,772.5
+     - +5.0
+     - -
+     - -
+     - 3.28% of cells changed
+     - ECO revision note
+   * - eco-try3
+     - eco-try1, out_* registers moved, setup margin 25 ps
+     - global route
+     - -10.2
+     - -52.5
+     - +5.0
+     - 0
+     - -
+     - 2.42% of cells changed
+     - ECO revision note
+   * - eco-try4
+     - final-7, port-side hold cells for stream data inputs
+     - repair (stopped before global route)
+     - -33.5
+     - -3,439.4
+     - +5.0
+     - -
+     - -
+     - 3.03% of cells changed, clock gates resized
+     - ECO revision note
+   * - eco-try5
+     - eco-try4, clock tree kept from the repair
+     - global route
+     - +4.4
+     - 0.0
+     - +5.0
+     - 0
+     - -
+     - 2.76% of cells changed
+     - ECO revision note
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
