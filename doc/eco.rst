@@ -98,7 +98,10 @@ OpenSTA cannot replace in one session, so the functional part reads this databas
 #. Take a placement estimate for the nets of every moved cell and report again.
 #. Keep the clock tree (every buffer, inverter and clock gate below the clock ports) from the
    repair. Then ``repair_design``, ``repair_timing`` for setup with 25 ps of margin, and for
-   hold (hold cells freed, 5 ps of margin).
+   hold (hold cells freed, 5 ps of margin). The paths from ``out_ready`` into the moved
+   registers then get hold cells for 20 ps of functional margin (the base's ``mend_hold``,
+   only where setup allows), because the moved registers' later clocks cost them shift-mode
+   hold.
 #. Lock every cell that is as in the base, legalize the rest, and report the count of changed
    cells against the 4% limit.
 #. Remove the wires of every signal net. Run a new global route, keep its guides for the nets
@@ -360,14 +363,23 @@ global-route overflow               -                   0                   0
 =================================== =================== =================== ===================
 
 Run eco-try3 has the base ``mend_hold`` cells and reads -10.2 ps on ``gram_valid`` into the
-Gram loader's head registers. Run eco-try5 is the script as committed. Its worst path is the
-same one at +4.4 ps, ``out_ready`` into ``u_output.reserved`` is at +20.0 ps and ``out_header``
+Gram loader's head registers. In run eco-try5 the worst path is the same one at +4.4 ps, ``out_ready`` into ``u_output.reserved`` is at +20.0 ps and ``out_header``
 at +19.1 ps. The longest path to an ``out_*`` pin is ``out_valid`` (179.0 um, +39.8 ps), which
 starts at the reset synchronizer and is left in place. ``checks/eco_changes.py`` passes on the
 global-routed database of run eco-try5: 3,148 of 113,945 standard cells changed (2.76%; 850
 added, 1,482 resized, 816 moved), 17 macros, 1,026 pass-through flops and 3,238 clock tree
 cells in place, the ``out_*`` pins in bit order from 27.85 down to 5.44 um. Of the added cells
 768 are shift-mode hold cells, and 1,468 of the repair's 1,616 resizes were Vt swaps.
+
+The shift-mode hold session runs before the output registers move, so it cannot see their
+later clocks. Timed again in the shift mode, with the placement estimate for every net in both
+databases, the base reads +8.1 ps of hold from the ports at FF and run eco-try5 -10.8 ps, on 21
+paths from ``out_ready`` into the moved registers. Run eco-try6, the script as committed, gives
+those paths 20 ps of functional hold margin where setup allows: 27 hold cells, shift-mode hold
+from the ports +4.3 ps at FF and +14.2 ps at SS on the same estimate, and the functional figures
+of run eco-try5 unchanged (setup +4.4 ps, ``out_ready`` paths +20.0 ps, hold +5.0 ps at global
+route). It changes 3,175 standard cells (2.79%), and ``checks/eco_changes.py`` passes on its
+global-routed database.
 
 Setup margin
 ------------

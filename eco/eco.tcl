@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/hold.tcl
 source flow/reroute.tcl
 set base_dir $::env(ROUTE_BUILD)
 set eco_dir $::env(ECO_BUILD)
@@ -589,6 +590,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
+
+# The out_* registers moved east have later clocks than out_ready's reference register, and
+# their paths from out_ready missed shift-mode hold by 10.8 ps at FF with 5 ps of functional
+# margin (placement estimates, run eco-try5). They get 20 ps where their setup allows it.
+mend_hold 20 [get_ports out_ready] eco_ready_hold
 
 foreach inst $untouched {
   $inst setDoNotTouch 0

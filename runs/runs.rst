@@ -441,6 +441,16 @@ does not give. Each run's record is named in the last column.
      - -
      - 2.76% of cells changed
      - ECO revision note
+   * - eco-try6
+     - eco-try5, hold cells on the out_ready paths
+     - global route
+     - +4.4
+     - 0.0
+     - +5.0 (shift from ports +4.3, placement estimates)
+     - 0
+     - -
+     - 2.79% of cells changed
+     - ECO revision note
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

@@ -81,7 +81,7 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-3 |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 93,073 standard cells synthesized; the size check passes | place-9, signoff-3 |
 | DRC, LVS, full sign-off | SIGNOFF PASS | drc 3/3 and lvs 7/7 pass; the run fails on slack, clocks, electrical and rtl | signoff-3 |
-| ECO revision | within 4% of cells, its own budgets | 0.35% of standard cells changed, routed with 0 violations; setup -38.4 ps at SS under the ECO budgets, hold -10.6 ps at FF in shift (flow extraction); its sign-off run was stopped before the end. The second round of the script reads setup +4.4 ps and shift hold from ports +10.0 ps at global route with 2.76% of cells changed, not yet routed in detail | eco-final-7, eco-try5 |
+| ECO revision | within 4% of cells, its own budgets | 0.35% of standard cells changed, routed with 0 violations; setup -38.4 ps at SS under the ECO budgets, hold -10.6 ps at FF in shift (flow extraction); its sign-off run was stopped before the end. The second round of the script reads setup +4.4 ps at global route with 2.79% of cells changed, not yet routed in detail | eco-final-7, eco-try6 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
 with four lanes, and the specification carries that figure (`runs/synth-1-trial.rst`).
