@@ -255,3 +255,34 @@ table gives the case, what the test showed and what was changed.
        ``test=framing_errors`` (3 symbols in a slot of 2), model tests
        ``test_slot_mean_clamps_and_single_symbol_slot``,
        ``test_v_after_short_and_single_symbol_slots``
+
+Findings from the implementation
+================================
+
+These weaknesses came out of the layout runs, not out of a review of the plan. Each is
+listed with the run that showed it and what was done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - finding
+     - action
+   * - IM-1
+     - The clock tree is about 480 ps deep at SS on a 900 ps period (mean register latency
+       480.1 ps in run cts-8, 522.2 ps in cts-7). The tree builder keeps the free registers
+       and the clock gates on separate trees joined at the clock port, so a path from a free
+       register to a gated one shares no clock path and pays the 5% derate on both sides
+       (no reconvergence pessimism is given back on signoff-3's worst path).
+     - Gates are split by region before the tree (cts-8), which cut the depth behind the
+       gates from up to 395 ps to about 85 ps. A single tree with the gates as balanced
+       branch points is still open (third pass record).
+   * - IM-2
+     - The copies of a split gate share their enable and scan enable, so those nets now
+       reach every copy of the old gate's region (up to 82 copies for the engine's gate).
+     - Both are repaired after the tree; their setup is timed as clock-gating checks.
+   * - IM-3
+     - ICGx1, the gate cell that the RTL wrapper names, is too weak to drive a group of
+       12 registers without a tree (study variant e: 308.7 to 566.7 ps of spread).
+     - The copies keep a small tree below them. Stronger gate cells would need their own
+       models in the scan-shift and four-state simulations.
