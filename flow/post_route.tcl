@@ -98,7 +98,13 @@ if {$stage eq "5_3_eco"} {
   # of the tree, about 80 ps after the gated registers that capture them. Moved one buffer up,
   # three of seven such registers halved TNS on the detailed routes of droute-7 (-2,697.7 ps
   # to -1,363.7 ps); the others would lose hold.
-  clock_earlier 60 40
+  # The moves are made in the database, so the parasitics are built again (EST-0104 otherwise).
+  if {[clock_earlier 60 40] > 0} {
+    estimate_parasitics -placement
+    foreach corner $::corners {
+      read_spef -corner $corner $report_dir/5_3_eco_before.spef
+    }
+  }
 
   # The scan-enable tree is repaired with scan_en free, as at placement: held at 0 it is skipped,
   # and seven of its pins reached 0.336 ns against 0.32 ns at sign-off (run signoff-3).
