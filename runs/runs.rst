@@ -451,6 +451,46 @@ does not give. Each run's record is named in the last column.
      - -
      - 2.79% of cells changed
      - ECO revision note
+   * - place-10
+     - RTL 5d4a62c, synthesis that keeps every register, commit 842e75f
+     - detailed placement
+     - -20.3
+     - -120.6
+     - -
+     - -
+     - -
+     - 14,489 um2, 52.0%
+     - ``third-pass.rst``
+   * - cts-8
+     - place-10, clock gates split by region
+     - clock tree and repair
+     - +0.3
+     - 0.0
+     - -2.0
+     - -
+     - -
+     - 7,905 hold cells
+     - ``third-pass.rst``
+   * - groute-8
+     - cts-8, shift-mode hold cells
+     - global route and repair
+     - -55.3
+     - -3,966
+     - -2.3
+     - 0
+     - -
+     - -
+     - ``third-pass.rst``
+   * - droute-8
+     - groute-8
+     - detailed route, extracted
+     - -87.3
+     - -5,933
+     - -49.9
+     - -
+     - 0
+     - -
+     - ``third-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

@@ -179,3 +179,63 @@ Tree after repair
    * - hold cells
      - 8,118
      - 7,905
+
+Global and detailed routing
+===========================
+
+Global route (run groute-8) had no overflow. Before repair setup read -78.8 ps, after repair
+-55.3 ps (TNS -3,966 ps) and hold -2.3 ps, against -19.4 ps in groute-7. Every leading path starts
+at a free register on the late end of the tree and ends at a gated register, with no shared
+clock path:
+
+.. code-block:: text
+
+   Startpoint: u_inverse.rb[1]$_SDFFE_PN0P_   536.7 ps  clock network delay (propagated)
+   Endpoint:   u_inverse.u_core.s_clamped[0]  455.6 ps  clock network delay (propagated)
+               0.0 ps  clock reconvergence pessimism
+               -55.3 ps  slack (VIOLATED)
+
+The other classes start at ``u_inverse.parity``, ``u_soft.u_terms.mult_layer[4]``,
+``u_soft.u_average.add_value[0]`` and ``u_gram_load.head_valid``. Synthesis now keeps every
+register, so the register that fans out the engine's row selection (``rb[1]``) drives its 200
+loads through seven buffers where merged copies shared them before.
+
+Detailed route (run droute-8) ended with 0 violations in 43 min on 10 threads (peak 22.0 GB).
+Extracted, setup read -87.3 ps (TNS -5,933 ps) and hold -49.9 ps.
+
+Post-route ECO
+==============
+
+The stage now starts with useful skew (``clock_earlier``): each register that launches one of
+the 300 worst setup paths moves from its leaf to the net in front of the leaf buffer, so that it
+is clocked one buffer earlier, if its own input keeps 60 ps of setup and its paths keep 40 ps of
+hold. On the detailed routes of droute-7 three of seven such registers moved and TNS went from
+-2,697.7 ps to -1,363.7 ps (WNS stayed at -47.8 ps on ``u_broadcast.b_inv``, whose paths have
+only 10.9 ps of hold). In eco-8 five of 19 moved. The first attempt of eco-8 then stopped in
+repair_design::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+because the moves are database edits. The parasitics are now built again after them.
+
+The setup repair works to a 25 ps margin, since routing the block again cost 22.3 ps in eco-7
+(+0.4 ps on estimates, -21.9 ps extracted). In eco-8 it ended at -5.4 ps against that margin
+on estimates, with 80 buffers, 1,283 resized cells and 13 clones; hold repair then added 22
+buffers. 1,601 nets changed and were routed again along new global routes, every other net
+along its old one.
+
+Detailed routing of the repaired block (run eco-8) ended with 0 violations. Extracted, setup
+reads -31.3 ps (TNS -646.1 ps) and hold +2.6 ps, against -21.9 ps and -575.3 ps in eco-7. The
+repair's margin did not hold through routing: it ended 5.4 ps short of the 25 ps margin on
+estimates, and routing again took about 51 ps from that figure, more than the 22.3 ps of
+eco-7. The leading classes still have the clock against them:
+
+.. code-block:: text
+
+   u_inverse.u_core.s2_entry -> u_inverse.u_core.u_mac.real_y_imag_inverted[16]   -31.3 ps
+        launch 544.4 ps, capture 440.8 ps (propagated, derated), no shared clock path
+   u_soft.u_terms.mult_layer[4] -> u_soft.u_terms.nv[0]                             -31.0 ps
+   u_soft.u_average.sweep_sum[1] -> u_soft.u_average.sweep_sum[25]                  -27.6 ps
+
+``s2_entry`` (17.7 ps of hold on its paths) and ``mult_layer[4]`` (31.3 ps) were among the 19
+launching registers that the useful-skew step left alone for hold.
