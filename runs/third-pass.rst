@@ -239,3 +239,82 @@ eco-7. The leading classes still have the clock against them:
 
 ``s2_entry`` (17.7 ps of hold on its paths) and ``mult_layer[4]`` (31.3 ps) were among the 19
 launching registers that the useful-skew step left alone for hold.
+
+Own checks on the final database
+================================
+
+The own checks ran on final-8 beside the sign-off run (``make views-base``, ``make checks
+PLACED=build/route/6_final.odb``, ``make skew``, ``make xcheck``, ``make scan-sim``), and all
+pass:
+
+.. code-block:: text
+
+   utilization: cells 13398.8 um2 (15363 of 15368 flops scanned), macros 12447.2 um2, core 321.68 x 160.92 um, utilization 49.93%
+   pins: pass-through: 513 bits, M4 and M6 alternately, from 159.80 down to 127.02 um on both edges
+   vt_mix: 13987 SLVT of 814190 cells, 1.7%
+   scan: 15363 scan flops on scan_en, chains of 2157, 2157, 2157, 2157, 2157, 2157, 2152, 269
+   skew: core_clk slow: 15096 registers, 17 macro pins, mean 480.1 ps, from 464.3 to 529.6 ps, skew 65.3 ps
+   XCHECK PASS
+   scan: chain 0, core_clk, length 2157, inversions 2157 (inverted), 2221 bits compared: PASS   (and 7 more)
+   SCAN SHIFT PASS
+
+The skew check reads the tree stage's arrivals (placement estimates). On the routed final
+database the ECO stage's timing (extracted base SPEF) reads 94.2 ps of skew at SS, from 443.9 to
+538.1 ps, and port registers from -24.8 to +36.9 ps of the mean. The early end comes from the
+post-route useful skew: the five registers it moved now sit one buffer ahead of their leaves.
+The useful-skew step must keep its moves inside the skew limit, which it does not check yet.
+
+Sign-off
+========
+
+``signoff run signoff/fathom_sic.toml -j 8 --record`` on final-8 (run signoff-4), started at
+02:53 beside the own checks. Finished checks at landing:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1720 s
+   PASS  equiv        6 of 6 items passed, 918 s
+   PASS  gatesim      24 of 24 items passed, 1493 s
+   FAIL  electrical   6 of 13 items passed, 2509 s
+           fail slew/func/SS: 25 pins over; worst scan_enable_branch_34/A 0.4444 ns (at most 0.32), scan_enable_branch_35/A 0.4407 ns (at most 0.32)
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[6], scan_out[7]
+   FAIL  slack        35 of 36 items passed, 2519 s
+           fail setup/func/SS: -0.031265 ns (at least 0), u_inverse.u_core.s2_entry$_DFF_P_/QN to u_inverse.u_core.u_mac.real_y_imag_inverted[16]$_DFF_P_/D; 53 of 32766 endpoints miss, by 0.6534 ns in all
+
+Also passed: lock, rebuilt, size, structure, bench (16 of 16), design, coverage, crossings,
+placement, mutants, grid, parasitics, corners. The rtl check passes for the first time: the
+synthesis that keeps every register gave every register a proved partner, with the gate copies
+in place. Equivalence proves the gate copies.
+
+* **electrical, scan enable.** The branch buffers 34 and 35 hang on a trunk net with seven
+  branch buffers, which repair_design gave one BUFx24 repeater (``wire27977``); extracted, the
+  slew at the branch inputs is 0.444 ns. The repair sees placement estimates and works to a 5 ps
+  slew margin, which the extracted trunk wires exceed.
+* **electrical, scan_out.** Before stitching, each ``scan_out`` port is driven by its own tie cell,
+  which ``buffer_ports`` skips. The stitch connects the chain's last flop to the port net itself,
+  so only ports whose wire the resizer later buffered (``scan_out[5]``) have a buffer. The fix
+  is a port buffer per ``scan_out`` in the stitching step. The same cause stood behind
+  ``scan_out[5..7]`` in signoff-3, so turning buffer removal off did not address it.
+* **slack.** As in eco-8 above: three classes launched about 100 ps after their capture with no
+  shared clock path.
+
+ECO revision
+============
+
+The second round of the ECO script (commits ac3e350 and 4e7097a, with the shift-mode hold
+session, moved output registers and the ECO's own limits file) ran on final-8 with 3 threads
+(run eco-8). The shift-mode session found nothing to mend (hold from ports +36.2 ps at SS,
++12.3 ps at FF). At global route setup reads -5.4 ps at SS under the ECO budgets and hold
++5.0 ps; 2,104 nets took new global routes. Its detailed routing, finish and sign-off had not
+finished at landing.
+
+Not run or not finished
+=======================
+
+* The rest of signoff-4 (drc, lvs, routing, power, ir, macros, clocks, sdc, constrained,
+  exceptions and the others) had not given a verdict at landing, so ``runs/signoff.csv`` was not
+  renewed by this run.
+* The ECO revision's detailed routing and sign-off on final-8.
+* ``make signoff`` as one invocation from an empty build folder: the run was split into ``make
+  place`` and ``make -k signoff-base``, restarted twice (once for the tree, once for EST-0104),
+  and its last steps were started by hand side by side.

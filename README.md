@@ -11,39 +11,33 @@ broadcast. The block is ASAP7 at 900 ps (1.11 GHz at SS), hardened flat as `fath
 
 ![layout of the frozen RTL](doc/img/layout-frozen.png)
 
-The routed layout of the frozen RTL with the loader change (run final-7, drawn by
-`flow/picture.py` from its DEF): the matrix block's Gram and inverse buffers in the middle, the
-lanes' symbol banks and soft stores in the west and east columns, the scratch at the south edge,
-the pass-through pins in red on the west and east edges and the stream and AHB pins on the north
-and south edges.
+The routed layout of the frozen RTL (run final-8, drawn by `flow/picture.py` from its DEF):
+the matrix block's Gram and inverse buffers in the middle, the lanes' symbol banks and soft
+stores in the west and east columns, the scratch at the south edge, the pass-through pins in red
+on the west and east edges and the stream and AHB pins on the north and south edges.
 
-**Not signed off.** `make -k -j 2 signoff SIGNOFF_ARGS=--record` ran the base revision end to
-end on the RTL of commit 5d4a62c and the flow of commit cef1ff1 (run signoff-3, whose stages up
-to the final database had been built by the same make targets beforehand). 25 checks pass,
-among them drc, lvs, routing (0 violations), equiv, gatesim (24 of 24 runs), crossings, sdc,
-constrained, exceptions, ir (1.12% of VDD) and power (164.8 mW). Four fail:
+**Not signed off.** The third pass rebuilt the base revision from an empty build folder on the
+flow of commit c064e9f with the EST-0104 fix of the next commit (RTL of commit 5d4a62c): `make
+place`, then `make -k signoff-base SIGNOFF_ARGS=--record` through the final database (runs
+place-10 to final-8). The own checks and the sign-off run (signoff-4) were then started side by
+side by hand rather than one after the other, to finish inside the session. The own checks all
+pass on final-8: utilization, pins, macros, layers, Vt mix (1.7% SLVT), scan chains, skew
+(65.3 ps at SS, port registers within 14.0 ps of the mean), the four-state run and the
+scan-shift simulation through all 8 chains. In signoff-4 rtl, equiv, gatesim (24 of 24), bench,
+coverage, mutants, crossings, structure, grid, placement, parasitics and corners pass; it fails
+on:
 
-* slack: setup -21.9 ps at SS in func, 83 endpoints, two classes that start at registers on the
-  late end of the tree (`u_inverse.rb[2]` into the engine's write data, `u_broadcast.b_inv` into
-  the Gram loader's head registers, each with about 90 ps of clock skew against it). Hold passes
-  in both modes at every corner.
-* clocks: 2 registers of the estimator's capture gate at 114.4 ps of clock slew at TT against
-  60 ps, on a leaf whose buffer sits 135 um away from them.
-* electrical: 7 pins of the scan-enable tree at up to 0.336 ns against 0.32 ns, and three
-  `scan_out` ports whose buffers the resizer removed.
-* rtl: 1,054 of 15,441 registers not proved against the RTL, because synthesis merged,
-  recoded and moved registers.
+* slack: setup -31.3 ps at SS in func, 53 endpoints, launched about 100 ps after their capture
+  with no shared clock path (the tree builder joins free and gated registers only at the port).
+  Hold passes.
+* electrical: 25 pins of the scan-enable tree over 0.32 ns (worst 0.444 ns at SS), and
+  `scan_out[6]`, `scan_out[7]` without port buffers.
 
-The fixes for electrical and rtl were committed after the run (commits 183fa49 and eb7834a) and
-have not been through the flow yet, so the checkout no longer rebuilds signoff-3's netlist.
-Synthesis keeps every register as the RTL has it (the rtl check passes on the changed
-synthesis and on its placed database, runs rtl-2 and rtl-3), output port buffers are kept, and
-the scan-enable tree is repaired with `scan_en` free at global route and in the post-route ECO.
-The ECO revision was routed in the same make invocation (0.35% of cells changed, 0 router
-violations, run eco-final-7), but its sign-off run had not finished at landing. Its figures are
-in the ECO revision note. Records: `runs/second-pass.rst`,
-`runs/frozen-pass.rst`, `runs/first-full-pass.rst`; misses: `signoff/pending`; run names refer
-to `runs/runs.rst`.
+The remaining checks of signoff-4 are listed in `runs/third-pass.rst` as they finished. The
+ECO revision's second round (eco/, run eco-8 on final-8) reads setup -5.4 ps at SS under the ECO
+budgets at global route; its detailed routing and sign-off had not finished at landing. Records:
+`runs/third-pass.rst`, `runs/second-pass.rst`, `runs/frozen-pass.rst`,
+`runs/first-full-pass.rst`; misses: `signoff/pending`; run names refer to `runs/runs.rst`.
 
 ## RTL freeze
 
@@ -67,21 +61,21 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -7.4 ps at placement with ideal clocks (place-9), -0.4 ps after the tree (cts-7), -19.4 ps at global route (groute-7), -47.8 ps after detailed routing, -21.9 ps after the post-route ECO and at sign-off (missed) | place-9, cts-7, groute-7, eco-7, signoff-3 |
-| hold at FF (and SS) | met | +9.9 ps at global route (groute-7), +1.3 ps after the post-route ECO; sign-off passes hold in func and shift at every corner | groute-7, eco-7, signoff-3 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -20.3 ps at placement with ideal clocks (place-10), +0.3 ps after the tree (cts-8), -55.3 ps at global route (groute-8), -87.3 ps after detailed routing (droute-8), -31.3 ps after the post-route ECO and at sign-off (missed) | place-10, cts-8, groute-8, eco-8, signoff-4 |
+| hold at FF (and SS) | met | -2.3 ps at global route (groute-8), +2.6 ps after the post-route ECO; sign-off passes hold in func and shift at every corner | groute-8, eco-8, signoff-4 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
-| skew within core_clk | 80 ps | 67.6 ps at SS, 52.6 ps at FF (own check at the tree stage); 78.3 ps at sign-off | cts-7, signoff-3 |
-| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | -12.6 to +29.3 ps at SS (cts-7); 34.6 ps at sign-off | cts-7, signoff-3 |
-| SLVT share | at most 35% of cells | 0.2% at placement (place-9) | place-9 |
-| floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.99% for the netlist of place-9 | place-9 |
+| skew within core_clk | 80 ps | 65.3 ps at SS, 44.8 ps at FF (own check at the tree stage, placement estimates); on the routed final database the ECO stage reads 94.2 ps at SS, after the post-route useful skew moved five registers one buffer earlier | cts-8, eco-8 |
+| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | -14.0 to +13.0 ps at SS (cts-8); -24.8 to +36.9 ps on the routed final database | cts-8, eco-8 |
+| SLVT share | at most 35% of cells | 1.7% on the final database (own check) | final-8 |
+| floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% for the netlist of place-10 (own check on final-8) | place-10, final-8 |
 | signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-3 |
 | static IR drop | 2.5% per rail | 1.12% VDD, 1.11% VSS at 164.8 mW | signoff-3 |
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-3 |
-| size | about 90,000 cells (corrected plan), ceiling 100,000 | 93,073 standard cells synthesized; the size check passes | place-9, signoff-3 |
-| DRC, LVS, full sign-off | SIGNOFF PASS | drc 3/3 and lvs 7/7 pass; the run fails on slack, clocks, electrical and rtl | signoff-3 |
-| ECO revision | within 4% of cells, its own budgets | 0.35% of standard cells changed, routed with 0 violations; setup -38.4 ps at SS under the ECO budgets, hold -10.6 ps at FF in shift (flow extraction); its sign-off run was stopped before the end. The second round of the script reads setup +4.4 ps at global route with 2.79% of cells changed, not yet routed in detail | eco-final-7, eco-try6 |
+| size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,777 standard cells synthesized with every register kept; the size check passes | place-10, signoff-4 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | fails on slack and electrical; see the status above | signoff-4 |
+| ECO revision | within 4% of cells, its own budgets | on final-7: 0.35% of standard cells changed, routed with 0 violations, setup -38.4 ps at SS under the ECO budgets (first round). Second round on final-8 (run eco-8): setup -5.4 ps at SS and hold +5.0 ps at global route; detailed routing and sign-off not finished at landing | eco-final-7, eco-8 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
 with four lanes, and the specification carries that figure (`runs/synth-1-trial.rst`).
