@@ -260,9 +260,10 @@ pass:
 
 The skew check reads the tree stage's arrivals (placement estimates). On the routed final
 database the ECO stage's timing (extracted base SPEF) reads 94.2 ps of skew at SS, from 443.9 to
-538.1 ps, and port registers from -24.8 to +36.9 ps of the mean. The early end comes from the
-post-route useful skew: the five registers it moved now sit one buffer ahead of their leaves.
-The useful-skew step must keep its moves inside the skew limit, which it does not check yet.
+538.1 ps, and port registers from -24.8 to +36.9 ps of the mean, against 464.3 to 529.6 ps
+at the tree stage. The early end is most likely the five registers that the post-route useful
+skew moved one buffer ahead of their leaves (about 35 ps); that is not yet traced. The
+useful-skew step must keep its moves inside the skew limit, which it does not check yet.
 
 Sign-off
 ========
@@ -282,7 +283,7 @@ Sign-off
            fail setup/func/SS: -0.031265 ns (at least 0), u_inverse.u_core.s2_entry$_DFF_P_/QN to u_inverse.u_core.u_mac.real_y_imag_inverted[16]$_DFF_P_/D; 53 of 32766 endpoints miss, by 0.6534 ns in all
 
 Also passed: lock, rebuilt, size, structure, bench (16 of 16), design, coverage, crossings,
-placement, mutants, grid, parasitics, corners. The rtl check passes for the first time: the
+placement, mutants, grid, lvs, drc, parasitics, corners. The rtl check passes for the first time: the
 synthesis that keeps every register gave every register a proved partner, with the gate copies
 in place. Equivalence proves the gate copies.
 
@@ -311,9 +312,10 @@ finished at landing.
 Not run or not finished
 =======================
 
-* The rest of signoff-4 (drc, lvs, routing, power, ir, macros, clocks, sdc, constrained,
-  exceptions and the others) had not given a verdict at landing, so ``runs/signoff.csv`` was not
-  renewed by this run.
+* The rest of signoff-4 (routing, power, ir, macros, clocks, sdc, constrained, exceptions,
+  levels, goals, faults, record) had not given a verdict at landing, so ``runs/signoff.csv`` was
+  not renewed by this run. The clocks check is expected to fail on skew: the ECO stage's
+  extracted timing of final-8 reads 94.2 ps at SS against 80 ps.
 * The ECO revision's detailed routing and sign-off on final-8.
 * ``make signoff`` as one invocation from an empty build folder: the run was split into ``make
   place`` and ``make -k signoff-base``, restarted twice (once for the tree, once for EST-0104),
