@@ -261,9 +261,11 @@ pass:
 The skew check reads the tree stage's arrivals (placement estimates). On the routed final
 database the ECO stage's timing (extracted base SPEF) reads 94.2 ps of skew at SS, from 443.9 to
 538.1 ps, and port registers from -24.8 to +36.9 ps of the mean, against 464.3 to 529.6 ps
-at the tree stage. The early end is most likely the five registers that the post-route useful
-skew moved one buffer ahead of their leaves (about 35 ps); that is not yet traced. The
-useful-skew step must keep its moves inside the skew limit, which it does not check yet.
+at the tree stage. A session on final-8 with its SPEF at SS alone traced both ends: the earliest
+sinks are ``u_soft.g_bank[1].shift`` and ``mantissa`` registers (443.9 to 444.6 ps), the latest
+``u_input.g_lane[1].data`` (538.1 ps), the group that was already the latest at the tree stage.
+The moved registers of the useful-skew step are not at either end, so the routed tree itself
+spreads wider than its estimate. The useful-skew step still needs a bound from the skew limit.
 
 Sign-off
 ========
@@ -314,8 +316,8 @@ Not run or not finished
 
 * The rest of signoff-4 (routing, power, ir, macros, clocks, sdc, constrained, exceptions,
   levels, goals, faults, record) had not given a verdict at landing, so ``runs/signoff.csv`` was
-  not renewed by this run. The clocks check is expected to fail on skew: the ECO stage's
-  extracted timing of final-8 reads 94.2 ps at SS against 80 ps.
+  not renewed by this run. The clocks check is expected to fail on skew: final-8 with its SPEF
+  reads 94.2 ps at SS against 80 ps.
 * The ECO revision's detailed routing and sign-off on final-8.
 * ``make signoff`` as one invocation from an empty build folder: the run was split into ``make
   place`` and ``make -k signoff-base``, restarted twice (once for the tree, once for EST-0104),

@@ -35,9 +35,9 @@ it fails on:
 
 The other checks of signoff-4 (routing, power, ir, clocks, sdc and the timing audits among
 them) had not finished at landing. The clocks check is expected to fail on skew: the routed
-final database reads 94.2 ps at SS against 80 ps in the ECO stage's timing. The early end is
-most likely the five registers that the post-route useful skew moved one buffer earlier (not yet
-traced). The
+final database reads 94.2 ps at SS against 80 ps (extracted): from 443.9 ps at registers of
+`u_soft.g_bank[1]` to 538.1 ps at `u_input.g_lane[1].data`, the group that was already the
+latest at the tree stage (529.6 ps), so the routed tree spreads wider than its estimate. The
 ECO revision's second round (eco/, run eco-8 on final-8) reads setup -5.4 ps at SS under the ECO
 budgets at global route; its detailed routing and sign-off had not finished at landing. Records:
 `runs/third-pass.rst`, `runs/second-pass.rst`, `runs/frozen-pass.rst`,
@@ -70,7 +70,7 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
-| skew within core_clk | 80 ps | 65.3 ps at SS, 44.8 ps at FF (own check at the tree stage, placement estimates); on the routed final database the ECO stage reads 94.2 ps at SS (missed; most likely the five registers that the post-route useful skew moved, not yet traced) | cts-8, eco-8 |
+| skew within core_clk | 80 ps | 65.3 ps at SS, 44.8 ps at FF (own check at the tree stage, placement estimates); 94.2 ps at SS on the routed final database with its SPEF (missed), from u_soft.g_bank[1] registers at 443.9 ps to u_input.g_lane[1].data at 538.1 ps | cts-8, eco-8 |
 | port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | -14.0 to +13.0 ps at SS (cts-8); -24.8 to +36.9 ps on the routed final database | cts-8, eco-8 |
 | SLVT share | at most 35% of cells | 1.7% on the final database (own check) | final-8 |
 | floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% for the netlist of place-10 (own check on final-8) | place-10, final-8 |
