@@ -314,10 +314,11 @@ finished at landing.
 Not run or not finished
 =======================
 
-* The rest of signoff-4 (routing, power, ir, macros, clocks, sdc, constrained, exceptions,
-  levels, goals, faults, record) had not given a verdict at landing, so ``runs/signoff.csv`` was
-  not renewed by this run. The clocks check is expected to fail on skew: final-8 with its SPEF
-  reads 94.2 ps at SS against 80 ps.
+* The rest of signoff-4 (routing, ir, macros, levels, goals, faults, record) had not given a
+  verdict at landing, so ``runs/signoff.csv`` was not renewed by this run. Later verdicts:
+  sdc, constrained, exceptions and power pass; clocks fails on slew (82.3 ps at TT against
+  60 ps on 5 pins, worst ``u_soft.u_average.sweep_three``) and passes its skew items, while our
+  own reading of final-8 with its SPEF gives 94.2 ps of skew at SS.
 * The ECO revision's detailed routing and sign-off on final-8.
 * ``make signoff`` as one invocation from an empty build folder: the run was split into ``make
   place`` and ``make -k signoff-base``, restarted twice (once for the tree, once for EST-0104),

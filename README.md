@@ -24,18 +24,20 @@ side by hand rather than one after the other, to finish inside the session. The 
 pass on final-8: utilization, pins, macros, layers, Vt mix (1.7% SLVT), scan chains, skew
 (65.3 ps at SS, port registers within 14.0 ps of the mean), the four-state run and the
 scan-shift simulation through all 8 chains. In signoff-4 rtl, equiv, gatesim (24 of 24), bench,
-coverage, mutants, crossings, structure, grid, placement, lvs, drc, parasitics and corners pass;
-it fails on:
+coverage, mutants, crossings, structure, grid, placement, lvs, drc, parasitics, corners, sdc,
+constrained, exceptions and power pass; it fails on:
 
 * slack: setup -31.3 ps at SS in func, 53 endpoints, launched about 100 ps after their capture
   with no shared clock path (the tree builder joins free and gated registers only at the port).
   Hold passes.
 * electrical: 25 pins of the scan-enable tree over 0.32 ns (worst 0.444 ns at SS), and
   `scan_out[6]`, `scan_out[7]` without port buffers.
+* clocks: 5 clock pins at up to 82.3 ps of slew at TT against 60 ps
+  (`u_soft.u_average.sweep_three`); its skew and port-register items pass.
 
-The other checks of signoff-4 (routing, power, ir, clocks, sdc and the timing audits among
-them) had not finished at landing. The clocks check is expected to fail on skew: the routed
-final database reads 94.2 ps at SS against 80 ps (extracted): from 443.9 ps at registers of
+Its routing and ir checks had not finished at landing. Our own reading of skew on the routed
+final database with its SPEF is 94.2 ps at SS, against 80 ps, while the command's clocks check
+passes its skew items: from 443.9 ps at registers of
 `u_soft.g_bank[1]` to 538.1 ps at `u_input.g_lane[1].data`, the group that was already the
 latest at the tree stage (529.6 ps), so the routed tree spreads wider than its estimate. The
 ECO revision's second round (eco/, run eco-8 on final-8) reads setup -5.4 ps at SS under the ECO
