@@ -35,11 +35,11 @@ constrained, exceptions and power pass; it fails on:
 * clocks: 5 clock pins at up to 82.3 ps of slew at TT against 60 ps
   (`u_soft.u_average.sweep_three`); its skew and port-register items pass.
 
-Its routing and ir checks had not finished at landing. Our own reading of skew on the routed
-final database with its SPEF is 94.2 ps at SS, against 80 ps, while the command's clocks check
-passes its skew items: from 443.9 ps at registers of
-`u_soft.g_bank[1]` to 538.1 ps at `u_input.g_lane[1].data`, the group that was already the
-latest at the tree stage (529.6 ps), so the routed tree spreads wider than its estimate. The
+Its routing and ir checks had not finished at landing. The clocks check passes its skew items,
+but our own reading of the routed final database with its SPEF gives 94.2 ps of skew at SS
+against 80 ps. It runs from 443.9 ps at registers of `u_soft.g_bank[1]` to 538.1 ps at
+`u_input.g_lane[1].data`, the group that was already the latest at the tree stage (529.6 ps),
+so the routed tree spreads wider than its estimate. The
 ECO revision's second round (eco/, run eco-8 on final-8) reads setup -5.4 ps at SS under the ECO
 budgets at global route; its detailed routing and sign-off had not finished at landing. Records:
 `runs/third-pass.rst`, `runs/second-pass.rst`, `runs/frozen-pass.rst`,
