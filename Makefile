@@ -81,13 +81,20 @@ ci-scan:
 .PHONY: signoff-base
 signoff: signoff-base eco-signoff
 
+# The own checks run beside the sign-off command, into a log of their own that is printed at the
+# end; a miss in either fails the target.
+SIGNOFF_JOBS ?= $(FLOW_THREADS)
 signoff-base: finish views-base
 	@status=0; \
-	$(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || status=1; \
-	$(MAKE) skew || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) scan-sim NETLIST_ODB=$(ROUTE_BUILD)/6_final.odb || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	( own=0; \
+	  $(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || own=1; \
+	  $(MAKE) skew || own=1; \
+	  $(MAKE) xcheck || own=1; \
+	  $(MAKE) scan-sim NETLIST_ODB=$(ROUTE_BUILD)/6_final.odb || own=1; \
+	  exit $$own ) > $(ROUTE_BUILD)/own_checks.log 2>&1 & own_pid=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own_pid || { status=1; echo "signoff-base: an own check failed"; }; \
+	cat $(ROUTE_BUILD)/own_checks.log; \
 	exit $$status
 
 clean:

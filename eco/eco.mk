@@ -20,7 +20,7 @@ endef
 
 # The ECO reads the base revision's final database and its SPEF, both made with its GDS. The
 # shift-mode hold cells come first, in a session of their own.
-INPUTS_eco_groute := eco/shift_hold.tcl eco/eco.tcl flow/hold.tcl flow/reroute.tcl constraints/func_eco.sdc constraints/shift.sdc $(FLOW_SETUP)
+INPUTS_eco_groute := eco/shift_hold.tcl eco/eco.tcl flow/wire_rc.tcl flow/hold.tcl flow/reroute.tcl constraints/func_eco.sdc constraints/shift.sdc $(FLOW_SETUP)
 $(ECO_BUILD)/eco_groute.odb: $(ROUTE_BUILD)/6_final.gds $(ECO_BUILD)/stamps/eco_groute
 	$(call eco_stage,eco_shift_hold,ECO_START=$(ECO_START) $(OPENROAD) eco/shift_hold.tcl)
 	$(call eco_stage,eco_groute,ECO_START=$(ECO_START) $(OPENROAD) eco/eco.tcl)

@@ -19,7 +19,9 @@ set_dont_use [concat [lsearch -all -inline -not $::dont_use_cells SDF*] $::lvt_o
 source $::platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-set_wire_rc -clock -layer M5
+# The changed nets are timed on the calibrated estimate of the post-route repair.
+source flow/wire_rc.tcl
+calibrated_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set ::clock_tree_built 1
 read_sdc constraints/func_eco.sdc

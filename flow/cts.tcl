@@ -74,6 +74,41 @@ if {$stage eq "4_1_cts"} {
   set_wire_rc -clock -layer M5
   set block [ord::get_db_block]
 
+  # SCAN OUTPUT PORT BUFFERS
+  # buffer_ports runs before the chains are stitched, while tie cells drive scan_out, and the
+  # stitch hands the port to the chain's last flop; only ports whose wire the resizer buffered
+  # got a buffer (signoff-4: scan_out[6] and scan_out[7] without). Every scan_out port that a
+  # flop or a shared net drives gets a buffer of its own beside its pin.
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    set inputs 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr inputs
+      }
+    }
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && $inputs == 0} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    regsub -all {[][]} [$bterm getName] _ base
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${base}port_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block ${base}port_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    puts "cts: [$bterm getName] gets port buffer [$buffer getName]"
+  }
+
   # SRAM CLOCK PINS
   # The tree builder would put the macros on a tree of their own, clocked well before the
   # registers; they are taken off here and hung on the register tree after it.
@@ -172,6 +207,85 @@ if {$stage eq "4_1_cts"} {
   foreach gate [concat $inner $outer] {
     puts [format "cts: gate %s split into %d groups" [$gate getName] [split_gate $gate]]
   }
+
+  # SCAN-ENABLE REPEATERS
+  # The scan-enable tree groups flops by chain order, so a trunk net spans a chain's strip: in
+  # signoff-4, a repair repeater drove seven branch buffers from 12 um to 142 um up the die, and
+  # the wire alone gave 0.444 ns of slew at SS (0.32 ns allowed). The post-route repair saw it on
+  # extracted parasitics and left it, since its own wire estimate called the net short enough.
+  # Every net of the tree whose loads lie more than 50 um from their driver gets repeaters: the
+  # far loads are grouped within 40 um of each other, and each group gets a buffer at most 45 um
+  # along the way from the driver, which is then repeated the same way. This runs after the gates
+  # are split, since their copies share the scan enable of the gate.
+  proc repeat_far {net} {
+    set block [ord::get_db_block]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > 50000} {
+        lappend far [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+      }
+    }
+    set added 0
+    set far [lsort -integer -decreasing -index 3 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed sx sy
+      set group {}
+      set rest {}
+      foreach item $far {
+        lassign $item iterm x y
+        if {abs($x - $sx) + abs($y - $sy) <= 40000} {
+          lappend group $item
+        } else {
+          lappend rest $item
+        }
+      }
+      set far $rest
+      set cx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      set share [expr {min(1.0, 45000.0 / max($distance, 1))}]
+      incr ::scan_repeaters
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_enable_repeater_$::scan_repeaters]
+      $buffer setLocation [expr {int($dx + ($cx - $dx) * $share)}] [expr {int($dy + ($cy - $dy) * $share)}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block scan_enable_repeater_${::scan_repeaters}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach item $group {
+        [lindex $item 0] connect $output
+      }
+      incr added
+      incr added [repeat_far $output]
+    }
+    return $added
+  }
+  proc scan_enable_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets {*}[scan_enable_nets $output]
+        }
+      }
+    }
+    return $nets
+  }
+  set ::scan_repeaters 0
+  set repeated 0
+  foreach net [scan_enable_nets [[$block findBTerm scan_en] getNet]] {
+    incr repeated [expr {[repeat_far $net] > 0}]
+  }
+  puts "cts: $::scan_repeaters scan-enable repeaters on $repeated nets"
 
   # CLOCK TREE
   # Root nets get no non-default rule: with it, repair_timing after the tree stops (ODB-0445).
@@ -572,6 +686,76 @@ if {$stage eq "4_1_cts"} {
       break
     }
   }
+  # FAR SINKS
+  # signoff-4 read 82.3 ps of clock slew at TT (60 ps allowed) on four registers 23 um from
+  # their leaf buffer, which the tree steps had left at the other end of its leaf. Registers more
+  # than 20 um from the buffer that drives them are grouped within 10 um, and each group gets a
+  # tree buffer of its own at its centre, fed from the net that feeds that buffer, so that it
+  # stands level with the leaf. This runs last: done ahead of the balancing, with 15 um, it
+  # moved 323 registers and the balancing then ended at 89.8 ps of skew (study run, against
+  # 65.3 ps in cts-8).
+  set far_groups 0
+  set far_sinks 0
+  set buffers {}
+  # A buffer fed by a clock gate is left as it is, since the gate (ICGx1) would take the load.
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    set feed [[$inst findITerm A] getNet]
+    if {[$feed getSigType] ne "CLOCK" || [$feed getFirstOutput] eq "NULL"} {
+      continue
+    }
+    if {[string match BUF* [[[[$feed getFirstOutput] getInst] getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  foreach inst $buffers {
+    lassign [$inst getLocation] bx by
+    set far {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK" || ![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $bx) + abs($y - $by)}]
+      if {$distance > 20000} {
+        lappend far [list $iterm $x $y $distance]
+      }
+    }
+    set far [lsort -integer -decreasing -index 3 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed sx sy
+      set group {}
+      set rest {}
+      foreach item $far {
+        lassign $item iterm x y
+        if {abs($x - $sx) + abs($y - $sy) <= 10000} {
+          lappend group $item
+        } else {
+          lappend rest $item
+        }
+      }
+      set far $rest
+      set cx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      incr ::delay_index
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_buffer] clkdelay_$::delay_index]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clkdelay_net_$::delay_index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+      [$buffer findITerm Y] connect $output
+      foreach item $group {
+        [lindex $item 0] connect $output
+      }
+      incr far_groups
+      incr far_sinks [llength $group]
+    }
+  }
+  puts "cts: $far_sinks registers more than 20 um from their buffer moved to $far_groups buffers of their own"
+  estimate_parasitics -placement
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
@@ -587,9 +771,11 @@ if {$stage eq "4_2_cts_repair"} {
   load_design $route_dir/4_1_cts.odb
   set_routing_layers -signal M2-M7 -clock M4-M7
 
-  # The kit's clock wire estimate (51 ohm/um) is far from the M5 that the tree routes on.
+  # The kit's clock wire estimate (51 ohm/um) is far from the M5 that the tree routes on, and its
+  # signal estimate reads about 30 ps of setup better than extraction (flow/wire_rc.tcl).
   # Clock nets get no parasitics while their clocks are ideal.
-  set_wire_rc -clock -layer M5
+  source flow/wire_rc.tcl
+  calibrated_wire_rc
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 

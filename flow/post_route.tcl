@@ -76,6 +76,9 @@ proc clock_earlier {setup_margin hold_margin {count 300}} {
 if {$stage eq "5_3_eco"} {
   load_routed $route_dir/5_2_droute.odb
   set block [ord::get_db_block]
+  # The nets that the repair changes are timed on the calibrated estimate (flow/wire_rc.tcl).
+  source flow/wire_rc.tcl
+  calibrated_wire_rc
 
   # TIMING ON THE EXTRACTED ROUTES
   # The placement estimate is the resizer's source for the nets it changes; every other net

@@ -25,7 +25,7 @@ INPUTS_4_1_cts := flow/cts.tcl checks/skew.py $(TIMING_SETUP)
 $(ROUTE_BUILD)/4_1_cts.odb: $(ROUTE_BUILD)/3_3_place.odb $(ROUTE_BUILD)/stamps/4_1_cts
 	$(call route_stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
 
-INPUTS_4_2_cts_repair := flow/cts.tcl checks/skew.py $(TIMING_SETUP)
+INPUTS_4_2_cts_repair := flow/cts.tcl flow/wire_rc.tcl checks/skew.py $(TIMING_SETUP)
 $(ROUTE_BUILD)/4_2_cts_repair.odb: $(ROUTE_BUILD)/4_1_cts.odb $(ROUTE_BUILD)/stamps/4_2_cts_repair
 	$(call route_stage,4_2_cts_repair,$(OPENROAD) flow/cts.tcl)
 
@@ -42,7 +42,7 @@ INPUTS_5_2_droute := flow/route.tcl $(TIMING_SETUP)
 $(ROUTE_BUILD)/5_2_droute.odb: $(ROUTE_BUILD)/5_1_groute.odb $(ROUTE_BUILD)/stamps/5_2_droute
 	$(call route_stage,5_2_droute,$(OPENROAD) flow/route.tcl)
 
-INPUTS_5_3_eco := flow/post_route.tcl flow/hold.tcl flow/reroute.tcl flow/route.tcl $(TIMING_SETUP)
+INPUTS_5_3_eco := flow/post_route.tcl flow/wire_rc.tcl flow/hold.tcl flow/reroute.tcl flow/route.tcl $(TIMING_SETUP)
 $(ROUTE_BUILD)/5_3_eco.odb: $(ROUTE_BUILD)/5_2_droute.odb $(ROUTE_BUILD)/stamps/5_3_eco
 	$(call route_stage,5_3_eco,$(OPENROAD) flow/post_route.tcl)
 
