@@ -98,14 +98,20 @@ if {$stage eq "4_1_cts"} {
     set core [$block getCoreArea]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    # The port keeps its net, whose name the netlist gives the port: the driver and the other
+    # loads move to a new inner net. With the port moved to a new net instead, the written
+    # netlist had two nets named scan_out[0..4] (loops and fighting drivers in run signoff-5,
+    # unknown bits at five chain ends in the scan-shift simulation of final-9).
     regsub -all {[][]} [$bterm getName] _ base
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${base}port_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set port_net [odb::dbNet_create $block ${base}port_net]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    $bterm connect $port_net
+    set inner [odb::dbNet_create $block ${base}inner]
+    foreach iterm [$net getITerms] {
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
     puts "cts: [$bterm getName] gets port buffer [$buffer getName]"
   }
 
@@ -207,6 +213,71 @@ if {$stage eq "4_1_cts"} {
   foreach gate [concat $inner $outer] {
     puts [format "cts: gate %s split into %d groups" [$gate getName] [split_gate $gate]]
   }
+
+  # GATE ENABLE TREES
+  # The copies of a gate share its enable net, which the repairs then buffered as one long net:
+  # in final-9 the enable of u_inverse's 82 copies passed six repeaters and 275 ps of wire and
+  # buffer before the last copy, against a gate clocked about 130 ps before its registers, and
+  # led the setup misses at -88.4 ps. Each split gate's enable now gets a tree by place: the
+  # copies' enable pins in groups of at most six within 40 um under a buffer at the group's
+  # centre, and those buffers again in groups of six within twice the span, until six or fewer
+  # remain on the net.
+  proc place_groups {items size span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && max($width, $height) <= $span} {
+      return [list $items]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [place_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] [place_groups [lrange $sorted $half end] $size $span]]
+  }
+  set enable_buffers 0
+  foreach gate [concat $inner $outer] {
+    set net [[$gate findITerm ENA] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+        lassign [$inst getLocation] x y
+        lappend items [list $iterm $x $y]
+      }
+    }
+    if {[llength $items] <= 6} {
+      continue
+    }
+    set level 0
+    while {[llength $items] > 6} {
+      incr level
+      set next {}
+      foreach group [place_groups $items 6 [expr {40000 << ($level - 1)}]] {
+        set xs [lmap item $group {lindex $item 1}]
+        set ys [lmap item $group {lindex $item 2}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        incr enable_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$level == 1 ? "BUFx6f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]] gate_enable_$enable_buffers]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block gate_enable_${enable_buffers}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach item $group {
+          [lindex $item 0] connect $output
+        }
+        lappend next [list [$buffer findITerm A] $x $y]
+      }
+      set items $next
+    }
+    puts [format "cts: enable of %s: tree of %d levels" [$gate getName] $level]
+  }
+  puts "cts: $enable_buffers buffers in the enable trees of split gates"
 
   # SCAN-ENABLE REPEATERS
   # The scan-enable tree groups flops by chain order, so a trunk net spans a chain's strip: in
