@@ -110,9 +110,11 @@ if {$stage eq "5_3_eco"} {
   }
 
   # The scan-enable tree is repaired with scan_en free, as at placement: held at 0 it is skipped,
-  # and seven of its pins reached 0.336 ns against 0.32 ns at sign-off (run signoff-3).
+  # and seven of its pins reached 0.336 ns against 0.32 ns at sign-off (run signoff-3). The nets
+  # that this stage changes are routed again after it, so the repair keeps 20% of slew in hand:
+  # with 5%, 14 pins came out at up to 0.364 ns at SS in signoff-5.
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 5
+  repair_design -slew_margin 20
   set_case_analysis 0 [get_ports scan_en]
   # Routing the block again cost 22.3 ps of setup against the repair's own figure (+0.4 ps on
   # estimates, -21.9 ps extracted in run eco-7), so the repair works to a 25 ps margin.
