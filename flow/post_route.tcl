@@ -120,8 +120,11 @@ if {$stage eq "5_3_eco"} {
   # estimates, -21.9 ps extracted in run eco-7), so the repair works to a 25 ps margin.
   repair_timing -setup -skip_buffer_removal -setup_margin 25 -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 5
-  mend_hold 5
+  # Hold keeps 10 ps in hand: with 5 ps, 34 endpoints from the pass-through inputs came out at
+  # up to -3.8 ps at FF in signoff-5, and the calibrated wire model of the changed nets is
+  # slower than extraction, which favours hold.
+  repair_timing -hold -hold_margin 10
+  mend_hold 10
 
   # Cells that the repair left alone keep their places, so that only new and resized cells
   # move and few routed nets are touched.
