@@ -280,9 +280,38 @@ listed with the run that showed it and what was done.
    * - IM-2
      - The copies of a split gate share their enable and scan enable, so those nets now
        reach every copy of the old gate's region (up to 82 copies for the engine's gate).
-     - Both are repaired after the tree; their setup is timed as clock-gating checks.
+       Each copy is clocked about 130 ps before its registers, so the enable has that much
+       less time than a register path. In final-9 the engine's enable, buffered by the
+       repairs as one long net, led the setup misses at -88.4 ps (six repeaters, the last
+       118.7 ps).
+     - The scan enable gets repeaters by distance (cts-9). The enable of each split gate gets
+       a tree by place in the tree stage (commit 1e3ed2c; study at global route: -71.7 ps
+       against -100.1 ps); not yet through a whole pass.
    * - IM-3
      - ICGx1, the gate cell that the RTL wrapper names, is too weak to drive a group of
        12 registers without a tree (study variant e: 308.7 to 566.7 ps of spread).
      - The copies keep a small tree below them. Stronger gate cells would need their own
        models in the scan-shift and four-state simulations.
+   * - IM-4
+     - The kit's signal wire estimate reads about 33 ps of setup better than extraction on
+       the same routed database (+2.0 ps against -31.3 ps on final-8), so repairs on
+       placement estimates stop short.
+     - Repairs on placement estimates use 40 ohm/um and 0.184 fF/um (-37.0 ps on final-8).
+       The post-route repair still lost 43.6 ps to routing in eco-9, on the long enable nets,
+       so the model of short nets was not the main loss. Global routing keeps the kit's
+       layer values, not measured.
+   * - IM-5
+     - The tree stage's balancing has two weak points that the studies of the fourth pass met:
+       a late leaf may be lifted onto a clock gate's output, which then drives it (one ICGx1
+       copy with seven loads put its registers 60 ps behind the rest), and the spread step
+       raises every leaf toward the single latest sink, so a few late registers raise nearly
+       the whole tree.
+     - Not changed in the committed stage, whose tree did not meet either (cts-9: 673 of
+       1,550 leaves raised toward 533.6 ps). Listed for any change of the tree's structure.
+   * - IM-6
+     - A port buffer inserted by moving the port to a new net leaves the old net with the
+       port's name, and the written netlist then joins the two (final-9: scan_out[0..4] looped
+       back onto their chains' last flops, found by the scan-shift simulation, equiv, rtl,
+       gatesim and structure).
+     - The stage keeps the port on its net and moves the driver to an inner net (commit
+       1e3ed2c).

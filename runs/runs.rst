@@ -491,6 +491,86 @@ does not give. Each run's record is named in the last column.
      - 0
      - -
      - ``third-pass.rst``
+   * - eco-8
+     - droute-8, useful skew, repair to a 25 ps margin
+     - post-route ECO, routed again, extracted
+     - -31.3
+     - -646.1
+     - +2.6
+     - -
+     - 0
+     - -
+     - ``third-pass.rst``
+   * - tree studies
+     - place-10, gates moved onto the register tree; one tree with ``-no_insertion_delay``
+     - clock tree only (copies of the stage, not committed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - skew up to 144.9 ps at SS; not adopted
+     - ``fourth-pass.rst``
+   * - cts-9
+     - place-10, commit 5d86bb0: scan_out port buffers, scan-enable repeaters, far sinks, calibrated wire model
+     - clock tree and repair
+     - -14.5 (calibrated estimate)
+     - -25.2
+     - +6.4
+     - -
+     - -
+     - 7,700 hold cells
+     - ``fourth-pass.rst``
+   * - groute-9
+     - cts-9, shift-mode hold cells
+     - global route and repair
+     - -100.1
+     - -6,335
+     - +3.7
+     - 0
+     - -
+     - 1,131 hold cells added
+     - ``fourth-pass.rst``
+   * - droute-9
+     - groute-9
+     - detailed route, extracted
+     - -138.3
+     - -9,305
+     - -30.0
+     - -
+     - 0
+     - -
+     - ``fourth-pass.rst``
+   * - eco-9 (final-9)
+     - droute-9
+     - post-route ECO, routed again, extracted
+     - -88.4
+     - -4,090
+     - +3.4
+     - -
+     - 0
+     - -
+     - ``fourth-pass.rst``
+   * - signoff-5
+     - final-9
+     - sign-off
+     - -88.4
+     - -4,090
+     - -3.8 at FF
+     - -
+     - drc and lvs pass
+     - not signed off
+     - ``fourth-pass.rst``
+   * - groute-e (study)
+     - place-10, commit 5d86bb0 with enable trees for split gates (then commit 1e3ed2c)
+     - global route and repair
+     - -71.7
+     - -2,306
+     - +7.7
+     - 0
+     - -
+     - 100 enable buffers
+     - ``fourth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

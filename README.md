@@ -11,39 +11,42 @@ broadcast. The block is ASAP7 at 900 ps (1.11 GHz at SS), hardened flat as `fath
 
 ![layout of the frozen RTL](doc/img/layout-frozen.png)
 
-The routed layout of the frozen RTL (run final-8, drawn by `flow/picture.py` from its DEF):
+The routed layout of the frozen RTL (run final-9, drawn by `flow/picture.py` from its DEF):
 the matrix block's Gram and inverse buffers in the middle, the lanes' symbol banks and soft
 stores in the west and east columns, the scratch at the south edge, the pass-through pins in red
 on the west and east edges and the stream and AHB pins on the north and south edges.
 
-**Not signed off.** The third pass rebuilt the base revision from an empty build folder on the
-flow of commit c064e9f with the EST-0104 fix of the next commit (RTL of commit 5d4a62c): `make
-place`, then `make -k signoff-base SIGNOFF_ARGS=--record` through the final database (runs
-place-10 to final-8). The own checks and the sign-off run (signoff-4) were then started side by
-side by hand rather than one after the other, to finish inside the session. The own checks all
-pass on final-8: utilization, pins, macros, layers, Vt mix (1.7% SLVT), scan chains, skew
-(65.3 ps at SS, port registers within 14.0 ps of the mean), the four-state run and the
-scan-shift simulation through all 8 chains. In signoff-4 rtl, equiv, gatesim (24 of 24), bench,
-coverage, mutants, crossings, structure, grid, placement, lvs, drc, parasitics, corners, sdc,
-constrained, exceptions and power pass; it fails on:
+**Not signed off.** The fourth pass (record `runs/fourth-pass.rst`) took four fixes from the tree
+stage on, on the placement of run place-10: a buffer for every `scan_out` port, repeaters on the
+long nets of the scan-enable tree, registers far from their leaf buffer split off onto buffers
+of their own, and a wire model for the repairs on placement estimates calibrated against
+extraction on final-8 (the kit's estimate read +2.0 ps where extraction read -31.3 ps). It ran
+as one `make -k signoff-base SIGNOFF_ARGS=--record` at commit 5d86bb0 (runs cts-9 to final-9,
+own checks and signoff-5 side by side). Results:
 
-* slack: setup -31.3 ps at SS in func, 53 endpoints, launched about 100 ps after their capture
-  with no shared clock path (the tree builder joins free and gated registers only at the port).
-  Hold passes.
-* electrical: 25 pins of the scan-enable tree over 0.32 ns (worst 0.444 ns at SS), and
-  `scan_out[6]`, `scan_out[7]` without port buffers.
-* clocks: 5 clock pins at up to 82.3 ps of slew at TT against 60 ps
-  (`u_soft.u_average.sweep_three`); its skew and port-register items pass.
+* electrical: the scan-enable and port-buffer misses of signoff-4 are gone; 14 data pins end
+  at up to 0.364 ns of slew at SS (0.32 ns allowed).
+* slack: setup -88.4 ps at SS, led by a new class, the enable of the engine's 82 gate copies
+  buffered as one long net; hold misses by up to 3.8 ps at FF on pass-through inputs.
+* The scan_out buffer of this pass moved five ports to new nets and the written netlist joined
+  the old and new nets of the same name: structure, equiv, rtl and gatesim fail on it, and the
+  own scan-shift simulation fails chains 0 to 4. The database itself is sound (lvs and drc
+  pass).
 
-Its routing and ir checks had not finished at landing. The clocks check passes its skew items,
-but our own reading of the routed final database with its SPEF gives 94.2 ps of skew at SS
-against 80 ps. It runs from 443.9 ps at registers of `u_soft.g_bank[1]` to 538.1 ps at
-`u_input.g_lane[1].data`, the group that was already the latest at the tree stage (529.6 ps),
-so the routed tree spreads wider than its estimate. The
-ECO revision's second round (eco/, run eco-8 on final-8) reads setup -5.4 ps at SS under the ECO
-budgets at global route; its detailed routing and sign-off had not finished at landing. Records:
-`runs/third-pass.rst`, `runs/second-pass.rst`, `runs/frozen-pass.rst`,
-`runs/first-full-pass.rst`; misses: `signoff/pending`; run names refer to `runs/runs.rst`.
+The fixes for all three are committed and not yet through the flow: the port buffer keeps the
+port's net, each split gate's enable gets a tree by place (study at global route: -71.7 ps,
+TNS -2,306 ps against -100.1 ps, -6,335 ps), and the post-route repair keeps 20% of slew and
+10 ps of hold in hand. Their pass (cts-10 onward) was started at the end of the session and had
+not reached the final database at landing. The best setup figure at sign-off is still -31.3 ps
+(final-8, signoff-4), which failed electrical and clocks.
+
+The clocks check passes in signoff-5 (16 of 16): the far-sink step removed the clock slew misses
+of signoff-4. Also passing: lock, rebuilt, size, bench (16 of 16), design, coverage, lvs, grid,
+drc, mutants, crossings, parasitics, corners, exceptions, constrained, sdc, macros, placement,
+routing and goals. The ECO revision was not run in this pass, since its final run starts from a
+signed-off base. Records: `runs/fourth-pass.rst`, `runs/third-pass.rst`,
+`runs/second-pass.rst`, `runs/frozen-pass.rst`, `runs/first-full-pass.rst`; misses:
+`signoff/pending`; run names refer to `runs/runs.rst`.
 
 ## RTL freeze
 
@@ -67,20 +70,20 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -20.3 ps at placement with ideal clocks (place-10), +0.3 ps after the tree (cts-8), -55.3 ps at global route (groute-8), -87.3 ps after detailed routing (droute-8), -31.3 ps after the post-route ECO and at sign-off (missed) | place-10, cts-8, groute-8, eco-8, signoff-4 |
-| hold at FF (and SS) | met | -2.3 ps at global route (groute-8), +2.6 ps after the post-route ECO; sign-off passes hold in func and shift at every corner | groute-8, eco-8, signoff-4 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -20.3 ps at placement with ideal clocks (place-10). Third pass: -31.3 ps at sign-off (best, signoff-4 on final-8). Fourth pass: -14.5 ps after the tree on the calibrated estimate (cts-9), -100.1 ps at global route (groute-9), -138.3 ps extracted after detailed routing (droute-9), -88.4 ps after the post-route ECO and at sign-off (missed) | place-10, signoff-4, cts-9, groute-9, droute-9, signoff-5 |
+| hold at FF (and SS) | met | signoff-4 passed hold in func and shift at every corner (+2.6 ps); signoff-5 misses by 3.8 ps at FF and 0.3 ps at TT on pass-through inputs (missed) | signoff-4, signoff-5 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
-| skew within core_clk | 80 ps | 65.3 ps at SS, 44.8 ps at FF (own check at the tree stage, placement estimates); 94.2 ps at SS on the routed final database with its SPEF (missed), from u_soft.g_bank[1] registers at 443.9 ps to u_input.g_lane[1].data at 538.1 ps | cts-8, eco-8 |
-| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | -14.0 to +13.0 ps at SS (cts-8); -24.8 to +36.9 ps on the routed final database | cts-8, eco-8 |
-| SLVT share | at most 35% of cells | 1.7% on the final database (own check) | final-8 |
-| floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% for the netlist of place-10 (own check on final-8) | place-10, final-8 |
-| signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-3 |
-| static IR drop | 2.5% per rail | 1.12% VDD, 1.11% VSS at 164.8 mW | signoff-3 |
+| skew within core_clk | 80 ps | 71.0 ps at SS, 45.4 ps at FF (own check at the tree stage, placement estimates, cts-9); sign-off's clocks check passes (signoff-5). On the routed final-8 with its SPEF our own reading gave 94.2 ps at SS (missed there); not read on final-9 | cts-9, signoff-5, eco-8 |
+| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | -21.4 to +13.0 ps at SS (cts-9); sign-off's port skew passes (signoff-5) | cts-9, signoff-5 |
+| SLVT share | at most 35% of cells | 1.9% on the final database (own check) | final-9 |
+| floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization for the netlist of place-10 (own check) | place-10, final-9 |
+| signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-5 |
+| static IR drop | 2.5% per rail | 1.12% VDD, 1.11% VSS at 164.8 mW (signoff-3); no figure in signoff-5, whose workload failed on the faulty final netlist | signoff-3, signoff-5 |
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-3 |
-| size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,777 standard cells synthesized with every register kept; the size check passes | place-10, signoff-4 |
-| DRC, LVS, full sign-off | SIGNOFF PASS | fails on slack and electrical; see the status above | signoff-4 |
+| size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-5 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | drc and lvs pass; the sign-off fails on slack, electrical, and on the netlist checks that the scan_out fault of final-9 breaks; see the status above | signoff-5 |
 | ECO revision | within 4% of cells, its own budgets | on final-7: 0.35% of standard cells changed, routed with 0 violations, setup -38.4 ps at SS under the ECO budgets (first round). Second round on final-8 (run eco-8): setup -5.4 ps at SS and hold +5.0 ps at global route; detailed routing and sign-off not finished at landing | eco-final-7, eco-8 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
