@@ -48,6 +48,8 @@ if {$stage eq "5_1_groute"} {
   # its first pass after 25 minutes.
   estimate_parasitics -global_routing -spef_file $report_dir/5_1_groute.spef
   global_route -start_incremental
+  source flow/wire_rc.tcl
+  calibrated_wire_rc
   estimate_parasitics -placement
   foreach corner $::corners {
     read_spef -corner $corner $report_dir/5_1_groute_$corner.spef
@@ -55,7 +57,12 @@ if {$stage eq "5_1_groute"} {
   report_stage 5_1_groute_repair_design
   repair_timing -setup -skip_buffer_removal -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 10
+  # Hold repair keeps 30 ps of setup in hand, and the nets it changes are timed on the
+  # calibrated wire model (flow/wire_rc.tcl): with the kit's estimate and no margin it took
+  # setup from -22.3 ps to -100.1 ps in groute-9 and from -22.9 ps to -117.9 ps in groute-10
+  # (1,131 and 659 hold cells; an HB4xp67 of 89 ps on u_gram_load.paired -> head_data[21]).
+  # On groute-10's input, with both, the stage ended at -60.4 ps, TNS -3,649 ps (1,756 cells).
+  repair_timing -hold -hold_margin 10 -setup_margin 30
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
   check_placement -verbose
