@@ -210,7 +210,11 @@ In groute-9 and in the next pass's groute-10 the hold repair at global route too
 -22.3 ps to -100.1 ps and from -22.9 ps to -117.9 ps (1,131 and 659 hold cells). The worst path
 of groute-10 carries an HB4xp67 of 89 ps (``u_gram_load.paired`` to ``head_data[21]``). The
 hold repair judges setup on the placement estimate for the nets it changes, and the global
-routes then read slower.
+routes then read slower. A study on groute-10's input (the stage with the calibrated wire model
+for the changed nets and ``repair_timing -hold -hold_margin 10 -setup_margin 30``) ended at
+-60.4 ps, TNS -3,649.4 ps, hold +1.8 ps, with 1,756 hold cells, against -117.9 ps, TNS
+-7,123.7 ps in groute-10 from the same start (before repair -142.0 ps in both). The change is
+committed (7fa1d74).
 
 Tree structure studies (not adopted)
 ====================================
@@ -293,3 +297,27 @@ log printed its last report twice, because the copy of the stage was edited whil
 figures above are the first report's and the global route's. The change is committed
 (1e3ed2c) together with the scan_out fix, and its pass (cts-10 onward) was started at the end
 of the session.
+
+Next pass, started
+==================
+
+The fixes above went into a new pass from the tree stage, in the same build folder, as ``make
+-k signoff-base SIGNOFF_ARGS=--record``: commits 1e3ed2c (port buffer, enable trees), 8746650
+and def86e4 (post-route slew and hold margins) with 8 route threads. Run cts-10 ended at setup
+-5.2 ps (calibrated estimate), TNS -10.6 ps, hold +0.9 ps, 7,721 hold cells, skew 71.0 ps at SS
+(tree unchanged). Run groute-10 ended at -117.9 ps (TNS -7,123.7 ps) after the hold repair
+described above, so the pass was stopped in detailed routing and started again from global
+route at commit 7fa1d74 with 12 route threads. It had not reached the final database at
+landing; the same command on the same build folder goes on from its last finished stage.
+
+Not run or not finished
+=======================
+
+* The ECO revision: its final run starts from a signed-off base.
+* ``make signoff`` as one invocation from an empty build folder: this pass reused place-10's
+  placement (its inputs did not change) and started at the tree stage.
+* The sign-off summaries and the integration notes' figures were not regenerated from
+  signoff-5, whose netlist checks failed on the scan_out fault.
+* Our own reading of the routed tree's skew with the SPEF (94.2 ps on final-8) was not repeated
+  on final-9; sign-off's clocks check passes on it.
+

@@ -571,6 +571,36 @@ does not give. Each run's record is named in the last column.
      - -
      - 100 enable buffers
      - ``fourth-pass.rst``
+   * - cts-10
+     - place-10, commits 1e3ed2c, 8746650, def86e4 (port buffer keeps its net, enable trees)
+     - clock tree and repair
+     - -5.2 (calibrated estimate)
+     - -10.6
+     - +0.9
+     - -
+     - -
+     - 7,721 hold cells
+     - ``fourth-pass.rst``
+   * - groute-10
+     - cts-10
+     - global route and repair
+     - -117.9
+     - -7,124
+     - +2.6
+     - 0
+     - -
+     - 659 hold cells added; stopped in detailed routing
+     - ``fourth-pass.rst``
+   * - groute-s (study)
+     - cts-10, hold repair with 30 ps of setup in hand on the calibrated wire model
+     - global route and repair
+     - -60.4
+     - -3,649
+     - +1.8
+     - 0
+     - -
+     - 1,756 hold cells added; committed as 7fa1d74
+     - ``fourth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

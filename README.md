@@ -35,9 +35,10 @@ own checks and signoff-5 side by side). Results:
 
 The fixes for all three are committed and not yet through the flow: the port buffer keeps the
 port's net, each split gate's enable gets a tree by place (study at global route: -71.7 ps,
-TNS -2,306 ps against -100.1 ps, -6,335 ps), and the post-route repair keeps 20% of slew and
-10 ps of hold in hand. Their pass (cts-10 onward) was started at the end of the session and had
-not reached the final database at landing. The best setup figure at sign-off is still -31.3 ps
+TNS -2,306 ps against -100.1 ps, -6,335 ps), the post-route repair keeps 20% of slew and 10 ps
+of hold in hand, and the hold repair at global route keeps 30 ps of setup in hand (study on the
+input of run groute-10: -60.4 ps against -117.9 ps). Their pass (cts-10 onward) was started at
+the end of the session and had not reached the final database at landing. The best setup figure at sign-off is still -31.3 ps
 (final-8, signoff-4), which failed electrical and clocks.
 
 The clocks check passes in signoff-5 (16 of 16): the far-sink step removed the clock slew misses
