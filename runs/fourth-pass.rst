@@ -307,8 +307,10 @@ and def86e4 (post-route slew and hold margins) with 8 route threads. Run cts-10 
 -5.2 ps (calibrated estimate), TNS -10.6 ps, hold +0.9 ps, 7,721 hold cells, skew 71.0 ps at SS
 (tree unchanged). Run groute-10 ended at -117.9 ps (TNS -7,123.7 ps) after the hold repair
 described above, so the pass was stopped in detailed routing and started again from global
-route at commit 7fa1d74 with 12 route threads. It had not reached the final database at
-landing; the same command on the same build folder goes on from its last finished stage.
+route at commit 7fa1d74 with 12 route threads. Run groute-11 then ended at -60.4 ps, TNS
+-3,649.4 ps, hold +1.8 ps, no overflow, the same figures as the study. The pass had not reached
+the final database at landing; the same command on the same build folder goes on from its last
+finished stage.
 
 Not run or not finished
 =======================

@@ -601,6 +601,16 @@ does not give. Each run's record is named in the last column.
      - -
      - 1,756 hold cells added; committed as 7fa1d74
      - ``fourth-pass.rst``
+   * - groute-11
+     - cts-10, commit 7fa1d74
+     - global route and repair
+     - -60.4
+     - -3,649
+     - +1.8
+     - 0
+     - -
+     - 1,756 hold cells added; the same figures as groute-s
+     - ``fourth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
