@@ -102,7 +102,7 @@ with four lanes, and the specification carries that figure (`runs/synth-1-trial.
 | `make pin-tables` | the pin table of each revision's final database, per die edge, into `doc/` |
 | `make summaries` | setup, hold, IR drop and power of each revision's sign-off run into `runs/`; it stops on a missing section |
 | `make scan-sim` | the scan-shift simulation through every chain of a database (`NETLIST_ODB`, the final one by default) |
-| `make signoff` | everything from a clean checkout to GDS for both revisions and the views, then the own checks and the whole sign-off run of each revision (`make -k -j 2 signoff` signs off the base while the ECO revision is routed) |
+| `make signoff` | everything from a clean checkout to GDS for both revisions and the views, then the own checks beside the whole sign-off run of each revision (`make -k -j 2 signoff` signs off the base while the ECO revision is routed; `SIGNOFF_JOBS` sets the sign-off's jobs) |
 | `make model-test` | the reference model's tests |
 | `make xcheck` | the four-state (Icarus) run of the RTL |
 
