@@ -315,3 +315,15 @@ listed with the run that showed it and what was done.
        gatesim and structure).
      - The stage keeps the port on its net and moves the driver to an inner net (commit
        1e3ed2c).
+   * - IM-7
+     - The technology mapper judges the whole block against one global delay, which an
+       unbuffered comparator output with 805 loads sets at 2,664.5 ps in ABC's model, so it
+       recovers area on every 900 ps register path: the soft average's 26-bit accumulator
+       comes out as a ripple of sixteen MAJx2 cells and an OR chain (placement's worst path
+       before repair, -145.9 ps in place-12), and the engine's s_clamped paths carry a MAJx2
+       ripple too.
+     - A delay target for ``&nf`` is ignored (it lies under ABC's best global delay). One ABC
+       run per source file breaks the cell ceiling (104,671 cells); per-unit runs for four
+       units with an area-only script on the rest read worse on the calibrated wire model
+       (study synth-s5, fifth pass record). Not changed; it needs per-unit mapping within the
+       utilization band and a whole pass.

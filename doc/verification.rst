@@ -78,35 +78,41 @@ eight symbols in five slots) and ``test=slot_pairing`` (5.9 s).
 Coverage and mutants
 ====================
 
-Coverage by the twelve runs is 99.0% of lines (3,314 of 3,348) and 97.8% of branches (1,842 of
-1,884). Most of what is not reached are the estimator's reciprocals for averages over 4 to 31
-symbols, since no run counts more than three symbols of a slot. Of sign-off's mutants, 27 of
-30 over all modules and 17 of 20 in control logic are caught. One more control mutant was set
-aside by sign-off's own rule (it changes only a RAM's idle pins, unused reads, the order of words
-or the scan mode) and redrawn. These mutant figures come from a run before ``test=slot_length``
-was shortened, and none of its catches was made by that run. The survivors change nothing that
-a port can show:
+In the sign-off run of the fifth pass (its RTL checks, run signoff-6a), coverage is 99.0% of
+lines (3,388 of 3,422) and 97.8% of branches (1,852 of 1,894). Most of what is not reached are
+the estimator's reciprocals for averages over 4 to 31 symbols, since no run counts more than
+three symbols of a slot. Sign-off's mutants: 27 of 30 over all modules and 15 of 20 in control
+logic are caught (90% against 85%, 75% against 70%; both pass). The survivors of that run:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no port shows it
-   * - ``pack_word == 12`` with bit 0 stuck (engine)
-     - word 13 of an RB's inverse block then holds e_B, and no unit reads words 13 to 15
+     - status
    * - chip enable of ``u_store.u_inv0`` stuck at 1
-     - the macro also reads when nobody asked, and every reader takes data only in the cycle
-       after its own granted read
-   * - ``syms_per_slot`` of 0 no longer sent as 1 (registers)
-     - the sequencer, the estimator and the engine each take a length of 0 as 1 themselves
-   * - lane 3 clock-gate enable forced open
-     - every register behind the gate has its own load condition or is written before it is
-       read
-   * - ``a_base`` loaded in more states (engine)
-     - it is reloaded with the value it already holds wherever it is used
-   * - a write to ID also starts a configuration transfer
-     - the transfer carries unchanged values, and the later landing of a following write shows
-       only at a slot start, where the interface document leaves the order free
+     - no port shows it: the macro also reads when nobody asked, and every reader takes data
+       only in the cycle after its own granted read
+   * - lane 3 clock-gate enable forced open (``!rst_n`` stuck at 1)
+     - no port shows it: every register behind the gate has its own load condition or is
+       written before it is read
+   * - ``a_base`` loaded in more states (engine, ``state[S_X]`` stuck at 1)
+     - no port shows it: it is reloaded with the value it already holds wherever it is used
+   * - ``config_word[1]`` stuck at 1 in the test ``config_word[5:1] == 0`` (registers)
+     - the same kind as the earlier survivor on a slot length of 0, which the sequencer, the
+       estimator and the engine each take as 1; not analysed further in this pass
+   * - ``busy_next`` of the estimator's variance held busy by one of its terms
+     - open: not analysed; a better test is owed
+   * - lane 2's ``local_y_load`` stuck at 1
+     - open: not analysed; a better test is owed
+   * - the engine's ``start`` stuck at 1 as the condition of the ``v_clamped`` load
+     - open: not analysed; a better test is owed
+   * - the soft average's ``started_last`` stuck at 1
+     - open: not analysed; a better test is owed
+
+The draw differs from that of the earlier figures (27 of 30 and 17 of 20, with six survivors,
+three of which recur above); the counted lines differ too (3,348 then, 3,422 now), and the
+cause of the new draw was not traced. The four open survivors are listed as weaknesses; no
+test was written for them in this pass.
 
 Other runs
 ==========

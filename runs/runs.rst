@@ -611,6 +611,66 @@ does not give. Each run's record is named in the last column.
      - -
      - 1,756 hold cells added; the same figures as groute-s
      - ``fourth-pass.rst``
+   * - place-12
+     - commit 175c598, empty build folder (fifth pass)
+     - detailed placement
+     - +0.1 (kit estimate); -31.6 (calibrated estimate)
+     - 0.0; -703.5
+     - -
+     - -
+     - -
+     - 49.93% starting utilization
+     - ``fifth-pass.rst``
+   * - synth-s5 (study)
+     - commit 175c598, ABC per unit for four units, area script on the rest
+     - detailed placement
+     - +0.5 (kit estimate); -41.4 (calibrated estimate)
+     - 0.0; -1,206.2
+     - -
+     - -
+     - -
+     - 90,822 cells, 49.57% starting utilization; not adopted
+     - ``fifth-pass.rst``
+   * - cts-12
+     - place-12
+     - clock tree and repair
+     - -5.2 (calibrated estimate)
+     - -10.6
+     - +0.9
+     - -
+     - -
+     - 7,721 hold cells; skew 71.0 ps SS, 45.4 ps FF
+     - ``fifth-pass.rst``
+   * - groute-12
+     - cts-12
+     - global route and repair
+     - -60.4
+     - -3,649
+     - +1.8
+     - 0
+     - -
+     - the same figures as groute-11
+     - ``fifth-pass.rst``
+   * - droute-12
+     - groute-12
+     - detailed route, extracted
+     - -95.7
+     - -7,474
+     - -14.3
+     - -
+     - 0
+     - 76 min on 12 threads
+     - ``fifth-pass.rst``
+   * - signoff-6a
+     - commit 175c598
+     - sign-off, RTL checks only (lock, design, bench, coverage, mutants)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all five pass; mutants 27 of 30 and 15 of 20
+     - ``fifth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

@@ -1,0 +1,205 @@
+=========================================
+Fifth pass: one run from an empty build
+=========================================
+
+The fifth pass is the first whole ``make signoff`` from an empty build folder: the machine was
+replaced, so no stage was left from the fourth pass. It ran as ``make -k -j 2 signoff
+SIGNOFF_ARGS=--record ROUTE_THREADS=12 SIGNOFF_JOBS=10 ECO_THREADS=4`` at commit 175c598, which
+holds every fix that the fourth pass had committed and not yet taken through the flow (port
+buffer on the port's net, enable trees for split gates, post-route slew and hold margins, hold
+repair at global route on the calibrated wire model). Runs place-12 to signoff-6. Figures are
+at SS unless a corner is named. The flow's stages are deterministic at a fixed thread count:
+the tree stage and global route repeated the figures of cts-10 and groute-11 exactly.
+
+Flow to the routed database
+===========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (run)
+     - wall time
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+   * - synthesis
+     - 4 min
+     - -
+     - -
+     - -
+   * - placement (place-12), kit estimate, ideal clocks
+     - 28 min from the start (placement reports and IR after it)
+     - -145.9 before repair, +0.1 after
+     - -16,466.1 before repair, 0.0 after
+     - -
+   * - the same database on the calibrated wire model
+     - -
+     - -31.6
+     - -703.5
+     - -
+   * - tree and its repair (cts-12)
+     - 30 min
+     - -5.2
+     - -10.6
+     - +0.9 (7,721 hold cells)
+   * - shift-mode hold from ports
+     - 3 min
+     - -
+     - -
+     - +10.6 (shift)
+   * - global route (groute-12), before and after repair
+     - 27 min
+     - -142.0, -60.4
+     - -18,339.7, -3,649.4
+     - -68.6, +1.8
+   * - detailed route (droute-12), extracted
+     - 76 min on 12 threads (66 min in the router), 0 violations, peak 23.1 GB
+     - -95.7
+     - -7,474.1
+     - -14.3
+
+Detailed routing took 76 minutes against 31 in droute-9: the synthesis and placement studies
+below ran beside its first iteration on three to four cores.
+
+Skew on the tree stage's own check (placement estimates): 71.0 ps at SS and 45.4 ps at FF over
+15,096 registers and 17 macro pins, port registers -21.4 to +13.0 ps of the mean at SS; hclk
+11.2 ps. Both inside the specification's 80 ps and 30 ps.
+
+What the extracted paths show
+=============================
+
+The worst paths of droute-12 are not long in logic: they lose at the clock.
+
+.. code-block:: text
+
+   u_gram_load.paired -> u_gram_load.head_data[127]                       -95.7 ps
+      launch 580.4 ps (late, 5% derate), capture 445.3 ps (early), pessimism given back 25.5 ps
+      data 828.9 ps: NOR2x2, two AND3x1 (121.5 and 65.2 ps), OR2, OR3x1 (118.2 ps), ...
+   u_inverse.parity -> u_inverse.u_core.s_clamped[4]                      -80.3 ps
+      launch 601.7 ps (behind the balancing cell clkdelay_820), capture 434.9 ps, no common path
+      data 767.0 ps: three buffers, OA211, OR3, AO33, NOR2, six MAJx2 (ripple), AOI22, ...
+
+On both, the launching register sits at the late end of the tree and the capturing register on
+a gated branch at the early end: 135 ps and 167 ps between them after the 5% derate on each
+side, against the tree stage's 71 ps of nominal skew. The tree's depth (mean 480 ps at SS) makes
+the derate alone worth about 48 ps on a path with no common clock path. With the same data
+delays and launch and capture at the mean, both paths would pass.
+
+Synthesis study: what the mapper is asked for
+=============================================
+
+Placement's worst path before repair (``u_soft.u_average.add_value[0]`` to ``sweep_sum[25]``,
+-145.9 ps) is a 26-bit accumulator, and on the placed database its carry is a ripple of sixteen
+MAJx2 cells and a chain of OR3 and OR4 cells: 600 ps of the 852 ps path with ideal clocks. The
+synthesis script maps adders through the Kogge-Stone map, so the ripple comes from ABC. Its
+timing report on the whole block (``stime -c -p`` added to a copy of ``flow/abc.script``) gives a
+global delay of 2,664.5 ps, set by a comparator output with 805 loads (579 fF before any
+buffering). ``&nf`` recovers area on every path up to that global figure, so any path under
+about 2.6 ns in ABC's model, the 900 ps register paths included, may be mapped for area.
+
+Five variants of the ABC step were synthesized in a study folder (not committed). Cell counts
+include the flops; the chip area includes the macros (24,462.4 um2 in the committed netlist,
+92,777 cells). The specification's 100,000-cell ceiling and the 50% starting utilization
+(within 0.5%, own check) bound every variant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - cells
+     - chip area (um2)
+     - result
+   * - ``&nf -D 550`` and ``&nf -D 650`` in the committed script
+     - 92,777
+     - 24,462.4
+     - the same netlist: a target under ABC's own best delay is ignored
+   * - v1: ``&dch; &nf`` alone
+     - 86,263
+     - 23,919.9
+     - 4.5% less standard-cell area; ABC's global delay 2,579 ps
+   * - v2: v1 with one ``&if -g; &synch2`` round
+     - 86,525
+     - 23,972.1
+     - -
+   * - v3: one ABC run per RTL source file (each file's cells alone, so that each run's
+       global delay is its own)
+     - 104,671
+     - 25,278.3
+     - over the cell ceiling
+   * - v4: v3 for four files only (soft average, soft multiplier, inverse core, inverse
+       multiply-accumulate), the committed script on the rest
+     - 96,867
+     - 24,778.7
+     - starting utilization about 51.1%, outside the band
+   * - v5: v4's four files, v1's script on the rest
+     - 90,822
+     - 24,274.7
+     - starting utilization 49.57%; placed in a study folder (run synth-s5)
+
+On the placed database, v5 started the placement repair at -115.9 ps with 113 failing
+endpoints (TNS at endpoints -5,515.0 ps) against -145.9 ps, 316 and -16,466.1 ps, and the repair
+needed 150 resizes against 791. On the calibrated wire model, though, v5's placement reads worse
+than the committed one's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed database, calibrated wire model, ideal clocks
+     - WNS (ps)
+     - TNS (ps)
+     - endpoints under 0 / 20 / 40 / 60 / 80 ps
+   * - committed synthesis (place-12)
+     - -31.6
+     - -703.5
+     - 96 / 310 / 469 / 645 / 834
+   * - v5 (synth-s5)
+     - -41.4
+     - -1,206.2
+     - 196 / 501 / 1,140 / 1,733 / 2,278
+
+v1's area-only script on the rest of the block leaves many more paths near the limit, and the
+soft terms' multiplier (``u_soft.u_terms.u_mult.partial_high``) became the worst path. v5 is
+not adopted. What stands: ABC judges every path against a global figure set by an unbuffered
+high-fanout net, so the 900 ps paths get no delay target of their own. A fix needs per-unit
+mapping with the committed script where the units are critical, and area given back elsewhere
+to stay inside the utilization band; it changes the synthesized netlist, so it needs a whole
+pass.
+
+Post-route ECO (run eco-12)
+===========================
+
+The stage read droute-12's extraction (-95.7 ps, TNS -7,474.1 ps, hold -14.3 ps). The useful-skew
+step moved 4 of 23 launching registers one buffer up, ``u_inverse.parity`` among them (it sat
+behind the balancing cell ``clkdelay_820``); ``u_gram_load.paired``, the worst launch, stayed,
+since its outputs had only 20.3 ps of hold against the step's 40 ps margin. repair_design found
+211 slew misses (72 resized, 137 buffers in 166 nets). The setup repair worked on 578
+endpoints and stopped at -39.9 ps on its own estimate, against its 25 ps margin (689 resized,
+530 of them to a faster Vt, 49 buffers, 266 pin swaps, 2 clones; RSZ-0062), on
+``u_inverse.u_core.s_clamped[4]``. Hold repair added 261 buffers for 409 endpoints and reached
+its 10 ps margin. 1,865 nets changed; the routing again (every signal net's wires removed, the
+changed nets on new global routes, 117,358 nets on their old guides) began with 38,443
+violations in its first iteration, against 26,036 in droute-12, and was in its fourth
+iteration with 4,904 left when this record was written.
+
+Sign-off of the RTL (run signoff-6a)
+====================================
+
+Since the final database could not be signed off within the session, the sign-off's RTL checks
+ran on their own beside the post-route stage (``signoff run signoff/fathom_sic.toml --only
+lock,design,bench,coverage,mutants -j 3``, into a folder of their own): all five pass. Bench 16
+of 16 items; coverage 99.0% of lines (3,388 of 3,422) and 97.8% of branches (1,852 of 1,894);
+mutants 27 of 30 over all modules and 15 of 20 in control logic (90% and 75% against 85% and
+70%). The eight survivors are listed in the verification document (Coverage and mutants); four
+of them are new in this draw and not analysed, and are listed there as open.
+
+Not run or not finished
+=======================
+
+* The final database (final-12), the sign-off of the final netlist and the own checks on it:
+  the post-route stage's routing had not finished at landing. The same command on the same
+  build folder goes on from the last finished stage (droute-12 is on disk; eco-12 restarts).
+* The ECO revision: its final run starts from the base's final database, which this pass has
+  not reached.
+* A second post-route round, and useful skew with a smaller hold margin for ``paired``-like
+  launches (the next levers read from droute-12), were prepared as a study copy of the stage
+  and not run.

@@ -16,38 +16,32 @@ the matrix block's Gram and inverse buffers in the middle, the lanes' symbol ban
 stores in the west and east columns, the scratch at the south edge, the pass-through pins in red
 on the west and east edges and the stream and AHB pins on the north and south edges.
 
-**Not signed off.** The fourth pass (record `runs/fourth-pass.rst`) took four fixes from the tree
-stage on, on the placement of run place-10: a buffer for every `scan_out` port, repeaters on the
-long nets of the scan-enable tree, registers far from their leaf buffer split off onto buffers
-of their own, and a wire model for the repairs on placement estimates calibrated against
-extraction on final-8 (the kit's estimate read +2.0 ps where extraction read -31.3 ps). It ran
-as one `make -k signoff-base SIGNOFF_ARGS=--record` at commit 5d86bb0 (runs cts-9 to final-9,
-own checks and signoff-5 side by side). Results:
+**Not signed off.** The fifth pass (record `runs/fifth-pass.rst`) is the first `make -k -j 2
+signoff SIGNOFF_ARGS=--record` from an empty build folder, at commit 175c598, with every fix of
+the fourth pass on board. Its RTL checks (lock, design, bench, coverage, mutants) pass in run
+signoff-6a. The flow repeated the fourth pass's figures to global route exactly (tree: -5.2 ps
+on the calibrated estimate, skew 71.0 ps at SS; global route: -60.4 ps, TNS -3,649 ps, hold
++1.8 ps), and detailed routing (droute-12, extracted) read -95.7 ps, TNS -7,474 ps, hold
+-14.3 ps. The post-route repair of run eco-12 stopped at -39.9 ps on its own estimate; its
+routing again had not finished when this revision landed, so the pass has no final database,
+no sign-off of the final netlist and no ECO revision yet. The same command on the same build
+folder goes on from its last finished stage.
 
-* electrical: the scan-enable and port-buffer misses of signoff-4 are gone; 14 data pins end
-  at up to 0.364 ns of slew at SS (0.32 ns allowed).
-* slack: setup -88.4 ps at SS, led by a new class, the enable of the engine's 82 gate copies
-  buffered as one long net; hold misses by up to 3.8 ps at FF on pass-through inputs.
-* The scan_out buffer of this pass moved five ports to new nets and the written netlist joined
-  the old and new nets of the same name: structure, equiv, rtl and gatesim fail on it, and the
-  own scan-shift simulation fails chains 0 to 4. The database itself is sound (lvs and drc
-  pass).
+The worst extracted paths of droute-12 lose at the clock, not in logic: a register at the late
+end of the tree (580 to 602 ps with the 5% derate) launches into registers on gated branches at
+the early end (435 to 445 ps), 135 to 167 ps apart against the tree stage's 71 ps of nominal
+skew. A study of the synthesis step found that ABC maps the whole block against one global
+delay of 2.66 ns, set by an unbuffered net with 805 loads, so 900 ps register paths come out as
+ripple carries (design review IM-7); the variants tried either break the cell ceiling or the
+utilization band, or read worse after placement, and none is adopted.
 
-The fixes for all three are committed and not yet through the flow: the port buffer keeps the
-port's net, each split gate's enable gets a tree by place (study at global route: -71.7 ps,
-TNS -2,306 ps against -100.1 ps, -6,335 ps), the post-route repair keeps 20% of slew and 10 ps
-of hold in hand, and the hold repair at global route keeps 30 ps of setup in hand (study on the
-input of run groute-10: -60.4 ps against -117.9 ps). Their pass (cts-10 onward) was started at
-the end of the session and had not reached the final database at landing. The best setup figure at sign-off is still -31.3 ps
-(final-8, signoff-4), which failed electrical and clocks.
-
-The clocks check passes in signoff-5 (16 of 16): the far-sink step removed the clock slew misses
-of signoff-4. Also passing: lock, rebuilt, size, bench (16 of 16), design, coverage, lvs, grid,
-drc, mutants, crossings, parasitics, corners, exceptions, constrained, sdc, macros, placement,
-routing and goals. The ECO revision was not run in this pass, since its final run starts from a
-signed-off base. Records: `runs/fourth-pass.rst`, `runs/third-pass.rst`,
-`runs/second-pass.rst`, `runs/frozen-pass.rst`, `runs/first-full-pass.rst`; misses:
-`signoff/pending`; run names refer to `runs/runs.rst`.
+The best setup figure at sign-off is still -31.3 ps (final-8, signoff-4), which failed
+electrical and clocks; the last whole sign-off is signoff-5 on final-9 (-88.4 ps, and the
+netlist checks broken by the scan_out fault that commit 1e3ed2c fixed; that fix has been through
+the tree, routing and extraction in this pass but not through sign-off). Records:
+`runs/fifth-pass.rst`, `runs/fourth-pass.rst`, `runs/third-pass.rst`, `runs/second-pass.rst`,
+`runs/frozen-pass.rst`, `runs/first-full-pass.rst`; misses: `signoff/pending`; run names refer
+to `runs/runs.rst`.
 
 ## RTL freeze
 
@@ -71,7 +65,7 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -20.3 ps at placement with ideal clocks (place-10). Third pass: -31.3 ps at sign-off (best, signoff-4 on final-8). Fourth pass: -14.5 ps after the tree on the calibrated estimate (cts-9), -100.1 ps at global route (groute-9), -138.3 ps extracted after detailed routing (droute-9), -88.4 ps after the post-route ECO and at sign-off (missed) | place-10, signoff-4, cts-9, groute-9, droute-9, signoff-5 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -20.3 ps at placement with ideal clocks (place-10). Third pass: -31.3 ps at sign-off (best, signoff-4 on final-8). Fourth pass: -14.5 ps after the tree on the calibrated estimate (cts-9), -100.1 ps at global route (groute-9), -138.3 ps extracted after detailed routing (droute-9), -88.4 ps after the post-route ECO and at sign-off (missed). Fifth pass, from an empty build: -5.2 ps after the tree (cts-12), -60.4 ps at global route (groute-12), -95.7 ps extracted after detailed routing (droute-12); the post-route ECO (eco-12) had not finished at landing | place-10, signoff-4, cts-9, groute-9, droute-9, signoff-5, cts-12, groute-12, droute-12 |
 | hold at FF (and SS) | met | signoff-4 passed hold in func and shift at every corner (+2.6 ps); signoff-5 misses by 3.8 ps at FF and 0.3 ps at TT on pass-through inputs (missed) | signoff-4, signoff-5 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
@@ -82,7 +76,7 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 | floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization for the netlist of place-10 (own check) | place-10, final-9 |
 | signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-5 |
 | static IR drop | 2.5% per rail | 1.12% VDD, 1.11% VSS at 164.8 mW (signoff-3); no figure in signoff-5, whose workload failed on the faulty final netlist | signoff-3, signoff-5 |
-| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-3 |
+| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-3, signoff-6a |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-5 |
 | DRC, LVS, full sign-off | SIGNOFF PASS | drc and lvs pass; the sign-off fails on slack, electrical, and on the netlist checks that the scan_out fault of final-9 breaks; see the status above | signoff-5 |
 | ECO revision | within 4% of cells, its own budgets | on final-7: 0.35% of standard cells changed, routed with 0 violations, setup -38.4 ps at SS under the ECO budgets (first round). Second round on final-8 (run eco-8): setup -5.4 ps at SS and hold +5.0 ps at global route; detailed routing and sign-off not finished at landing | eco-final-7, eco-8 |
