@@ -168,18 +168,33 @@ pass.
 Post-route ECO (run eco-12)
 ===========================
 
-The stage read droute-12's extraction (-95.7 ps, TNS -7,474.1 ps, hold -14.3 ps). The useful-skew
-step moved 4 of 23 launching registers one buffer up, ``u_inverse.parity`` among them (it sat
-behind the balancing cell ``clkdelay_820``); ``u_gram_load.paired``, the worst launch, stayed,
-since its outputs had only 20.3 ps of hold against the step's 40 ps margin. repair_design found
-211 slew misses (72 resized, 137 buffers in 166 nets). The setup repair worked on 578
-endpoints and stopped at -39.9 ps on its own estimate, against its 25 ps margin (689 resized,
-530 of them to a faster Vt, 49 buffers, 266 pin swaps, 2 clones; RSZ-0062), on
+The stage read droute-12's extraction (-95.7 ps, TNS -7,474.1 ps, hold -14.3 ps). The
+useful-skew step moved 4 of 23 launching registers one buffer up, ``u_inverse.parity`` among
+them (it sat behind the balancing cell ``clkdelay_820``); ``u_gram_load.paired``, the worst
+launch, stayed, since its outputs had only 20.3 ps of hold against the step's 40 ps margin.
+repair_design found 211 slew misses (72 resized, 137 buffers in 166 nets). The setup repair
+worked on 578 endpoints and stopped at -39.9 ps on its own estimate, against its 25 ps margin
+(689 resized, 530 of them to a faster Vt, 49 buffers, 266 pin swaps, 2 clones; RSZ-0062), on
 ``u_inverse.u_core.s_clamped[4]``. Hold repair added 261 buffers for 409 endpoints and reached
 its 10 ps margin. 1,865 nets changed; the routing again (every signal net's wires removed, the
 changed nets on new global routes, 117,358 nets on their old guides) began with 38,443
-violations in its first iteration, against 26,036 in droute-12, and was in its fourth
-iteration with 4,904 left when this record was written.
+violations in its first iteration, against 26,036 in droute-12, and ended with none; the whole
+stage took 136 minutes, most of it in this routing. Extracted, the stage reads setup -67.2 ps,
+TNS -3,085.7 ps and hold -0.7 ps (final-9 of the fourth pass: -88.4 ps, -4,089.8 ps, +3.4 ps).
+Routing again took 27.3 ps from the repair's own figure (43.6 ps in eco-9).
+
+.. code-block:: text
+
+   u_gram_load.head_valid -> u_gram_load.head_data[127]                   -67.2 ps
+      launch 554.1 ps, capture 447.0 ps, pessimism given back 25.8 ps
+   (ten of the twelve worst endpoints: the Gram loader's head registers, from head_valid)
+   u_inverse.u_core.u_mac.sum_real[7] -> u_mac.value_amount[0]            -53.5 ps
+   hold: u_inverse.u_core.write_data[164] -> u_store.u_inv1 (SRAM input)    -0.7 ps
+
+The Gram loader's head registers are the class that the one RTL change after the freeze moved
+out of the skid registers (the README's RTL freeze section). Their paths start at
+``head_valid`` and ``paired``, both clocked at the late end of the tree, and end on a gated
+branch at the early end.
 
 Sign-off of the RTL (run signoff-6a)
 ====================================
@@ -195,9 +210,9 @@ of them are new in this draw and not analysed, and are listed there as open.
 Not run or not finished
 =======================
 
-* The final database (final-12), the sign-off of the final netlist and the own checks on it:
-  the post-route stage's routing had not finished at landing. The same command on the same
-  build folder goes on from the last finished stage (droute-12 is on disk; eco-12 restarts).
+* The sign-off of the final netlist as one whole run, and the own checks on it: the final
+  stage finished too late in the session. The same command on the same build folder goes on
+  from the last finished stage.
 * The ECO revision: its final run starts from the base's final database, which this pass has
   not reached.
 * A second post-route round, and useful skew with a smaller hold margin for ``paired``-like

@@ -661,6 +661,26 @@ does not give. Each run's record is named in the last column.
      - 0
      - 76 min on 12 threads
      - ``fifth-pass.rst``
+   * - eco-12
+     - droute-12
+     - post-route ECO (useful skew, repairs, routing again)
+     - -67.2
+     - -3,086
+     - -0.7
+     - -
+     - 0
+     - 4 registers moved up; 137 + 49 buffers, 261 hold buffers; repair's own figure -39.9
+     - ``fifth-pass.rst``
+   * - final-12
+     - eco-12
+     - fill, final database, GDS, extraction
+     - -67.2
+     - -3,086
+     - -0.7
+     - -
+     - -
+     - layout picture in the README
+     - ``fifth-pass.rst``
    * - signoff-6a
      - commit 175c598
      - sign-off, RTL checks only (lock, design, bench, coverage, mutants)

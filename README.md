@@ -11,7 +11,7 @@ broadcast. The block is ASAP7 at 900 ps (1.11 GHz at SS), hardened flat as `fath
 
 ![layout of the frozen RTL](doc/img/layout-frozen.png)
 
-The routed layout of the frozen RTL (run final-9, drawn by `flow/picture.py` from its DEF):
+The routed layout of the frozen RTL (run final-12, drawn by `flow/picture.py` from its DEF):
 the matrix block's Gram and inverse buffers in the middle, the lanes' symbol banks and soft
 stores in the west and east columns, the scratch at the south edge, the pass-through pins in red
 on the west and east edges and the stream and AHB pins on the north and south edges.
@@ -22,10 +22,11 @@ the fourth pass on board. Its RTL checks (lock, design, bench, coverage, mutants
 signoff-6a. The flow repeated the fourth pass's figures to global route exactly (tree: -5.2 ps
 on the calibrated estimate, skew 71.0 ps at SS; global route: -60.4 ps, TNS -3,649 ps, hold
 +1.8 ps), and detailed routing (droute-12, extracted) read -95.7 ps, TNS -7,474 ps, hold
--14.3 ps. The post-route repair of run eco-12 stopped at -39.9 ps on its own estimate; its
-routing again had not finished when this revision landed, so the pass has no final database,
-no sign-off of the final netlist and no ECO revision yet. The same command on the same build
-folder goes on from its last finished stage.
+-14.3 ps. After the post-route ECO (eco-12) the final database (final-12) reads setup
+-67.2 ps, TNS -3,086 ps and hold -0.7 ps on the flow's extraction (final-9: -88.4 ps). The
+final stage ended too late in the session for the whole sign-off run and the ECO revision;
+the sign-off checks that ran on final-12 are listed in the fifth pass record. The same command
+on the same build folder goes on from its last finished stage.
 
 The worst extracted paths of droute-12 lose at the clock, not in logic: a register at the late
 end of the tree (580 to 602 ps with the 5% derate) launches into registers on gated branches at
@@ -65,7 +66,7 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -20.3 ps at placement with ideal clocks (place-10). Third pass: -31.3 ps at sign-off (best, signoff-4 on final-8). Fourth pass: -14.5 ps after the tree on the calibrated estimate (cts-9), -100.1 ps at global route (groute-9), -138.3 ps extracted after detailed routing (droute-9), -88.4 ps after the post-route ECO and at sign-off (missed). Fifth pass, from an empty build: -5.2 ps after the tree (cts-12), -60.4 ps at global route (groute-12), -95.7 ps extracted after detailed routing (droute-12); the post-route ECO (eco-12) had not finished at landing | place-10, signoff-4, cts-9, groute-9, droute-9, signoff-5, cts-12, groute-12, droute-12 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -20.3 ps at placement with ideal clocks (place-10). Third pass: -31.3 ps at sign-off (best, signoff-4 on final-8). Fourth pass: -14.5 ps after the tree on the calibrated estimate (cts-9), -100.1 ps at global route (groute-9), -138.3 ps extracted after detailed routing (droute-9), -88.4 ps after the post-route ECO and at sign-off (missed). Fifth pass, from an empty build: -5.2 ps after the tree (cts-12), -60.4 ps at global route (groute-12), -95.7 ps extracted after detailed routing (droute-12), -67.2 ps on the final database (final-12, flow's extraction; not signed off) | place-10, signoff-4, cts-9, groute-9, droute-9, signoff-5, cts-12, groute-12, droute-12, final-12 |
 | hold at FF (and SS) | met | signoff-4 passed hold in func and shift at every corner (+2.6 ps); signoff-5 misses by 3.8 ps at FF and 0.3 ps at TT on pass-through inputs (missed) | signoff-4, signoff-5 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
