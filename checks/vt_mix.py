@@ -11,7 +11,9 @@ slvt = 0
 failures = []
 for inst in block.getInsts():
     name = inst.getMaster().getName()
-    if inst.getMaster().isBlock() or name.startswith("TAPCELL"):
+    # Macros, taps and fillers are not logic: on a filled database the fillers alone are about
+    # seven in eight of the instances, and would hide the share.
+    if inst.getMaster().isBlock() or name.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     cells += 1
     if name.endswith("_SL"):

@@ -73,7 +73,7 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
 | skew within core_clk | 80 ps | 71.0 ps at SS, 45.4 ps at FF (own check at the tree stage, placement estimates, cts-9); sign-off's clocks check passes (signoff-5). On the routed final-8 with its SPEF our own reading gave 94.2 ps at SS (missed there); not read on final-9 | cts-9, signoff-5, eco-8 |
 | port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | -21.4 to +13.0 ps at SS (cts-9); sign-off's port skew passes (signoff-5) | cts-9, signoff-5 |
-| SLVT share | at most 35% of cells | 1.9% on the final database (own check) | final-9 |
+| SLVT share | at most 35% of cells | 2.3% of the logic cells on the final database (own check, 2,767 of 117,793); the check counted fillers until the fifth pass, which read 1.9% on final-9 and 1.6% on final-12 | final-12 |
 | floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization for the netlist of place-10 (own check) | place-10, final-9 |
 | signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-5 |
 | static IR drop | 2.5% per rail | 1.12% VDD, 1.11% VSS at 164.8 mW (signoff-3); no figure in signoff-5, whose workload failed on the faulty final netlist | signoff-3, signoff-5 |
