@@ -207,6 +207,28 @@ mutants 27 of 30 over all modules and 15 of 20 in control logic (90% and 75% aga
 70%). The eight survivors are listed in the verification document (Coverage and mutants); four
 of them are new in this draw and not analysed, and are listed there as open.
 
+Checks on the final database (final-12)
+=======================================
+
+The final stage ended too late in the session for the whole sign-off run, so the make was
+stopped after it, and the sign-off checks that the fourth pass's netlist fault had broken, with
+timing, ran on their own (``signoff run signoff/fathom_sic.toml --only
+structure,equiv,rtl,slack,electrical,clocks,parasitics -j 13``, run signoff-6b, into a folder
+of their own), beside the own checks:
+
+* structure passes (7 of 7; signoff-5 failed it on the scan_out loops), and equiv passes (6 of
+  6, with scan_en and scan_mode at 0): the port buffer that keeps its port's net (commit
+  1e3ed2c) removed the fault.
+* Own checks on final-12: utilization 49.93%, pins, macros, layers, scan chains (2157 x 6,
+  2152, 269) pass; the scan-shift simulation passes through all 15,363 scan flops (4,378
+  cycles, 274 s); the Vt mix passes at 2.3% SLVT of the logic cells. The Vt mix check counted
+  fillers until this pass (1.6% on final-12 that way, 1.9% on final-9); it now leaves out
+  fillers and decaps as it did taps.
+* Timing in signoff-6b: func at FF reads hold -0.7 ps (``u_inverse.u_core.write_data[164]``
+  to the ``u_store.u_inv1`` SRAM input), the same figure as the flow's extraction. The
+  remaining corners, rtl, electrical, clocks and parasitics had not finished when the session
+  had to land, and the run was stopped; they have no verdict from this pass.
+
 Not run or not finished
 =======================
 

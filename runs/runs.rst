@@ -691,6 +691,16 @@ does not give. Each run's record is named in the last column.
      - -
      - all five pass; mutants 27 of 30 and 15 of 20
      - ``fifth-pass.rst``
+   * - signoff-6b
+     - final-12
+     - sign-off, structure, equiv, rtl, slack, electrical, clocks, parasitics only; stopped
+     - -
+     - -
+     - -0.7 (func, FF)
+     - -
+     - -
+     - structure and equiv pass; the rest stopped unfinished at landing
+     - ``fifth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
