@@ -224,10 +224,12 @@ of their own), beside the own checks:
   cycles, 274 s); the Vt mix passes at 2.3% SLVT of the logic cells. The Vt mix check counted
   fillers until this pass (1.6% on final-12 that way, 1.9% on final-9); it now leaves out
   fillers and decaps as it did taps.
+* rtl passes (7 of 7, 1,198 s).
 * Timing in signoff-6b: func at FF reads hold -0.7 ps (``u_inverse.u_core.write_data[164]``
-  to the ``u_store.u_inv1`` SRAM input), the same figure as the flow's extraction. The
-  remaining corners, rtl, electrical, clocks and parasitics had not finished when the session
-  had to land, and the run was stopped; they have no verdict from this pass.
+  to the ``u_store.u_inv1`` SRAM input), the same figure as the flow's extraction; hold at TT
+  is +13.0 ps in func and in shift. The SS corners, shift at FF, electrical, clocks and
+  parasitics had not finished when the session had to land, and the run was stopped; they have
+  no verdict from this pass.
 
 Not run or not finished
 =======================

@@ -699,7 +699,7 @@ does not give. Each run's record is named in the last column.
      - -0.7 (func, FF)
      - -
      - -
-     - structure and equiv pass; the rest stopped unfinished at landing
+     - structure, equiv and rtl pass; the rest stopped unfinished at landing
      - ``fifth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL

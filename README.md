@@ -25,10 +25,10 @@ on the calibrated estimate, skew 71.0 ps at SS; global route: -60.4 ps, TNS -3,6
 -14.3 ps. After the post-route ECO (eco-12) the final database (final-12) reads setup
 -67.2 ps, TNS -3,086 ps and hold -0.7 ps on the flow's extraction (final-9: -88.4 ps). The
 final stage ended too late in the session for the whole sign-off run and the ECO revision.
-Run on their own (signoff-6b), structure and equiv pass on final-12, so the scan_out fault of
-final-9 is gone, and hold at FF in func misses by 0.7 ps; the own checks, the scan-shift
-simulation through all 15,363 scan flops and the four-state run pass on it. The other timing
-corners, rtl, electrical and clocks had no verdict at landing. The same command on the same
+Run on their own (signoff-6b), structure, equiv and rtl pass on final-12, so the scan_out fault
+of final-9 is gone, and hold at FF in func misses by 0.7 ps; the own checks, the scan-shift
+simulation through all 15,363 scan flops and the four-state run pass on it. The SS corners,
+electrical and clocks had no verdict at landing. The same command on the same
 build folder goes on from its last finished stage.
 
 The worst extracted paths of droute-12 lose at the clock, not in logic: a register at the late
