@@ -70,7 +70,7 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 | target | specification | measured | run |
 |---|---|---|---|
 | setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -20.3 ps at placement with ideal clocks (place-10). Third pass: -31.3 ps at sign-off (best, signoff-4 on final-8). Fourth pass: -14.5 ps after the tree on the calibrated estimate (cts-9), -100.1 ps at global route (groute-9), -138.3 ps extracted after detailed routing (droute-9), -88.4 ps after the post-route ECO and at sign-off (missed). Fifth pass, from an empty build: -5.2 ps after the tree (cts-12), -60.4 ps at global route (groute-12), -95.7 ps extracted after detailed routing (droute-12), -67.2 ps on the final database (final-12, flow's extraction; not signed off) | place-10, signoff-4, cts-9, groute-9, droute-9, signoff-5, cts-12, groute-12, droute-12, final-12 |
-| hold at FF (and SS) | met | signoff-4 passed hold in func and shift at every corner (+2.6 ps); signoff-5 misses by 3.8 ps at FF and 0.3 ps at TT on pass-through inputs (missed) | signoff-4, signoff-5 |
+| hold at FF (and SS) | met | signoff-4 passed hold in func and shift at every corner (+2.6 ps); signoff-5 misses by 3.8 ps at FF and 0.3 ps at TT on pass-through inputs; final-12 misses by 0.7 ps at FF in func on an SRAM input, +13.0 ps at TT (missed) | signoff-4, signoff-5, signoff-6b |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
