@@ -81,10 +81,13 @@ ci-scan:
 .PHONY: signoff-base
 signoff: signoff-base eco-signoff
 
+# The placement reports and the IR stage are prerequisites too: the IR stage writes the supply
+# feed points that sign-off's rebuilt check compares with signoff/fathom_sic.power.toml, and the
+# routing stages alone do not build it.
 # The own checks run beside the sign-off command, into a log of their own that is printed at the
 # end; a miss in either fails the target.
 SIGNOFF_JOBS ?= $(FLOW_THREADS)
-signoff-base: finish views-base
+signoff-base: finish views-base $(FLOW_BUILD)/reports/place_summary.txt $(FLOW_BUILD)/reports/ir_summary.txt
 	@status=0; \
 	( own=0; \
 	  $(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || own=1; \
