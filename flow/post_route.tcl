@@ -125,6 +125,14 @@ if {$stage eq "5_3_eco"} {
   # slower than extraction, which favours hold.
   repair_timing -hold -hold_margin 10
   mend_hold 10
+  # The hold cells go in after the slew repair above, and on final-12 sign-off found 25 pins
+  # over the 0.32 ns slew limit at SS (up to 0.58 ns; hold cells' pins and the engine's pack
+  # and write registers are among them) and one hold cell over its capacitance limit
+  # (signoff-7).
+  # The slew and capacitance repair runs again after them, with the same margin.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports scan_en]
 
   # Cells that the repair left alone keep their places, so that only new and resized cells
   # move and few routed nets are touched.

@@ -34,8 +34,12 @@ INPUTS_4_3_shift_hold := flow/shift_hold.tcl flow/hold.tcl constraints/shift.sdc
 $(ROUTE_BUILD)/4_3_shift_hold.odb: $(ROUTE_BUILD)/4_2_cts_repair.odb $(ROUTE_BUILD)/stamps/4_3_shift_hold
 	$(call route_stage,4_3_shift_hold,$(OPENROAD) flow/shift_hold.tcl)
 
+INPUTS_5_0_balance := flow/route.tcl flow/clock_balance.tcl checks/skew.py $(TIMING_SETUP)
+$(ROUTE_BUILD)/5_0_balance.odb: $(ROUTE_BUILD)/4_3_shift_hold.odb $(ROUTE_BUILD)/stamps/5_0_balance
+	$(call route_stage,5_0_balance,$(OPENROAD) flow/route.tcl)
+
 INPUTS_5_1_groute := flow/route.tcl flow/wire_rc.tcl $(TIMING_SETUP)
-$(ROUTE_BUILD)/5_1_groute.odb: $(ROUTE_BUILD)/4_3_shift_hold.odb $(ROUTE_BUILD)/stamps/5_1_groute
+$(ROUTE_BUILD)/5_1_groute.odb: $(ROUTE_BUILD)/5_0_balance.odb $(ROUTE_BUILD)/stamps/5_1_groute
 	$(call route_stage,5_1_groute,$(OPENROAD) flow/route.tcl)
 
 INPUTS_5_2_droute := flow/route.tcl $(TIMING_SETUP)

@@ -26,13 +26,38 @@ proc report_stage {name} {
   }
 }
 
-if {$stage eq "5_1_groute"} {
+# GLOBAL ROUTE AND CLOCK BALANCING (flow/clock_balance.tcl)
+# A stage of its own: the tree buffers and moved leaves are made in the database, after which the
+# resizer stops in the same session (EST-0104). In a study on groute-12's input, one round took
+# the spread at SS on the global routes from 97.6 ps to 62.5 ps over registers, and the next
+# stage from -60.4 ps, TNS -3,649.4 ps to -47.0 ps, TNS -2,257.2 ps (fifth pass record).
+if {$stage eq "5_0_balance"} {
+  source flow/clock_balance.tcl
   load_routed $route_dir/4_3_shift_hold.odb
 
   adjust_routing_layers
 
   pin_access
   global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  report_stage 5_0_before_balance
+  report_skew 5_0_before_balance
+
+  global_route -start_incremental
+  balance_leaves 25e-12
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_0_congestion_balance.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_stage 5_0_balance
+  report_skew 5_0_balance
+  write_db $route_dir/5_0_balance.odb
+}
+
+if {$stage eq "5_1_groute"} {
+  load_routed $route_dir/5_0_balance.odb
+
+  adjust_routing_layers
   estimate_parasitics -global_routing
   report_stage 5_1_groute_before_repair
 
