@@ -327,3 +327,27 @@ listed with the run that showed it and what was done.
        units with an area-only script on the rest read worse on the calibrated wire model
        (study synth-s5, fifth pass record). Not changed; it needs per-unit mapping within the
        utilization band and a whole pass.
+   * - IM-8
+     - The tree stage balances the tree on the placement estimate, with the clock wires at
+       M5's values. On the routed final-12 the registers' clock arrivals at SS differ from
+       that estimate by -36 to +66 ps (standard deviation 21.7 ps), by region: the soft
+       estimator's units average 464 to 473 ps, and the pass-through's west stage, the Gram
+       loader, the register file and the sequencer 521 to 529 ps, where the tree stage had
+       every unit at 474 to 491 ps. The spread over all
+       core_clk sinks grew from 71.0 ps at the tree stage to 114.0 ps at SS (79.6 ps at FF),
+       and 1,181 port registers lie more than 30 ps from the mean (the ECO script's reading
+       of final-12). The worst setup path of final-12 starts at
+       ``u_gram_load.head_valid``, at the late end of the routed tree. The global routes'
+       parasitics predict the extracted arrivals to a standard deviation of 9.0 ps.
+     - A stage after the global route balances the leaves once on the global routes (commit
+       1f6238e, flow/clock_balance.tcl). In a study on groute-12's input it took the spread
+       at SS from 97.6 to 62.5 ps over registers and the global-route stage from -60.4 ps,
+       TNS -3,649.4 ps to -47.0 ps, TNS -2,257.2 ps. A second round made the spread worse
+       (103.9 ps), because a lifted leaf loads its parent's net. Not yet through detailed
+       routing and sign-off.
+   * - IM-9
+     - The post-route stage repairs slew before its hold repair, so the hold cells that it
+       adds are never checked for slew: sign-off of final-12 (signoff-7) found 25 pins over the
+       0.32 ns slew limit at SS, up to 0.58 ns, and one hold cell over its capacitance limit.
+     - The slew and capacitance repair runs again after the hold repair (commit 1f6238e).
+       Not yet through the flow.

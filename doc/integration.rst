@@ -13,8 +13,9 @@ floorplan, clocking and power plan in the Fathom-SIC specification. Neither revi
 passed sign-off yet. Where each stands, and what was not run, is given at the end.
 
 Figures below name the run that made them. For the base revision that is the final database
-of run final-7 and its sign-off run signoff-3. For the ECO revision it is the database of run
-eco-final-7 and a sign-off run on it that was stopped before its end. The generated tables
+of run final-12 and its sign-off run signoff-7. For the ECO revision it is the database of run
+eco-final-7 and a sign-off run on it that was stopped before its end; the ECO revision has not
+been built on final-12 to a finished sign-off. The generated tables
 (*Pins of fathom_sic*, *Pins of fathom_sic_eco* and *Sign-off summary of fathom_sic*) are
 rewritten by ``make pin-tables`` and ``make summaries`` from each new run and take precedence
 over the figures copied here.
@@ -73,14 +74,21 @@ chain 7 on hclk                                 1,200 ps   1,200 ps   3,000 ps
 
 The SDC view of each revision holds these budgets with the reference register that stands for
 the mean arrival. The mean arrival from the clock pin is the same in both revisions, since the
-ECO leaves the tree alone:
+ECO leaves the tree alone. Base figures are sign-off's mean over the port registers of the
+routed final-12 (signoff-7); the earlier figures of final-7 are kept for the ECO revision:
 
-=========== ========== ========== ================================
+=========== ========== ========== ==========================================
 clock       SS         FF         runs
-=========== ========== ========== ================================
-core_clk    532.5 ps   319.4 ps   signoff-3, eco-final-7's sign-off
-hclk        136.1 ps   81.6 ps    signoff-3, eco-final-7's sign-off
-=========== ========== ========== ================================
+=========== ========== ========== ==========================================
+core_clk    487.0 ps   290.5 ps   base, signoff-7
+hclk        129.0 ps   78.0 ps    base, signoff-7
+core_clk    532.5 ps   319.4 ps   ECO, signoff-3 and eco-final-7's sign-off
+hclk        136.1 ps   81.6 ps    ECO, signoff-3 and eco-final-7's sign-off
+=========== ========== ========== ==========================================
+
+On final-12 the core_clk port registers spread up to 62.4 ps from that mean at SS (473 of
+1,988 over sign-off's 45 ps), so a chip that budgets from the mean must allow for that spread
+until the block passes its port-skew check.
 
 The chip's clock tree must balance the block against its neighbours with this latency. The
 Liberty views carry it in their arcs.
@@ -143,18 +151,18 @@ directly, and ``scan_en`` opens every clock gate. ``scan_in[i]`` feeds chain i a
 ``scan_out[i]`` ends it. Each chain stays inside one clock domain.
 
 The scan-shift simulation of make signoff traced and shifted every chain of the base
-revision's final database (final-7, run signoff-3):
+revision's final database (final-12, run signoff-7):
 
 ======== =========== ======== =======================
 chain    clock       flops    ``scan_out`` against
                               ``scan_in``
 ======== =========== ======== =======================
-0 to 5   core_clk    2,155    inverted
-6        core_clk    2,154    same polarity
+0 to 5   core_clk    2,157    inverted
+6        core_clk    2,152    same polarity
 7        hclk        269      inverted
 ======== =========== ======== =======================
 
-That is 15,353 scan flops, and a load takes 2,155 shift cycles (21.6 us at 10 ns). The first
+That is 15,363 scan flops, and a load takes 2,157 shift cycles (21.6 us at 10 ns). The first
 stages of the synchronizers stay outside the chains. The ECO revision adds no flop and
 leaves the chains as they are, but the simulation has not been run on it.
 
@@ -179,13 +187,14 @@ block uses less than half of its share:
 ======================== ====================== ============
 figure                   base revision          run
 ======================== ====================== ============
-power on the workload    164.8 mW (estimate)    signoff-3
-VDD drop                 7.81 mV, 1.12%         signoff-3
-VSS drop                 7.80 mV, 1.11%         signoff-3
+power on the workload    168.4 mW (estimate)    signoff-7
+VDD drop                 7.87 mV, 1.12%         signoff-7
+VSS drop                 7.83 mV, 1.12%         signoff-7
 ======================== ====================== ============
 
-The power includes 63.5 mW that the kit's typical-only SRAM views give at the workload's
-activity and the specification's 46.5 mW for the 17 macros, so it and the drop are estimates.
+The power includes 110.0 mW for the 17 macros (signoff-7), from what the kit's typical-only
+SRAM views give at the workload's activity and the specification's figure for the macros, so it
+and the drop are estimates.
 The ECO revision's drop and power have not been measured, because its sign-off run was
 stopped before it reached them.
 
@@ -209,7 +218,8 @@ hold into macro pins, FF       +5.1 ps                  +5.9 ps                 
 hold from macro outputs, FF    +174.3 ps                +175.0 ps                scratch read data
 ============================== ======================== ======================== =====================
 
-The tightest, ``u_inverse.u_scratch.u_macro/addr_in[4]`` at +12.0 ps, would fail if the
+These figures are from signoff-3 and were not read again on signoff-7, whose only hold miss is
+on a macro input (``u_store.u_inv1``, -0.7 ps at FF). The tightest, ``u_inverse.u_scratch.u_macro/addr_in[4]`` at +12.0 ps, would fail if the
 scratch's real setup time were more than 12 ps longer than the typical view's derated one.
 
 
@@ -258,24 +268,26 @@ Each folder also holds ``MANIFEST.txt`` with the size and checksum of the databa
 that its views came from. The timing views are written from an SDC without a driving cell on
 the clock port, so that the chip's own clock driver is not counted twice. The kit ships no
 GDS for the fakeram macros, so they are empty cells in the block's GDS and must be merged at
-the chip level. The views of both revisions were built by ``make views`` from the final
-databases of final-7 and eco-final-7.
+the chip level. The base revision's views were built by ``make views-base`` from final-12;
+the ECO revision's last views are those of eco-final-7.
 
 
 Status and what was not run
 ===========================
 
-The base revision is not signed off. Run signoff-3 passed 25 checks and failed four:
+The base revision is not signed off. Run signoff-7 on final-12 passed 25 checks and failed four:
 
-* slack: setup -21.9 ps at SS in func, 83 endpoints, -589.9 ps in all. Hold passes in both
-  modes at every corner (+2.0 ps at FF).
-* clocks: 2 registers at 114.4 ps of clock slew at TT against 60 ps.
-* electrical: 7 scan-enable pins at up to 0.336 ns against 0.32 ns, and three ``scan_out``
-  ports without buffers.
-* rtl: 1,054 of 15,441 registers not proved against the RTL.
+* slack: setup -67.2 ps at SS in func, 139 endpoints, -3,086 ps in all; hold -0.7 ps at FF on
+  one SRAM input (``u_store.u_inv1``), +13.0 ps at SS and TT.
+* clocks: core_clk port registers up to 62.4 ps from the mean at SS against 45 ps.
+* electrical: 25 pins over the 0.32 ns slew limit at SS (up to 0.58 ns) and one hold cell over
+  its capacitance limit.
+* rebuilt: the supply feed-point file was missing from the make chain; fixed in commit 3bf337b,
+  and the check passes on its own.
 
-The fixes for electrical and rtl were committed after that run and have not been through the
-flow, so the views built so far are those of final-7.
+The fixes for the first three (clock balancing on the global routes, and a slew repair after
+the post-route hold cells) were committed after that run and have not been through the flow,
+so the views are those of final-12.
 
 The ECO revision is not signed off either. Its sign-off run on eco-final-7 was stopped before
 its end. Its timing records are complete: setup -44.2 ps at SS in func, 181 endpoints,

@@ -1,9 +1,10 @@
 # CLOCK BALANCING ON GLOBAL ROUTES
 # The tree stage balances the tree on the placement estimate with the clock wires at M5's
 # values. On the routed final-12 the registers' clock arrivals at SS differ from that estimate
-# by -36 to +66 ps (standard deviation 21.7 ps), by region: the soft estimator's registers come
-# about 15 ps early and the pass-through's west stage, the Gram loader, the register file and
-# the sequencer about 45 ps late, so the spread grew from 71.0 ps at the tree stage to 114.0 ps.
+# by -36 to +66 ps (standard deviation 21.7 ps), by region: the soft estimator's units average
+# 464 to 473 ps and the pass-through's west stage, the Gram loader, the register file and the
+# sequencer 521 to 529 ps, where the tree stage had every unit at 474 to 491 ps. The spread grew
+# from 71.0 ps at the tree stage to 114.0 ps.
 # The global routes' parasitics predict the extracted arrivals to within 9.0 ps (standard
 # deviation; study of the fifth pass record). This step balances the leaves once on the global
 # routes, before any repair there.

@@ -231,16 +231,128 @@ of their own), beside the own checks:
   parasitics had not finished when the session had to land, and the run was stopped; they have
   no verdict from this pass.
 
+Whole sign-off of final-12 (run signoff-7)
+==========================================
+
+The next session ran the same command on the same build folder, at commit 0b70971 (records
+only since the pass's commit): ``make -k -j 2 signoff SIGNOFF_ARGS=--record ROUTE_THREADS=12
+SIGNOFF_JOBS=10 ECO_THREADS=4``. Every stage up to the final database was found up to date, so
+make built the base's hand-off views, then ran the whole sign-off of final-12 with the own
+checks beside it, while the ECO revision was built on final-12. Sign-off took 11,400 s at
+``-j 10`` with the ECO revision's routing and the studies below on the other cores. (A
+``make -n`` of the same target half an hour earlier had already started the sign-off command,
+since the target's recipe calls make; it was stopped, and its output was emptied by this run.)
+
+.. code-block:: text
+
+   SIGNOFF FAIL fathom_sic (not signed off): 25 passed; failed: slack, clocks, electrical, rebuilt
+   FAIL  slack   setup/func/SS: -0.067164 ns, u_gram_load.head_valid to u_gram_load.head_data[127];
+                 139 of 32766 endpoints miss, by 3.086 ns in all
+                 hold/func/FF and hold/shift/FF: -0.000677 ns, u_inverse.u_core.write_data[164]
+                 to u_store.u_inv1.u_macro/wd_in[36]; 1 endpoint
+   FAIL  clocks  port_skew/func/SS/core_clk: 0.062392 ns (at most 0.045), u_input.head_valid,
+                 473 of 1988 port registers over (TT 0.053042 ns, FF 0.046994 ns)
+   FAIL  electrical  slew/*/SS: 25 pins over, worst _118178_/A 0.5785 ns (at most 0.32);
+                 capacitance: hold30771/Y 26.34 fF (at most 23.04), in both modes
+   ERROR rebuilt  there is no file build/flow/reports/power_sources.toml
+   PASS  gatesim 24 of 24, power 168.4 mW (TT, workload), ir VDD 1.124% and VSS 1.119%,
+         drc, lvs, equiv, rtl, structure, crossings, sdc, routing, macros, grid, corners
+
+Figures (``runs/signoff.csv``, ``runs/summary_fathom_sic.rst``): setup -67.2 ps at SS in func,
+TNS -3,085.7 ps; hold -0.7 ps at FF and +13.0 ps at SS and TT in both modes; sign-off's clock
+skew figure 114.0 ps; clock slew 28.5 ps at TT; power 168.4 mW (macros 110.0 mW, clock
+22.4 mW, leakage 2.4 mW); IR drop 7.87 mV VDD and 7.83 mV VSS; wire 1,001,390 um, 0 router
+violations, 0 DRC violations. The sign-off's setup figure equals the flow's extraction of
+final-12.
+
+* gatesim, power and ir pass on the final netlist, so their pending rows, which stood for the
+  port-buffer fault of final-9, are removed.
+* rebuilt: the make chain from an empty build folder never ran the IR stage, which writes the
+  supply feed points that the check compares with the committed copy; the routing stages
+  depend on the placed database only. Commit 3bf337b makes the placement reports and the IR
+  stage prerequisites of the base sign-off. The stage was then run on the same placed database
+  (its feed points equal the committed ones, and it reads 1.56% VDD and 1.53% VSS at
+  placement), and ``signoff run signoff/fathom_sic.toml --only rebuilt`` passed (run
+  signoff-7b).
+* clocks: sign-off times the routed tree, and the port registers are up to 62.4 ps from the
+  mean at SS against 45 ps. The tree stage's own check, on placement estimates, had read
+  -21.4 to +13.0 ps; see the next section.
+* electrical: the pins over the slew limit are hold cells' pins and data pins of the engine's
+  pack and write registers; the post-route stage adds its hold cells after its slew repair
+  (design review IM-9).
+* Own checks beside it (``build/route/own_checks.log``): utilization 49.93%, pins, macros,
+  layers, Vt mix (2.3% SLVT), scan chains and the tree stage's skew check pass; the scan-shift
+  simulation passes through all 15,363 scan flops in eight chains (4,378 cycles). The skew
+  check reads the tree stage's placement estimate, so it passed while the routed tree is
+  114.0 ps wide at SS: it does not judge the routed tree (listed as a weakness).
+
+Clock arrivals on the routed tree (studies clk-s1 and groute-13s)
+=================================================================
+
+The ECO revision's script reports the clock arrival of every sink on the base's final
+extraction. Against the tree stage's arrivals (placement estimate, clock wires at M5's values):
+
+.. code-block:: text
+
+   core_clk at SS        tree stage (estimate)  global route (groute-12)  extracted (final-12)
+   range, ps             459.1 .. 530.0         466.4 .. 564.0            445.6 .. 559.6
+   spread, ps            71.0                   97.6                      114.0
+   extracted minus it    mean +6.6, sd 21.7     mean -11.6, sd 9.0
+                         (-36.1 .. +66.3)       (-41.0 .. +13.6)
+   at FF: spread 45.4, 73.2 and 79.6 ps; extracted minus global route sd 5.3 ps
+
+The error is regional. Mean extracted arrival at SS by unit: the soft estimator's registers
+464 to 473 ps, the lanes 471 to 490 ps, the engine core 480 ps, the broadcast 496 ps, the input
+stage 503 ps, and the Gram loader, the register file, the sequencer, the engine's wrapper and
+the pass-through's west stage 521 to 529 ps; the tree stage had every unit at 474 to 491 ps. On
+``u_broadcast.y_load[1]``'s clock path the top net of the register tree carries 27.8 fF
+extracted against 14.1 fF estimated, which alone adds 29 ps to one of its two branches
+(``clkbuf_1_0_0``, 62.1 ps against 32.9 ps). The global routes see most of this, so the tree
+can be balanced on them.
+
+Study groute-13s (8 threads, in a study folder, from the fifth pass's 4_3 database): after
+the global route of the 5_1 stage, one round of leaf balancing on the global routes' parasitics
+(each clock buffer or gate whose registers' mean arrival at SS lies more than 25 ps before the
+mean of all registers gets a tree buffer per 25 ps in front of it; each that lies more than
+25 ps after it moves up to the net above its parent), then the 5_1 stage's repairs unchanged.
+The balancing ran in a session of its own, since the resizer stops on database edits in the
+same session (EST-0104).
+
+.. code-block:: text
+
+                              groute-12 (flow)       groute-13s (balanced once)
+   tree buffers, leaves moved -                      28 added, 214 leaves or gates moved up
+   spread at SS, registers    97.6 ps                62.5 ps (80.3 ps with the SRAM clock pins)
+   port registers at SS       -13.5 .. +49.0 ps      -12.4 .. +38.5 ps (635 -> 289 over 30 ps)
+   before repair              -142.0 ps              -156.2 ps, TNS -18,338 ps
+   after the stage's repairs  -60.4 ps, -3,649.4 ps  -47.0 ps, TNS -2,257.2 ps
+   hold cells, hold           1,756, +1.8 ps         2,425, +1.9 ps
+
+The worst path before repair got worse: ``u_gram_load.head_valid``'s leaf was not moved, but
+its parent's net took the load of lifted leaves and clocks it 13 ps later. A second round
+(study, same folder) lifted 151 more leaves and widened the spread to 103.9 ps over registers
+(port registers -24.9 to +76.0 ps), so the committed step balances once.
+
+Flow changes after signoff-7
+============================
+
+Both are in the flow from commit 1f6238e; neither has been through detailed routing and
+sign-off.
+
+* A stage ``5_0_balance`` (``flow/route.tcl``, ``flow/clock_balance.tcl``) runs the global
+  route and the one balancing round; ``5_1_groute`` reads its database and repairs on the
+  global routes as before (design review IM-8). A run of the committed stages on the same input
+  is recorded below when it finished.
+* The post-route stage runs the slew and capacitance repair again after its hold repair
+  (design review IM-9).
+
 Not run or not finished
 =======================
 
-* The sign-off of the final netlist as one whole run, and the own checks on it: the final
-  stage finished too late in the session. The same command on the same build folder goes on
-  from the last finished stage.
-* A dry run of ``.ci/run`` in a fresh clone with an empty HOME at this pass's last code change
-  (the Vt mix check): 7 passed, 0 failed.
-* The ECO revision: its final run starts from the base's final database, which this pass has
-  not reached.
-* A second post-route round, and useful skew with a smaller hold margin for ``paired``-like
-  launches (the next levers read from droute-12), were prepared as a study copy of the stage
-  and not run.
+* The sign-off of final-12 has no pass: setup -67.2 ps, hold -0.7 ps, port skew 62.4 ps and 25
+  slew pins (signoff-7).
+* A whole pass with the two flow changes above; it restarts at the 5_0 stage.
+* The ECO revision on final-12 (eco-final-12): see its section when present; its sign-off did
+  not run in this session.
+* Dry runs of ``.ci/run`` in a fresh clone with an empty HOME: 7 passed, 0 failed at commit
+  3bf337b (29 minutes on 4 threads).

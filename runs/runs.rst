@@ -701,6 +701,38 @@ does not give. Each run's record is named in the last column.
      - -
      - structure, equiv and rtl pass; the rest stopped unfinished at landing
      - ``fifth-pass.rst``
+   * - signoff-7
+     - final-12
+     - whole sign-off, both modes, every corner, with the own checks (``make -k -j 2 signoff``
+       continued on the fifth pass's build folder); FAIL: slack, clocks, electrical, rebuilt
+     - -67.2
+     - -3,085.7
+     - -0.7
+     - -
+     - 0
+     - 16,423 um2 (117,793 cells placed)
+     - ``fifth-pass.rst``
+   * - signoff-7b
+     - final-12, with the IR stage run
+     - sign-off, rebuilt only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rebuilt passes
+     - ``fifth-pass.rst``
+   * - groute-13s
+     - 4_3 database of the fifth pass
+     - study: global route, one round of leaf balancing on the global routes, the 5_1 repairs
+       (8 threads, study folder)
+     - -47.0
+     - -2,257.2
+     - +1.9
+     - -
+     - -
+     - spread at SS 62.5 ps over registers (97.6 ps before)
+     - ``fifth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

@@ -18,34 +18,42 @@ on the west and east edges and the stream and AHB pins on the north and south ed
 
 **Not signed off.** The fifth pass (record `runs/fifth-pass.rst`) is the first `make -k -j 2
 signoff SIGNOFF_ARGS=--record` from an empty build folder, at commit 175c598, with every fix of
-the fourth pass on board. Its RTL checks (lock, design, bench, coverage, mutants) pass in run
-signoff-6a. The flow repeated the fourth pass's figures to global route exactly (tree: -5.2 ps
-on the calibrated estimate, skew 71.0 ps at SS; global route: -60.4 ps, TNS -3,649 ps, hold
-+1.8 ps), and detailed routing (droute-12, extracted) read -95.7 ps, TNS -7,474 ps, hold
--14.3 ps. After the post-route ECO (eco-12) the final database (final-12) reads setup
--67.2 ps, TNS -3,086 ps and hold -0.7 ps on the flow's extraction (final-9: -88.4 ps). The
-final stage ended too late in the session for the whole sign-off run and the ECO revision.
-Run on their own (signoff-6b), structure, equiv and rtl pass on final-12, so the scan_out fault
-of final-9 is gone, and hold at FF in func misses by 0.7 ps; the own checks, the scan-shift
-simulation through all 15,363 scan flops and the four-state run pass on it. The SS corners,
-electrical and clocks had no verdict at landing. The same command on the same
-build folder goes on from its last finished stage.
+the fourth pass on board; the same command, continued on the same build folder at commit
+0b70971 (records only since 175c598), ran the whole sign-off of the final database final-12
+(run signoff-7) with the own checks beside it. The verdict is **SIGNOFF FAIL**: 25 checks pass
+(gatesim, power, ir, drc, lvs, equiv, rtl, structure, crossings, sdc, routing, macros, bench,
+coverage, mutants among them), and four fail:
 
-The worst extracted paths of droute-12 lose at the clock, not in logic: a register at the late
-end of the tree (580 to 602 ps with the 5% derate) launches into registers on gated branches at
-the early end (435 to 445 ps), 135 to 167 ps apart against the tree stage's 71 ps of nominal
-skew. A study of the synthesis step found that ABC maps the whole block against one global
-delay of 2.66 ns, set by an unbuffered net with 805 loads, so 900 ps register paths come out as
-ripple carries (design review IM-7); the variants tried either break the cell ceiling or the
-utilization band, or read worse after placement, and none is adopted.
+* slack: setup -67.2 ps at SS in func (139 endpoints, TNS -3,086 ps), led by
+  `u_gram_load.head_valid` into the Gram loader's head registers; hold -0.7 ps at FF on one SRAM
+  input.
+* clocks: core_clk port registers up to 62.4 ps from the mean at SS against 45 ps.
+* electrical: 25 pins over the slew limit at SS (up to 0.58 ns) and one hold cell over its
+  capacitance limit, left by the post-route stage's hold cells.
+* rebuilt: the make chain never ran the IR stage that writes the supply feed points; fixed in
+  commit 3bf337b, and the check passes on its own (signoff-7b).
+
+The own checks pass on final-12: utilization 49.93%, pins, macros, layers, Vt mix, scan chains,
+the scan-shift simulation through all 15,363 scan flops, the four-state run and the tree stage's
+skew check, which reads placement estimates (71.0 ps at SS).
+
+The cause of the setup and port-skew misses is the clock tree on real wires: the tree stage
+balances it on the placement estimate, and on final-12's extraction the registers' arrivals
+differ from that estimate by -36 to +66 ps by region, so the spread at SS is 114.0 ps (sign-off's
+figure) against the specification's 80 ps (design review IM-8). The global routes predict the
+extracted arrivals to a standard deviation of 9.0 ps; one round of leaf balancing on them took
+the global-route stage from -60.4 ps to -47.0 ps in a study (groute-13s). That step, and a
+slew repair after the post-route hold cells (IM-9), are in the flow from commit 1f6238e, and
+have not been through detailed routing and sign-off, so the checkout now builds a different
+database from final-12 from the 5_0 stage on. An earlier study found that ABC maps
+the whole block against one global delay of 2.66 ns, so 900 ps register paths come out as ripple
+carries (IM-7); no variant was adopted.
 
 The best setup figure at sign-off is still -31.3 ps (final-8, signoff-4), which failed
-electrical and clocks; the last whole sign-off is signoff-5 on final-9 (-88.4 ps, and the
-netlist checks broken by the scan_out fault that commit 1e3ed2c fixed; that fix has been through
-the tree, routing and extraction in this pass but not through sign-off). Records:
-`runs/fifth-pass.rst`, `runs/fourth-pass.rst`, `runs/third-pass.rst`, `runs/second-pass.rst`,
-`runs/frozen-pass.rst`, `runs/first-full-pass.rst`; misses: `signoff/pending`; run names refer
-to `runs/runs.rst`.
+electrical and clocks. Records: `runs/fifth-pass.rst`, `runs/fourth-pass.rst`,
+`runs/third-pass.rst`, `runs/second-pass.rst`, `runs/frozen-pass.rst`,
+`runs/first-full-pass.rst`; sign-off figures: `runs/summary_fathom_sic.rst`, `runs/signoff.csv`;
+misses: `signoff/pending`; run names refer to `runs/runs.rst`.
 
 ## RTL freeze
 
@@ -69,20 +77,20 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | -20.3 ps at placement with ideal clocks (place-10). Third pass: -31.3 ps at sign-off (best, signoff-4 on final-8). Fourth pass: -14.5 ps after the tree on the calibrated estimate (cts-9), -100.1 ps at global route (groute-9), -138.3 ps extracted after detailed routing (droute-9), -88.4 ps after the post-route ECO and at sign-off (missed). Fifth pass, from an empty build: -5.2 ps after the tree (cts-12), -60.4 ps at global route (groute-12), -95.7 ps extracted after detailed routing (droute-12), -67.2 ps on the final database (final-12, flow's extraction; not signed off) | place-10, signoff-4, cts-9, groute-9, droute-9, signoff-5, cts-12, groute-12, droute-12, final-12 |
-| hold at FF (and SS) | met | signoff-4 passed hold in func and shift at every corner (+2.6 ps); signoff-5 misses by 3.8 ps at FF and 0.3 ps at TT on pass-through inputs; final-12 misses by 0.7 ps at FF in func on an SRAM input, +13.0 ps at TT (missed) | signoff-4, signoff-5, signoff-6b |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | Fifth pass, from an empty build: -20.3 ps at placement with ideal clocks (place-10 netlist), -5.2 ps after the tree on the calibrated estimate (cts-12), -60.4 ps at global route (groute-12), -95.7 ps extracted after detailed routing (droute-12), **-67.2 ps at sign-off** on the final database, TNS -3,086 ps, 139 endpoints (signoff-7; missed). Best at sign-off: -31.3 ps (signoff-4 on final-8). Study with leaf balancing on the global routes: -47.0 ps at global route (groute-13s) | place-10, cts-12, groute-12, droute-12, signoff-7, signoff-4, groute-13s |
+| hold at FF (and SS) | met | -0.7 ps at FF in func and shift on one SRAM input, +13.0 ps at SS and TT (signoff-7; missed). signoff-4 passed at every corner (+2.6 ps) | signoff-7, signoff-4 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
-| skew within core_clk | 80 ps | 71.0 ps at SS, 45.4 ps at FF (own check at the tree stage, placement estimates, cts-9); sign-off's clocks check passes (signoff-5). On the routed final-8 with its SPEF our own reading gave 94.2 ps at SS (missed there); not read on final-9 | cts-9, signoff-5, eco-8 |
-| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | -21.4 to +13.0 ps at SS (cts-9); sign-off's port skew passes (signoff-5) | cts-9, signoff-5 |
-| SLVT share | at most 35% of cells | 2.3% of the logic cells on the final database (own check, 2,767 of 117,793); the check counted fillers until the fifth pass, which read 1.9% on final-9 and 1.6% on final-12 | final-12 |
-| floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization for the netlist of place-10 (own check) | place-10, final-9 |
-| signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-5 |
-| static IR drop | 2.5% per rail | 1.12% VDD, 1.11% VSS at 164.8 mW (signoff-3); no figure in signoff-5, whose workload failed on the faulty final netlist | signoff-3, signoff-5 |
-| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-3, signoff-6a |
-| size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-5 |
-| DRC, LVS, full sign-off | SIGNOFF PASS | drc and lvs pass; the sign-off fails on slack, electrical, and on the netlist checks that the scan_out fault of final-9 breaks; see the status above | signoff-5 |
+| skew within core_clk | 80 ps | **114.0 ps at SS** on the routed tree (sign-off's clock skew figure in signoff-7, and the ECO script's reading of final-12: 445.6 to 559.6 ps), 79.6 ps at FF (missed). The tree stage's own check on placement estimates reads 71.0 ps at SS and 45.4 ps at FF (cts-12), which is why it passes | signoff-7, cts-12 |
+| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | **62.4 ps at SS** (u_input.head_valid, 473 of 1,988 over 45 ps), 53.0 ps at TT, 47.0 ps at FF: sign-off's port skew fails (signoff-7). -21.4 to +13.0 ps at SS at the tree stage on placement estimates (cts-12). Study groute-13s: -12.4 to +38.5 ps at global route | signoff-7, cts-12, groute-13s |
+| SLVT share | at most 35% of cells | 2.3% of the logic cells on the final database (own check, 2,767 of 117,793); the check counted fillers until the fifth pass, which read 1.9% on final-9 and 1.6% on final-12 | final-12, signoff-7 |
+| floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization for the netlist of place-10 (own check) | place-10, signoff-7 |
+| signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-7 |
+| static IR drop | 2.5% per rail | 1.12% VDD (7.87 mV), 1.12% VSS (7.83 mV) at 168.4 mW on the workload at TT | signoff-7 |
+| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-7 |
+| size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-7 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-7 on final-12): 25 checks pass, drc (0 violations), lvs, gatesim (24 of 24), power, ir, equiv and rtl among them; slack, clocks and electrical fail, and rebuilt, which failed on a missing IR stage in the make chain, passes after commit 3bf337b (signoff-7b) | signoff-7, signoff-7b |
 | ECO revision | within 4% of cells, its own budgets | on final-7: 0.35% of standard cells changed, routed with 0 violations, setup -38.4 ps at SS under the ECO budgets (first round). Second round on final-8 (run eco-8): setup -5.4 ps at SS and hold +5.0 ps at global route; detailed routing and sign-off not finished at landing | eco-final-7, eco-8 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
