@@ -92,6 +92,7 @@ signoff-base: finish views-base $(FLOW_BUILD)/reports/place_summary.txt $(FLOW_B
 	( own=0; \
 	  $(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || own=1; \
 	  $(MAKE) skew || own=1; \
+	  $(MAKE) skew-routed || own=1; \
 	  $(MAKE) xcheck || own=1; \
 	  $(MAKE) scan-sim NETLIST_ODB=$(ROUTE_BUILD)/6_final.odb || own=1; \
 	  exit $$own ) > $(ROUTE_BUILD)/own_checks.log 2>&1 & own_pid=$$!; \

@@ -64,3 +64,15 @@ finish: $(ROUTE_BUILD)/6_final.gds
 
 skew: $(ROUTE_BUILD)/4_2_cts_repair.odb
 	python3 checks/skew.py $(ROUTE_BUILD)/reports/4_2_cts_repair_arrivals.tsv
+
+# The same check on the routed tree: every sink's arrival on the final database with the flow's
+# extraction (flow/routed_skew.tcl). It fails on the specification's 80 ps and 30 ps as well.
+INPUTS_routed_skew := flow/routed_skew.tcl flow/clock_balance.tcl checks/skew.py $(TIMING_SETUP)
+ROUTED_ARRIVALS := $(ROUTE_BUILD)/reports/6_final_arrivals.tsv
+$(ROUTED_ARRIVALS): $(ROUTE_BUILD)/6_final.gds $(ROUTE_BUILD)/stamps/routed_skew
+	@mkdir -p $(@D)
+	@FLOW_THREADS=4 SKEW_DATABASE=$(ROUTE_BUILD)/6_final.odb SKEW_SPEF=$(ROUTE_BUILD)/6_final.spef SKEW_ARRIVALS=$@ $(OPENROAD) flow/routed_skew.tcl > $(ROUTE_BUILD)/routed_skew.log 2>&1 || (tail -40 $(ROUTE_BUILD)/routed_skew.log; exit 1)
+
+.PHONY: skew-routed
+skew-routed: $(ROUTED_ARRIVALS)
+	python3 checks/skew.py $(ROUTED_ARRIVALS)

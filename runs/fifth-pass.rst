@@ -284,7 +284,12 @@ final-12.
   layers, Vt mix (2.3% SLVT), scan chains and the tree stage's skew check pass; the scan-shift
   simulation passes through all 15,363 scan flops in eight chains (4,378 cycles). The skew
   check reads the tree stage's placement estimate, so it passed while the routed tree is
-  114.0 ps wide at SS: it does not judge the routed tree (listed as a weakness).
+  114.0 ps wide at SS. The same check on the final database's extraction (``make
+  skew-routed``, ``flow/routed_skew.tcl``, added after this run and run on final-12 by hand,
+  since make would rebuild the routing stages that the flow changes below touch) fails: 114.0 ps
+  at SS against 80 ps, 79.6 ps at FF, port registers -19.1 to +62.4 ps of the mean at SS (1,181
+  over 30 ps) and -11.5 to +47.0 ps at FF (1,009 over). It is one of the own checks of ``make
+  signoff`` from then on.
 
 Clock arrivals on the routed tree (studies clk-s1 and groute-13s)
 =================================================================

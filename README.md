@@ -33,9 +33,11 @@ coverage, mutants among them), and four fail:
 * rebuilt: the make chain never ran the IR stage that writes the supply feed points; fixed in
   commit 3bf337b, and the check passes on its own (signoff-7b).
 
-The own checks pass on final-12: utilization 49.93%, pins, macros, layers, Vt mix, scan chains,
-the scan-shift simulation through all 15,363 scan flops, the four-state run and the tree stage's
-skew check, which reads placement estimates (71.0 ps at SS).
+The own checks of signoff-7 pass on final-12: utilization 49.93%, pins, macros, layers, Vt mix,
+scan chains, the scan-shift simulation through all 15,363 scan flops, the four-state run and
+the tree stage's skew check, which reads placement estimates (71.0 ps at SS). The same check
+on the routed tree, added after that run (`make skew-routed`), fails on final-12: 114.0 ps at
+SS against 80 ps, and 1,181 port registers more than 30 ps from the mean.
 
 The cause of the setup and port-skew misses is the clock tree on real wires: the tree stage
 balances it on the placement estimate, and on final-12's extraction the registers' arrivals
@@ -107,6 +109,7 @@ with four lanes, and the specification carries that figure (`runs/synth-1-trial.
 | `make views` | the hand-off views of both revisions, the base's under `build/views/` and the ECO revision's under `build/views/fathom_sic_eco/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlists, SPEF, SDC per mode (`make views-base`, `make views-eco` for one) |
 | `make pin-tables` | the pin table of each revision's final database, per die edge, into `doc/` |
 | `make summaries` | setup, hold, IR drop and power of each revision's sign-off run into `runs/`; it stops on a missing section |
+| `make skew-routed` | the skew check on the final database's extracted tree (80 ps over core_clk sinks, port registers within 30 ps of the mean); `make skew` is the same check at the tree stage |
 | `make scan-sim` | the scan-shift simulation through every chain of a database (`NETLIST_ODB`, the final one by default) |
 | `make signoff` | everything from a clean checkout to GDS for both revisions and the views, then the own checks beside the whole sign-off run of each revision (`make -k -j 2 signoff` signs off the base while the ECO revision is routed; `SIGNOFF_JOBS` sets the sign-off's jobs) |
 | `make model-test` | the reference model's tests |
