@@ -346,8 +346,10 @@ sign-off.
 
 * A stage ``5_0_balance`` (``flow/route.tcl``, ``flow/clock_balance.tcl``) runs the global
   route and the one balancing round; ``5_1_groute`` reads its database and repairs on the
-  global routes as before (design review IM-8). A run of the committed stages on the same input
-  is recorded below when it finished.
+  global routes as before (design review IM-8). The committed stages, run by hand on the same
+  input in a study folder at 8 threads (run groute-13), gave the study's figures: 28 tree
+  buffers, 214 leaves or gates moved up, and after the 5_1 stage -47.0 ps, TNS -2,262.1 ps,
+  hold +1.9 ps (the study read TNS -2,257.2 ps; the new buffers' names differ).
 * The post-route stage runs the slew and capacitance repair again after its hold repair
   (design review IM-9).
 
@@ -356,7 +358,10 @@ Not run or not finished
 
 * The sign-off of final-12 has no pass: setup -67.2 ps, hold -0.7 ps, port skew 62.4 ps and 25
   slew pins (signoff-7).
-* A whole pass with the two flow changes above; it restarts at the 5_0 stage.
+* A whole pass with the two flow changes above; it restarts at the 5_0 stage. ``make eco
+  ROUTE_THREADS=12`` was started on the same build folder at commit 8f54511 near the end of the
+  session, so that the stages it finishes before the session ends are kept for the next one;
+  its figures are not part of this record.
 * The ECO revision on final-12 (eco-final-12): see its section when present; its sign-off did
   not run in this session.
 * Dry runs of ``.ci/run`` in a fresh clone with an empty HOME: 7 passed, 0 failed at commit

@@ -733,6 +733,17 @@ does not give. Each run's record is named in the last column.
      - -
      - spread at SS 62.5 ps over registers (97.6 ps before)
      - ``fifth-pass.rst``
+   * - groute-13
+     - 4_3 database of the fifth pass
+     - the committed 5_0_balance and 5_1_groute stages (commit 1f6238e), by hand at 8 threads in a
+       study folder
+     - -47.0
+     - -2,262.1
+     - +1.9
+     - -
+     - -
+     - 28 tree buffers, 214 leaves or gates moved up
+     - ``fifth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
