@@ -353,6 +353,30 @@ sign-off.
 * The post-route stage runs the slew and capacitance repair again after its hold repair
   (design review IM-9).
 
+ECO revision on final-12 (run eco-final-12)
+===========================================
+
+The same make invocation built the ECO revision on final-12 with 4 threads beside the base's
+sign-off. The shift-mode session found nothing to mend (hold from ports +37.0 ps at SS,
++12.7 ps at FF). The ECO script, timed under the ECO budgets on final-12's extraction:
+
+.. code-block:: text
+
+   step                      setup at SS               hold at FF
+   base final-12, ECO SDC    -73.9 ps, TNS -9,218 ps   -0.7 ps
+   out_* pins moved          -270.9 ps, TNS -13,872 ps -1.2 ps
+   162 output registers moved to the east edge with 486 gates, 10 hold cells;
+   1,348 standard cells added, resized or moved, 0 removed, of 117,793 (1.14%, limit 4%)
+   after its repair          -24.9 ps, TNS -377 ps     +5.2 ps
+   global route (2,493 nets) -26.3 ps, TNS -406 ps     +4.8 ps
+
+Its repair, a second round on a routed database, also took the base's own worst paths from
+-67.2 ps to within the -26.3 ps above on estimates. The detailed routing with 4 threads (every
+signal wire removed, the changed nets on new global routes and the rest on their old guides)
+ended its first three iterations with 40,452, 7,139 and 5,348 violations (about 110 minutes
+for the first with pin access, then about 50 and 37 minutes), and was still routing at landing, so the ECO revision has no finished database, timing
+or views from final-12, and its sign-off did not start.
+
 Not run or not finished
 =======================
 
@@ -362,7 +386,6 @@ Not run or not finished
   ROUTE_THREADS=12`` was started on the same build folder at commit 8f54511 near the end of the
   session, so that the stages it finishes before the session ends are kept for the next one;
   its figures are not part of this record.
-* The ECO revision on final-12 (eco-final-12): see its section when present; its sign-off did
-  not run in this session.
+* The ECO revision's sign-off on final-12, and its hand-off views (see its section above).
 * Dry runs of ``.ci/run`` in a fresh clone with an empty HOME: 7 passed, 0 failed at commit
   3bf337b (29 minutes on 4 threads).

@@ -93,10 +93,18 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-7 |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-7 |
 | DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-7 on final-12): 25 checks pass, drc (0 violations), lvs, gatesim (24 of 24), power, ir, equiv and rtl among them; slack, clocks and electrical fail, and rebuilt, which failed on a missing IR stage in the make chain, passes after commit 3bf337b (signoff-7b) | signoff-7, signoff-7b |
-| ECO revision | within 4% of cells, its own budgets | on final-7: 0.35% of standard cells changed, routed with 0 violations, setup -38.4 ps at SS under the ECO budgets (first round). Second round on final-8 (run eco-8): setup -5.4 ps at SS and hold +5.0 ps at global route; detailed routing and sign-off not finished at landing | eco-final-7, eco-8 |
+| ECO revision | within 4% of cells, its own budgets | On final-12 (run eco-final-12): 1.14% of standard cells added, resized or moved (1,348 of 117,793), setup -26.3 ps at SS under the ECO budgets and hold +4.8 ps at FF at global route; its detailed routing on 4 threads was still running at landing (5,348 violations after three iterations). Earlier: eco-final-7, routed with 0 violations, 0.35% changed, setup -38.4 ps. Not signed off: its sign-off has never finished | eco-final-12, eco-final-7 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
 with four lanes, and the specification carries that figure (`runs/synth-1-trial.rst`).
+
+## Release
+
+No release has been made. Release 1.0 needs one `make signoff` from a clean checkout with an
+empty build folder that rebuilds both revisions, their views and both sign-offs, and then
+`signoff run --release` on both configurations. Neither revision is at SIGNOFF PASS: the base
+fails slack, clocks and electrical (signoff-7), and the ECO revision's sign-off has never
+finished. Every miss is listed in `signoff/pending`.
 
 ## Using the repository
 
