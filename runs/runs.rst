@@ -744,6 +744,18 @@ does not give. Each run's record is named in the last column.
      - -
      - 28 tree buffers, 214 leaves or gates moved up
      - ``fifth-pass.rst``
+   * - eco-final-12
+     - final-12
+     - ECO revision: shift-mode hold, the ECO script and its global route under the ECO budgets;
+       detailed routing (4 threads) unfinished at landing, 5,348 violations after three
+       iterations
+     - -26.3
+     - -406.3
+     - +4.8
+     - -
+     - -
+     - 1,348 of 117,793 standard cells changed (1.14%)
+     - ``fifth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
