@@ -384,8 +384,12 @@ Not run or not finished
   slew pins (signoff-7).
 * A whole pass with the two flow changes above; it restarts at the 5_0 stage. ``make eco
   ROUTE_THREADS=12`` was started on the same build folder at commit 8f54511 near the end of the
-  session, so that the stages it finishes before the session ends are kept for the next one;
-  its figures are not part of this record.
+  session, so that the stages it finishes before the session ends are kept for the next one.
+  Its global route (run groute-14, 12 threads) repeated groute-13: the balancing stage added
+  28 tree buffers and moved 214 leaves or gates up (spread at SS 62.5 ps over registers, 81.9 ps
+  with the SRAM clock pins, port registers -12.4 to +38.5 ps), and the 5_1 stage ended at
+  -47.0 ps, TNS -2,262.1 ps, hold +1.9 ps. Detailed routing had started at landing; later
+  stages are not part of this record.
 * The ECO revision's sign-off on final-12, and its hand-off views (see its section above).
 * Dry runs of ``.ci/run`` in a fresh clone with an empty HOME: 7 passed, 0 failed at commit
   3bf337b (29 minutes on 4 threads).

@@ -744,6 +744,17 @@ does not give. Each run's record is named in the last column.
      - -
      - 28 tree buffers, 214 leaves or gates moved up
      - ``fifth-pass.rst``
+   * - groute-14
+     - commit 8f54511, the fifth pass's build folder
+     - sixth pass: ``make eco ROUTE_THREADS=12`` from the 5_0 stage, through global route
+       (detailed routing running at landing)
+     - -47.0
+     - -2,262.1
+     - +1.9
+     - -
+     - -
+     - spread at SS 62.5 ps over registers, port registers -12.4 to +38.5 ps
+     - ``fifth-pass.rst``
    * - eco-final-12
      - final-12
      - ECO revision: shift-mode hold, the ECO script and its global route under the ECO budgets;
