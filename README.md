@@ -79,7 +79,7 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | Fifth pass, from an empty build: -20.3 ps at placement with ideal clocks (place-10 netlist), -5.2 ps after the tree on the calibrated estimate (cts-12), -60.4 ps at global route (groute-12), -95.7 ps extracted after detailed routing (droute-12), **-67.2 ps at sign-off** on the final database, TNS -3,086 ps, 139 endpoints (signoff-7; missed). Best at sign-off: -31.3 ps (signoff-4 on final-8). Study with leaf balancing on the global routes: -47.0 ps at global route (groute-13s) | place-10, cts-12, groute-12, droute-12, signoff-7, signoff-4, groute-13s |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | Fifth pass, from an empty build: -20.3 ps at placement with ideal clocks (place-10 netlist), -5.2 ps after the tree on the calibrated estimate (cts-12), -60.4 ps at global route (groute-12), -95.7 ps extracted after detailed routing (droute-12), **-67.2 ps at sign-off** on the final database, TNS -3,086 ps, 139 endpoints (signoff-7; missed). Best at sign-off: -31.3 ps (signoff-4 on final-8). With leaf balancing on the global routes: -47.0 ps at global route (study groute-13s; the sixth pass, from commit 8f54511, repeated it in groute-14 and was in detailed routing at landing) | place-10, cts-12, groute-12, droute-12, signoff-7, signoff-4, groute-13s, groute-14 |
 | hold at FF (and SS) | met | -0.7 ps at FF in func and shift on one SRAM input, +13.0 ps at SS and TT (signoff-7; missed). signoff-4 passed at every corner (+2.6 ps) | signoff-7, signoff-4 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
