@@ -33,14 +33,36 @@ proc read_extracted {name} {
 # leaf to the net in front of the leaf buffer, so that they are clocked one buffer earlier. Only
 # registers whose own inputs keep the setup margin and whose paths keep the hold margin move.
 # Returns the number of registers moved.
+# Port registers stay where they are: the specification keeps them within 30 ps of the mean
+# arrival, and one buffer up moves a register by about 25 ps at SS.
 proc clock_earlier {setup_margin hold_margin {count 300}} {
-  set starts [dict create]
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count $count -endpoint_path_count 1] {
-    set pin [get_property $path startpoint]
-    if {![$pin is_top_level_port]} {
-      dict set starts [get_full_name $pin] $pin
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(core_clk|hclk|core_rst_n|scan_.*)$} [get_full_name $port]]} {
+      lappend inputs $port
     }
   }
+  set outputs [get_ports {mf_ready gram_ready out_data* out_valid out_header out_last pt_out_* ahb_hrdata* ahb_hreadyout ahb_hresp}]
+  set port_registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+    }
+  }
+  set starts [dict create]
+  set kept 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count $count -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+      incr kept
+      continue
+    }
+    dict set starts [get_full_name $pin] $pin
+  }
+  puts "clock_earlier: $kept launching port registers kept on their leaf"
   set moves {}
   dict for {name pin} $starts {
     set pins [dict create]
@@ -73,6 +95,35 @@ proc clock_earlier {setup_margin hold_margin {count 300}} {
   return [expr {[llength $moves] / 2}]
 }
 
+# The clock network's cells, from the clock ports down through buffers, inverters and gates.
+proc clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set nets [lmap name {core_clk hclk} {[$block findBTerm $name] getNet}]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] \
+        || ![regexp {^(BUF|INV|ICG|CKINV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
 if {$stage eq "5_3_eco"} {
   load_routed $route_dir/5_2_droute.odb
   set block [ord::get_db_block]
@@ -96,13 +147,36 @@ if {$stage eq "5_3_eco"} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # CLOCK TREE
+  # The tree was balanced at the tree stage and on the global routes (5_0 stage); no repair here
+  # changes its cells. The repairs of the tree stage and of the global-route stage changed no
+  # tree cell's master in the sixth pass, but in the ECO revision's first repair on a routed
+  # database the setup repair swapped the Vt of clock gates on enable paths and moved the mean
+  # arrival by 15 ps (eco.tcl).
+  # The tree's buffers and inverters are kept from the repairs below, and the clock gates by
+  # their masters: the gates stay touchable, since repair_design stops (RSZ-3006) where it
+  # buffers the scan enable in front of a don't-touch gate (ECO revision).
+  set tree_cells {}
+  foreach inst [clock_tree_cells] {
+    if {![$inst isDoNotTouch] && ![string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend tree_cells $inst
+    }
+  }
+  set_dont_use [get_lib_cells */ICG*]
+  puts "5_3_eco: [llength $tree_cells] clock tree cells kept from the repair"
+
   # USEFUL SKEW
   # The worst paths of runs groute-8 and signoff-3 start at registers clocked from the late end
   # of the tree, about 80 ps after the gated registers that capture them. Moved one buffer up,
   # three of seven such registers halved TNS on the detailed routes of droute-7 (-2,697.7 ps
   # to -1,363.7 ps); the others would lose hold.
+  # A move takes about one leaf buffer's delay at FF from the hold slack of the register's own
+  # paths, and the hold repair below restores its 10 ps margin. In eco-12 a 40 ps hold margin
+  # let 4 of 23 registers move and kept u_gram_load.paired (20.3 ps of hold) on its leaf, so the
+  # margin is 20 ps.
   # The moves are made in the database, so the parasitics are built again (EST-0104 otherwise).
-  if {[clock_earlier 60 40] > 0} {
+  if {[clock_earlier 60 20] > 0} {
     estimate_parasitics -placement
     foreach corner $::corners {
       read_spef -corner $corner $report_dir/5_3_eco_before.spef
@@ -133,6 +207,10 @@ if {$stage eq "5_3_eco"} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20
   set_case_analysis 0 [get_ports scan_en]
+
+  foreach inst $tree_cells {
+    $inst setDoNotTouch 0
+  }
 
   # Cells that the repair left alone keep their places, so that only new and resized cells
   # move and few routed nets are touched.
