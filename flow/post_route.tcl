@@ -124,8 +124,12 @@ proc clock_tree_cells {} {
   return $cells
 }
 
-if {$stage eq "5_3_eco"} {
-  load_routed $route_dir/5_2_droute.odb
+# One round of repair on a routed database: read the database of the stage before with its
+# extraction, repair slew, setup and hold, and route again. Writes round.odb and its extraction.
+proc post_route_round {input round} {
+  global route_dir report_dir
+
+  load_routed $route_dir/$input.odb
   set block [ord::get_db_block]
   # The nets that the repair changes are timed on the calibrated estimate (flow/wire_rc.tcl).
   source flow/wire_rc.tcl
@@ -136,8 +140,8 @@ if {$stage eq "5_3_eco"} {
   # keeps its extracted parasitics. No incremental global route is started: the routes that it
   # reads back from the guides reach no pin, and the repair's first change stops it (GRT-0703).
   estimate_parasitics -placement
-  read_extracted 5_3_eco_before
-  report_stage 5_3_eco_before
+  read_extracted ${round}_before
+  report_stage ${round}_before
 
   # REPAIR
   # Slew and capacitance after the earlier hold cells, then setup, then hold. Endpoints that the
@@ -164,7 +168,7 @@ if {$stage eq "5_3_eco"} {
     }
   }
   set_dont_use [get_lib_cells */ICG*]
-  puts "5_3_eco: [llength $tree_cells] clock tree cells kept from the repair"
+  puts "$round: [llength $tree_cells] clock tree cells kept from the repair"
 
   # USEFUL SKEW
   # The worst paths of runs groute-8 and signoff-3 start at registers clocked from the late end
@@ -179,7 +183,7 @@ if {$stage eq "5_3_eco"} {
   if {[clock_earlier 60 20] > 0} {
     estimate_parasitics -placement
     foreach corner $::corners {
-      read_spef -corner $corner $report_dir/5_3_eco_before.spef
+      read_spef -corner $corner $report_dir/${round}_before.spef
     }
   }
 
@@ -237,12 +241,16 @@ if {$stage eq "5_3_eco"} {
       dict set changed $name 1
     }
   }
-  puts "5_3_eco: [dict size $changed] nets changed by the repair"
-  reroute_keeping_guides $changed $report_dir/5_3_congestion.rpt
-  detailed_route -output_drc $report_dir/5_3_drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $report_dir/5_3_antennas.txt
-  write_db $route_dir/5_3_eco.odb
+  puts "$round: [dict size $changed] nets changed by the repair"
+  reroute_keeping_guides $changed $report_dir/${round}_congestion.rpt
+  detailed_route -output_drc $report_dir/${round}_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $report_dir/${round}_antennas.txt
+  write_db $route_dir/$round.odb
 
-  read_extracted 5_3_eco
-  report_stage 5_3_eco
+  read_extracted $round
+  report_stage $round
+}
+
+if {$stage eq "5_3_eco"} {
+  post_route_round 5_2_droute 5_3_eco
 }
