@@ -95,6 +95,51 @@ proc clock_earlier {setup_margin hold_margin {count 300}} {
   return [expr {[llength $moves] / 2}]
 }
 
+# SRAM clock pins that arrive late move up one level of the tree. The tree stage gives each SRAM
+# clock pin a buffer of its own on the net that feeds the nearest register leaf, balanced on
+# placement estimates (16 ps after the registers' mean at SS in the sixth pass); on the global
+# routes they were 37 ps after it (mean 535.7 ps against 498.6 ps, up to 561.5 ps), and the
+# balancing of the 5_0 stage takes register leaves only. A pin more than a step after the
+# registers' mean at SS has its buffer moved to the net in front of its parent buffer.
+# Returns the number of buffers moved.
+proc lift_late_macros {step} {
+  set macros [::clock_arrival::macros]
+  set registers {}
+  set pins [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    if {[[[$pin instance] cell] name] in $macros} {
+      dict set pins [get_full_name $pin] [list $pin [dict get $corners slow]]
+    } else {
+      lappend registers [dict get $corners slow]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set moved [dict create]
+  dict for {name entry} $pins {
+    lassign $entry pin time
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$time <= $mean + $step || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] \
+      || [dict exists $moved [[$driver getInst] getName]]} {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+      continue
+    }
+    $input connect [[[$parent getInst] findITerm A] getNet]
+    dict set moved [[$driver getInst] getName] 1
+    puts [format "lift_late_macros: %s at %.1f ps (registers' mean %.1f ps), its buffer %s moved in front of %s" \
+      $name [expr {$time * 1e12}] [expr {$mean * 1e12}] [[$driver getInst] getName] [[$parent getInst] getName]]
+  }
+  puts "lift_late_macros: [dict size $moved] SRAM clock buffers moved up"
+  return [dict size $moved]
+}
+
 # The clock network's cells, from the clock ports down through buffers, inverters and gates.
 proc clock_tree_cells {} {
   set block [ord::get_db_block]
@@ -151,6 +196,25 @@ proc post_route_round {input round} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # USEFUL SKEW
+  # The worst paths of runs groute-8 and signoff-3 start at registers clocked from the late end
+  # of the tree, about 80 ps after the gated registers that capture them. Moved one buffer up,
+  # three of seven such registers halved TNS on the detailed routes of droute-7 (-2,697.7 ps
+  # to -1,363.7 ps); the others would lose hold.
+  # A move takes about one leaf buffer's delay at FF from the hold slack of the register's own
+  # paths, and the hold repair below restores its 10 ps margin. In eco-12 a 40 ps hold margin
+  # let 4 of 23 registers move and kept u_gram_load.paired (20.3 ps of hold) on its leaf, so the
+  # margin is 20 ps.
+  # The moves are made in the database, so the parasitics are built again (EST-0104 otherwise).
+  set moves [clock_earlier 60 20]
+  incr moves [lift_late_macros 25e-12]
+  if {$moves > 0} {
+    estimate_parasitics -placement
+    foreach corner $::corners {
+      read_spef -corner $corner $report_dir/${round}_before.spef
+    }
+  }
+
   # CLOCK TREE
   # The tree was balanced at the tree stage and on the global routes (5_0 stage); no repair here
   # changes its cells. The repairs of the tree stage and of the global-route stage changed no
@@ -169,23 +233,6 @@ proc post_route_round {input round} {
   }
   set_dont_use [get_lib_cells */ICG*]
   puts "$round: [llength $tree_cells] clock tree cells kept from the repair"
-
-  # USEFUL SKEW
-  # The worst paths of runs groute-8 and signoff-3 start at registers clocked from the late end
-  # of the tree, about 80 ps after the gated registers that capture them. Moved one buffer up,
-  # three of seven such registers halved TNS on the detailed routes of droute-7 (-2,697.7 ps
-  # to -1,363.7 ps); the others would lose hold.
-  # A move takes about one leaf buffer's delay at FF from the hold slack of the register's own
-  # paths, and the hold repair below restores its 10 ps margin. In eco-12 a 40 ps hold margin
-  # let 4 of 23 registers move and kept u_gram_load.paired (20.3 ps of hold) on its leaf, so the
-  # margin is 20 ps.
-  # The moves are made in the database, so the parasitics are built again (EST-0104 otherwise).
-  if {[clock_earlier 60 20] > 0} {
-    estimate_parasitics -placement
-    foreach corner $::corners {
-      read_spef -corner $corner $report_dir/${round}_before.spef
-    }
-  }
 
   # The scan-enable tree is repaired with scan_en free, as at placement: held at 0 it is skipped,
   # and seven of its pins reached 0.336 ns against 0.32 ns at sign-off (run signoff-3). The nets
