@@ -1,0 +1,13 @@
+# SECOND POST-ROUTE ROUND
+# The post-route stage (flow/post_route.tcl) repairs on the detailed routes' extraction and
+# routes the block again, which takes back part of what the repair won: 27.3 ps of setup in
+# eco-12 (-39.9 ps on the repair's own figure, -67.2 ps extracted). A second repair on that
+# database's extraction starts from the paths that routing left: on final-12's extraction the
+# ECO revision's repair, the same steps, took the base's worst paths from -67.2 ps to within
+# -26.3 ps at global route (run eco-final-12). This stage is that second round, with the same
+# margins; the final stage reads its database.
+source flow/post_route.tcl
+
+if {$stage eq "5_4_eco"} {
+  post_route_round 5_3_eco 5_4_eco
+}
