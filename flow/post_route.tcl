@@ -29,6 +29,31 @@ proc read_extracted {name} {
   }
 }
 
+# A tree buffer that a move below leaves without loads is removed with its net: the router
+# stops on a driver that no guide reaches (DRT-0222, first run of eco-13, where the SRAM clock
+# buffer was the only load of a balancing buffer). Returns the number removed.
+proc remove_unloaded_buffers {insts} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [lsort -unique $insts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    puts "remove_unloaded_buffers: [$inst getName] drives nothing after the moves and is removed"
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
 # Registers that launch the worst setup misses from the late end of the tree move from their
 # leaf to the net in front of the leaf buffer, so that they are clocked one buffer earlier. Only
 # registers whose own inputs keep the setup margin and whose paths keep the hold margin move.
@@ -88,9 +113,12 @@ proc clock_earlier {setup_margin hold_margin {count 300}} {
     }
     lappend moves $clock [[[$leaf getInst] findITerm A] getNet]
   }
+  set leaves {}
   foreach {clock input} $moves {
+    lappend leaves [[[$clock getNet] getFirstOutput] getInst]
     $clock connect $input
   }
+  remove_unloaded_buffers $leaves
   puts "clock_earlier: [expr {[llength $moves] / 2}] of [dict size $starts] launching registers moved in front of their leaf"
   return [expr {[llength $moves] / 2}]
 }
@@ -115,6 +143,7 @@ proc lift_late_macros {step} {
   }
   set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
   set moved [dict create]
+  set parents {}
   dict for {name entry} $pins {
     lassign $entry pin time
     set iterm [sta::sta_to_db_pin $pin]
@@ -132,10 +161,12 @@ proc lift_late_macros {step} {
       continue
     }
     $input connect [[[$parent getInst] findITerm A] getNet]
+    lappend parents [$parent getInst]
     dict set moved [[$driver getInst] getName] 1
     puts [format "lift_late_macros: %s at %.1f ps (registers' mean %.1f ps), its buffer %s moved in front of %s" \
       $name [expr {$time * 1e12}] [expr {$mean * 1e12}] [[$driver getInst] getName] [[$parent getInst] getName]]
   }
+  remove_unloaded_buffers $parents
   puts "lift_late_macros: [dict size $moved] SRAM clock buffers moved up"
   return [dict size $moved]
 }
