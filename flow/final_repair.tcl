@@ -6,8 +6,13 @@
 # ECO revision's repair, the same steps, took the base's worst paths from -67.2 ps to within
 # -26.3 ps at global route (run eco-final-12). This stage is that second round, with the same
 # margins; the final stage reads its database.
+# In this round the useful-skew step also moves port registers that launch setup misses from
+# more than 30 ps after the registers' mean at SS: on the first round's input (droute-13) the
+# worst path started at u_gram_load.head_valid, a port register clocked at 562.8 ps against
+# the mean of 486.1 ps, and captured at 443.7 ps (-83.6 ps), and such a register is outside the
+# specification's 30 ps window already.
 source flow/post_route.tcl
 
 if {$stage eq "5_4_eco"} {
-  post_route_round 5_3_eco 5_4_eco
+  post_route_round 5_3_eco 5_4_eco 30e-12
 }

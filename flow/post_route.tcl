@@ -59,8 +59,10 @@ proc remove_unloaded_buffers {insts} {
 # registers whose own inputs keep the setup margin and whose paths keep the hold margin move.
 # Returns the number of registers moved.
 # Port registers stay where they are: the specification keeps them within 30 ps of the mean
-# arrival, and one buffer up moves a register by about 25 ps at SS.
-proc clock_earlier {setup_margin hold_margin {count 300}} {
+# arrival, and one buffer up moves a register by about 25 ps at SS. With late_ports above zero
+# (seconds), a port register more than that after the registers' mean at SS moves too, since
+# the move brings it toward the mean.
+proc clock_earlier {setup_margin hold_margin {count 300} {late_ports 0}} {
   set inputs {}
   foreach port [all_inputs] {
     if {![regexp {^(core_clk|hclk|core_rst_n|scan_.*)$} [get_full_name $port]]} {
@@ -74,20 +76,37 @@ proc clock_earlier {setup_margin hold_margin {count 300}} {
       dict set port_registers [get_full_name [$pin instance]] 1
     }
   }
+  set late [dict create]
+  if {$late_ports > 0} {
+    set latency [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+      dict set latency [get_full_name [$pin instance]] [dict get $corners slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency]}]
+    dict for {name time} $latency {
+      if {[dict exists $port_registers $name] && $time > $mean + $late_ports} {
+        dict set late $name [expr {($time - $mean) * 1e12}]
+      }
+    }
+  }
   set starts [dict create]
-  set kept 0
+  set kept [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count $count -endpoint_path_count 1] {
     set pin [get_property $path startpoint]
     if {[$pin is_top_level_port]} {
       continue
     }
-    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
-      incr kept
+    set register [get_full_name [$pin instance]]
+    if {[dict exists $port_registers $register] && ![dict exists $late $register]} {
+      dict set kept $register 1
       continue
+    }
+    if {[dict exists $late $register] && ![dict exists $starts [get_full_name $pin]]} {
+      puts [format "clock_earlier: port register %s is %.1f ps after the mean at SS" $register [dict get $late $register]]
     }
     dict set starts [get_full_name $pin] $pin
   }
-  puts "clock_earlier: $kept launching port registers kept on their leaf"
+  puts "clock_earlier: [dict size $kept] launching port registers kept on their leaf"
   set moves {}
   dict for {name pin} $starts {
     set pins [dict create]
@@ -202,7 +221,7 @@ proc clock_tree_cells {} {
 
 # One round of repair on a routed database: read the database of the stage before with its
 # extraction, repair slew, setup and hold, and route again. Writes round.odb and its extraction.
-proc post_route_round {input round} {
+proc post_route_round {input round {late_ports 0}} {
   global route_dir report_dir
 
   load_routed $route_dir/$input.odb
@@ -237,7 +256,7 @@ proc post_route_round {input round} {
   # let 4 of 23 registers move and kept u_gram_load.paired (20.3 ps of hold) on its leaf, so the
   # margin is 20 ps.
   # The moves are made in the database, so the parasitics are built again (EST-0104 otherwise).
-  set moves [clock_earlier 60 20]
+  set moves [clock_earlier 60 20 300 $late_ports]
   incr moves [lift_late_macros 25e-12]
   if {$moves > 0} {
     estimate_parasitics -placement
