@@ -11,7 +11,16 @@
 # worst path started at u_gram_load.head_valid, a port register clocked at 562.8 ps against
 # the mean of 486.1 ps, and captured at 443.7 ps (-83.6 ps), and such a register is outside the
 # specification's 30 ps window already.
+# The SRAM clock buffers are not moved again in this round. In its first run (eco-14a) the
+# round moved nine of them a second level up, onto level-3 and level-4 tree nets, and the
+# registers under those nets came out up to 90 ps after the mean at FF (capture at 380 to
+# 384 ps): hold read -21.5 ps at FF on SRAM inputs and on Gram-loader, broadcast and input
+# registers, though the repair had left +10.0 ps.
 source flow/post_route.tcl
+proc lift_late_macros {step} {
+  puts "lift_late_macros: not in the second round"
+  return 0
+}
 
 if {$stage eq "5_4_eco"} {
   post_route_round 5_3_eco 5_4_eco 30e-12
