@@ -351,3 +351,38 @@ listed with the run that showed it and what was done.
        0.32 ns slew limit at SS, up to 0.58 ns, and one hold cell over its capacitance limit.
      - The slew and capacitance repair runs again after the hold repair (commit 1f6238e).
        Not yet through the flow.
+   * - IM-10
+     - Each SRAM clock pin has a tree buffer of its own, balanced on the placement estimate
+       (16 ps after the registers' mean at SS in the sixth pass). On the global routes the 17
+       pins arrived 37 ps after the mean (up to 561.5 ps against 498.6 ps), and the leaf
+       balancing of the 5_0 stage takes register leaves only, so the spread over all core_clk
+       sinks was 81.9 ps at SS against 62.5 ps over registers (groute-15).
+     - The first post-route round moves an SRAM clock buffer more than 25 ps after the
+       registers' mean one level up (commit 313f045): 14 of 17 on droute-13. A buffer that such
+       a move leaves without loads is removed with its net (commit 79fdbf8), since the router
+       stops on it (DRT-0222, first start of eco-13). A moved buffer loads the net it joins:
+       moved a second level (eco-14a), nine of them put the registers under their new nets up
+       to 90 ps after the mean at FF and hold missed by 21.5 ps, so the second round does not
+       move them (commit 2296f4c). The spread over all sinks on the final database is
+       measured by the routed skew check. Balancing the SRAM pins at the tree stage or in the
+       5_0 stage, on global routes, is not done.
+   * - IM-11
+     - The post-route repair times the nets of every cell it changes on the placement
+       estimate, while the rest keep their extraction, so a swap on a long routed net reads
+       faster than it is. In eco-13 the repair counted the worst path
+       (``u_gram_load.head_valid`` to ``head_data[127]``, -83.6 ps) as repaired, and after
+       routing again its data path was 6 ps longer and the path read -92.6 ps, worse than the
+       stage's input. The loss that earlier rounds recorded as routing taking back 22 to 44 ps
+       has this cause too.
+     - Not fixed. A repair that keeps the extraction of a resized cell's nets, or times them on
+       their own routes, is needed; a second round on the first round's extraction (stage
+       5_4_eco) repairs from real figures again, with the same weakness.
+   * - IM-12
+     - The useful-skew step of the post-route stage leaves port registers on their leaf, to
+       keep them within 30 ps of the mean; the worst launching register of droute-13,
+       ``u_gram_load.head_valid``, is a port register 43.1 ps after the mean, so the step kept
+       it at the late end, where it was outside the window already.
+     - The second post-route round moves port registers more than 30 ps after the mean too
+       (commit f7705b4): in eco-14 ``head_valid`` moved (47.7 ps after the mean, 52.6 ps of
+       output hold), its launch clock went from 565.9 ps to 527.2 ps at SS, and the round took
+       the worst path, still from ``head_valid``, from -92.6 ps to -44.4 ps.

@@ -767,6 +767,88 @@ does not give. Each run's record is named in the last column.
      - -
      - 1,348 of 117,793 standard cells changed (1.14%)
      - ``fifth-pass.rst``
+   * - place-13
+     - commit fec90d9, empty build folder (sixth pass)
+     - detailed placement
+     - +0.1 (kit estimate)
+     - 0.0
+     - -
+     - -
+     - -
+     - 49.93% starting utilization; repeats place-12
+     - ``sixth-pass.rst``
+   * - cts-13
+     - place-13
+     - tree and its repair
+     - -5.2
+     - -10.6
+     - +0.9
+     - -
+     - -
+     - 7,721 hold cells; skew 71.0 ps at SS on estimates; repeats cts-12
+     - ``sixth-pass.rst``
+   * - groute-15
+     - cts-13
+     - 5_0 leaf balancing and 5_1 repair on global routes
+     - -47.0
+     - -2,262.1
+     - +1.9
+     - -
+     - -
+     - repeats groute-14; spread at SS 81.9 ps over all sinks, 62.5 ps over registers
+     - ``sixth-pass.rst``
+   * - droute-13
+     - groute-15
+     - detailed route, extracted
+     - -83.6
+     - -3,649.0
+     - -4.3
+     - -
+     - 0
+     - 28 min on 12 threads
+     - ``sixth-pass.rst``
+   * - eco-13
+     - droute-13
+     - first post-route round (commit 79fdbf8; a first start stopped on DRT-0222)
+     - -92.6
+     - -3,451.1
+     - -10.6
+     - -
+     - 0
+     - 13 registers and 14 SRAM clock buffers moved up; 62 + 126 buffers, 230 hold buffers;
+       repair's own figure -15.5
+     - ``sixth-pass.rst``
+   * - eco-14a
+     - eco-13
+     - second post-route round, first run (commit f7705b4); stopped after it for its hold
+     - -32.7
+     - -800.5
+     - -21.5
+     - -
+     - 0
+     - head_valid and 3 more registers, 9 SRAM clock buffers moved up; 240 + 16 + 28
+       buffers
+     - ``sixth-pass.rst``
+   * - eco-14
+     - eco-13
+     - second post-route round without SRAM clock moves (commit 2296f4c)
+     - -44.4
+     - -673.4
+     - +8.1
+     - -
+     - 0
+     - 4 registers moved up; 16 + 28 buffers, 240 hold buffers; repair's own figure -12.3
+     - ``sixth-pass.rst``
+   * - final-13
+     - eco-14
+     - fill, final database, GDS, extraction, hand-off views
+     - -44.4
+     - -673.4
+     - +8.1
+     - -
+     - 0
+     - see signoff-8
+     - ``sixth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
