@@ -13,9 +13,9 @@ floorplan, clocking and power plan in the Fathom-SIC specification. Neither revi
 passed sign-off yet. Where each stands, and what was not run, is given at the end.
 
 Figures below name the run that made them. For the base revision that is the final database
-of run final-12 and its sign-off run signoff-7. For the ECO revision it is the database of run
+of run final-13 and its sign-off run signoff-8. For the ECO revision it is the database of run
 eco-final-7 and a sign-off run on it that was stopped before its end; the ECO revision has not
-been built on final-12 to a finished sign-off. The generated tables
+been built on final-12 or final-13 to a finished sign-off. The generated tables
 (*Pins of fathom_sic*, *Pins of fathom_sic_eco* and *Sign-off summary of fathom_sic*) are
 rewritten by ``make pin-tables`` and ``make summaries`` from each new run and take precedence
 over the figures copied here.
@@ -75,19 +75,19 @@ chain 7 on hclk                                 1,200 ps   1,200 ps   3,000 ps
 The SDC view of each revision holds these budgets with the reference register that stands for
 the mean arrival. The mean arrival from the clock pin is the same in both revisions, since the
 ECO leaves the tree alone. Base figures are sign-off's mean over the port registers of the
-routed final-12 (signoff-7); the earlier figures of final-7 are kept for the ECO revision:
+routed final-13 (signoff-8); the earlier figures of final-7 are kept for the ECO revision:
 
 =========== ========== ========== ==========================================
 clock       SS         FF         runs
 =========== ========== ========== ==========================================
-core_clk    487.0 ps   290.5 ps   base, signoff-7
-hclk        129.0 ps   78.0 ps    base, signoff-7
+core_clk    484.4 ps   289.0 ps   base, signoff-8
+hclk        128.9 ps   78.0 ps    base, signoff-8
 core_clk    532.5 ps   319.4 ps   ECO, signoff-3 and eco-final-7's sign-off
 hclk        136.1 ps   81.6 ps    ECO, signoff-3 and eco-final-7's sign-off
 =========== ========== ========== ==========================================
 
-On final-12 the core_clk port registers spread up to 62.4 ps from that mean at SS (473 of
-1,988 over sign-off's 45 ps), so a chip that budgets from the mean must allow for that spread
+On final-13 the core_clk port registers spread up to 63.7 ps from that mean at SS (374 of
+1,988 over sign-off's 45 ps; 62.4 ps on final-12), so a chip that budgets from the mean must allow for that spread
 until the block passes its port-skew check.
 
 The chip's clock tree must balance the block against its neighbours with this latency. The
@@ -151,7 +151,7 @@ directly, and ``scan_en`` opens every clock gate. ``scan_in[i]`` feeds chain i a
 ``scan_out[i]`` ends it. Each chain stays inside one clock domain.
 
 The scan-shift simulation of make signoff traced and shifted every chain of the base
-revision's final database (final-12, run signoff-7):
+revision's final database (final-13, run signoff-8):
 
 ======== =========== ======== =======================
 chain    clock       flops    ``scan_out`` against
@@ -187,12 +187,12 @@ block uses less than half of its share:
 ======================== ====================== ============
 figure                   base revision          run
 ======================== ====================== ============
-power on the workload    168.4 mW (estimate)    signoff-7
-VDD drop                 7.87 mV, 1.12%         signoff-7
-VSS drop                 7.83 mV, 1.12%         signoff-7
+power on the workload    168.7 mW (estimate)    signoff-8
+VDD drop                 7.87 mV, 1.12%         signoff-8
+VSS drop                 7.84 mV, 1.12%         signoff-8
 ======================== ====================== ============
 
-The power includes 110.0 mW for the 17 macros (signoff-7), from what the kit's typical-only
+The power includes 110.0 mW for the 17 macros (signoff-8), from what the kit's typical-only
 SRAM views give at the workload's activity and the specification's figure for the macros, so it
 and the drop are estimates.
 The ECO revision's drop and power have not been measured, because its sign-off run was
@@ -218,8 +218,9 @@ hold into macro pins, FF       +5.1 ps                  +5.9 ps                 
 hold from macro outputs, FF    +174.3 ps                +175.0 ps                scratch read data
 ============================== ======================== ======================== =====================
 
-These figures are from signoff-3 and were not read again on signoff-7, whose only hold miss is
-on a macro input (``u_store.u_inv1``, -0.7 ps at FF). The tightest, ``u_inverse.u_scratch.u_macro/addr_in[4]`` at +12.0 ps, would fail if the
+These figures are from signoff-3 and were not read again on signoff-7 or signoff-8; signoff-7
+missed hold on a macro input (``u_store.u_inv1``, -0.7 ps at FF), and signoff-8 passes hold at
+every corner. The tightest, ``u_inverse.u_scratch.u_macro/addr_in[4]`` at +12.0 ps, would fail if the
 scratch's real setup time were more than 12 ps longer than the typical view's derated one.
 
 
@@ -268,26 +269,22 @@ Each folder also holds ``MANIFEST.txt`` with the size and checksum of the databa
 that its views came from. The timing views are written from an SDC without a driving cell on
 the clock port, so that the chip's own clock driver is not counted twice. The kit ships no
 GDS for the fakeram macros, so they are empty cells in the block's GDS and must be merged at
-the chip level. The base revision's views were built by ``make views-base`` from final-12;
+the chip level. The base revision's views were built by ``make views-base`` from final-13;
 the ECO revision's last views are those of eco-final-7.
 
 
 Status and what was not run
 ===========================
 
-The base revision is not signed off. Run signoff-7 on final-12 passed 25 checks and failed four:
+The base revision is not signed off. Run signoff-8 on final-13 passed 26 checks and failed three:
 
-* slack: setup -67.2 ps at SS in func, 139 endpoints, -3,086 ps in all; hold -0.7 ps at FF on
-  one SRAM input (``u_store.u_inv1``), +13.0 ps at SS and TT.
-* clocks: core_clk port registers up to 62.4 ps from the mean at SS against 45 ps.
-* electrical: 25 pins over the 0.32 ns slew limit at SS (up to 0.58 ns) and one hold cell over
-  its capacitance limit.
-* rebuilt: the supply feed-point file was missing from the make chain; fixed in commit 3bf337b,
-  and the check passes on its own.
+* slack: setup -44.4 ps at SS in func, 61 endpoints, -673 ps in all, every one from
+  ``u_gram_load.head_valid``; hold passes at every corner in both modes (+6.8 ps at FF).
+* clocks: core_clk port registers up to 63.7 ps from the mean at SS against 45 ps.
+* electrical: 2 pins over the 0.32 ns slew limit at SS (0.356 ns), on one net of a placement
+  repair buffer.
 
-The fixes for the first three (clock balancing on the global routes, and a slew repair after
-the post-route hold cells) were committed after that run and have not been through the flow,
-so the views are those of final-12.
+The views are those of final-13.
 
 The ECO revision is not signed off either. Its sign-off run on eco-final-7 was stopped before
 its end. Its timing records are complete: setup -44.2 ps at SS in func, 181 endpoints,

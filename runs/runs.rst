@@ -847,7 +847,19 @@ does not give. Each run's record is named in the last column.
      - +8.1
      - -
      - 0
-     - see signoff-8
+     - 16,462 um2 (118,097 cells placed)
+     - ``sixth-pass.rst``
+   * - signoff-8
+     - final-13
+     - whole sign-off, both modes, every corner, with the own checks (``make -k signoff-base``,
+       commit 2296f4c, 77 min at -j 14); FAIL: slack (setup), clocks (port skew), electrical
+       (2 slew pins); the own routed skew check fails (105.2 ps at SS)
+     - -44.4
+     - -673.4
+     - +6.8
+     - -
+     - 0
+     - 16,462 um2
      - ``sixth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL

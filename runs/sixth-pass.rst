@@ -218,9 +218,96 @@ that its SRAM clock moves loaded are a likely reason, not checked.
 Final database and sign-off
 ===========================
 
-TODO
+The final stage read eco-14 (fill, final database, GDS, extraction: -44.4 ps, TNS -673.4 ps,
+hold +8.1 ps), and the make, restarted as ``make -k signoff-base SIGNOFF_ARGS=--record
+ROUTE_THREADS=12 SIGNOFF_JOBS=14`` at commit 2296f4c, built the base's hand-off views and ran
+the whole sign-off of final-13 (run signoff-8, from 01:57 UTC) with the own checks beside it.
+The ECO revision was left out of this invocation, so that sign-off had the cores.
+
+Sign-off took about 77 minutes at ``-j 14`` (01:57 to 03:14 UTC), with the own checks beside it
+and no other run.
+
+.. code-block:: text
+
+   SIGNOFF FAIL fathom_sic (not signed off): 26 passed; failed: slack, clocks, electrical;
+                not applicable: frozen, antenna, levels, faults, record
+   FAIL  slack       setup/func/SS: -0.044357 ns, u_gram_load.head_valid/QN to
+                     u_gram_load.head_data[127]/D; 61 of 32766 endpoints miss, by 0.6734 ns in all
+   FAIL  clocks      port_skew/func/SS/core_clk: 0.063693 ns (at most 0.045),
+                     u_input.head_valid/CLK at 0.548, mean 0.4844; 374 of 1988 port registers over
+                     (TT 0.055898 ns, FF 0.054664 ns at u_pt_a.out_data[505])
+   FAIL  electrical  slew/func/SS and slew/shift/SS: 2 pins over; _117867_/A 0.3563 ns,
+                     _118180_/A 0.356 ns (at most 0.32)
+   PASS  lock, rebuilt, size, structure, bench, design, coverage, placement, equiv, gatesim
+         (24 of 24), lvs, mutants, drc, grid, rtl, crossings, parasitics, corners, exceptions,
+         constrained, sdc, power, macros, ir, routing, goals
+
+Figures (``runs/signoff.csv``, ``runs/summary_fathom_sic.rst``): setup -44.4 ps at SS in func,
+TNS -673.4 ps; hold +6.8 ps at FF and +11.8 ps at SS in both modes; power 168.7 mW on the
+workload at TT (macros 110.0 mW, clock 22.6 mW, leakage 2.4 mW); IR drop 7.87 mV VDD and
+7.84 mV VSS (1.12% each); cell area 16,461.9 um2; wire 994,431 um. The setup figure equals
+the flow's extraction of final-13.
+
+* slack: hold, which missed by 0.7 ps in signoff-7, passes. Setup misses only on the paths
+  from ``head_valid``.
+* clocks: the port registers' spread is the routed tree's (next section), not changed by the
+  pass.
+* electrical: the two pins are loads of ``net16953``, which the placement repair's buffer
+  ``place16954`` (BUFx2) drives over about 42 um to two of its five loads. The post-route slew
+  repair, which runs with a 20% margin after the hold cells, left the net; why it read the net
+  under its limit was not traced. signoff-7 had 25 such pins and a capacitance miss.
+
+Routed tree on final-13
+=======================
+
+The own checks pass on final-13 (utilization, pins, macros, layers, Vt mix, scan chains, the
+tree stage's skew check, the four-state run, the scan-shift simulation) except the skew check
+on the routed tree (``make skew-routed``), which fails:
+
+.. code-block:: text
+
+   core_clk at SS   15,096 registers and 17 SRAM pins, mean 484.4 ps, 444.3 .. 549.5 ps,
+                    spread 105.2 ps (final-12: 114.0 ps); port registers -19.7 .. +63.7 ps
+                    of the mean (u_input.head_valid), 1,071 more than 30 ps from it
+   core_clk at FF   spread 82.3 ps; port registers -11.7 .. +54.7 ps (u_pt_a.out_data[505]),
+                    722 more than 30 ps from it
+   hclk             9.3 ps at SS, 6.4 ps at FF
+
+The spread over registers was 62.5 ps after the balancing of the 5_0 stage on the global
+routes. Against those arrivals the final extraction moves registers by -13.1 ps on average
+(standard deviation 10.1 ps, -64.1 to +18.6 ps), and by unit:
+
+.. code-block:: text
+
+   unit               registers   5_0 stage (global routes)   final-13 (extracted)   change
+   u_soft.g_bank[1]   269         486.5 ps                    461.3 ps               -25.2 ps
+   u_soft.u_terms     603         488.3 ps                    462.5 ps               -25.8 ps
+   u_output           952         501.7 ps                    476.9 ps               -24.9 ps
+   u_inverse.u_core   2,457       491.9 ps                    479.1 ps               -12.8 ps
+   u_broadcast        863         507.2 ps                    491.8 ps               -15.4 ps
+   u_input            1,630       500.3 ps                    496.0 ps               -4.3 ps
+   u_gram_load        919         519.4 ps                    516.0 ps               -3.4 ps
+   u_regs             325         523.7 ps                    516.2 ps               -7.5 ps
+   u_pt_a             513         522.4 ps                    528.6 ps               +6.2 ps
+
+Two things leave the spread: the balancing step corrects a leaf only when it lies a whole step
+(25 ps) from the mean, so the Gram loader, the register file and the pass-through's west stage
+stayed 20 to 25 ps late on the global routes; and extraction then moves whole regions by -25 to
++6 ps against the global routes, which the fifth pass's study had read as a standard deviation
+of 9.0 ps on final-12. Balancing on the final extraction, by delay cells in front of early
+leaves (which load no other leaf, unlike a lifted leaf), is the next step; it is not done.
 
 Not run or not finished
 =======================
 
-TODO
+* The ECO revision: not built on final-13, so that the base's sign-off had the machine; its
+  sign-off has never finished.
+* Balancing the tree on the final extraction (delay cells in front of early leaves), the fix
+  that the routed skew check and the port-skew check call for.
+* A post-route repair that keeps the extraction of a resized cell's nets (IM-11). Study t6,
+  which read the extraction back after each repair to measure the effect, crashed in its first
+  repair (signal 11 in the global router's callback during a Vt swap) and was not repeated.
+* The incremental routing of a small ECO that keeps the wires of untouched nets: a study script
+  was written but not run beside the post-route stage, whose router took up to 30 GB of the
+  machine's 47 GB.
+* A scripted ECO for the two slew pins of final-13.

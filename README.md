@@ -11,49 +11,46 @@ broadcast. The block is ASAP7 at 900 ps (1.11 GHz at SS), hardened flat as `fath
 
 ![layout of the frozen RTL](doc/img/layout-frozen.png)
 
-The routed layout of the frozen RTL (run final-12, drawn by `flow/picture.py` from its DEF):
+The routed layout of the frozen RTL (run final-13, drawn by `flow/picture.py` from its DEF):
 the matrix block's Gram and inverse buffers in the middle, the lanes' symbol banks and soft
 stores in the west and east columns, the scratch at the south edge, the pass-through pins in red
 on the west and east edges and the stream and AHB pins on the north and south edges.
 
-**Not signed off.** The fifth pass (record `runs/fifth-pass.rst`) is the first `make -k -j 2
-signoff SIGNOFF_ARGS=--record` from an empty build folder, at commit 175c598, with every fix of
-the fourth pass on board; the same command, continued on the same build folder at commit
-0b70971 (records only since 175c598), ran the whole sign-off of the final database final-12
-(run signoff-7) with the own checks beside it. The verdict is **SIGNOFF FAIL**: 25 checks pass
-(gatesim, power, ir, drc, lvs, equiv, rtl, structure, crossings, sdc, routing, macros, bench,
-coverage, mutants among them), and four fail:
+**Not signed off.** The sixth pass ran the whole sign-off of final-13 (run signoff-8, commit
+2296f4c) with the own checks beside it. The verdict is **SIGNOFF FAIL**: 26 checks pass (drc,
+lvs, gatesim, equiv, rtl, power, ir, structure, crossings, sdc, routing, macros, bench,
+coverage, mutants and rebuilt among them; hold passes at every corner in both modes), and
+three fail:
 
-* slack: setup -67.2 ps at SS in func (139 endpoints, TNS -3,086 ps), led by
-  `u_gram_load.head_valid` into the Gram loader's head registers; hold -0.7 ps at FF on one SRAM
-  input.
-* clocks: core_clk port registers up to 62.4 ps from the mean at SS against 45 ps.
-* electrical: 25 pins over the slew limit at SS (up to 0.58 ns) and one hold cell over its
-  capacitance limit, left by the post-route stage's hold cells.
-* rebuilt: the make chain never ran the IR stage that writes the supply feed points; fixed in
-  commit 3bf337b, and the check passes on its own (signoff-7b).
+* slack: setup -44.4 ps at SS in func, 61 endpoints, TNS -673 ps, every one from
+  `u_gram_load.head_valid` into the Gram loader's head registers.
+* clocks: core_clk port registers up to 63.7 ps from the mean at SS against 45 ps
+  (`u_input.head_valid`).
+* electrical: 2 pins over the 0.32 ns slew limit at SS (0.356 ns), on one net of a placement
+  repair buffer.
 
-The own checks of signoff-7 pass on final-12: utilization 49.93%, pins, macros, layers, Vt mix,
-scan chains, the scan-shift simulation through all 15,363 scan flops, the four-state run and
-the tree stage's skew check, which reads placement estimates (71.0 ps at SS). The same check
-on the routed tree, added after that run (`make skew-routed`), fails on final-12: 114.0 ps at
-SS against 80 ps, and 1,181 port registers more than 30 ps from the mean.
+The own checks pass on final-13 (utilization 49.93%, pins, macros, layers, Vt mix 2.4% SLVT,
+scan chains, the scan-shift simulation through all 15,363 scan flops, the four-state run, the
+tree stage's skew check) except the skew check on the routed tree, which reads 105.2 ps at SS
+against 80 ps and 1,071 port registers more than 30 ps from the mean. The ECO revision was not
+built in the sixth pass.
 
-The cause of the setup and port-skew misses is the clock tree on real wires: the tree stage
-balances it on the placement estimate, and on final-12's extraction the registers' arrivals
-differ from that estimate by -36 to +66 ps by region, so the spread at SS is 114.0 ps (sign-off's
-figure) against the specification's 80 ps (design review IM-8). The global routes predict the
-extracted arrivals to a standard deviation of 9.0 ps; one round of leaf balancing on them took
-the global-route stage from -60.4 ps to -47.0 ps in a study (groute-13s). That step, and a
-slew repair after the post-route hold cells (IM-9), are in the flow from commit 1f6238e, and
-have not been through detailed routing and sign-off, so the checkout now builds a different
-database from final-12 from the 5_0 stage on. An earlier study found that ABC maps
-the whole block against one global delay of 2.66 ns, so 900 ps register paths come out as ripple
-carries (IM-7); no variant was adopted.
+The sixth pass (record `runs/sixth-pass.rst`) rebuilt the block from an empty build folder on
+a new machine with the flow changes of the fifth pass (leaf balancing on the global routes,
+the slew repair after the post-route hold cells) and three more: the post-route stage keeps the
+clock tree's cells from its repair, moves late SRAM clock buffers up one level, and runs twice,
+the second round also moving port registers that launch setup misses from the late end of the
+tree. On the flow's extraction the final database final-13 reads setup -44.4 ps at SS, TNS
+-673.4 ps, and hold +8.1 ps at FF (final-12 of the fifth pass: -67.2 ps, -3,086 ps, -0.7 ps).
+The worst paths all start at `u_gram_load.head_valid`, launched at 527.2 ps and captured at
+444.2 ps at SS: the clock tree on real wires still clocks the Gram loader's head register late
+and its head registers early (design review IM-8). The post-route repair times the nets of the
+cells it changes on the placement estimate, so it counts some paths as repaired that routing
+does not bear out (IM-11).
 
 The best setup figure at sign-off is still -31.3 ps (final-8, signoff-4), which failed
-electrical and clocks. Records: `runs/fifth-pass.rst`, `runs/fourth-pass.rst`,
-`runs/third-pass.rst`, `runs/second-pass.rst`, `runs/frozen-pass.rst`,
+electrical and clocks. Records: `runs/sixth-pass.rst`, `runs/fifth-pass.rst`,
+`runs/fourth-pass.rst`, `runs/third-pass.rst`, `runs/second-pass.rst`, `runs/frozen-pass.rst`,
 `runs/first-full-pass.rst`; sign-off figures: `runs/summary_fathom_sic.rst`, `runs/signoff.csv`;
 misses: `signoff/pending`; run names refer to `runs/runs.rst`.
 
@@ -79,21 +76,21 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | Fifth pass, from an empty build: -20.3 ps at placement with ideal clocks (place-10 netlist), -5.2 ps after the tree on the calibrated estimate (cts-12), -60.4 ps at global route (groute-12), -95.7 ps extracted after detailed routing (droute-12), **-67.2 ps at sign-off** on the final database, TNS -3,086 ps, 139 endpoints (signoff-7; missed). Best at sign-off: -31.3 ps (signoff-4 on final-8). With leaf balancing on the global routes: -47.0 ps at global route (study groute-13s; the sixth pass, from commit 8f54511, repeated it in groute-14 and was in detailed routing at landing) | place-10, cts-12, groute-12, droute-12, signoff-7, signoff-4, groute-13s, groute-14 |
-| hold at FF (and SS) | met | -0.7 ps at FF in func and shift on one SRAM input, +13.0 ps at SS and TT (signoff-7; missed). signoff-4 passed at every corner (+2.6 ps) | signoff-7, signoff-4 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | Sixth pass, from an empty build: -20.3 ps at placement with ideal clocks (place-13, the same as place-10 and place-12), -5.2 ps after the tree (cts-13), -47.0 ps at global route with leaf balancing (groute-15), -83.6 ps extracted after detailed routing (droute-13), -92.6 ps after the first post-route round (eco-13), -44.4 ps after the second (eco-14), **-44.4 ps at sign-off** on final-13, TNS -673 ps, 61 endpoints, all from `u_gram_load.head_valid` (signoff-8; missed). Fifth pass: -67.2 ps at sign-off (signoff-7). Best at sign-off: -31.3 ps (signoff-4 on final-8) | place-13, cts-13, groute-15, droute-13, eco-13, eco-14, signoff-8, signoff-7, signoff-4 |
+| hold at FF (and SS) | met | met at every corner in both modes (signoff-8 on final-13; +8.1 ps at FF on the flow's extraction). signoff-7 on final-12 missed by 0.7 ps at FF | signoff-8, signoff-7 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
-| skew within core_clk | 80 ps | **114.0 ps at SS** on the routed tree (sign-off's clock skew figure in signoff-7, and the ECO script's reading of final-12: 445.6 to 559.6 ps), 79.6 ps at FF (missed). The tree stage's own check on placement estimates reads 71.0 ps at SS and 45.4 ps at FF (cts-12), which is why it passes | signoff-7, cts-12 |
-| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | **62.4 ps at SS** (u_input.head_valid, 473 of 1,988 over 45 ps), 53.0 ps at TT, 47.0 ps at FF: sign-off's port skew fails (signoff-7). -21.4 to +13.0 ps at SS at the tree stage on placement estimates (cts-12). Study groute-13s: -12.4 to +38.5 ps at global route | signoff-7, cts-12, groute-13s |
-| SLVT share | at most 35% of cells | 2.3% of the logic cells on the final database (own check, 2,767 of 117,793); the check counted fillers until the fifth pass, which read 1.9% on final-9 and 1.6% on final-12 | final-12, signoff-7 |
-| floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization for the netlist of place-10 (own check) | place-10, signoff-7 |
-| signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-7 |
-| static IR drop | 2.5% per rail | 1.12% VDD (7.87 mV), 1.12% VSS (7.83 mV) at 168.4 mW on the workload at TT | signoff-7 |
-| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-7 |
+| skew within core_clk | 80 ps | **105.2 ps at SS** and 82.3 ps at FF over core_clk registers on final-13's extraction (own check `make skew-routed`, run with signoff-8; missed); 114.0 ps at SS on final-12 (signoff-7). 62.5 ps over registers and 81.9 ps with the SRAM clock pins after leaf balancing on the global routes (groute-15); 71.0 ps at SS on placement estimates at the tree stage (cts-13) | signoff-8, groute-15, cts-13, signoff-7 |
+| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | **63.7 ps at SS** (u_input.head_valid, 374 of 1,988 over 45 ps), 55.9 ps at TT, 54.7 ps at FF: sign-off's port skew fails (signoff-8 on final-13; 62.4 ps in signoff-7). -12.4 to +38.5 ps at SS at global route after leaf balancing (groute-15), -21.4 to +13.0 ps on placement estimates at the tree stage (cts-13) | signoff-8, groute-15, cts-13, signoff-7 |
+| SLVT share | at most 35% of cells | 2.4% of the logic cells on the final database (own check, 2,862 of 118,097; final-13 with signoff-8); 2.3% on final-12 | final-13, signoff-8 |
+| floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization (own check on final-13) | place-13, signoff-8 |
+| signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-8 |
+| static IR drop | 2.5% per rail | 1.12% VDD (7.87 mV), 1.12% VSS (7.84 mV) at 168.7 mW on the workload at TT | signoff-8 |
+| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-8 |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-7 |
-| DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-7 on final-12): 25 checks pass, drc (0 violations), lvs, gatesim (24 of 24), power, ir, equiv and rtl among them; slack, clocks and electrical fail, and rebuilt, which failed on a missing IR stage in the make chain, passes after commit 3bf337b (signoff-7b) | signoff-7, signoff-7b |
-| ECO revision | within 4% of cells, its own budgets | On final-12 (run eco-final-12): 1.14% of standard cells added, resized or moved (1,348 of 117,793), setup -26.3 ps at SS under the ECO budgets and hold +4.8 ps at FF at global route; its detailed routing on 4 threads was still running at landing (5,348 violations after three iterations). Earlier: eco-final-7, routed with 0 violations, 0.35% changed, setup -38.4 ps. Not signed off: its sign-off has never finished | eco-final-12, eco-final-7 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-8 on final-13): 26 checks pass, drc, lvs, gatesim (24 of 24), equiv, rtl, power, ir, structure, crossings, sdc, routing and macros among them; slack (setup only), clocks (port skew) and electrical (2 slew pins) fail | signoff-8 |
+| ECO revision | within 4% of cells, its own budgets | Not built in the sixth pass: the base's sign-off had the machine. On final-12 (run eco-final-12): 1.14% of standard cells added, resized or moved (1,348 of 117,793), setup -26.3 ps at SS under the ECO budgets and hold +4.8 ps at FF at global route, routing unfinished. Earlier: eco-final-7, routed with 0 violations, 0.35% changed, setup -38.4 ps. Not signed off: its sign-off has never finished | eco-final-12, eco-final-7 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
 with four lanes, and the specification carries that figure (`runs/synth-1-trial.rst`).
@@ -103,8 +100,8 @@ with four lanes, and the specification carries that figure (`runs/synth-1-trial.
 No release has been made. Release 1.0 needs one `make signoff` from a clean checkout with an
 empty build folder that rebuilds both revisions, their views and both sign-offs, and then
 `signoff run --release` on both configurations. Neither revision is at SIGNOFF PASS: the base
-fails slack, clocks and electrical (signoff-7), and the ECO revision's sign-off has never
-finished. Every miss is listed in `signoff/pending`.
+fails slack, clocks and electrical (signoff-8 on final-13), and the ECO revision's sign-off has
+never finished. Every miss is listed in `signoff/pending`.
 
 ## Using the repository
 
@@ -112,7 +109,7 @@ finished. Every miss is listed in `signoff/pending`.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on that database, the own floorplan and scan checks and the scan-shift simulation on it, the four-state run |
 | `make place` | synthesis, scan replacement, floorplan, macros, pins, power grid, placement and its reports under `build/flow/` |
-| `make cts groute droute eco finish` | clock tree, the shift-mode hold stage, global and detailed routing, the post-route ECO, final database and GDS under `build/route/` |
+| `make cts groute droute eco finish` | clock tree, the shift-mode hold stage, global and detailed routing, the two post-route rounds (`make eco` builds both), final database and GDS under `build/route/` |
 | `make eco-finish eco-timing eco-check` | the ECO revision on the routed base, its timing per mode and corner, and its change check, under `build/eco/` |
 | `make views` | the hand-off views of both revisions, the base's under `build/views/` and the ECO revision's under `build/views/fathom_sic_eco/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlists, SPEF, SDC per mode (`make views-base`, `make views-eco` for one) |
 | `make pin-tables` | the pin table of each revision's final database, per die edge, into `doc/` |
