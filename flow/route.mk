@@ -50,8 +50,9 @@ INPUTS_5_3_eco := flow/post_route.tcl flow/wire_rc.tcl flow/hold.tcl flow/rerout
 $(ROUTE_BUILD)/5_3_eco.odb: $(ROUTE_BUILD)/5_2_droute.odb $(ROUTE_BUILD)/stamps/5_3_eco
 	$(call route_stage,5_3_eco,$(OPENROAD) flow/post_route.tcl)
 
-# A second round of the same repair on the first round's routes (flow/final_repair.tcl).
-INPUTS_5_4_eco := flow/final_repair.tcl flow/post_route.tcl flow/wire_rc.tcl flow/hold.tcl flow/reroute.tcl flow/route.tcl $(TIMING_SETUP)
+# A second round of the same repair on the first round's routes, after a trim of the clock tree
+# on their extraction (flow/final_repair.tcl, flow/clock_trim.tcl).
+INPUTS_5_4_eco := flow/final_repair.tcl flow/clock_trim.tcl flow/clock_balance.tcl checks/skew.py flow/post_route.tcl flow/wire_rc.tcl flow/hold.tcl flow/reroute.tcl flow/route.tcl $(TIMING_SETUP)
 $(ROUTE_BUILD)/5_4_eco.odb: $(ROUTE_BUILD)/5_3_eco.odb $(ROUTE_BUILD)/stamps/5_4_eco
 	$(call route_stage,5_4_eco,$(OPENROAD) flow/final_repair.tcl)
 
