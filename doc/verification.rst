@@ -82,37 +82,129 @@ In the sign-off run of the fifth pass (its RTL checks, run signoff-6a), coverage
 lines (3,388 of 3,422) and 97.8% of branches (1,852 of 1,894). Most of what is not reached are
 the estimator's reciprocals for averages over 4 to 31 symbols, since no run counts more than
 three symbols of a slot. Sign-off's mutants: 27 of 30 over all modules and 15 of 20 in control
-logic are caught (90% against 85%, 75% against 70%; both pass). The survivors of that run:
+logic are caught (90% against 85%, 75% against 70%; both pass). The sign-off run of the sixth
+pass (signoff-8) gave the same figures and left the same eight survivors, numbered here as in
+its list of mutants:
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
+   * - number
+     - mutant
      - status
-   * - chip enable of ``u_store.u_inv0`` stuck at 1
+   * - 19
+     - chip enable of ``u_store.u_inv0`` stuck at 1
      - no port shows it: the macro also reads when nobody asked, and every reader takes data
        only in the cycle after its own granted read
-   * - lane 3 clock-gate enable forced open (``!rst_n`` stuck at 1)
+   * - 20
+     - ``busy_next`` of the estimator's variance stage held at 1
+     - no port shows it: the estimator's clock runs in every cycle, and no output of
+       ``sic_soft`` changes
+   * - 21
+     - ``config_word[1]`` stuck at 1 in the test ``config_word[5:1] == 0`` (registers)
+     - no port shows it: a ``syms_per_slot`` of 0 reaches the core as 0, which the sequencer,
+       the estimator and the engine each take as 1
+   * - 95
+     - lane 3 clock-gate enable forced open (``!rst_n`` stuck at 1)
      - no port shows it: every register behind the gate has its own load condition or is
        written before it is read
-   * - ``a_base`` loaded in more states (engine, ``state[S_X]`` stuck at 1)
+   * - 96
+     - ``a_base`` loaded in more states (engine, ``state[S_X]`` stuck at 1)
      - no port shows it: it is reloaded with the value it already holds wherever it is used
-   * - ``config_word[1]`` stuck at 1 in the test ``config_word[5:1] == 0`` (registers)
-     - the same kind as the earlier survivor on a slot length of 0, which the sequencer, the
-       estimator and the engine each take as 1; not analysed further in this pass
-   * - ``busy_next`` of the estimator's variance held busy by one of its terms
-     - open: not analysed; a better test is owed
-   * - lane 2's ``local_y_load`` stuck at 1
-     - open: not analysed; a better test is owed
-   * - the engine's ``start`` stuck at 1 as the condition of the ``v_clamped`` load
-     - open: not analysed; a better test is owed
-   * - the soft average's ``started_last`` stuck at 1
-     - open: not analysed; a better test is owed
+   * - 97
+     - lane 2's ``local_y_load`` stuck at 1
+     - no port shows it: the buffer's read data does not change between a word's load and its
+       two uses
+   * - 104
+     - the engine's ``start`` stuck at 1 as the condition of the ``v_clamped`` load
+     - no port shows it: ``v_clamped`` is read only after ``V_START``, and both designs load the
+       same value at the start edge
+   * - 107
+     - the soft average's ``started_last`` stuck at 1
+     - no port shows it: the extra copy of the held v comes only in a slot longer than
+       ``syms_per_slot`` and writes the values already held
 
 The draw differs from that of the earlier figures (27 of 30 and 17 of 20, with six survivors,
 three of which recur above); the counted lines differ too (3,348 then, 3,422 now), and the
-cause of the new draw was not traced. The four open survivors are listed as weaknesses; no
-test was written for them in this pass.
+cause of the new draw was not traced.
+
+The reasons for the four survivors that were open and for survivor 21, from the RTL:
+
+* 20: ``busy_next`` of the variance stage feeds only the estimator's ``busy`` register, which
+  feeds only the unit clock gate. The mutant adds edges in cycles where ``busy`` is 0 and no
+  ``res_valid``, ``terms_valid`` or ``sweep_start`` arrives. Because ``busy`` is the OR of the
+  next values of every valid and state register of the unit, all of these are 0 or hold their
+  value at such an edge, and every gate inside the unit (captures, terms banks, gains,
+  estimates, SINR, head, ring, hold) has its enable at 0. The extra edges move only pipeline
+  data, which is read together with a valid that is 0, and the average's ``idle`` and
+  ``decide_*`` registers, which are read only at a sweep change-over and are loaded again
+  after the sweep start that precedes it.
+* 21: the mutant drops the replacement of a slot length of 0 by 1 in the word sent to
+  core_clk. CTRL reads back the AHB copy, not that word. The sequencer's ``last_index`` is 0
+  for both 0 and 1, the average's ``slot_length`` is 1 for both, and the engine's
+  ``use_v_init`` tests ``<= 1``.
+* 97: lane 2 loads ``y_word`` at every clocked edge instead of at ``local_y_load``. Its
+  ``rd_data`` changes only at a read, which comes at every second cancel row, or at a write to
+  a released bank that ``read_bank_q`` still selects, and the next symbol's first read
+  deselects that bank before any use. The MAC takes the word for rows 2m and 2m+1 into
+  ``init_hold`` three and eleven cycles after its load, before the next read's data arrives.
+* 104: the mutant loads ``v_clamped`` in every ``IDLE`` cycle. The engine's clock gate passes
+  ``IDLE`` edges only at start and done, ``IDLE`` is left only at a start edge, where both
+  designs load the same value, and ``v_clamped`` is read only from ``V_START`` on.
+* 107: a copy also needs ``means_ready`` and a symbol other than the slot's first.
+  ``means_ready`` is set by the conversion in the third sweep of the second-last symbol and
+  cleared at the next slot's first symbol, so an extra copy can come only at a symbol past the
+  last, in a slot longer than ``syms_per_slot``. Symbols from the last on are not counted, and
+  the conversion leaves the ring at RB 0, so the copy writes what the last symbol's copy
+  wrote.
+
+Each of these five mutants was also applied by hand to a scratch copy of the RTL, outside the
+repository, and the twelve runs were repeated with a scratch copy of the bench that prints every
+output port whenever it changes: the core_clk outputs at each edge (``out_data`` also while
+``out_valid`` is 0; ``pt_out_data`` is left out, since every run compares it already) and the
+AHB outputs at each hclk edge. Every run passed, and no printed line differed from the unmutated
+RTL's. Counts of internal events, summed over the twelve runs, show that four of the five
+mutants were active in them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - event counted
+     - unmutated RTL
+     - mutant
+   * - 20
+     - edges of the estimator's unit clock
+     - 819,296
+     - 1,465,996
+   * - 21
+     - cycles with ``cfg_syms_per_slot`` at 0 (``test=config_change``)
+     - 0
+     - 20,763
+   * - 97
+     - changes of lane 2's ``y_word``
+     - 35,634
+     - 36,697
+   * - 104
+     - changes of ``v_clamped``
+     - 208
+     - 208, same checksum over all cycles
+   * - 107
+     - cycles with ``hold_enable`` high (the long slot of ``test=framing_errors``)
+     - 19
+     - 20, same checksum of ``hold`` over all cycles
+
+Mutant 104 left ``v_clamped`` unchanged in these runs, as expected from the engine's clock gate.
+On the unmutated RTL, probes in the same scratch bench also checked two premises above in every
+cycle of the twelve runs. Lane 2's buffer data at each MAC start of a cancel row equals the data
+at the word's load, 3 to 11 cycles earlier. Whenever the estimator's unit gate is closed, its
+valid and state registers (issue, dimension and variance pipelines, store write, estimates,
+terms engine, and the average's pending, conversion and gate enables) are 0. Neither failed.
+These runs support the reasons above but do not prove them, and the mutants check's own proof
+step left them undecided. No test was added for them, since none of the five changes a port, and
+the bench is unchanged. Survivors 19, 95 and 96 keep the reasons of the fifth pass, which were
+not checked again. The mutants check was not run again after this analysis, so the figures above
+remain those of signoff-6a and signoff-8.
 
 Other runs
 ==========
