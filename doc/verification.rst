@@ -94,8 +94,8 @@ its list of mutants:
      - status
    * - 19
      - chip enable of ``u_store.u_inv0`` stuck at 1
-     - no port shows it: the macro also reads when nobody asked, and every reader takes data
-       only in the cycle after its own granted read
+     - no port shows it: writes keep their own enable, and each reader takes the macro's data
+       only in the cycle after its own read
    * - 20
      - ``busy_next`` of the estimator's variance stage held at 1
      - no port shows it: the estimator's clock runs in every cycle, and no output of
@@ -106,11 +106,11 @@ its list of mutants:
        the estimator and the engine each take as 1
    * - 95
      - lane 3 clock-gate enable forced open (``!rst_n`` stuck at 1)
-     - no port shows it: every register behind the gate has its own load condition or is
-       written before it is read
+     - no port shows it: the extra edges reload zeros into the lane's valid registers and move
+       only data registers that are read under them
    * - 96
      - ``a_base`` loaded in more states (engine, ``state[S_X]`` stuck at 1)
-     - no port shows it: it is reloaded with the value it already holds wherever it is used
+     - no port shows it: its inputs do not change between ``S_X`` and its last read
    * - 97
      - lane 2's ``local_y_load`` stuck at 1
      - no port shows it: the buffer's read data does not change between a word's load and its
@@ -128,8 +128,13 @@ The draw differs from that of the earlier figures (27 of 30 and 17 of 20, with s
 three of which recur above); the counted lines differ too (3,348 then, 3,422 now), and the
 cause of the new draw was not traced.
 
-The reasons for the four survivors that were open and for survivor 21, from the RTL:
+The reasons, from the RTL:
 
+* 19: ``we`` of the macro is ``e_access[2] & e_we``, which already implies its chip enable, so
+  no write is added, only reads in idle cycles. The broadcast loads ``b_rdata`` into ``word``
+  or the terms registers only when ``data_matrix`` or ``data_terms`` marks the cycle after its
+  own read, and the engine uses ``store_rdata`` only in the read stage after a granted read.
+  At those reads the macro sees the same address in both designs.
 * 20: ``busy_next`` of the variance stage feeds only the estimator's ``busy`` register, which
   feeds only the unit clock gate. The mutant adds edges in cycles where ``busy`` is 0 and no
   ``res_valid``, ``terms_valid`` or ``sweep_start`` arrives. Because ``busy`` is the OR of the
@@ -143,6 +148,18 @@ The reasons for the four survivors that were open and for survivor 21, from the 
   core_clk. CTRL reads back the AHB copy, not that word. The sequencer's ``last_index`` is 0
   for both 0 and 1, the average's ``slot_length`` is 1 for both, and the engine's
   ``use_v_init`` tests ``<= 1``.
+* 95: ``lane_enable`` rises as the sequencer leaves ``IDLE``, before the first token, and the
+  drain count keeps it high for 14 cycles after the symbol's release, longer than the path
+  from a token to ``res_z``. The lane's valid registers (``local_store_read``, ``local_y_load``,
+  ``local_x_write``, ``local_mac_*``, and ``product_valid``, ``complex_valid``, ``sum_last`` in
+  the MAC) are therefore 0 when the gate closes, and the broadcast drives 0 while it is closed.
+  ``y_word``, ``x_mean``, ``residual``, ``init_hold``, ``res_z`` and ``res_xbar`` load only
+  under those valids, the accumulator adds zero without ``product_valid``, and the soft store
+  is read only with ``local_store_read``.
+* 96: ``a_base`` is read only in the read stage of ``OP_LAYER_A`` operations, which state
+  ``S_A`` issues. Its inputs ``sigma_exponent`` and ``e_b`` are written in ``V_SIGMA`` and
+  ``B_EXPONENT``, which every RB passes before ``S_X``, and the engine returns to ``IDLE`` only
+  when quiet. Wherever ``a_base`` is read, it holds the value that ``S_X`` gave.
 * 97: lane 2 loads ``y_word`` at every clocked edge instead of at ``local_y_load``. Its
   ``rd_data`` changes only at a read, which comes at every second cancel row, or at a write to
   a released bank that ``read_bank_q`` still selects, and the next symbol's first read
@@ -158,13 +175,13 @@ The reasons for the four survivors that were open and for survivor 21, from the 
   the conversion leaves the ring at RB 0, so the copy writes what the last symbol's copy
   wrote.
 
-Each of these five mutants was also applied by hand to a scratch copy of the RTL, outside the
-repository, and the twelve runs were repeated with a scratch copy of the bench that prints every
-output port whenever it changes: the core_clk outputs at each edge (``out_data`` also while
-``out_valid`` is 0; ``pt_out_data`` is left out, since every run compares it already) and the
-AHB outputs at each hclk edge. Every run passed, and no printed line differed from the unmutated
-RTL's. Counts of internal events, summed over the twelve runs, show that four of the five
-mutants were active in them:
+Each mutant was also applied by hand to a scratch copy of the RTL, outside the repository, and
+the twelve runs were repeated with a scratch copy of the bench that prints every output port
+whenever it changes: the core_clk outputs at each edge (``out_data`` also while ``out_valid``
+is 0; ``pt_out_data`` is left out, since every run compares it already) and the AHB outputs at
+each hclk edge. Every run passed, and no printed line differed from the unmutated RTL's. Counts
+of internal events, summed over the twelve runs, show that seven of the eight mutants were
+active in them:
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +190,10 @@ mutants were active in them:
      - event counted
      - unmutated RTL
      - mutant
+   * - 19
+     - cycles with the chip enable of ``u_inv0`` high
+     - 275,828
+     - 1,490,378
    * - 20
      - edges of the estimator's unit clock
      - 819,296
@@ -181,6 +202,14 @@ mutants were active in them:
      - cycles with ``cfg_syms_per_slot`` at 0 (``test=config_change``)
      - 0
      - 20,763
+   * - 95
+     - edges of lane 3's clock
+     - 1,453,645
+     - 1,490,378
+   * - 96
+     - changes of ``a_base``
+     - 191
+     - 259
    * - 97
      - changes of lane 2's ``y_word``
      - 35,634
@@ -195,16 +224,16 @@ mutants were active in them:
      - 20, same checksum of ``hold`` over all cycles
 
 Mutant 104 left ``v_clamped`` unchanged in these runs, as expected from the engine's clock gate.
-On the unmutated RTL, probes in the same scratch bench also checked two premises above in every
-cycle of the twelve runs. Lane 2's buffer data at each MAC start of a cancel row equals the data
-at the word's load, 3 to 11 cycles earlier. Whenever the estimator's unit gate is closed, its
-valid and state registers (issue, dimension and variance pipelines, store write, estimates,
-terms engine, and the average's pending, conversion and gate enables) are 0. Neither failed.
-These runs support the reasons above but do not prove them, and the mutants check's own proof
-step left them undecided. No test was added for them, since none of the five changes a port, and
-the bench is unchanged. Survivors 19, 95 and 96 keep the reasons of the fifth pass, which were
-not checked again. The mutants check was not run again after this analysis, so the figures above
-remain those of signoff-6a and signoff-8.
+On the unmutated RTL, probes in the same scratch bench also checked three premises above in
+every cycle of the twelve runs. Lane 2's buffer data at each MAC start of a cancel row equals
+the data at the word's load, 3 to 11 cycles earlier. Whenever lane 3's gate is closed, its valid
+registers and the broadcast's valid outputs to it are 0. Whenever the estimator's unit gate is
+closed, its valid and state registers (issue, dimension and variance pipelines, store write,
+estimates, terms engine, and the average's pending, conversion and gate enables) are 0. None of
+the three failed. These runs support the reasons above but do not prove them, and the mutants
+check's own proof step left all eight undecided. No test was added for them, since none of the
+eight changes a port, and the bench is unchanged. The mutants check was not run again after this
+analysis, so the figures above remain those of signoff-6a and signoff-8.
 
 Other runs
 ==========
