@@ -168,7 +168,8 @@ The reasons, from the RTL:
 * 104: the mutant loads ``v_clamped`` in every ``IDLE`` cycle. The engine's clock gate passes
   ``IDLE`` edges only at start and done, ``IDLE`` is left only at a start edge, where both
   designs load the same value, and ``v_clamped`` is read only from ``V_START`` on.
-* 107: a copy also needs ``means_ready`` and a symbol other than the slot's first.
+* 107: the mutant drops the test for the slot's last symbol from ``hold_copy``, which still
+  needs a sweep 1 change-over, ``means_ready`` and a symbol other than the slot's first.
   ``means_ready`` is set by the conversion in the third sweep of the second-last symbol and
   cleared at the next slot's first symbol, so an extra copy can come only at a symbol past the
   last, in a slot longer than ``syms_per_slot``. Symbols from the last on are not counted, and
