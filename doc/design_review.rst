@@ -386,3 +386,18 @@ listed with the run that showed it and what was done.
        (commit f7705b4): in eco-14 ``head_valid`` moved (47.7 ps after the mean, 52.6 ps of
        output hold), its launch clock went from 565.9 ps to 527.2 ps at SS, and the round took
        the worst path, still from ``head_valid``, from -92.6 ps to -44.4 ps.
+   * - IM-13
+     - A clock trim that inserts cells in front of tree cells changes the pins of their parent
+       nets, and the post-route rounds give every changed net a new global route. On the
+       routed eco-15, registers that the trim did not delay moved by -14.7 ps on average
+       (standard deviation 13.4 ps) against the trim's prediction, and delayed subtrees by
+       +20 to +33 ps; the trim's cells were 6 to 8 ps slower routed than the table it picked
+       from (measured with the placement estimate on the changed nets, whose parent-net pins
+       the extraction no longer matched). The spread came out at 126.8 ps at SS, where the
+       trim predicted 58.3 ps.
+     - The third post-route round (commit 0dde0be) swaps routed trim cells to narrower kinds
+       or removes them, with delays measured on the routed trim cells, and keeps swapped cells
+       in place so that their nets keep their routes; still early subtrees take new chains,
+       which are exposed to the same effect. Trimming by resizing the tree's own buffers,
+       which changes no net, is not done. Both trim passes were reverted after signoff-9
+       (seventh pass record); the flow is that of commit 2296f4c.

@@ -3,8 +3,8 @@ set route_dir $::env(ROUTE_BUILD)
 set report_dir $route_dir/reports
 file mkdir $report_dir
 
-# The third post-route round's database by default; a first pass may finish from another.
-set finish_from 5_5_eco
+# The second post-route round's database by default; a first pass may finish from another.
+set finish_from 5_4_eco
 if {[info exists ::env(FINISH_FROM)]} {
   set finish_from $::env(FINISH_FROM)
 }

@@ -50,20 +50,13 @@ INPUTS_5_3_eco := flow/post_route.tcl flow/wire_rc.tcl flow/hold.tcl flow/rerout
 $(ROUTE_BUILD)/5_3_eco.odb: $(ROUTE_BUILD)/5_2_droute.odb $(ROUTE_BUILD)/stamps/5_3_eco
 	$(call route_stage,5_3_eco,$(OPENROAD) flow/post_route.tcl)
 
-# A second round of the same repair on the first round's routes, after a trim of the clock tree
-# on their extraction (flow/final_repair.tcl, flow/clock_trim.tcl).
-INPUTS_5_4_eco := flow/final_repair.tcl flow/clock_trim.tcl flow/clock_balance.tcl checks/skew.py flow/post_route.tcl flow/wire_rc.tcl flow/hold.tcl flow/reroute.tcl flow/route.tcl $(TIMING_SETUP)
+# A second round of the same repair on the first round's routes (flow/final_repair.tcl).
+INPUTS_5_4_eco := flow/final_repair.tcl flow/post_route.tcl flow/wire_rc.tcl flow/hold.tcl flow/reroute.tcl flow/route.tcl $(TIMING_SETUP)
 $(ROUTE_BUILD)/5_4_eco.odb: $(ROUTE_BUILD)/5_3_eco.odb $(ROUTE_BUILD)/stamps/5_4_eco
 	$(call route_stage,5_4_eco,$(OPENROAD) flow/final_repair.tcl)
 
-# A third round after the trim's second pass on the second round's routes (flow/last_repair.tcl,
-# flow/clock_adjust.tcl).
-INPUTS_5_5_eco := flow/last_repair.tcl flow/clock_adjust.tcl $(INPUTS_5_4_eco)
-$(ROUTE_BUILD)/5_5_eco.odb: $(ROUTE_BUILD)/5_4_eco.odb $(ROUTE_BUILD)/stamps/5_5_eco
-	$(call route_stage,5_5_eco,$(OPENROAD) flow/last_repair.tcl)
-
 INPUTS_6_final := flow/finish.tcl flow/picture.py $(TIMING_SETUP)
-$(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_5_eco.odb $(ROUTE_BUILD)/stamps/6_final
+$(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_4_eco.odb $(ROUTE_BUILD)/stamps/6_final
 	$(call route_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 # The tree stage's skew check; it fails on a miss of the specification's 80 ps or 30 ps.
@@ -71,7 +64,7 @@ $(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_5_eco.odb $(ROUTE_BUILD)/stamps/6_f
 cts: $(ROUTE_BUILD)/4_2_cts_repair.odb
 groute: $(ROUTE_BUILD)/5_1_groute.odb
 droute: $(ROUTE_BUILD)/5_2_droute.odb
-eco: $(ROUTE_BUILD)/5_5_eco.odb
+eco: $(ROUTE_BUILD)/5_4_eco.odb
 finish: $(ROUTE_BUILD)/6_final.gds
 
 skew: $(ROUTE_BUILD)/4_2_cts_repair.odb

@@ -861,6 +861,30 @@ does not give. Each run's record is named in the last column.
      - 0
      - 16,462 um2
      - ``sixth-pass.rst``
+   * - eco-15
+     - eco-13
+     - second post-route round with the clock trim (commit 7d74c1a): 1,073 trim cells in front
+       of 610 subtrees, 6 registers moved up, 347 resized and 56 buffers for setup, 468 hold
+       buffers, 3 slow-load buffers; routed, spread 126.8 ps at SS against 58.3 ps predicted
+     - -82.2
+     - -7,798.2
+     - -56.0
+     - -
+     - 0
+     - 3,985 nets routed again
+     - ``seventh-pass.rst``
+   * - eco-16
+     - eco-15
+     - third post-route round, trim's second pass (commit 0dde0be): 218 trim cells swapped,
+       2 removed, 379 new chains; 5 registers moved up, 575 hold buffers; spread 120.2 ps at SS,
+       96.3 ps at FF, port registers -33.5 to +14.8 ps at SS and -18.1 to +12.4 ps at FF
+     - -47.3
+     - -736.2
+     - -6.8
+     - -
+     - 0
+     - 4,128 nets routed again
+     - ``seventh-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
