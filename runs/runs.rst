@@ -885,6 +885,17 @@ does not give. Each run's record is named in the last column.
      - 0
      - 4,128 nets routed again
      - ``seventh-pass.rst``
+   * - eco-14r
+     - eco-13
+     - second post-route round at commit e03c857 (the sixth pass's scripts), rebuilt with
+       ``make eco ROUTE_THREADS=12``; equal to eco-14
+     - -44.4
+     - -673.4
+     - +8.1
+     - -
+     - 0
+     - 746 nets routed again
+     - ``eighth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

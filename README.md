@@ -48,7 +48,7 @@ and its head registers early (design review IM-8). The post-route repair times t
 cells it changes on the placement estimate, so it counts some paths as repaired that routing
 does not bear out (IM-11).
 
-The seventh pass (`runs/seventh-pass.rst`) trimmed the clock tree on the extraction with delay cells in two post-route passes (final-14, signoff-9 at commit 0dde0be): clocks passed, but setup (-47.3 ps), hold (-6.8 ps), electrical, drc and lvs failed, so the flow was put back to commit 2296f4c and final-13 with signoff-8 remain the block's result.
+The seventh pass (`runs/seventh-pass.rst`) trimmed the clock tree on the extraction with delay cells in two post-route passes (final-14, signoff-9 at commit 0dde0be): clocks passed, but setup (-47.3 ps), hold (-6.8 ps), electrical, drc and lvs failed, so the flow was put back to commit 2296f4c and final-13 with signoff-8 remain the block's result. The eighth pass (`runs/eighth-pass.rst`) rebuilt the second post-route round exactly (eco-14r) and measured, on eco-13, that swapping the tree's buffers to SLVT needs no new routing and pulls sinks in by 63.7 ps at SS but 18.2 ps at FF; a trim on that basis is not yet in the flow.
 
 The best setup figure at sign-off is still -31.3 ps (final-8, signoff-4), which failed
 electrical and clocks. Records: `runs/sixth-pass.rst`, `runs/fifth-pass.rst`,
