@@ -10,7 +10,7 @@ include flow/views.mk
 SIGNOFF_CONFIG := signoff/fathom_sic.toml
 PLACED := $(FLOW_BUILD)/3_3_place.odb
 
-.PHONY: synth floorplan global place early checks model-test ci signoff clean
+.PHONY: synth floorplan global place early checks model-test flow-test ci signoff clean
 
 synth: flow-synth
 floorplan: flow-floorplan
@@ -31,6 +31,10 @@ checks: $(PLACED)
 
 model-test:
 	python3 -m pytest -q model/tests
+
+# The flow's own Python steps on small inputs (flow/tests).
+flow-test:
+	python3 -m pytest -q flow/tests
 
 # HAND-OFF TABLES
 # Pin tables of both revisions' final databases into doc/, and summaries of their sign-off runs

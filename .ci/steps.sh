@@ -20,7 +20,7 @@ record() {
 make ci-sources > build/ci-sources.log 2>&1 &
 sources=$!
 
-for step in model-test xcheck ci-flow ci-early ci-checks ci-scan; do
+for step in model-test flow-test xcheck ci-flow ci-early ci-checks ci-scan; do
   echo "ci: $step"
   make "$step"
   record "$step" $?
