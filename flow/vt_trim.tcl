@@ -183,6 +183,8 @@ proc write_cells {file_name deltas} {
   close $stream
 }
 
+# Trials of the repairs below alone skip the clock trim (TRIM_SKIP_CLOCK).
+if {![info exists ::env(TRIM_SKIP_CLOCK)]} {
 # GAIN OF EACH CELL
 # Every candidate swapped at once, the change of each cell's own delay (output arrival less the
 # parent's output arrival) is its gain; all are put back afterwards.
@@ -286,6 +288,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 write_sinks $trim_dir/sinks_trim.tsv
 exec python3 flow/vt_trim.py --cells $trim_dir/cells.tsv --sinks $trim_dir/sinks_trim.tsv --report >@stdout 2>@1
+}
 report_stage 5_5_trim_clock
 write_sink_arrivals $report_dir/5_5_trim_clock_arrivals.tsv
 
@@ -345,52 +348,52 @@ proc undo_on_hold_paths {before margin} {
 }
 
 # SETUP BY VT SWAP ON DATA PATHS
-# The tree is kept (don't touch), flops and gates stay LVT (the session's don't-use list); the
-# repair may only change cells' flavour, which keeps every route.
-set tree_kept {}
+# The cells of each setup path under the margin at SS change to SLVT, the worst paths first, in
+# passes until none is left or a pass changes nothing. The tree, the flops and the clock gates
+# are left (slvt_twin gives them no twin), so every route stays. The resizer's own Vt sequence
+# (repair_timing -sequence vt_swap) stopped with signal 11 in the global router's callback of
+# swapMaster on a trial on droute-13, so the swaps are made here with replace_cell, as for the
+# tree. No parasitics are estimated in this session: the extraction stays on every net.
+set tree_names [dict create]
 foreach inst [clock_tree_cells] {
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend tree_kept $inst
-  }
+  dict set tree_names [$inst getName] 1
 }
-# The resizer needs parasitics of its own source (EST-0104 otherwise): the calibrated placement
-# estimate, with the extraction read over it, as in the post-route rounds. A net of a cell that
-# the repair swaps is timed on the estimate until the extraction is read again after it.
-proc read_trim_parasitics {} {
-  global corners report_dir trim_input
-  estimate_parasitics -placement
-  if {![info exists ::env(TRIM_ESTIMATE)]} {
-    foreach corner $corners {
-      read_spef -corner $corner $report_dir/$trim_input.spef
+set trimmed [all_masters]
+set setup_margin 5
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set wanted [dict create]
+  set paths 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    incr paths
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $tree_names $name] || [dict exists $wanted $name]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set twin [slvt_twin [[$inst getMaster] getName]]
+      if {$twin ne ""} {
+        dict set wanted $name $twin
+      }
     }
   }
-}
-source flow/wire_rc.tcl
-calibrated_wire_rc
-read_trim_parasitics
-report_stage 5_5_trim_reread
-set trimmed [all_masters]
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
-# The repair's Vt sequence may also size a cell up (12 of 1,490 on a trial); such a cell keeps
-# its own size in the flavour that the repair chose, since a new size has other pin shapes.
-set resized 0
-dict for {name master} [all_masters] {
-  set old [dict get $trimmed $name]
-  if {$old eq $master} {
-    continue
+  dict for {name twin} $wanted {
+    swap_master $name $twin
   }
-  regsub {_ASAP7_75t_S?L$} $old {} old_base
-  regsub {_ASAP7_75t_S?L$} $master {} new_base
-  if {$old_base ne $new_base} {
-    regexp {_ASAP7_75t_S?L$} $master flavour
-    swap_master $name $old_base$flavour
-    incr resized
+  puts "vt_trim: setup pass $pass: $paths paths under $setup_margin ps, [dict size $wanted] cells changed to SLVT"
+  report_stage 5_5_trim_setup_$pass
+  if {[dict size $wanted] == 0} {
+    break
   }
 }
-puts "vt_trim: $resized cells that the repair sized up keep their size"
 set repaired [all_masters]
-read_trim_parasitics
 puts "vt_trim: setup repair changed [check_flavour_only $trimmed $repaired {the setup repair}] cells to another flavour"
 report_stage 5_5_trim_setup
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -445,9 +448,6 @@ puts "vt_trim: still over 0.300 ns:\n$slew_report"
 set final [all_masters]
 puts "vt_trim: [check_flavour_only $trimmed $final {the repairs}] cells changed flavour after the clock trim"
 
-foreach inst $tree_kept {
-  $inst setDoNotTouch 0
-}
 report_stage 5_5_trim
 write_sink_arrivals $report_dir/5_5_trim_arrivals.tsv
 write_sinks $trim_dir/sinks_final.tsv
