@@ -896,6 +896,77 @@ does not give. Each run's record is named in the last column.
      - 0
      - 746 nets routed again
      - ``eighth-pass.rst``
+   * - place-14
+     - commit 37f136c, empty build folder (ninth pass)
+     - detailed placement
+     - +0.1 (kit estimate)
+     - 0.0
+     - -
+     - -
+     - -
+     - as place-13
+     - ``ninth-pass.rst``
+   * - cts-14
+     - place-14
+     - tree, its repair and the shift-mode hold stage
+     - -5.2
+     - -10.6
+     - +0.9
+     - -
+     - -
+     - as cts-13
+     - ``ninth-pass.rst``
+   * - groute-16
+     - cts-14
+     - leaf balancing and repair on global routes
+     - -47.0
+     - -2,262.1
+     - +1.9
+     - -
+     - -
+     - as groute-15
+     - ``ninth-pass.rst``
+   * - droute-14
+     - groute-16
+     - detailed route, extracted
+     - -83.6
+     - -3,649.0
+     - -4.3
+     - -
+     - 0
+     - as droute-13
+     - ``ninth-pass.rst``
+   * - eco-17
+     - droute-14
+     - first post-route round (1,820 nets routed again, as eco-13), extracted
+     - -90.2
+     - -3,500.6
+     - -10.1
+     - -
+     - 0
+     - eco-13 read -92.6 ps, -3,451.1 ps, -10.6 ps; the difference is in detailed routing
+     - ``ninth-pass.rst``
+   * - trim-1
+     - droute-14 with its extraction
+     - trial of the clock trim by flavour (commit ed8499a), three rounds, 83 tree cells to SLVT
+     - -54.8
+     - -940.3
+     - -4.3
+     - -
+     - -
+     - port registers -20.7 to +37.8 ps from the mean at SS (from +49.4), +41.0 ps at FF; the
+       resizer's Vt sequence after it stopped with signal 11
+     - ``ninth-pass.rst``
+   * - trim-2
+     - droute-14 with its extraction
+     - trial of the setup and slew repairs by flavour alone (commit 52d0ef2)
+     - -41.7
+     - -359.8
+     - -4.3
+     - -
+     - -
+     - 726 cells to SLVT on setup paths, 2 put back for hold, 23 slew drivers
+     - ``ninth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

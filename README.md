@@ -50,8 +50,10 @@ does not bear out (IM-11).
 
 The seventh pass (`runs/seventh-pass.rst`) trimmed the clock tree on the extraction with delay cells in two post-route passes (final-14, signoff-9 at commit 0dde0be): clocks passed, but setup (-47.3 ps), hold (-6.8 ps), electrical, drc and lvs failed, so the flow was put back to commit 2296f4c and final-13 with signoff-8 remain the block's result. The eighth pass (`runs/eighth-pass.rst`) rebuilt the second post-route round exactly (eco-14r) and measured, on eco-13, that swapping the tree's buffers to SLVT needs no new routing and pulls sinks in by 63.7 ps at SS but 18.2 ps at FF; a trim on that basis is not yet in the flow.
 
+The ninth pass (`runs/ninth-pass.rst`) added a stage after the second round that trims the clock tree by flavour, with no routing: tree buffers of late port registers' branches change to SLVT, chosen on measured per-cell gains with every near-critical hold and setup path guarded, then the cells of failing setup paths change to SLVT and the drivers of slew misses too. On droute-14 the trial took the port registers from +49.4 ps to +37.8 ps of the mean at SS (trim-1) and setup from -83.6 ps to -54.8 ps with the trim, -41.7 ps with the setup swaps alone (trim-2). It has not yet been signed off on the second round's database.
+
 The best setup figure at sign-off is still -31.3 ps (final-8, signoff-4), which failed
-electrical and clocks. Records: `runs/sixth-pass.rst`, `runs/fifth-pass.rst`,
+electrical and clocks. Records: `runs/ninth-pass.rst`, `runs/sixth-pass.rst`, `runs/fifth-pass.rst`,
 `runs/fourth-pass.rst`, `runs/third-pass.rst`, `runs/second-pass.rst`, `runs/frozen-pass.rst`,
 `runs/first-full-pass.rst`; sign-off figures: `runs/summary_fathom_sic.rst`, `runs/signoff.csv`;
 misses: `signoff/pending`; run names refer to `runs/runs.rst`.
@@ -109,9 +111,9 @@ never finished. Every miss is listed in `signoff/pending`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on that database, the own floorplan and scan checks and the scan-shift simulation on it, the four-state run |
+| `make ci` | the test command: model tests, the flow's Python tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on that database, the own floorplan and scan checks and the scan-shift simulation on it, the four-state run |
 | `make place` | synthesis, scan replacement, floorplan, macros, pins, power grid, placement and its reports under `build/flow/` |
-| `make cts groute droute eco finish` | clock tree, the shift-mode hold stage, global and detailed routing, the two post-route rounds (`make eco` builds both), final database and GDS under `build/route/` |
+| `make cts groute droute eco trim finish` | clock tree, the shift-mode hold stage, global and detailed routing, the two post-route rounds (`make eco` builds both), the clock trim by flavour with its setup and slew repairs by flavour (no routing; `flow/vt_trim.tcl`), final database and GDS under `build/route/` |
 | `make eco-finish eco-timing eco-check` | the ECO revision on the routed base, its timing per mode and corner, and its change check, under `build/eco/` |
 | `make views` | the hand-off views of both revisions, the base's under `build/views/` and the ECO revision's under `build/views/fathom_sic_eco/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlists, SPEF, SDC per mode (`make views-base`, `make views-eco` for one) |
 | `make pin-tables` | the pin table of each revision's final database, per die edge, into `doc/` |
@@ -120,6 +122,7 @@ never finished. Every miss is listed in `signoff/pending`.
 | `make scan-sim` | the scan-shift simulation through every chain of a database (`NETLIST_ODB`, the final one by default) |
 | `make signoff` | everything from a clean checkout to GDS for both revisions and the views, then the own checks beside the whole sign-off run of each revision (`make -k -j 2 signoff` signs off the base while the ECO revision is routed; `SIGNOFF_JOBS` sets the sign-off's jobs) |
 | `make model-test` | the reference model's tests |
+| `make flow-test` | the tests of the flow's own Python steps (the clock trim's choice) |
 | `make xcheck` | the four-state (Icarus) run of the RTL |
 
 `build/` may be a link to a cache folder; every stage writes only there.
