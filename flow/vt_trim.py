@@ -40,6 +40,8 @@ HOLD_MARGIN = 3.0     # hold slack kept on every listed path
 SETUP_FLOOR = -10.0   # setup paths may go down to this, or lose SETUP_LOSS where they are below it;
 SETUP_LOSS = 8.0      # the setup repair after the trim works on what they lose
 TOLERANCE = 0.5      # ps a path may lose against its floor: the mean's own shift on port paths
+SETUP_WINDOW_MARGIN = 2.0  # ps kept against the window by the setup step (estimates held within 2 ps)
+SETUP_TARGET = 5.0    # ps of setup slack that the setup step works to on each path
 SETUP_PATHS = 300     # setup misses whose launch branches are tried
 
 
@@ -260,21 +262,27 @@ def choose(tree, paths, first_paths, window=WINDOW_PS):
     # holds.
     slack = state.path_slack(state.sink_gain)
     misses = [i for i in np.argsort(slack) if paths.setup[i] and slack[i] < 0 and paths.start[i] >= 0]
+    # A launch branch's swap moves the mean too, and with a port register at the window's margin
+    # every such swap was refused (trim-3: u_soft.u_average.add_value[0] -> sweep_sum[25] stayed
+    # at -9.9 ps with u_pt_a at +40.6 ps at FF), so this step keeps SETUP_WINDOW_MARGIN instead,
+    # and takes as many ancestors of a launch register as its path needs.
+    setup_limit = window - SETUP_WINDOW_MARGIN
     for i in misses[:SETUP_PATHS]:
         for cell in tree.ancestors[paths.start[i]]:
+            if state.path_slack(state.sink_gain, [i])[0] >= SETUP_TARGET:
+                break
             if not tree.candidate[cell] or tree.swapped[cell] or cell in swaps or cell in blocked:
                 continue
             gain = state.trial(cell)
             if state.path_slack(gain, [i])[0] <= state.path_slack(state.sink_gain, [i])[0]:
                 continue
             new = state.excess(gain)
-            if np.abs(new).max() > max(limit, np.abs(state.excess(state.sink_gain)).max()):
+            if np.abs(new).max() > max(setup_limit, np.abs(state.excess(state.sink_gain)).max()):
                 continue
             if not state.allowed(gain, cell):
                 continue
             state.sink_gain = gain
             swaps[cell] = tree.master[cell].replace("_ASAP7_75t_L", "_ASAP7_75t_SL")
-            break
 
     offset = state.excess(state.sink_gain)
     slack = state.path_slack(state.sink_gain)
