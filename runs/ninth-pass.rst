@@ -98,14 +98,99 @@ trim-2 ran steps 5 and 6 alone on droute-14 (``TRIM_SKIP_CLOCK``):
 The stage on the second round's database
 =========================================
 
-The second post-route round (eco-18) changed 749 nets (eco-14: 746); the port register
-``u_gram_load.head_valid`` was 48.1 ps after the mean at SS on eco-17 and moved one buffer up,
-with 4 of 6 launching registers. Its detailed routing ran well past the sixth pass's time, so at
-the first landing of this record (23:55 UTC) the round was still routing, and the stage, the
-final database and sign-off had not run on it. The make that goes on from there runs the stage
-(trim-3), the final stage (final-15) and then sign-off's timing group alone
-(``signoff run --only timing``), the own routed skew check and the own floorplan checks, since
-a whole sign-off of about 80 minutes would not end before the session does.
+The second post-route round (eco-18, 22:55 to 00:42 UTC) changed 749 nets (eco-14: 746); the
+port register ``u_gram_load.head_valid`` was 48.1 ps after the mean at SS on eco-17 and moved
+one buffer up, with 4 of 6 launching registers. Its detailed routing took eight iterations to
+0 violations, and the round read -57.4 ps, TNS -932.4 ps, hold +8.3 ps (eco-14: -44.4 ps,
+-673.4 ps, +8.1 ps). The stage (trim-3, commit 52d0ef2, 12 threads) then took ten minutes:
+
+.. code-block:: text
+
+   eco-18, measured             SS                  FF                  TT
+   before      port registers   -21.0 .. +62.6 ps   -12.9 .. +55.3 ps   -16.1 .. +55.5 ps
+               outside 45 ps    368 of 1,984        221                 226
+               setup            -57.4 ps, TNS -932.4 ps; hold +8.3 ps
+   round 1     29 cells         -21.2 .. +35.5 ps   -12.8 .. +41.6 ps   -16.1 .. +37.5 ps
+               setup            -41.7 ps, TNS -525.2 ps; hold +6.3 ps
+   round 2     9 cells          setup -32.2 ps, TNS -434.0 ps; hold +3.2 ps
+   round 3     8 cells          -22.4 .. +34.3 ps   -13.1 .. +40.6 ps   -16.7 .. +36.9 ps
+               setup            -32.2 ps, TNS -414.9 ps; hold +3.2 ps
+   setup swaps 36 paths, 83 cells   -3.7 ps, TNS -3.7 ps (one endpoint); hold +3.2 ps
+   slew        2 drivers over 0.300 ns, 1 to SLVT; no pin over 0.300 ns left
+   tree cells SLVT: 425 of 4,379 (387 before); registers' mean at SS 484.2 -> 476.3 ps
+
+The one endpoint left is ``u_soft.u_average.add_value[0]`` to ``sweep_sum[25]``, whose data
+cells are all SLVT already: it was -12.3 ps on eco-18 and the trim took it to -9.9 ps. Every
+swap of its launch branch was refused, since the shift of the mean took ``u_pt_a``'s offset at
+FF (+40.6 ps) over the 41 ps that the port step keeps, and the step took at most one ancestor
+a path. Commit 86fadda lets the setup step keep 2 ps against the window instead and take as
+many ancestors as a path needs; on trim-3's round-3 data it estimates the path at +6.4 ps with
+13 swaps and the port registers at -12.9 to +40.7 ps at FF. That version has not run on the
+database.
+
+The final stage (final-15) read trim-3: setup -3.7 ps, TNS -3.7 ps, but hold -6.7 ps at FF on
+its fresh reading of the constraints, on input-port paths (``gram_data[98]`` to
+``u_gram_load.skid_data[98]``, and ``scan_in[2]`` into a scan input). The port budgets count
+from the register nearest the mean clock arrival (``at_mean_arrival``), which the session picks
+when it reads the constraints: the trim moved the mean and that register, so a fresh reading
+picks another one, and the input paths start earlier than the trim's session timed them. The
+choice counts a port path's shift as the change of the registers' mean, not of that
+register's arrival, and the stage's own measurements keep the reference that was read before
+the trim. Both are to be changed: the choice should count the reference register that a fresh
+reading would pick, and the stage should time its result on a fresh reading of the
+constraints.
+
+Sign-off's timing group on final-15 (signoff-10, partial)
+==========================================================
+
+A whole sign-off takes about 80 minutes and would not have ended before the session, so
+``signoff run signoff/fathom_sic.toml --only timing -j 12 --out build/signoff/timing`` ran on
+final-15 from 00:58 UTC (commit 2f318f5 with the stage of 52d0ef2). It judges slack, clocks,
+electrical, the constraints and the corners at SS, TT and FF in both modes, on its own
+extraction. What it had reported when this record landed (01:37 UTC):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3
+   FAIL  electrical   11 of 13: slew/func/SS and slew/shift/SS, 4 pins over; worst
+                      _117867_/A 0.3311 ns, _118180_/A 0.3309 ns (at most 0.32)
+   FAIL  slack        35 of 36: setup/func/SS -0.003696 ns,
+                      u_soft.u_average.add_value[0] -> u_soft.u_average.sweep_sum[25],
+                      1 of 32,766 endpoints; hold met in both modes at every corner
+                      (worst +7.2 ps at FF in func and shift)
+   PASS  corners      11 of 11
+
+The clocks check (port registers within 45 ps of the mean) had not reported; the flow's own
+measurement of final-15 (``flow/routed_skew.tcl`` and ``checks/skew.py``) puts the core_clk
+port registers at -22.4 to +34.3 ps of the mean at SS, and the stage measured -13.1 to +40.6 ps
+at FF and -16.7 to +36.9 ps at TT (signoff-8 on final-13: +63.7, +54.7 and +55.9 ps).
+
+Against signoff-8 on final-13: setup from -44.4 ps on 61 endpoints (TNS -673 ps) to -3.7 ps on
+one, the slew pins from 2 at 0.356 ns to 4 at up to 0.331 ns (the same net: the SLVT driver
+helped, but not enough), hold still met. Sign-off's hold at FF (+7.2 ps) does not show the
+final stage's -6.7 ps on input paths: each of its sessions times one corner, and picks the
+reference register for the port budgets at that corner alone.
+
+The own checks on final-15: vt_mix (3,009 SLVT of 118,083 cells, 2.5%), pins, macros, layers
+and scan pass. The routed skew check fails as before: core_clk spreads 100.3 ps at SS against
+80 ps (105.2 ps on final-13), and 55 port registers at SS and 316 at FF are more than 30 ps from
+the mean. The scan-shift simulation, the four-state run and the rest of sign-off (drc, lvs,
+gatesim, equiv, power, ir and the others) were not run on final-15.
+
+The layout picture of final-15 is ``doc/img/layout-trim.png`` (``flow/picture.py`` from its
+DEF, written by the final stage).
+
+Next
+====
+
+* Run the stage with commit 86fadda (the setup step's change), with the reference register
+  of the port budgets counted as a fresh reading picks it, and time its result on a fresh
+  reading of the constraints.
+* The slew net (``_117867_/A``, ``_118180_/A``, driven by ``place16954``): its driver is SLVT
+  now and sign-off still reads 0.331 ns, where the stage's own extraction read under 0.300 ns.
+  A larger driver needs new routing of that net.
+* Then the whole sign-off on one final database, and the ECO revision.
+
 
 CI
 ==
@@ -118,4 +203,4 @@ Not run
 =======
 
 * The ECO revision was not built: the base's second round, trim and sign-off had the machine.
-* The whole sign-off of the base was not run in this pass.
+* The whole sign-off of the base was not run in this pass: only its timing group (signoff-10).

@@ -946,6 +946,17 @@ does not give. Each run's record is named in the last column.
      - 0
      - eco-13 read -92.6 ps, -3,451.1 ps, -10.6 ps; the difference is in detailed routing
      - ``ninth-pass.rst``
+   * - eco-18
+     - eco-17
+     - second post-route round (749 nets routed again; 0 violations after the eighth
+       iteration), extracted
+     - -57.4
+     - -932.4
+     - +8.3
+     - -
+     - 0
+     - eco-14 read -44.4 ps, -673.4 ps, +8.1 ps
+     - ``ninth-pass.rst``
    * - trim-1
      - droute-14 with its extraction
      - trial of the clock trim by flavour (commit ed8499a), three rounds, 83 tree cells to SLVT
@@ -966,6 +977,37 @@ does not give. Each run's record is named in the last column.
      - -
      - -
      - 726 cells to SLVT on setup paths, 2 put back for hold, 23 slew drivers
+     - ``ninth-pass.rst``
+   * - trim-3
+     - eco-18 with its extraction
+     - clock trim by flavour (commit 52d0ef2, 12 threads): 38 more tree cells SLVT after three
+       rounds (425 of 4,379), 83 data cells on setup paths, 1 slew driver
+     - -3.7
+     - -3.7
+     - +3.2
+     - -
+     - -
+     - port registers -22.4 to +34.3 ps from the mean at SS (from +62.6), -13.1 to +40.6 ps at FF
+     - ``ninth-pass.rst``
+   * - final-15
+     - trim-3
+     - fill, final database, GDS, extraction; constraints read afresh
+     - -3.7
+     - -3.7
+     - -6.7
+     - -
+     - -
+     - hold misses on input paths: the port budgets' reference register moved with the trim
+     - ``ninth-pass.rst``
+   * - signoff-10
+     - final-15
+     - sign-off's timing group only (``--only timing``, -j 12); clocks had not reported at landing
+     - -3.7
+     - -3.7
+     - +7.2
+     - -
+     - -
+     - FAIL: slack (1 endpoint), electrical (4 slew pins at up to 0.331 ns); hold met
      - ``ninth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL

@@ -50,7 +50,7 @@ does not bear out (IM-11).
 
 The seventh pass (`runs/seventh-pass.rst`) trimmed the clock tree on the extraction with delay cells in two post-route passes (final-14, signoff-9 at commit 0dde0be): clocks passed, but setup (-47.3 ps), hold (-6.8 ps), electrical, drc and lvs failed, so the flow was put back to commit 2296f4c and final-13 with signoff-8 remain the block's result. The eighth pass (`runs/eighth-pass.rst`) rebuilt the second post-route round exactly (eco-14r) and measured, on eco-13, that swapping the tree's buffers to SLVT needs no new routing and pulls sinks in by 63.7 ps at SS but 18.2 ps at FF; a trim on that basis is not yet in the flow.
 
-The ninth pass (`runs/ninth-pass.rst`) added a stage after the second round that trims the clock tree by flavour, with no routing: tree buffers of late port registers' branches change to SLVT, chosen on measured per-cell gains with every near-critical hold and setup path guarded, then the cells of failing setup paths change to SLVT and the drivers of slew misses too. On droute-14 the trial took the port registers from +49.4 ps to +37.8 ps of the mean at SS (trim-1) and setup from -83.6 ps to -54.8 ps with the trim, -41.7 ps with the setup swaps alone (trim-2). It has not yet been signed off on the second round's database.
+The ninth pass (`runs/ninth-pass.rst`) added a stage after the second round that trims the clock tree by flavour, with no routing: tree buffers of late port registers' branches change to SLVT, chosen on measured per-cell gains with every near-critical hold and setup path guarded, then the cells of failing setup paths change to SLVT and the drivers of slew misses too. On droute-14 the trial took the port registers from +49.4 ps to +37.8 ps of the mean at SS (trim-1) and setup from -83.6 ps to -54.8 ps with the trim, -41.7 ps with the setup swaps alone (trim-2). On the rebuilt second round (eco-18: -57.4 ps, port registers +62.6 ps at SS) the stage (trim-3) gave setup -3.7 ps on one endpoint and port registers -22.4 to +34.3 ps at SS and up to +40.6 ps at FF. Sign-off's timing group on final-15 (signoff-10, partial) reads setup -3.7 ps on that endpoint (`u_soft.u_average.add_value[0]` to `sweep_sum[25]`), hold met everywhere, and 4 slew pins at up to 0.331 ns on the net that failed before; its clocks check had not reported at landing. The whole sign-off was not run on final-15, so final-13 with signoff-8 stays the block's complete sign-off record.
 
 The best setup figure at sign-off is still -31.3 ps (final-8, signoff-4), which failed
 electrical and clocks. Records: `runs/ninth-pass.rst`, `runs/sixth-pass.rst`, `runs/fifth-pass.rst`,
@@ -80,13 +80,13 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | Sixth pass, from an empty build: -20.3 ps at placement with ideal clocks (place-13, the same as place-10 and place-12), -5.2 ps after the tree (cts-13), -47.0 ps at global route with leaf balancing (groute-15), -83.6 ps extracted after detailed routing (droute-13), -92.6 ps after the first post-route round (eco-13), -44.4 ps after the second (eco-14), **-44.4 ps at sign-off** on final-13, TNS -673 ps, 61 endpoints, all from `u_gram_load.head_valid` (signoff-8; missed). Fifth pass: -67.2 ps at sign-off (signoff-7). Best at sign-off: -31.3 ps (signoff-4 on final-8) | place-13, cts-13, groute-15, droute-13, eco-13, eco-14, signoff-8, signoff-7, signoff-4 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | Sixth pass, from an empty build: -20.3 ps at placement with ideal clocks (place-13, the same as place-10 and place-12), -5.2 ps after the tree (cts-13), -47.0 ps at global route with leaf balancing (groute-15), -83.6 ps extracted after detailed routing (droute-13), -92.6 ps after the first post-route round (eco-13), -44.4 ps after the second (eco-14), **-44.4 ps at sign-off** on final-13, TNS -673 ps, 61 endpoints, all from `u_gram_load.head_valid` (signoff-8; missed). Ninth pass: -57.4 ps after the second round (eco-18), **-3.7 ps on one endpoint** after the clock trim by flavour (trim-3) and in sign-off's timing group on final-15 (signoff-10, partial; missed). Fifth pass: -67.2 ps at sign-off (signoff-7). Best at sign-off: -31.3 ps (signoff-4 on final-8) | place-13, cts-13, groute-15, droute-13, eco-13, eco-14, signoff-8, signoff-7, signoff-4 |
 | hold at FF (and SS) | met | met at every corner in both modes (signoff-8 on final-13; +8.1 ps at FF on the flow's extraction). signoff-7 on final-12 missed by 0.7 ps at FF | signoff-8, signoff-7 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
-| skew within core_clk | 80 ps | **105.2 ps at SS** and 82.3 ps at FF over core_clk registers on final-13's extraction (own check `make skew-routed`, run with signoff-8; missed); 114.0 ps at SS on final-12 (signoff-7). 62.5 ps over registers and 81.9 ps with the SRAM clock pins after leaf balancing on the global routes (groute-15); 71.0 ps at SS on placement estimates at the tree stage (cts-13) | signoff-8, groute-15, cts-13, signoff-7 |
-| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | **63.7 ps at SS** (u_input.head_valid, 374 of 1,988 over 45 ps), 55.9 ps at TT, 54.7 ps at FF: sign-off's port skew fails (signoff-8 on final-13; 62.4 ps in signoff-7). -12.4 to +38.5 ps at SS at global route after leaf balancing (groute-15), -21.4 to +13.0 ps on placement estimates at the tree stage (cts-13) | signoff-8, groute-15, cts-13, signoff-7 |
+| skew within core_clk | 80 ps | 100.3 ps at SS on final-15 (own check, ninth pass; missed). **105.2 ps at SS** and 82.3 ps at FF over core_clk registers on final-13's extraction (own check `make skew-routed`, run with signoff-8; missed); 114.0 ps at SS on final-12 (signoff-7). 62.5 ps over registers and 81.9 ps with the SRAM clock pins after leaf balancing on the global routes (groute-15); 71.0 ps at SS on placement estimates at the tree stage (cts-13) | signoff-8, groute-15, cts-13, signoff-7 |
+| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | Ninth pass: -22.4 to +34.3 ps at SS on final-15 (own measurement; 55 over 30 ps), up to +40.6 ps at FF after the clock trim (trim-3); sign-off's clocks check not reported on it (signoff-10). Sixth pass: **63.7 ps at SS** (u_input.head_valid, 374 of 1,988 over 45 ps), 55.9 ps at TT, 54.7 ps at FF: sign-off's port skew fails (signoff-8 on final-13; 62.4 ps in signoff-7). -12.4 to +38.5 ps at SS at global route after leaf balancing (groute-15), -21.4 to +13.0 ps on placement estimates at the tree stage (cts-13) | signoff-8, groute-15, cts-13, signoff-7 |
 | SLVT share | at most 35% of cells | 2.4% of the logic cells on the final database (own check, 2,862 of 118,097; final-13 with signoff-8); 2.3% on final-12 | final-13, signoff-8 |
 | floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization (own check on final-13) | place-13, signoff-8 |
 | signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-8 |
