@@ -55,9 +55,15 @@ INPUTS_5_4_eco := flow/final_repair.tcl flow/post_route.tcl flow/wire_rc.tcl flo
 $(ROUTE_BUILD)/5_4_eco.odb: $(ROUTE_BUILD)/5_3_eco.odb $(ROUTE_BUILD)/stamps/5_4_eco
 	$(call route_stage,5_4_eco,$(OPENROAD) flow/final_repair.tcl)
 
-# The clock trim by flavour on the second round's routes (flow/vt_trim.tcl): no routing.
+# Slew and capacitance repair on the extraction with cut resistance, and routing again
+# (flow/slew_repair.tcl).
+INPUTS_5_4_slew := flow/slew_repair.tcl flow/post_route.tcl flow/wire_rc.tcl flow/hold.tcl flow/reroute.tcl flow/route.tcl $(TIMING_SETUP)
+$(ROUTE_BUILD)/5_4_slew.odb: $(ROUTE_BUILD)/5_4_eco.odb $(ROUTE_BUILD)/stamps/5_4_slew
+	$(call route_stage,5_4_slew,$(OPENROAD) flow/slew_repair.tcl)
+
+# The clock trim by flavour on the slew stage's routes (flow/vt_trim.tcl): no routing.
 INPUTS_5_5_trim := flow/vt_trim.tcl flow/vt_trim.py flow/post_route.tcl flow/clock_balance.tcl flow/hold.tcl flow/reroute.tcl flow/route.tcl $(TIMING_SETUP)
-$(ROUTE_BUILD)/5_5_trim.odb: $(ROUTE_BUILD)/5_4_eco.odb $(ROUTE_BUILD)/stamps/5_5_trim
+$(ROUTE_BUILD)/5_5_trim.odb: $(ROUTE_BUILD)/5_4_slew.odb $(ROUTE_BUILD)/stamps/5_5_trim
 	$(call route_stage,5_5_trim,$(OPENROAD) flow/vt_trim.tcl)
 
 INPUTS_6_final := flow/finish.tcl flow/picture.py $(TIMING_SETUP)
@@ -65,11 +71,12 @@ $(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_5_trim.odb $(ROUTE_BUILD)/stamps/6_
 	$(call route_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 # The tree stage's skew check; it fails on a miss of the specification's 80 ps or 30 ps.
-.PHONY: cts groute droute eco trim finish skew
+.PHONY: cts groute droute eco slew trim finish skew
 cts: $(ROUTE_BUILD)/4_2_cts_repair.odb
 groute: $(ROUTE_BUILD)/5_1_groute.odb
 droute: $(ROUTE_BUILD)/5_2_droute.odb
 eco: $(ROUTE_BUILD)/5_4_eco.odb
+slew: $(ROUTE_BUILD)/5_4_slew.odb
 trim: $(ROUTE_BUILD)/5_5_trim.odb
 finish: $(ROUTE_BUILD)/6_final.gds
 

@@ -4,8 +4,8 @@
 # clocks check, run signoff-8 on final-13), where the specification allows 45 ps, and the worst
 # setup paths start at the late port register u_gram_load.head_valid. A tree buffer that changes
 # from LVT to SLVT keeps its footprint and its pins (the two abstracts differ only in their
-# implant obstructions), so this stage needs no routing and the extraction of the round before
-# stays exact. It only makes sinks earlier: in the study on eco-13, SLVT on all 3,234 tree
+# implant obstructions), so this stage needs no routing and the extraction of the stage before
+# (the slew repair on the second round's routes, flow/slew_repair.tcl) stays exact. It only makes sinks earlier: in the study on eco-13, SLVT on all 3,234 tree
 # buffers pulled the registers in by 63.7 ps on average at SS but by 18.2 ps at FF.
 #
 # The stage measures each tree cell's gain at SS, FF and TT, picks the cells to swap with
@@ -17,7 +17,7 @@ set corners {slow fast typical}
 source flow/post_route.tcl
 source flow/clock_balance.tcl
 
-set trim_input 5_4_eco
+set trim_input 5_4_slew
 set trim_dir $report_dir/5_5_trim
 file mkdir $trim_dir
 load_routed $route_dir/$trim_input.odb
