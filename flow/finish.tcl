@@ -3,8 +3,8 @@ set route_dir $::env(ROUTE_BUILD)
 set report_dir $route_dir/reports
 file mkdir $report_dir
 
-# The clock trim's database by default (flow/vt_trim.tcl); a first pass may finish from another.
-set finish_from 5_5_trim
+# The patch stage's database by default (flow/wire_patch.tcl); a first pass may finish from another.
+set finish_from 5_6_patch
 if {[info exists ::env(FINISH_FROM)]} {
   set finish_from $::env(FINISH_FROM)
 }

@@ -113,7 +113,7 @@ never finished. Every miss is listed in `signoff/pending`.
 |---|---|
 | `make ci` | the test command: model tests, the flow's Python tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on that database, the own floorplan and scan checks and the scan-shift simulation on it, the four-state run |
 | `make place` | synthesis, scan replacement, floorplan, macros, pins, power grid, placement and its reports under `build/flow/` |
-| `make cts groute droute eco slew trim finish` | clock tree, the shift-mode hold stage, global and detailed routing, the two post-route rounds (`make eco` builds both), the slew repair on the extracted routes with routing again (`flow/slew_repair.tcl`), the clock trim by flavour with its setup and slew repairs by flavour (no routing; `flow/vt_trim.tcl`), final database and GDS under `build/route/` |
+| `make cts groute droute eco slew trim patch finish` | clock tree, the shift-mode hold stage, global and detailed routing, the two post-route rounds (`make eco` builds both), the slew repair on the extracted routes with routing again (`flow/slew_repair.tcl`), the clock trim by flavour with its setup and slew repairs by flavour (no routing; `flow/vt_trim.tcl`), the wires of router patches that meet supply shapes (`flow/wire_patch.tcl`), final database and GDS under `build/route/` |
 | `make eco-finish eco-timing eco-check` | the ECO revision on the routed base, its timing per mode and corner, and its change check, under `build/eco/` |
 | `make views` | the hand-off views of both revisions, the base's under `build/views/` and the ECO revision's under `build/views/fathom_sic_eco/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlists, SPEF, SDC per mode (`make views-base`, `make views-eco` for one) |
 | `make pin-tables` | the pin table of each revision's final database, per die edge, into `doc/` |
