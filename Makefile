@@ -10,7 +10,7 @@ include flow/views.mk
 SIGNOFF_CONFIG := signoff/fathom_sic.toml
 PLACED := $(FLOW_BUILD)/3_3_place.odb
 
-.PHONY: synth floorplan global place early checks model-test flow-test ci signoff clean
+.PHONY: synth floorplan global place early checks gate-copies-bad model-test flow-test ci signoff clean
 
 synth: flow-synth
 floorplan: flow-floorplan
@@ -25,9 +25,17 @@ CHECK := openroad -python -no_splash -exit
 checks: $(PLACED)
 	@status=0; \
 	$(CHECK) checks/utilization.py $(FLOW_BUILD)/2_2_floorplan.odb || status=1; \
-	for check in pins macros layers vt_mix; do $(CHECK) checks/$$check.py $(PLACED) || status=1; done; \
+	for check in pins macros layers vt_mix gate_copies; do $(CHECK) checks/$$check.py $(PLACED) || status=1; done; \
 	$(CHECK) checks/scan.py $(PLACED) $(FLOW_BUILD)/sync_first_stages.txt || status=1; \
 	exit $$status
+
+# The gate-copy check must fail once on a copy whose enable is moved to another gate's (exit 1;
+# 2 is a gate that the database lacks).
+BAD_GATE ?= u_inverse.u_clock_gate.u_cell_r41
+gate-copies-bad: $(PLACED)
+	@$(CHECK) checks/gate_copies.py $(PLACED) --break-copy $(BAD_GATE); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "gate-copies-bad: the moved enable fails as it must"; \
+	else echo "gate-copies-bad: FAIL, exit $$status where the moved enable must fail"; exit 1; fi
 
 model-test:
 	python3 -m pytest -q model/tests
@@ -95,6 +103,7 @@ signoff-base: finish views-base $(FLOW_BUILD)/reports/place_summary.txt $(FLOW_B
 	@status=0; \
 	( own=0; \
 	  $(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || own=1; \
+	  $(MAKE) gate-copies-bad PLACED=$(ROUTE_BUILD)/6_final.odb || own=1; \
 	  $(MAKE) skew || own=1; \
 	  $(MAKE) skew-routed || own=1; \
 	  $(MAKE) xcheck || own=1; \
