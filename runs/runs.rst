@@ -1009,6 +1009,121 @@ does not give. Each run's record is named in the last column.
      - -
      - FAIL: slack (1 endpoint), electrical (4 slew pins at up to 0.331 ns); hold met
      - ``ninth-pass.rst``
+   * - trim-4
+     - eco-18 with its extraction
+     - clock trim by flavour with the setup step of commit 86fadda (12 threads): 59 tree cells
+       in three rounds (443 of 4,379 SLVT), 94 data cells on setup paths, 1 slew driver
+     - +4.7
+     - 0.0
+     - +3.6
+     - -
+     - -
+     - port registers -22.1 to +30.5 ps from the mean at SS, -12.5 to +40.9 ps at FF
+     - ``tenth-pass.rst``
+   * - final-16
+     - trim-4
+     - fill, final database, GDS, extraction (in a folder of its own); constraints read afresh
+     - +4.7
+     - 0.0
+     - +3.6
+     - -
+     - -
+     - -
+     - ``tenth-pass.rst``
+   * - signoff-11
+     - final-16
+     - whole sign-off (-j 5, ``-D route=FOLDER``)
+     - +4.7
+     - 0.0
+     - +3.6
+     - -
+     - -
+     - SIGNOFF FAIL: 27 pass (slack and clocks among them); rtl, electrical (4 slew pins at
+       0.331 ns) and record fail
+     - ``tenth-pass.rst``
+   * - final-16n and rtl-4
+     - eco-18
+     - the final stage without the clock trim, then sign-off's rtl check alone
+     - -57.4
+     - -932.4
+     - +8.3
+     - -
+     - -
+     - rtl PASS, 7 of 7
+     - ``tenth-pass.rst``
+   * - rtl-5
+     - final-16
+     - sign-off's rtl check alone with ``--seed 2``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rtl PASS, 7 of 7
+     - ``tenth-pass.rst``
+   * - slew-1
+     - eco-18 with its extraction
+     - slew repair (commit b535ba4, 10 threads): 2 buffers halfway to 4 far loads over 0.300 ns,
+       the block routed again along its old global routes
+     - -39.1
+     - -599.8
+     - +5.7
+     - -
+     - 0
+     - no pin over the cells' slew, capacitance or fanout limits
+     - ``tenth-pass.rst``
+   * - trim-5
+     - slew-1 with its extraction
+     - clock trim by flavour (12 threads): 71 tree cells in three rounds (451 of 4,379 SLVT),
+       66 data cells on setup paths, 2 slew drivers
+     - +5.8
+     - 0.0
+     - +3.4
+     - -
+     - -
+     - port registers -16.1 to +38.3 ps from the mean at SS, -10.4 to +42.7 ps at FF
+     - ``tenth-pass.rst``
+   * - final-17
+     - trim-5
+     - fill, final database, GDS, extraction; constraints read afresh
+     - +5.8
+     - 0.0
+     - -1.8
+     - -
+     - -
+     - the hold figure is the flow's three-corner reading of the port budgets
+     - ``tenth-pass.rst``
+   * - signoff-12
+     - final-17
+     - whole sign-off (-j 10), stopped for final-18 before its timing checks reported
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rtl and lvs (a short of pt_out_data[8] to VSS) fail; 15 other checks pass
+     - ``tenth-pass.rst``
+   * - rtl-6
+     - final-17
+     - sign-off's rtl check alone with ``--seed 2``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rtl PASS, 7 of 7
+     - ``tenth-pass.rst``
+   * - patch-1 and final-18
+     - trim-5
+     - the patch stage (commit 1de1649): one net's track change moved out of the core; then the
+       final stage
+     - +5.8
+     - 0.0
+     - -1.8
+     - -
+     - 0 router markers around the change
+     - -
+     - ``tenth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

@@ -1,0 +1,174 @@
+==============================================
+Tenth pass: slew repair, trim and wire patch
+==============================================
+
+The build folder of the ninth pass was still on the machine (second round eco-18 and the clock
+trim of trim-3). This pass ran the trim with commit 86fadda, added two stages around it and ran
+the whole sign-off three times. Figures are at SS unless a corner is named. Runs trim-4 to
+signoff-13, 2026-12-23 from 02:55 UTC.
+
+The clock trim with the setup step of 86fadda (trim-4)
+=======================================================
+
+``make trim ROUTE_THREADS=12`` on eco-18, the flow of commit 66808ed (16 minutes):
+
+.. code-block:: text
+
+   eco-18, measured             SS                  FF                  TT
+   before      port registers   -21.0 .. +62.6 ps   -12.9 .. +55.3 ps   -16.1 .. +55.5 ps
+               setup            -57.4 ps, TNS -932.4 ps; hold +8.3 ps
+   rounds      45, 11, 3 cells  -22.1 .. +30.5 ps   -12.5 .. +40.9 ps   -15.9 .. +31.8 ps
+               setup            -32.2 ps, TNS -406.2 ps; hold +3.6 ps
+   setup swaps 36 paths, 94 cells   +4.7 ps, TNS 0; hold +3.6 ps
+   slew        2 drivers over 0.300 ns, 1 to SLVT; _117867_/A and _118180_/A left at 0.331 ns
+
+The setup step now takes the launch branch of the ninth pass's last endpoint
+(``u_soft.u_average.add_value[0]``). The final stage on trim-4 (final-16, in a folder of its
+own) read setup +4.7 ps and hold +3.6 ps on its fresh reading of the constraints.
+
+Sign-off of final-16 (signoff-11)
+---------------------------------
+
+``signoff run signoff/fathom_sic.toml -D route=FOLDER -j 5`` beside the stages below:
+**SIGNOFF FAIL**, 27 checks pass and three fail.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36   setup +4.7 ps at SS, hold +3.6 ps
+   PASS  clocks       16 of 16   port registers within 45 ps of the mean at every corner
+   FAIL  electrical   11 of 13   slew/func/SS and slew/shift/SS: 4 pins, _117867_/A 0.3311 ns
+   FAIL  rtl          4 of 6     macros: u_inverse.u_scratch.u_macro/clk differs from the RTL;
+                                 registers: 14 undecided behind it;
+                                 final netlist: u_inverse.u_clock_gate.u_cell_r41 has no partner
+   FAIL  record       15 of 16   setup_slack_ns 0.004699 against the recorded -0.044357
+
+Setup and the port window pass at sign-off for the first time. The record check fails because
+``runs/signoff.csv`` holds signoff-8's figures; a run with ``--record`` renews it.
+
+Slew repair on the extracted routes (slew-1)
+============================================
+
+The four slew pins are the far loads of two nets. ``net16953`` runs 42 um from the placement
+repair buffer ``place16954`` over 30.7 fF of wire. Its near loads read 0.19 ns and its far loads
+0.33 ns, so the wire's resistance sets the far slew, and neither a change of the driver's
+flavour nor a larger driver would bring it under 0.32 ns. The flow's extraction and sign-off's
+give the same resistances on this net, vias included, and the trim's session reads the same
+0.331 ns. Why the post-route rounds' repair_design, with a 20% margin, left these nets was not
+traced. The rounds time the nets that they change on the placement estimate.
+
+The new stage 5_4_slew (``flow/slew_repair.tcl``, commit b535ba4) reads the second round's
+extraction. For every net with load pins above 0.300 ns at SS it puts a buffer halfway between
+the driver and those loads, and routes the block again along the old global routes:
+
+.. code-block:: text
+
+   5_4_slew_before: setup WNS -57.4 ps, TNS -932.4 ps; hold WNS 8.3 ps
+   slew_repair: _117867_/A at 351.62 ps on net16953            (LVT driver before the trim)
+   slew_repair: place16141/A at 329.88 ps on net16141
+   slew_repair: slew_buffer_131156 at (151.91, 86.60) um drives _117867_/A _118180_/A of net16953
+   slew_repair: slew_buffer_231157 at (174.47, 47.92) um drives place16141/A clone30903/A of net16141
+   reroute: 4 changed nets with new global routes, 119511 nets with their old guides
+   detailed route: 0 violations after 4 iterations, 74 minutes on 10 threads; 0 antenna violations
+   5_4_slew: setup WNS -39.1 ps, TNS -599.8 ps; hold WNS 5.7 ps
+   5_4_slew: 0 pins over the cells' slew, capacitance or fanout limits
+
+Routing the block again along its old global routes moved setup from -57.4 ps to -39.1 ps. The
+cause is the new detailed routes of unchanged nets, not the two buffers.
+
+The clock trim on slew-1 (trim-5) and final-17
+==============================================
+
+.. code-block:: text
+
+   slew-1, measured             SS                  FF                  TT
+   before      port registers   -20.5 .. +64.1 ps   -12.6 .. +55.7 ps   -15.7 .. +56.7 ps
+               setup            -39.1 ps, TNS -599.8 ps; hold +5.7 ps
+   rounds      40, 24, 7 cells  -16.1 .. +38.3 ps   -10.4 .. +42.7 ps   -12.0 .. +35.3 ps
+               setup            -13.7 ps, TNS -88.0 ps; hold +3.4 ps
+   setup swaps 22 paths, 66 cells   +5.8 ps, TNS 0; hold +3.4 ps
+   slew        2 drivers over 0.300 ns to SLVT; no pin over 0.300 ns left
+   tree cells SLVT: 451 of 4,379 (387 before)
+
+The final stage (final-17) read setup +5.8 ps, TNS 0, and hold -1.8 ps at FF on its fresh
+reading of the constraints, on ``gram_data[98]`` into ``u_gram_load.skid_data[98]``. With all
+three corners loaded, ``at_mean_arrival`` picks the register that is nearest the mean at the
+worst of the three corners, and the one it picked here is clocked at 255.9 ps at FF against a
+mean of 282.6 ps. Sign-off times each corner in a session of its own, so its reference register
+is near the mean at that corner.
+
+Sign-off of final-17 (signoff-12)
+---------------------------------
+
+``signoff run signoff/fathom_sic.toml -j 10 --record`` found two misses before it was stopped
+for final-18 (its timing checks had not reported):
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6     the same clock-gate copy as on final-16
+   FAIL  lvs          6 of 7     shorts: VSS to pt_out_data[8]
+
+Every other check that reported passed (lock, rebuilt, design, size, structure, bench,
+coverage, crossings, placement, equiv, gatesim, mutants, drc, grid, power).
+
+The short on pt_out_data[8]
+===========================
+
+Near the core's east edge the router takes ``pt_out_data[8]`` from its M4 track at
+y = 159.228 um down through M3 and M2 to the pin's track at 159.276 um, and adds two M4 patches
+in front of the last VIA34. The western patch spans x = 323.811 to 323.848 um. The VSS via stack
+at x = 323.760 um (VIA45_1_2_58_58, from the M2 rail to the M5 stripe) has M4 up to
+x = 323.812 um from y = 159.288 um, so the two shapes meet along y = 159.288 um. The router's
+own check marked nothing there, and drc's windows did not cover the place.
+
+The new stage 5_6_patch (``flow/wire_patch.tcl``, commit 1de1649) finds every router patch of a
+signal net that touches or overlaps a supply shape on its layer. It found this one patch in the
+whole block. With the patch dropped, the router's checker found two markers (corner spacing and
+end-of-line keep-out to the same via), and with a plain M3 step outside the core it found one
+(cut spacing of the two VIA34). The stage stopped on both, as it must. The kept version runs the
+incoming M4 past the core edge and makes the router's own jog there (down to M2, along it by two
+M3 tracks, and up to the pin's track, with the pin's run drawn back over the first via):
+
+.. code-block:: text
+
+   wire_patch: pt_out_data[8]: M4 patch 323811 159264 323848 159288 meets VSS
+   wire_patch: pt_out_data[8]: track change from y = 159228 to 159276 at x = 324369 to 324441, out of the core
+   wire_patch: pt_out_data[8]: 0 router markers in 321829 157128 326048 161376
+   5_6_patch: 1 nets with patches on supply shapes
+
+The rtl check on the trimmed databases
+======================================
+
+The rtl check fails on final-16 and final-17 in the same way. Sign-off's rtl check leaves the
+clock-gate copy ``u_inverse.u_clock_gate.u_cell_r41`` unpaired. That copy clocks the scratch
+SRAM and some of the inverse engine's multiply-accumulate registers. The check then finds the SRAM's clock input
+different from the RTL's. We ran the check alone on three more databases and draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - draw
+     - rtl verdict
+   * - rtl-4
+     - final-16n: the final stage on eco-18, without the clock trim
+     - default
+     - PASS, 7 of 7
+   * - rtl-5
+     - final-16
+     - ``--seed 2``
+     - PASS, 7 of 7
+   * - rtl-6
+     - final-17
+     - ``--seed 2``
+     - PASS, 7 of 7
+
+The trim changes only cell flavours (the stage checks that every change keeps the cell and its
+pins), and equiv, a full proof of the final netlist against the synthesized one, passes on
+final-16 and final-17. The copy's enable, test enable and clock trace back to the same OR4,
+scan-enable tree and clock root as the gate's other copies. So the verdict depends on the
+check's draw and not on the netlist's function, and the miss is listed as a ``tool:`` row in
+``signoff/pending``. The own check ``checks/gate_copies.py`` (commit aabda86) stands in for the
+pairing. Every copy of every clock gate must take its gate's enable, test enable and clock. It
+passes on final-16 (301 gates, 21 from the RTL, 280 copies), and it fails when that copy's enable
+is moved to another gate's (``make gate-copies-bad``).
