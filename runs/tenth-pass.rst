@@ -172,3 +172,58 @@ check's draw and not on the netlist's function, and the miss is listed as a ``to
 pairing. Every copy of every clock gate must take its gate's enable, test enable and clock. It
 passes on final-16 (301 gates, 21 from the RTL, 280 copies), and it fails when that copy's enable
 is moved to another gate's (``make gate-copies-bad``).
+
+Sign-off of final-18 (signoff-13)
+=================================
+
+``signoff run signoff/fathom_sic.toml -j 13 --record`` from 06:48 UTC on final-18, with the own
+checks beside it. When this section was written (08:10 UTC) 23 checks had reported and all had
+passed, rtl with its default draw among them:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, design, size, structure, bench, coverage, placement, equiv, grid,
+         mutants, gatesim, crossings, drc, rtl (7 of 7), power, lvs (7 of 7), parasitics,
+         electrical (13 of 13), slack (36 of 36), corners
+   N/A   frozen, antenna
+
+The rtl check passing here, on a netlist that differs from final-17's only in one net's wires,
+fits the draw dependence above. The ``tool:`` row written for it was removed again, since a row
+under which nothing fails must go. Clocks, sdc, constrained, exceptions (one timing session at
+SS that took about 75 minutes in signoff-11), ir, macros and routing had not reported.
+
+Own checks on final-18
+----------------------
+
+.. code-block:: text
+
+   utilization: 49.93%                                         PASS
+   pins, macros, layers, scan chains                           PASS
+   vt_mix: 3018 SLVT of 118085 cells, 2.6%                     PASS
+   gate_copies: 301 clock gates, 21 from the RTL, 280 copies   PASS (and fails on the moved enable)
+   skew (tree stage, cts-14)                                   PASS
+   skew (routed): core_clk slow 122.2 ps, fast 86.2 ps         FAIL (80 ps); port registers
+                  85 at SS and 367 at FF over 30 ps
+   xcheck                                                      PASS
+   scan-shift simulation: 15363 of 15363 scan flops            PASS
+
+CI
+==
+
+``HOME=$(mktemp -d) FLOW_THREADS=3 nice -n 19 .ci/run`` in a fresh clone of commit e42ea71,
+beside sign-off: 7 passed, 1 failed. The failing step was xcheck. Its Icarus run has two
+minutes, and at the lowest priority beside sign-off it printed only its first line in that
+time. ``make xcheck`` in the same clone at normal priority then passed in 44 s. The other
+steps passed (model-test, flow-test, ci-flow, ci-early, ci-checks with the new gate-copy check,
+ci-scan, ci-sources).
+
+Not run or not finished
+=======================
+
+* The rest of signoff-13 (see above) had not reported at this writing.
+* The ECO revision: ``make eco-finish ECO_THREADS=10`` was started on final-18 at 07:56 UTC;
+  its shift-mode session added no hold cell (hold from ports +37.2 ps at SS, +12.9 ps at FF).
+  Its later stages, its views and its sign-off are not part of this record.
+* The skew target of 80 ps: the trim by flavour can only make sinks earlier, so it cannot
+  shorten the spread from its early end (-59.6 ps at SS on final-16); that needs work on the
+  tree itself.
