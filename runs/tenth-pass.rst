@@ -225,5 +225,5 @@ Not run or not finished
   its shift-mode session added no hold cell (hold from ports +37.2 ps at SS, +12.9 ps at FF).
   Its later stages, its views and its sign-off are not part of this record.
 * The skew target of 80 ps: the trim by flavour can only make sinks earlier, so it cannot
-  shorten the spread from its early end (-59.6 ps at SS on final-16); that needs work on the
+  shorten the spread from its early end (-65.6 ps at SS on final-18); that needs work on the
   tree itself.
