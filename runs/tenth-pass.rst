@@ -177,7 +177,7 @@ Sign-off of final-18 (signoff-13)
 =================================
 
 ``signoff run signoff/fathom_sic.toml -j 13 --record`` from 06:48 UTC on final-18, with the own
-checks beside it. When this section was written (08:10 UTC) 23 checks had reported and all had
+checks beside it. When this section was written (08:00 UTC) 23 checks had reported and all had
 passed, rtl with its default draw among them:
 
 .. code-block:: text
