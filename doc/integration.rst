@@ -9,11 +9,12 @@ same RTL, clock tree, SRAM placement and pass-through flops. A chip uses the rev
 that matches its floorplan, 36 instances in all, 18 for each carrier.
 
 The ports and registers are specified in the Fathom-SIC interface document, and the
-floorplan, clocking and power plan in the Fathom-SIC specification. Neither revision has
-passed sign-off yet. Where each stands, and what was not run, is given at the end.
+floorplan, clocking and power plan in the Fathom-SIC specification. The base revision has
+passed sign-off (run signoff-13); the ECO revision has not. Where each stands, and what was not
+run, is given at the end.
 
 Figures below name the run that made them. For the base revision that is the final database
-of run final-13 and its sign-off run signoff-8. For the ECO revision it is the database of run
+of run final-18 and its sign-off run signoff-13 (earlier figures name final-13 and signoff-8). For the ECO revision it is the database of run
 eco-final-7 and a sign-off run on it that was stopped before its end; the ECO revision has not
 been built on final-12 or final-13 to a finished sign-off. The generated tables
 (*Pins of fathom_sic*, *Pins of fathom_sic_eco* and *Sign-off summary of fathom_sic*) are
@@ -74,21 +75,22 @@ chain 7 on hclk                                 1,200 ps   1,200 ps   3,000 ps
 
 The SDC view of each revision holds these budgets with the reference register that stands for
 the mean arrival. The mean arrival from the clock pin is the same in both revisions, since the
-ECO leaves the tree alone. Base figures are sign-off's mean over the port registers of the
-routed final-13 (signoff-8); the earlier figures of final-7 are kept for the ECO revision:
+ECO leaves the tree alone. Base figures are sign-off's mean over the registers of the routed
+final-18 (signoff-13); the earlier figures of final-7 are kept for the ECO revision:
 
 =========== ========== ========== ==========================================
 clock       SS         FF         runs
 =========== ========== ========== ==========================================
-core_clk    484.4 ps   289.0 ps   base, signoff-8
-hclk        128.9 ps   78.0 ps    base, signoff-8
+core_clk    462.4 ps   282.6 ps   base, signoff-13
+hclk        128.5 ps   77.8 ps    base, signoff-13
 core_clk    532.5 ps   319.4 ps   ECO, signoff-3 and eco-final-7's sign-off
 hclk        136.1 ps   81.6 ps    ECO, signoff-3 and eco-final-7's sign-off
 =========== ========== ========== ==========================================
 
-On final-13 the core_clk port registers spread up to 63.7 ps from that mean at SS (374 of
-1,988 over sign-off's 45 ps; 62.4 ps on final-12), so a chip that budgets from the mean must allow for that spread
-until the block passes its port-skew check.
+On final-18 the core_clk port registers lie within 38.3 ps of that mean at SS, 35.3 ps at TT
+and 42.7 ps at FF (sign-off allows 45 ps; signoff-13), so a chip that budgets from the mean
+must allow for that spread. The clock tree's registers as a whole spread 122.2 ps at SS and
+86.2 ps at FF (the flow's extraction of final-18).
 
 The chip's clock tree must balance the block against its neighbours with this latency. The
 Liberty views carry it in their arcs.
@@ -151,7 +153,7 @@ directly, and ``scan_en`` opens every clock gate. ``scan_in[i]`` feeds chain i a
 ``scan_out[i]`` ends it. Each chain stays inside one clock domain.
 
 The scan-shift simulation of make signoff traced and shifted every chain of the base
-revision's final database (final-13, run signoff-8):
+revision's final database (final-18, with run signoff-13; the same on final-13):
 
 ======== =========== ======== =======================
 chain    clock       flops    ``scan_out`` against
@@ -187,9 +189,9 @@ block uses less than half of its share:
 ======================== ====================== ============
 figure                   base revision          run
 ======================== ====================== ============
-power on the workload    168.7 mW (estimate)    signoff-8
-VDD drop                 7.87 mV, 1.12%         signoff-8
-VSS drop                 7.84 mV, 1.12%         signoff-8
+power on the workload    169.0 mW (estimate)    signoff-13
+VDD drop                 7.87 mV, 1.12%         signoff-13
+VSS drop                 7.84 mV, 1.12%         signoff-13
 ======================== ====================== ============
 
 The power includes 110.0 mW for the 17 macros (signoff-8), from what the kit's typical-only
@@ -220,7 +222,7 @@ hold from macro outputs, FF    +174.3 ps                +175.0 ps               
 
 These figures are from signoff-3 and were not read again on signoff-7 or signoff-8; signoff-7
 missed hold on a macro input (``u_store.u_inv1``, -0.7 ps at FF), and signoff-8 passes hold at
-every corner. The tightest, ``u_inverse.u_scratch.u_macro/addr_in[4]`` at +12.0 ps, would fail if the
+every corner, as does signoff-13. The tightest, ``u_inverse.u_scratch.u_macro/addr_in[4]`` at +12.0 ps, would fail if the
 scratch's real setup time were more than 12 ps longer than the typical view's derated one.
 
 
@@ -269,22 +271,19 @@ Each folder also holds ``MANIFEST.txt`` with the size and checksum of the databa
 that its views came from. The timing views are written from an SDC without a driving cell on
 the clock port, so that the chip's own clock driver is not counted twice. The kit ships no
 GDS for the fakeram macros, so they are empty cells in the block's GDS and must be merged at
-the chip level. The base revision's views were built by ``make views-base`` from final-13;
+the chip level. The base revision's views were built by ``make views-base`` from final-18;
 the ECO revision's last views are those of eco-final-7.
 
 
 Status and what was not run
 ===========================
 
-The base revision is not signed off. Run signoff-8 on final-13 passed 26 checks and failed three:
-
-* slack: setup -44.4 ps at SS in func, 61 endpoints, -673 ps in all, every one from
-  ``u_gram_load.head_valid``; hold passes at every corner in both modes (+6.8 ps at FF).
-* clocks: core_clk port registers up to 63.7 ps from the mean at SS against 45 ps.
-* electrical: 2 pins over the 0.32 ns slew limit at SS (0.356 ns), on one net of a placement
-  repair buffer.
-
-The views are those of final-13.
+The base revision is signed off. Run signoff-13 on final-18 ended in SIGNOFF PASS: 29 checks
+pass, and frozen, antenna, levels, faults and record have nothing to judge. Setup is +5.8 ps at
+SS with no failing endpoint and hold +3.4 ps at FF, in both modes (Sign-off summary of
+fathom_sic). The own checks pass on final-18 except the skew check on the routed tree, which
+reads 122.2 ps at SS against the specification's 80 ps; sign-off's port-skew check, which the
+port budgets rest on, passes. The views are those of final-18.
 
 The ECO revision is not signed off either. Its sign-off run on eco-final-7 was stopped before
 its end. Its timing records are complete: setup -44.2 ps at SS in func, 181 endpoints,

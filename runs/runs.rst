@@ -1124,6 +1124,16 @@ does not give. Each run's record is named in the last column.
      - 0 router markers around the change
      - -
      - ``tenth-pass.rst``
+   * - signoff-13
+     - final-18
+     - whole sign-off (-j 13, ``--record``), own checks beside it
+     - +5.8
+     - 0.0
+     - +3.4
+     - -
+     - -
+     - **SIGNOFF PASS**: 29 checks pass; own routed skew check fails (122.2 ps at SS)
+     - ``tenth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

@@ -176,21 +176,30 @@ is moved to another gate's (``make gate-copies-bad``).
 Sign-off of final-18 (signoff-13)
 =================================
 
-``signoff run signoff/fathom_sic.toml -j 13 --record`` from 06:48 UTC on final-18, with the own
-checks beside it. When this section was written (08:00 UTC) 23 checks had reported and all had
-passed, rtl with its default draw among them:
+``signoff run signoff/fathom_sic.toml -j 13 --record`` from 06:48 to 09:39 UTC on final-18,
+with the own checks beside it and the ECO revision's first stages from 07:56 UTC:
 
 .. code-block:: text
 
    PASS  lock, rebuilt, design, size, structure, bench, coverage, placement, equiv, grid,
          mutants, gatesim, crossings, drc, rtl (7 of 7), power, lvs (7 of 7), parasitics,
-         electrical (13 of 13), slack (36 of 36), corners
-   N/A   frozen, antenna
+         electrical (13 of 13), slack (36 of 36), corners, ir, exceptions, constrained,
+         clocks (16 of 16), sdc, macros, routing (5 of 5), goals
+   N/A   frozen, antenna, levels, faults, record (14 figures written to runs/signoff.csv)
+   SIGNOFF PASS fathom_sic: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The rtl check passing here, on a netlist that differs from final-17's only in one net's wires,
-fits the draw dependence above. The ``tool:`` row written for it was removed again, since a row
-under which nothing fails must go. Clocks, sdc, constrained, exceptions (one timing session at
-SS that took about 75 minutes in signoff-11), ir, macros and routing had not reported.
+   setup +5.8 ps at SS (func), hold +3.4 ps at FF, +5.1 ps at SS; power 169.0 mW at TT;
+   static drop 7.87 mV (VDD) and 7.84 mV (VSS), 1.12% each
+   port_skew/func: core_clk 38.3 ps at SS (u_pt_b.out_data[494], mean 462.4 ps),
+   35.3 ps at TT, 42.7 ps at FF (u_pt_a.out_data[439], mean 282.6 ps), at most 45 ps
+
+The rtl check passes here with its default draw, on a netlist that differs from final-17's only
+in one net's wires, which fits the draw dependence above. The ``tool:`` row written for it was
+removed again, since a row under which nothing fails must go. The base revision is signed off
+at this run, from a build folder that was continued across sessions (stages up to eco-18 from
+the ninth pass at commit 37f136c, whose stage scripts are unchanged since), not from an empty
+one. The exceptions, constrained, clocks and sdc checks came last, after one timing session
+per mode at SS that took about 75 minutes each.
 
 Own checks on final-18
 ----------------------
@@ -220,7 +229,6 @@ ci-scan, ci-sources).
 Not run or not finished
 =======================
 
-* The rest of signoff-13 (see above) had not reported at this writing.
 * The ECO revision: ``make eco-finish ECO_THREADS=10`` was started on final-18 at 07:56 UTC;
   its shift-mode session added no hold cell (hold from ports +37.2 ps at SS, +12.9 ps at FF).
   Its later stages, its views and its sign-off are not part of this record.

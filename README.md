@@ -16,14 +16,13 @@ Gram and inverse buffers in the middle, the lanes' symbol banks and soft stores 
 east columns, the scratch at the south edge, the pass-through pins in red on the west and east
 edges and the stream and AHB pins on the north and south edges.
 
-**Not signed off yet.** The whole sign-off of final-18 (run signoff-13, flow of commit
-1de1649) was still running when this was written. The 23 checks that had reported all pass,
-among them slack (setup and hold at every corner in both modes), electrical, drc, lvs, rtl,
-equiv, gatesim, power, crossings and mutants. Clocks, sdc, constrained, exceptions, ir, macros
-and routing had not reported. On final-16 (signoff-11) the same flow without the slew and patch
-stages passed slack and clocks and failed electrical, rtl and record. The last complete
-sign-off record of an earlier database is signoff-8 on final-13 (SIGNOFF FAIL on slack, clocks
-and electrical).
+**The base revision is signed off.** The whole sign-off of final-18 (run signoff-13, flow of
+commit 1de1649, 06:48 to 09:39 UTC on 2026-12-23) ended in **SIGNOFF PASS**: 29 checks pass
+and frozen, antenna, levels, faults and record have nothing to judge. Setup is +5.8 ps at SS
+with no failing endpoint, hold +3.4 ps at FF, the core_clk port registers lie within 42.7 ps of
+the mean arrival at every corner, and drc, lvs, routing, rtl, equiv, gatesim and electrical pass
+(`runs/summary_fathom_sic.rst`). The specification's skew target of 80 ps is missed (own check,
+below). The ECO revision is not signed off.
 
 The tenth pass (record `runs/tenth-pass.rst`) added three things to the flow after the second
 post-route round. A slew stage buffers the far loads of nets above 0.300 ns at SS on the
@@ -70,20 +69,20 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | Tenth pass: -57.4 ps after the second post-route round (eco-18), -39.1 ps after the slew stage (slew-1), **+5.8 ps, TNS 0** after the clock trim by flavour (trim-5, final-18); **met at sign-off** on final-18 (slack passes, signoff-13) and on final-16 (+4.7 ps, signoff-11). Placement -20.3 ps with ideal clocks (place-13/14). Sixth pass: -44.4 ps at sign-off (signoff-8 on final-13) | eco-18, slew-1, trim-5, signoff-13, signoff-11, place-14, signoff-8 |
-| hold at FF (and SS) | met | met at every corner in both modes at sign-off on final-18 (signoff-13) and final-16 (+3.6 ps, signoff-11). The final stage's own reading of final-18, with all three corners in one session, shows -1.8 ps at FF on input paths, because its port-budget reference register is 26.7 ps before the FF mean; sign-off picks that register at each corner alone | signoff-13, signoff-11, final-18 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | **+5.8 ps at sign-off, TNS 0** on final-18 (signoff-13). Tenth pass: -57.4 ps after the second post-route round (eco-18), -39.1 ps after the slew stage (slew-1), +5.8 ps after the clock trim by flavour (trim-5). Placement -20.3 ps with ideal clocks (place-13/14). Sixth pass: -44.4 ps at sign-off (signoff-8 on final-13) | signoff-13, eco-18, slew-1, trim-5, place-14, signoff-8 |
+| hold at FF (and SS) | met | **+3.4 ps at FF**, +5.1 ps at SS, met in both modes at sign-off on final-18 (signoff-13). The final stage's own reading, with all three corners in one session, shows -1.8 ps at FF on input paths, because its port-budget reference register lies 26.7 ps before the FF mean; sign-off picks that register at each corner alone | signoff-13, final-18 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
 | skew within core_clk | 80 ps | **122.2 ps at SS**, 86.2 ps at FF over core_clk registers on final-18's extraction (own check `make skew-routed`; missed). Before the clock trim on the same routes 104.9 ps (slew-1, measured by the trim); 105.2 ps on final-13 (signoff-8); 62.5 ps over registers after leaf balancing on the global routes (groute-15); 71.0 ps at SS on placement estimates at the tree stage (cts-13) | final-18, slew-1, signoff-8, groute-15, cts-13 |
-| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | -16.1 to +38.3 ps at SS and -10.4 to +42.7 ps at FF on final-18 (own measurement; 85 at SS and 367 at FF over the plan's 30 ps). Sign-off's clocks check passes on final-16 (signoff-11). Before the trim +64.1 ps at SS (slew-1); 63.7 ps at SS on final-13, where sign-off's port skew failed (signoff-8) | final-18, signoff-11, slew-1, signoff-8 |
+| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | **38.3 ps at SS, 35.3 ps at TT, 42.7 ps at FF** (sign-off's clocks check passes, signoff-13); 85 port registers at SS and 367 at FF lie over the plan's 30 ps (own check). Before the trim +64.1 ps at SS (slew-1); 63.7 ps at SS on final-13 (signoff-8) | signoff-13, final-18, slew-1, signoff-8 |
 | SLVT share | at most 35% of cells | 2.6% of the logic cells on final-18 (own check, 3,018 of 118,085) | final-18 |
 | floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization (own check on final-18) | place-14, final-18 |
-| signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-8 |
-| static IR drop | 2.5% per rail | 1.12% VDD (7.87 mV), 1.12% VSS (7.84 mV) at 168.7 mW on the workload at TT | signoff-8 |
-| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-8 |
+| signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-13 |
+| static IR drop | 2.5% per rail | 1.12% VDD (7.87 mV), 1.12% VSS (7.84 mV) at 169.0 mW on the workload at TT | signoff-13 |
+| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-13 |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-7 |
-| DRC, LVS, full sign-off | SIGNOFF PASS | final-18 (signoff-13): the 23 checks that had reported when this was written pass, drc, lvs, rtl, equiv, gatesim, slack and electrical among them. final-16 (signoff-11): **SIGNOFF FAIL**, 27 pass, electrical (4 slew pins), rtl and record fail. final-13 (signoff-8): SIGNOFF FAIL on slack, clocks and electrical | signoff-13, signoff-11, signoff-8 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF PASS** on final-18 (signoff-13): 29 checks pass, none fails. Before: SIGNOFF FAIL on final-16 (signoff-11: electrical, rtl, record) and on final-13 (signoff-8: slack, clocks, electrical) | signoff-13, signoff-11, signoff-8 |
 | ECO revision | within 4% of cells, its own budgets | Not built in the sixth pass: the base's sign-off had the machine. On final-12 (run eco-final-12): 1.14% of standard cells added, resized or moved (1,348 of 117,793), setup -26.3 ps at SS under the ECO budgets and hold +4.8 ps at FF at global route, routing unfinished. Earlier: eco-final-7, routed with 0 violations, 0.35% changed, setup -38.4 ps. Not signed off: its sign-off has never finished | eco-final-12, eco-final-7 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
@@ -93,9 +92,9 @@ with four lanes, and the specification carries that figure (`runs/synth-1-trial.
 
 No release has been made. Release 1.0 needs one `make signoff` from a clean checkout with an
 empty build folder that rebuilds both revisions, their views and both sign-offs, and then
-`signoff run --release` on both configurations. Neither revision is at SIGNOFF PASS: the base
-fails slack, clocks and electrical (signoff-8 on final-13), and the ECO revision's sign-off has
-never finished. Every miss is listed in `signoff/pending`.
+`signoff run --release` on both configurations. The base revision is at SIGNOFF PASS (signoff-13
+on final-18, from a build folder that was continued across sessions, not from an empty one);
+the ECO revision's sign-off has never finished. Every open item is listed in `signoff/pending`.
 
 ## Using the repository
 
