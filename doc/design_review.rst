@@ -401,3 +401,32 @@ listed with the run that showed it and what was done.
        which are exposed to the same effect. Trimming by resizing the tree's own buffers,
        which changes no net, is not done. Both trim passes were reverted after signoff-9
        (seventh pass record); the flow is that of commit 2296f4c.
+   * - IM-14
+     - The post-route rounds' slew repair left the far loads of two long nets over the 0.32 ns
+       limit at SS (0.352 ns with an LVT driver on net16953, 42 um of wire), though their
+       extraction, the same as sign-off's, reads them over the repair's 20% margin. The cause
+       was not traced; the rounds time the nets that they change on the placement estimate.
+     - Stage 5_4_slew (commit b535ba4) buffers every net's loads above 0.300 ns at SS halfway
+       from the driver on the extraction and routes the block again along its old global
+       routes (slew-1: 4 pins to 0). signoff-13 passes electrical.
+   * - IM-15
+     - The router can leave a patch that touches a supply via at the core's edge with no marker
+       of its own: pt_out_data[8]'s M4 patch met the M4 of the VSS via stack at the east edge
+       along one edge, and sign-off's GDS trace read a short (signoff-12 on final-17). drc's
+       windows did not cover the place.
+     - Stage 5_6_patch (commit 1de1649) finds router patches on supply shapes and moves such a
+       net's track change out of the core; the router's checker must show no marker around the
+       change. signoff-13 passes lvs and routing.
+   * - IM-16
+     - With all three corners in one session, the port budgets' reference register
+       (``at_mean_arrival``) is the one nearest the mean at the worst corner, which can lie
+       26.7 ps before the FF mean; the final stage's own reading of final-18 then shows hold
+       -1.8 ps on input paths, while sign-off, one corner a session, passes hold.
+     - Not changed: the flow's reading is pessimistic on input hold only. The final stage's
+       hold figure is recorded with that caveat (tenth pass record).
+   * - IM-17
+     - The clock trim by flavour can only make sinks earlier. It brings late port registers
+       into the 45 ps window but widens the spread of the whole tree (104.9 ps to 122.2 ps at
+       SS on slew-1), so the specification's 80 ps of skew moves further away.
+     - Not fixed (pending row own:skew_routed). The early end of the tree needs work at the
+       tree stage.
