@@ -130,7 +130,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Python 3 with numpy and pytest.
 | `constraints/` | `func.sdc` and `shift.sdc`; `func_eco.sdc` for the ECO revision |
 | `eco/` | the ECO revision's script on the routed base, its routing and timing, and its make rules |
 | `flow/` | synthesis, scan, floorplan, pins, power grid, placement, clock tree, routing, ECO, finish and hand-off view scripts |
-| `checks/` | own checks of utilization, pins, macros, layers, Vt mix, scan chains, skew and the ECO's changes |
+| `checks/` | own checks of utilization, pins, macros, layers, Vt mix, scan chains, clock-gate copies, skew and the ECO's changes |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification, the ECO revision |
 | `runs/` | the table of runs and a record of each run that decided something |
