@@ -229,9 +229,14 @@ ci-scan, ci-sources).
 Not run or not finished
 =======================
 
-* The ECO revision: ``make eco-finish ECO_THREADS=10`` was started on final-18 at 07:56 UTC;
-  its shift-mode session added no hold cell (hold from ports +37.2 ps at SS, +12.9 ps at FF).
-  Its later stages, its views and its sign-off are not part of this record.
+* The ECO revision (run eco-final-18, unfinished): ``make eco-finish ECO_THREADS=10`` was
+  started on final-18 at 07:56 UTC. Its shift-mode session added no hold cell (hold from ports
+  +37.2 ps at SS, +12.9 ps at FF). Under the ECO budgets final-18 read -55.7 ps at SS, and
+  -164.9 ps with the out_* pins moved to the east edge; the ECO script moved 162 output
+  registers with 486 gates and added 15 hold cells, changing 1,230 of 118,085 standard cells
+  (1.04%, limit 4%), and read +5.8 ps at SS and hold +4.7 ps at FF at global route. Its
+  detailed routing was running when the session ended, so it has no routed database, views or
+  sign-off.
 * The skew target of 80 ps: the trim by flavour can only make sinks earlier, so it cannot
   shorten the spread from its early end (-65.6 ps at SS on final-18); that needs work on the
   tree itself.
