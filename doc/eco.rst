@@ -117,6 +117,16 @@ wires removed first. Started after the repair, the incremental route left new ne
 guides. The detailed router, given the old wires of unchanged nets, routed every net again
 beside them. The base's post-route ECO uses the same routing step (``flow/reroute.tcl``).
 
+The repair times the changed nets on the placement estimate, which read the base's own
+post-route repair faster than routing bore out (design review, IM-11). So ``eco/trim.tcl``
+(stage ``eco_trim``, ``make eco-trim``) reads the routed ECO's own extraction under the ECO
+budgets and changes cells between LVT and SLVT only, as the base's clock trim does: the cells
+of setup paths within 5 ps at SS go to SLVT, at most 1,000 of them, a swapped cell on a hold
+path within 3 ps at any corner goes back, and the drivers of pins over 0.300 ns at SS go to
+SLVT. Tree cells, flops, clock gates and the pass-through keep their masters, and the stage
+stops if a cell came, went or changed to another kind, since the routes are valid only for a
+change of flavour. Each swap counts as a resized cell in the change report.
+
 ``make eco-finish`` then runs the base finish script on the ECO folder (fill, final database,
 DEF, netlist, GDS, layout picture and SPEF), ``make eco-timing`` times the result on that SPEF
 with the ECO constraints, per mode and corner, and ``make eco-check`` compares it with the

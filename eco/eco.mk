@@ -29,11 +29,16 @@ INPUTS_eco_route := eco/route.tcl $(FLOW_SETUP)
 $(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/eco_groute.odb $(ECO_BUILD)/stamps/eco_route
 	$(call eco_stage,eco_route,$(OPENROAD) eco/route.tcl)
 
+# Flavour swaps on the routed ECO's extraction under its own budgets: no routing.
+INPUTS_eco_trim := eco/trim.tcl flow/post_route.tcl flow/route.tcl flow/hold.tcl flow/reroute.tcl constraints/func_eco.sdc $(FLOW_SETUP)
+$(ECO_BUILD)/eco_trim.odb: $(ECO_BUILD)/eco_route.odb $(ECO_BUILD)/stamps/eco_trim
+	$(call eco_stage,eco_trim,ROUTE_BUILD=$(ECO_BUILD) ROUTE_STAGE=eco_trim $(OPENROAD) eco/trim.tcl)
+
 # The base finish stage, run on the ECO's folder: fill, final database, DEF, netlist, GDS,
 # picture and SPEF.
 INPUTS_eco_final := flow/finish.tcl flow/picture.py $(TIMING_SETUP)
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/eco_route.odb $(ECO_BUILD)/stamps/eco_final
-	$(call eco_stage,eco_final,ROUTE_BUILD=$(ECO_BUILD) FINISH_FROM=eco_route $(OPENROAD) flow/finish.tcl)
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/eco_trim.odb $(ECO_BUILD)/stamps/eco_final
+	$(call eco_stage,eco_final,ROUTE_BUILD=$(ECO_BUILD) FINISH_FROM=eco_trim $(OPENROAD) flow/finish.tcl)
 
 INPUTS_eco_timing := eco/timing.tcl constraints/func_eco.sdc constraints/shift.sdc $(FLOW_SETUP)
 $(ECO_BUILD)/reports/eco_timing.txt: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/stamps/eco_timing
@@ -41,8 +46,9 @@ $(ECO_BUILD)/reports/eco_timing.txt: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/stamp
 	$(call eco_stage,eco_timing_shift,ECO_MODE=shift $(OPENROAD) eco/timing.tcl)
 	@grep -h "^eco_timing: " $(ECO_BUILD)/eco_timing_func.log $(ECO_BUILD)/eco_timing_shift.log > $@
 
-.PHONY: eco-route eco-finish eco-timing eco-check eco-signoff
+.PHONY: eco-route eco-trim eco-finish eco-timing eco-check eco-signoff
 eco-route: $(ECO_BUILD)/eco_route.odb
+eco-trim: $(ECO_BUILD)/eco_trim.odb
 eco-finish: $(ECO_BUILD)/6_final.gds
 eco-timing: $(ECO_BUILD)/reports/eco_timing.txt
 
