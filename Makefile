@@ -88,10 +88,11 @@ ci-scan:
 # The whole run: every stage to GDS for both revisions, the hand-off views, the own checks and
 # the sign-off command on each revision. The own checks run on the final databases; a miss stops
 # the run only after all have run. SIGNOFF_ARGS=--record renews runs/signoff.csv. The two
-# revisions are separate targets, so that 'make -k -j 2 signoff' signs off the base while the
-# ECO revision is routed (eco-signoff, with ECO_THREADS).
+# revisions and the base views are separate targets, so that 'make -k -j 3 signoff' signs off
+# the base while its views are written and the ECO revision is routed (eco-signoff, with
+# ECO_THREADS). The sign-off command reads no view.
 .PHONY: signoff-base
-signoff: signoff-base eco-signoff
+signoff: signoff-base views-base eco-signoff
 
 # The placement reports and the IR stage are prerequisites too: the IR stage writes the supply
 # feed points that sign-off's rebuilt check compares with signoff/fathom_sic.power.toml, and the
@@ -99,7 +100,7 @@ signoff: signoff-base eco-signoff
 # The own checks run beside the sign-off command, into a log of their own that is printed at the
 # end; a miss in either fails the target.
 SIGNOFF_JOBS ?= $(FLOW_THREADS)
-signoff-base: finish views-base $(FLOW_BUILD)/reports/place_summary.txt $(FLOW_BUILD)/reports/ir_summary.txt
+signoff-base: finish $(FLOW_BUILD)/reports/place_summary.txt $(FLOW_BUILD)/reports/ir_summary.txt
 	@status=0; \
 	( own=0; \
 	  $(MAKE) checks PLACED=$(ROUTE_BUILD)/6_final.odb || own=1; \

@@ -109,7 +109,7 @@ the ECO revision's sign-off has never finished. Every open item is listed in `si
 | `make summaries` | setup, hold, IR drop and power of each revision's sign-off run into `runs/`; it stops on a missing section |
 | `make skew-routed` | the skew check on the final database's extracted tree (80 ps over core_clk sinks, port registers within 30 ps of the mean); `make skew` is the same check at the tree stage |
 | `make scan-sim` | the scan-shift simulation through every chain of a database (`NETLIST_ODB`, the final one by default) |
-| `make signoff` | everything from a clean checkout to GDS for both revisions and the views, then the own checks beside the whole sign-off run of each revision (`make -k -j 2 signoff` signs off the base while the ECO revision is routed; `SIGNOFF_JOBS` sets the sign-off's jobs) |
+| `make signoff` | everything from a clean checkout to GDS for both revisions and the views, then the own checks beside the whole sign-off run of each revision (`make -k -j 3 signoff` signs off the base while its views are written and the ECO revision is routed; `SIGNOFF_JOBS` sets the sign-off's jobs) |
 | `make model-test` | the reference model's tests |
 | `make flow-test` | the tests of the flow's own Python steps (the clock trim's choice) |
 | `make xcheck` | the four-state (Icarus) run of the RTL |
