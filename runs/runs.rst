@@ -1134,6 +1134,66 @@ does not give. Each run's record is named in the last column.
      - -
      - **SIGNOFF PASS**: 29 checks pass; own routed skew check fails (122.2 ps at SS)
      - ``tenth-pass.rst``
+   * - place-15 to groute-17
+     - RTL at commit 6c0db3e, empty build folder
+     - synthesis to global route and its repair (``make -k -j 2 signoff``, 12 routing threads)
+     - -47.0
+     - -2,262.1
+     - +1.9
+     - -
+     - -
+     - repeats place-13, cts-13 and groute-15 exactly; placement -20.3 ps
+     - ``eleventh-pass.rst``
+   * - droute-15
+     - groute-17
+     - detailed route, 36 min on 12 threads, extracted
+     - -83.6
+     - -3,649.0
+     - -4.3
+     - -
+     - 0
+     - as droute-13
+     - ``eleventh-pass.rst``
+   * - eco-19 and eco-20
+     - droute-15
+     - first and second post-route rounds (1,820 and 746 nets changed)
+     - -44.4
+     - -673.4
+     - +8.1
+     - -
+     - 0
+     - eco-19 as eco-13 (-92.6 ps), eco-20 as eco-14
+     - ``eleventh-pass.rst``
+   * - eco-trim-1 and eco-trim-2
+     - droute-15 under the ECO budgets
+     - trials of the ECO stage eco_trim (commit cf12333), 2 threads
+     - -71.6
+     - -2,345.8
+     - -4.3
+     - -
+     - -
+     - from -105.6 ps; 1,297 and 1,019 cells changed flavour (cap of 1,000 in the second)
+     - ``eleventh-pass.rst``
+   * - slew-2
+     - eco-20
+     - slew stage: 3 buffers, 6 nets, detailed route 32 min on 12 threads
+     - -27.7
+     - -303.3
+     - +3.1
+     - -
+     - 0
+     - 0 pins over the cells' limits
+     - ``eleventh-pass.rst``
+   * - trim-6, patch-2 and final-19
+     - slew-2
+     - clock trim (46 tree cells), setup swaps (62 cells), patch (0 nets), final stage
+     - +1.7
+     - 0.0
+     - +2.9
+     - -
+     - -
+     - trim's own reading +3.5 ps; routed skew 85.1 ps at SS, 75.6 ps at FF
+     - ``eleventh-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

@@ -1,0 +1,141 @@
+========================================================
+Eleventh pass: the whole flow from an empty build folder
+========================================================
+
+The machine was replaced, so this pass rebuilt the base revision from an empty build folder
+with ``make -k -j 2 signoff SIGNOFF_ARGS=--record ROUTE_THREADS=12 SIGNOFF_JOBS=11
+ECO_THREADS=4`` at commit 6c0db3e, 2026-12-23 16:52 UTC. The make was stopped and started
+again twice at a stage boundary, with no stage input changed: at 19:01 UTC after the first
+post-route round, to take the new ECO stage ``eco_trim`` (commit cf12333, ECO files only), and
+after the slew stage, to take the Makefile of commit 06c671a (the base sign-off no longer waits
+for the views, ``make -k -j 3 signoff``). Runs place-15 to final-19. Figures are at SS unless a
+corner is named.
+
+Flow to the second post-route round
+===================================
+
+Every stage up to the second post-route round repeated the sixth pass's figures exactly, the
+first round included. The ninth pass's first round (eco-17) had not, with two trial sessions
+beside it, so final-18 of the tenth pass came from another second round (eco-18, -57.4 ps)
+than this pass (eco-20, as eco-14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (run)
+     - wall time
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+   * - synthesis, scan, floorplan, global placement, chains, placement (place-15)
+     - 12 min
+     - -20.3 (ideal clocks)
+     - -120.6
+     - -
+   * - tree and its repair (cts-15)
+     - 12 min
+     - -5.2
+     - -10.6
+     - +0.9 (7,721 hold cells)
+   * - shift-mode hold from ports
+     - 1 min
+     - -
+     - -
+     - +10.6 (shift)
+   * - leaf balancing and repair on global routes (groute-17)
+     - 12 min
+     - -47.0
+     - -2,262.1
+     - +1.9
+   * - detailed route (droute-15, 12 threads, 0 violations), extracted
+     - 36 min
+     - -83.6
+     - -3,649.0
+     - -4.3
+   * - first post-route round (eco-19), 1,820 nets changed
+     - 53 min
+     - -92.6
+     - -3,451.1
+     - -10.6
+   * - second post-route round (eco-20), 746 nets changed
+     - 54 min
+     - -44.4
+     - -673.4
+     - +8.1
+
+Slew stage, clock trim and patch
+================================
+
+.. code-block:: text
+
+   slew-2   2 pins over the limit on eco-20 (_117867_/A and _118180_/A of net16953, 0.356 ns);
+            3 buffers for 16 pins above 0.300 ns on 3 nets, 6 nets routed anew,
+            detailed route 32 min on 12 threads, 0 violations
+            setup -44.4 to -27.7 ps, TNS -673.4 to -303.3 ps, hold +8.1 to +3.1 ps;
+            0 pins over the cells' limits
+   trim-6   clock rounds of 36, 8 and 2 cells (431 of 4,379 tree cells SLVT):
+            port registers -20.8 .. +64.2 ps to -21.5 .. +33.9 ps from the mean at SS,
+            -12.7 .. +55.7 ps to -12.6 .. +40.6 ps at FF; setup -27.7 to -13.9 ps
+            setup swaps 61 + 1 cells on 27 paths: +3.5 ps, TNS 0; hold +2.9 ps
+            0 drivers over 0.300 ns
+   patch-2  0 nets with router patches on supply shapes
+
+The slew stage took 47 minutes and the trim 6. Over registers alone the trim's own measure reads
+a spread of 85.1 ps at SS and 75.6 ps at FF after it, against 105.3 ps and 83.4 ps before. On
+the tenth pass's eco-18 the same trim widened it (104.9 ps to 122.2 ps at SS on the routed skew
+check).
+
+Placement IR on place-15: 10.89 mV (1.56%) on VDD and 10.74 mV (1.53%) on VSS. Skew on the tree
+stage's own check: 71.0 ps at SS and 45.4 ps at FF over 15,096 registers and 17 SRAM clock pins.
+On the global routes before leaf balancing it read 97.6 ps at SS with 635 port registers more
+than 30 ps from the mean, and 81.9 ps with 287 after it.
+
+ECO stage on the routed ECO (eco-trim-1, eco-trim-2)
+====================================================
+
+The ECO had no repair after its routing. Stage ``eco_trim`` (``eco/trim.tcl``, commit cf12333)
+reads the routed ECO's extraction under the ECO budgets and swaps LVT and SLVT only. We tried it
+on droute-15's database under the ECO budgets, with the out_* pins still on the south edge, so
+that it had many paths to work on (2 threads, beside the flow):
+
+.. code-block:: text
+
+   eco_trim_before: setup WNS -105.6 ps, TNS -16670.2 ps; hold WNS -4.3 ps
+   eco-trim-1  setup passes: 1258, 19, 3, 0 cells      -71.6 ps, TNS -2266.5 ps
+               hold undo 6, slew drivers 23            1297 cells changed flavour
+   eco-trim-2  with the cap of 1,000 cells             -71.6 ps, TNS -2345.8 ps
+               hold undo 4, slew drivers 23            1019 cells changed flavour
+
+What is left on those paths is the port wiring that the ECO's own moves address; the trial
+shows only that the stage runs, keeps every cell and its kind, and stops at its cap.
+
+Final stage (final-19)
+======================
+
+The final stage on patch-2 (fill, final database, GDS, extraction, constraints read afresh)
+took 4 minutes and read setup +1.7 ps at SS with TNS 0 and hold +2.9 ps. The trim's own session
+had read +3.5 ps on the same routes. Its hold figure is the flow's three-corner reading of the
+port budgets (design review, IM-16). final-18 of the tenth pass read +5.8 ps here, from
+another second round (eco-18). The flow of this pass's commits does not rebuild final-18.
+
+Own checks on final-19
+----------------------
+
+``make -k -j 3 signoff`` runs them beside the sign-off command:
+
+.. code-block:: text
+
+   utilization: 49.93%                                         PASS
+   pins, macros, layers, scan chains                           PASS
+   vt_mix: 2970 SLVT of 118100 cells, 2.5%                     PASS
+   gate_copies: 301 clock gates, 21 from the RTL, 280 copies   PASS (and fails on the moved enable)
+   skew (tree stage, cts-15)                                   PASS
+   skew (routed): core_clk slow 85.1 ps, fast 75.6 ps          FAIL (80 ps at SS); port registers
+                  -21.5 .. +33.9 ps at SS, -12.6 .. +40.6 ps at FF, 57 at SS and 338 at FF
+                  over 30 ps
+   xcheck                                                      PASS
+   scan-shift simulation: 15363 of 15363 scan flops            PASS
+
+The routed spread at SS came down from final-18's 122.2 ps to 85.1 ps, and at FF it passes
+(86.2 ps to 75.6 ps). The early end is where it was: the earliest register at SS arrives at
+440.1 ps, 36.1 ps before the mean, and the latest at 525.2 ps, 49.0 ps after it.

@@ -24,6 +24,16 @@ the mean arrival at every corner, and drc, lvs, routing, rtl, equiv, gatesim and
 (`runs/summary_fathom_sic.rst`). The specification's skew target of 80 ps is missed (own check,
 below). The ECO revision is not signed off.
 
+final-18 came from a build folder continued across sessions. The eleventh pass rebuilt the
+flow from an empty build folder (record `runs/eleventh-pass.rst`, commits 6c0db3e to 06c671a,
+no stage of the base changed) and did not repeat it. Every stage up to the first post-route
+round repeated the sixth pass's figures, and so did the second round (eco-20, -44.4 ps), where
+final-18 had come from another (eco-18, -57.4 ps). The same later stages then gave final-19.
+It reads setup +1.7 ps at SS with TNS 0 and hold +2.9 ps in the flow's own reading (slew-2,
+trim-6, patch-2). **final-19 is not signed off yet**: its sign-off (signoff-14, started
+20:55 UTC by the same `make signoff`) had not finished when this pass's records were
+committed.
+
 The tenth pass (record `runs/tenth-pass.rst`) added three things to the flow after the second
 post-route round. A slew stage buffers the far loads of nets above 0.300 ns at SS on the
 extracted routes and routes the block again along its old global routes (slew-1). The clock
@@ -32,15 +42,15 @@ trim by flavour then runs with a setup step that takes as many launch ancestors 
 touched a VSS via stack (patch-1). On final-18 the flow reads setup +5.8 ps at SS with TNS 0,
 and the port registers sit at -16.1 to +38.3 ps from the mean at SS and up to +42.7 ps at FF.
 
-Own checks on final-18: utilization (49.93%), pins, macros, layers, Vt mix (2.6% SLVT), scan
+Own checks on final-19: utilization (49.93%), pins, macros, layers, Vt mix (2.5% SLVT), scan
 chains, clock-gate copies, the scan-shift simulation through all 15,363 scan flops and the
-four-state run pass. The skew check on the routed tree fails. core_clk spreads 122.2 ps at SS
-and 86.2 ps at FF against the specification's 80 ps, and 85 port registers at SS and 367 at FF
-lie more than 30 ps from the mean. The trim only pulls late branches in. On slew-1 it took the
-spread over registers at SS from 104.9 ps to 122.2 ps while it brought the port registers inside
-sign-off's 45 ps (trim-5).
+four-state run pass. The skew check on the routed tree fails at SS. core_clk spreads 85.1 ps at
+SS and 75.6 ps at FF against the specification's 80 ps, and 57 port registers at SS and 338 at
+FF lie more than 30 ps from the mean. On final-18 the same check read 122.2 ps and 86.2 ps. The
+post-route rounds move launching registers to earlier leaves and the trim only pulls late
+branches in, so no stage raises the early end of the tree.
 
-Records of earlier passes: `runs/ninth-pass.rst`, `runs/eighth-pass.rst`, `runs/seventh-pass.rst`, `runs/sixth-pass.rst`,
+Records of earlier passes: `runs/tenth-pass.rst`, `runs/ninth-pass.rst`, `runs/eighth-pass.rst`, `runs/seventh-pass.rst`, `runs/sixth-pass.rst`,
 `runs/fifth-pass.rst`, `runs/fourth-pass.rst`, `runs/third-pass.rst`, `runs/second-pass.rst`,
 `runs/frozen-pass.rst`, `runs/first-full-pass.rst`; sign-off figures:
 `runs/summary_fathom_sic.rst`, `runs/signoff.csv`; misses: `signoff/pending`; run names refer to
@@ -69,21 +79,21 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | **+5.8 ps at sign-off, TNS 0** on final-18 (signoff-13). Tenth pass: -57.4 ps after the second post-route round (eco-18), -39.1 ps after the slew stage (slew-1), +5.8 ps after the clock trim by flavour (trim-5). Placement -20.3 ps with ideal clocks (place-13/14). Sixth pass: -44.4 ps at sign-off (signoff-8 on final-13) | signoff-13, eco-18, slew-1, trim-5, place-14, signoff-8 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | **+5.8 ps at sign-off, TNS 0** on final-18 (signoff-13). Eleventh pass, from an empty build folder: -44.4 ps after the second round (eco-20), -27.7 ps after the slew stage (slew-2), +3.5 ps after the trim (trim-6), +1.7 ps in the final stage's reading of final-19, whose sign-off had not finished. Tenth pass: -57.4 ps after the second post-route round (eco-18), -39.1 ps after the slew stage (slew-1), +5.8 ps after the clock trim by flavour (trim-5). Placement -20.3 ps with ideal clocks (place-13/14). Sixth pass: -44.4 ps at sign-off (signoff-8 on final-13) | signoff-13, eco-20, slew-2, trim-6, final-19, eco-18, slew-1, trim-5, place-14, signoff-8 |
 | hold at FF (and SS) | met | **+3.4 ps at FF**, +5.1 ps at SS, met in both modes at sign-off on final-18 (signoff-13). The final stage's own reading, with all three corners in one session, shows -1.8 ps at FF on input paths, because its port-budget reference register lies 26.7 ps before the FF mean; sign-off picks that register at each corner alone | signoff-13, final-18 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
-| skew within core_clk | 80 ps | **122.2 ps at SS**, 86.2 ps at FF over core_clk registers on final-18's extraction (own check `make skew-routed`; missed). Before the clock trim on the same routes 104.9 ps (slew-1, measured by the trim); 105.2 ps on final-13 (signoff-8); 62.5 ps over registers after leaf balancing on the global routes (groute-15); 71.0 ps at SS on placement estimates at the tree stage (cts-13) | final-18, slew-1, signoff-8, groute-15, cts-13 |
-| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | **38.3 ps at SS, 35.3 ps at TT, 42.7 ps at FF** (sign-off's clocks check passes, signoff-13); 85 port registers at SS and 367 at FF lie over the plan's 30 ps (own check). Before the trim +64.1 ps at SS (slew-1); 63.7 ps at SS on final-13 (signoff-8) | signoff-13, final-18, slew-1, signoff-8 |
-| SLVT share | at most 35% of cells | 2.6% of the logic cells on final-18 (own check, 3,018 of 118,085) | final-18 |
+| skew within core_clk | 80 ps | **85.1 ps at SS** (missed), 75.6 ps at FF over core_clk registers and SRAM clock pins on final-19's extraction (own check `make skew-routed`). 122.2 ps at SS and 86.2 ps at FF on final-18. Before the clock trim on the same routes 104.9 ps (slew-1, measured by the trim); 105.2 ps on final-13 (signoff-8); 62.5 ps over registers after leaf balancing on the global routes (groute-15); 71.0 ps at SS on placement estimates at the tree stage (cts-13) | final-19, final-18, slew-1, signoff-8, groute-15, cts-13 |
+| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | **38.3 ps at SS, 35.3 ps at TT, 42.7 ps at FF** (sign-off's clocks check passes, signoff-13); 85 port registers at SS and 367 at FF lie over the plan's 30 ps (own check). On final-19 the flow reads -21.5 to +33.9 ps at SS and -12.6 to +40.6 ps at FF, 57 and 338 registers over 30 ps (own check). Before the trim +64.1 ps at SS (slew-1); 63.7 ps at SS on final-13 (signoff-8) | signoff-13, final-18, final-19, slew-1, signoff-8 |
+| SLVT share | at most 35% of cells | 2.5% of the cells on final-19 (own check, 2,970 of 118,100); 2.6% on final-18 | final-19, final-18 |
 | floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization (own check on final-18) | place-14, final-18 |
 | signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-13 |
 | static IR drop | 2.5% per rail | 1.12% VDD (7.87 mV), 1.12% VSS (7.84 mV) at 169.0 mW on the workload at TT | signoff-13 |
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-13 |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-7 |
 | DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF PASS** on final-18 (signoff-13): 29 checks pass, none fails. Before: SIGNOFF FAIL on final-16 (signoff-11: electrical, rtl, record) and on final-13 (signoff-8: slack, clocks, electrical) | signoff-13, signoff-11, signoff-8 |
-| ECO revision | within 4% of cells, its own budgets | On final-18 (run eco-final-18, unfinished): 1.04% of standard cells added, resized or moved (1,230 of 118,085), setup +5.8 ps at SS under the ECO budgets and hold +4.7 ps at FF at global route; detailed routing unfinished. Earlier: eco-final-7, routed with 0 violations, 0.35% changed, setup -38.4 ps. Not signed off: its sign-off has never finished | eco-final-18, eco-final-7 |
+| ECO revision | within 4% of cells, its own budgets | On final-19 (eleventh pass, unfinished): 1.19% of standard cells added, resized or moved (1,408 of 118,100), setup -13.9 ps at SS and hold +5.3 ps at FF under the ECO budgets after its repair, on the placement estimate; then routing and the new flavour stage `eco_trim`. On final-18 (run eco-final-18, unfinished): 1.04% of standard cells added, resized or moved (1,230 of 118,085), setup +5.8 ps at SS under the ECO budgets and hold +4.7 ps at FF at global route; detailed routing unfinished. Earlier: eco-final-7, routed with 0 violations, 0.35% changed, setup -38.4 ps. Not signed off: its sign-off has never finished | eco-final-19, eco-final-18, eco-final-7 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
 with four lanes, and the specification carries that figure (`runs/synth-1-trial.rst`).
@@ -93,8 +103,9 @@ with four lanes, and the specification carries that figure (`runs/synth-1-trial.
 No release has been made. Release 1.0 needs one `make signoff` from a clean checkout with an
 empty build folder that rebuilds both revisions, their views and both sign-offs, and then
 `signoff run --release` on both configurations. The base revision is at SIGNOFF PASS (signoff-13
-on final-18, from a build folder that was continued across sessions, not from an empty one);
-the ECO revision's sign-off has never finished. Every open item is listed in `signoff/pending`.
+on final-18, from a build folder that was continued across sessions, not from an empty one).
+The rebuild from an empty build folder gave final-19, whose sign-off had not finished when the
+eleventh pass's records were committed, and the ECO revision's sign-off has never finished. Every open item is listed in `signoff/pending`.
 
 ## Using the repository
 
@@ -103,7 +114,7 @@ the ECO revision's sign-off has never finished. Every open item is listed in `si
 | `make ci` | the test command: model tests, the flow's Python tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on that database, the own floorplan and scan checks and the scan-shift simulation on it, the four-state run |
 | `make place` | synthesis, scan replacement, floorplan, macros, pins, power grid, placement and its reports under `build/flow/` |
 | `make cts groute droute eco slew trim patch finish` | clock tree, the shift-mode hold stage, global and detailed routing, the two post-route rounds (`make eco` builds both), the slew repair on the extracted routes with routing again (`flow/slew_repair.tcl`), the clock trim by flavour with its setup and slew repairs by flavour (no routing; `flow/vt_trim.tcl`), the wires of router patches that meet supply shapes (`flow/wire_patch.tcl`), final database and GDS under `build/route/` |
-| `make eco-finish eco-timing eco-check` | the ECO revision on the routed base, its timing per mode and corner, and its change check, under `build/eco/` |
+| `make eco-finish eco-timing eco-check` | the ECO revision on the routed base (with `make eco-trim`, flavour swaps on the routed ECO's extraction), its timing per mode and corner, and its change check, under `build/eco/` |
 | `make views` | the hand-off views of both revisions, the base's under `build/views/` and the ECO revision's under `build/views/fathom_sic_eco/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlists, SPEF, SDC per mode (`make views-base`, `make views-eco` for one) |
 | `make pin-tables` | the pin table of each revision's final database, per die edge, into `doc/` |
 | `make summaries` | setup, hold, IR drop and power of each revision's sign-off run into `runs/`; it stops on a missing section |
