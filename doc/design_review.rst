@@ -430,3 +430,23 @@ listed with the run that showed it and what was done.
        SS on slew-1), so the specification's 80 ps of skew moves further away.
      - Not fixed (pending row own:skew_routed). The early end of the tree needs work at the
        tree stage.
+   * - IM-18
+     - The flow's rebuild from an empty build folder does not repeat final-18: its second
+       post-route round came out as the sixth pass's (eco-20, -44.4 ps), where final-18 came
+       from the ninth pass's (eco-18, -57.4 ps), whose first round ran beside two trial
+       sessions. final-19 then met setup (+3.5 ps at sign-off) but a router patch on net23591
+       ends 18 nm above a VDD via stack's M4 pad, 1 nm into its projection, and the kit's deck
+       marks M4.S.1 there (signoff-14). The router's own checker marks it on a fresh check, and
+       the patch stage only takes patches that touch a supply shape.
+     - Not fixed (pending row fathom_sic:drc). Cutting the patch back leaves other router
+       markers (two trials, eleventh pass record). The net needs another route past the via
+       stack, and a check of every patch against the deck's spacing to supply shapes is needed
+       in the patch stage.
+   * - IM-19
+     - On final-19 only three registers lie more than 80 ps after the earliest core_clk sink at
+       SS (``u_broadcast.store_address[3]``, ``[5]`` and ``mac_row[0]``, 523.4 to 525.2 ps,
+       against 440.1 ps), so the routed spread misses the specification's 80 ps by 5.1 ps. The
+       clock trim chooses its swaps for the port registers' window and for setup, not for the
+       spread over all sinks.
+     - Not changed. The trim could take the spread over all sinks as a second bound (pending
+       row own:skew_routed).

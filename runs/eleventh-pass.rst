@@ -85,6 +85,13 @@ a spread of 85.1 ps at SS and 75.6 ps at FF after it, against 105.3 ps and 83.4 
 the tenth pass's eco-18 the same trim widened it (104.9 ps to 122.2 ps at SS on the routed skew
 check).
 
+A trial of the same stage with the plan's 30 ps window (``TRIM_WINDOW=30``, trim30-1, in a
+folder of its own on slew-2's database) brought the port registers to -24.6 .. +27.4 ps at SS but
+left them at -12.9 .. +40.7 ps at FF, with 265 port registers that no ancestor could help, and
+ended at setup -12.4 ps after its setup swaps. The spread over registers read 80.5 ps at SS and
+75.4 ps at FF. So the trim alone cannot hold the port registers within 30 ps at FF, and the
+flow keeps sign-off's 45 ps there.
+
 Placement IR on place-15: 10.89 mV (1.56%) on VDD and 10.74 mV (1.53%) on VSS. Skew on the tree
 stage's own check: 71.0 ps at SS and 45.4 ps at FF over 15,096 registers and 17 SRAM clock pins.
 On the global routes before leaf balancing it read 97.6 ps at SS with 635 port registers more
@@ -139,3 +146,71 @@ Own checks on final-19
 The routed spread at SS came down from final-18's 122.2 ps to 85.1 ps, and at FF it passes
 (86.2 ps to 75.6 ps). The early end is where it was: the earliest register at SS arrives at
 440.1 ps, 36.1 ps before the mean, and the latest at 525.2 ps, 49.0 ps after it.
+
+Sign-off of final-19 (signoff-14, unfinished)
+=============================================
+
+``make -k -j 3 signoff`` started ``signoff run signoff/fathom_sic.toml -j 10 --record`` on
+final-19 at 20:55 UTC. When these records were committed (22:20 UTC) its last timing sessions
+were still running. These checks had reported:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, structure, bench, design, placement, coverage, equiv (727 s),
+         gatesim, mutants, lvs (7 of 7), rtl (7 of 7), parasitics, electrical (13 of 13),
+         slack (36 of 36), corners (11 of 11)
+   N/A   frozen, antenna
+   FAIL  drc          3 of 4 items passed, 1556 s
+
+Its timing reports (``timing/func/CORNER/setup.rpt`` and ``hold.rpt``) read setup +3.5 ps at
+SS, hold +2.9 ps at FF and +3.7 ps at SS in the functional mode, and the same hold in the shift
+mode. The rtl check passed with its default draw.
+
+The drc miss
+------------
+
+The deck marks M4.S.1 (vertical spacing of 24 nm between M4 shapes, by projection) twice, at
+(245.703, 138.000) and (245.703, 137.982) um. The other 129,506 markers lie in rules that stock
+blocks break too. The GDS there holds:
+
+.. code-block:: text
+
+   net23591 M4 run   (245.769, 138.000) .. (247.917, 138.024), VIA34 at x = 245.781
+   net23591 patches  (245.703, 138.000) .. (245.728, 138.024) and .. (245.761, 138.024)
+   VDD VIA45 M4 pad  (245.600, 137.958) .. (245.704, 137.982), under the M5 strap at 245.592
+
+The router's patch runs the wire's end 1 nm into the projection of the supply via's M4 pad, 18
+nm above it. net23591 jogs around the same via stack on M2 (from x = 245.529 to 245.781), and
+the patch carries its new M4 end back towards it, past net18600's VIA34 on the track above. The
+seventh pass's final-14 had the same two markers at the same place (signoff-9).
+
+The router's checker, run afresh on trim-6's database (``drt::check_drc`` on a box around the
+net), marks the same place as Metal Spacing and Lef58EolKeepOut, though the slew stage's
+detailed route ended with 0 violations. The patch stage (``flow/wire_patch.tcl``) only takes
+patches that touch a supply shape, so it left this one (patch-2: 0 nets). Two trials of a patch
+stage that cuts such a patch back were run on trim-6 and did not land:
+
+.. code-block:: text
+
+   patch-3a  cut back to the via pad's end (x = 245.704)   3 router markers: Corner Spacing,
+                                                             Metal Spacing, Lef58EolKeepOut
+   patch-3b  first patch dropped, end at x = 245.728       2 router markers: Corner Spacing,
+                                                             Lef58EolKeepOut
+
+So the wire end has no clean place on that track between the via stack and net18600's via. The
+net needs another route there (the jog's far via moved along the run, or the net routed again
+with the via stack as a wider obstruction). That was not done in this pass, and the miss is
+listed in ``signoff/pending`` as ``fathom_sic:drc``.
+
+Not run or not finished
+=======================
+
+* signoff-14's remaining checks (clocks, sdc, constrained, exceptions, crossings, power,
+  routing, record and the rest) had not reported. Its verdict can be no better than SIGNOFF
+  OPEN, since drc fails.
+* The ECO revision (eco-final-19) was in its global route and repair stage on final-19 with 4
+  threads. Its figures above are from the repair's placement estimate.
+* The hand-off views of final-19 were written (``build/views``); the views of the ECO revision
+  were not.
+* No CI dry run was made of commits cf12333 to this one. They change the ECO's make file, the
+  Makefile's sign-off target and documents, none of which ``make ci`` runs.

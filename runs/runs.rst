@@ -1194,6 +1194,36 @@ does not give. Each run's record is named in the last column.
      - -
      - trim's own reading +3.5 ps; routed skew 85.1 ps at SS, 75.6 ps at FF
      - ``eleventh-pass.rst``
+   * - trim30-1
+     - slew-2
+     - trial of the trim with a 30 ps port window (``TRIM_WINDOW=30``), own folder
+     - -12.4
+     - -12.4
+     - +3.1
+     - -
+     - -
+     - port registers +27.4 ps at SS, +40.7 ps at FF; 265 that no ancestor could help
+     - ``eleventh-pass.rst``
+   * - signoff-14
+     - final-19
+     - whole sign-off (-j 10, ``--record``) from ``make -k -j 3 signoff``, unfinished at the records' commit
+     - +3.5
+     - -
+     - +2.9
+     - -
+     - M4.S.1 twice
+     - drc fails (net23591's patch by a VDD via stack); lvs, rtl, equiv, gatesim, electrical, slack pass
+     - ``eleventh-pass.rst``
+   * - patch-3a and patch-3b
+     - trim-6
+     - trials of a patch stage that cuts back patches within spacing of supply shapes, own folder
+     - -
+     - -
+     - -
+     - -
+     - 3 and 2 router markers
+     - not landed; the stage stopped on its own check both times
+     - ``eleventh-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
