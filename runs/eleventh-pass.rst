@@ -197,8 +197,12 @@ stage that cuts such a patch back were run on trim-6 and did not land:
    patch-3b  first patch dropped, end at x = 245.728       2 router markers: Corner Spacing,
                                                              Lef58EolKeepOut
 
-So the wire end has no clean place on that track between the via stack and net18600's via. The
-net needs another route there (the jog's far via moved along the run, or the net routed again
+So the wire end has no clean place on that track between the via stack and net18600's via.
+Three hand routes of the jog (patch-3c to patch-3e, each in a session of its own on trim-6)
+moved its far VIA23 and VIA34 one, two and three M3 tracks east along the run, so that the new
+M4 end lies clear of both vias. The router's checker found shorts with the neighbours there:
+``_014679_`` on M3 one track east, and ``_058997_`` on M2 two and three tracks east. The net
+needs another route there (the jog's far via moved along the run, or the net routed again
 with the via stack as a wider obstruction). That was not done in this pass, and the miss is
 listed in ``signoff/pending`` as ``fathom_sic:drc``.
 

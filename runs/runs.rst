@@ -1214,15 +1214,17 @@ does not give. Each run's record is named in the last column.
      - M4.S.1 twice
      - drc fails (net23591's patch by a VDD via stack); lvs, rtl, equiv, gatesim, electrical, slack pass
      - ``eleventh-pass.rst``
-   * - patch-3a and patch-3b
+   * - patch-3a to patch-3e
      - trim-6
-     - trials of a patch stage that cuts back patches within spacing of supply shapes, own folder
+     - trials on net23591: a patch stage that cuts back patches within spacing of supply shapes
+       (3a, 3b), and the jog's far vias moved one to three M3 tracks east by hand (3c to 3e)
      - -
      - -
      - -
      - -
-     - 3 and 2 router markers
-     - not landed; the stage stopped on its own check both times
+     - 3, 2, 1, 1 and 3 router markers
+     - not landed; spacing and end-of-line markers at the via stack (3a, 3b), shorts with
+       neighbours (3c to 3e)
      - ``eleventh-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
