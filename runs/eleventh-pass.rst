@@ -212,8 +212,10 @@ Not run or not finished
 * signoff-14's remaining checks (clocks, sdc, constrained, exceptions, crossings, power,
   routing, record and the rest) had not reported. Its verdict can be no better than SIGNOFF
   OPEN, since drc fails.
-* The ECO revision (eco-final-19) was in its global route and repair stage on final-19 with 4
-  threads. Its figures above are from the repair's placement estimate.
+* The ECO revision on final-19 (eco-final-19, 4 threads) changed 1,408 of 118,100 standard
+  cells (1.19%) and read setup -15.4 ps at SS, TNS -68.4 ps, and hold +4.9 ps at FF under the
+  ECO budgets at global route. Its detailed route was running when these records were
+  committed; ``eco_trim``, the finish stage, its timing, views and sign-off had not run.
 * The hand-off views of final-19 were written (``build/views``); the views of the ECO revision
   were not.
 * No CI dry run was made of commits cf12333 to this one. They change the ECO's make file, the

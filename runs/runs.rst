@@ -1226,6 +1226,16 @@ does not give. Each run's record is named in the last column.
      - not landed; spacing and end-of-line markers at the via stack (3a, 3b), shorts with
        neighbours (3c to 3e)
      - ``eleventh-pass.rst``
+   * - eco-final-19
+     - final-19
+     - ECO script to global route (4 threads); detailed route unfinished
+     - -15.4
+     - -68.4
+     - +4.9
+     - -
+     - -
+     - 1,408 of 118,100 standard cells changed (1.19%); 162 out_* registers moved
+     - ``eleventh-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

@@ -96,7 +96,7 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-13 |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-7 |
 | DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF PASS** on final-18 (signoff-13): 29 checks pass, none fails. On final-19, the rebuild from an empty build folder, drc fails (M4.S.1 twice, signoff-14, unfinished). Before: SIGNOFF FAIL on final-16 (signoff-11: electrical, rtl, record) and on final-13 (signoff-8: slack, clocks, electrical) | signoff-13, signoff-14, signoff-11, signoff-8 |
-| ECO revision | within 4% of cells, its own budgets | On final-19 (eleventh pass, unfinished): 1.19% of standard cells added, resized or moved (1,408 of 118,100), setup -13.9 ps at SS and hold +5.3 ps at FF under the ECO budgets after its repair, on the placement estimate; then routing and the new flavour stage `eco_trim`. On final-18 (run eco-final-18, unfinished): 1.04% of standard cells added, resized or moved (1,230 of 118,085), setup +5.8 ps at SS under the ECO budgets and hold +4.7 ps at FF at global route; detailed routing unfinished. Earlier: eco-final-7, routed with 0 violations, 0.35% changed, setup -38.4 ps. Not signed off: its sign-off has never finished | eco-final-19, eco-final-18, eco-final-7 |
+| ECO revision | within 4% of cells, its own budgets | On final-19 (eleventh pass, unfinished): 1.19% of standard cells added, resized or moved (1,408 of 118,100), setup -15.4 ps at SS and hold +4.9 ps at FF under the ECO budgets at global route (-13.9 ps and +5.3 ps after its repair, on the placement estimate); detailed routing unfinished, then the new flavour stage `eco_trim`. On final-18 (run eco-final-18, unfinished): 1.04% of standard cells added, resized or moved (1,230 of 118,085), setup +5.8 ps at SS under the ECO budgets and hold +4.7 ps at FF at global route; detailed routing unfinished. Earlier: eco-final-7, routed with 0 violations, 0.35% changed, setup -38.4 ps. Not signed off: its sign-off has never finished | eco-final-19, eco-final-18, eco-final-7 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
 with four lanes, and the specification carries that figure (`runs/synth-1-trial.rst`).
