@@ -218,5 +218,6 @@ Not run or not finished
   committed; ``eco_trim``, the finish stage, its timing, views and sign-off had not run.
 * The hand-off views of final-19 were written (``build/views``); the views of the ECO revision
   were not.
-* No CI dry run was made of commits cf12333 to this one. They change the ECO's make file, the
-  Makefile's sign-off target and documents, none of which ``make ci`` runs.
+* CI dry run: ``HOME=$(mktemp -d) FLOW_THREADS=4 .ci/run`` in a fresh clone of commit fc673a8
+  (the code of 06c671a), beside the sign-off's timing sessions and the ECO's route: 8 passed, 0
+  failed, in about 17 minutes. Later commits change documents only.
