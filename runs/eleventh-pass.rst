@@ -220,4 +220,4 @@ Not run or not finished
   were not.
 * CI dry run: ``HOME=$(mktemp -d) FLOW_THREADS=4 .ci/run`` in a fresh clone of commit fc673a8
   (the code of 06c671a), beside the sign-off's timing sessions and the ECO's route: 8 passed, 0
-  failed, in about 17 minutes. Later commits change documents only.
+  failed, in 12 minutes. Later commits change documents only.
