@@ -16,7 +16,7 @@ Gram and inverse buffers in the middle, the lanes' symbol banks and soft stores 
 east columns, the scratch at the south edge, the pass-through pins in red on the west and east
 edges and the stream and AHB pins on the north and south edges.
 
-**The base revision is signed off.** The whole sign-off of final-18 (run signoff-13, flow of
+**The base revision is signed off on final-18, which the committed flow does not rebuild.** The whole sign-off of final-18 (run signoff-13, flow of
 commit 1de1649, 06:48 to 09:39 UTC on 2026-12-23) ended in **SIGNOFF PASS**: 29 checks pass
 and frozen, antenna, levels, faults and record have nothing to judge. Setup is +5.8 ps at SS
 with no failing endpoint, hold +3.4 ps at FF, the core_clk port registers lie within 42.7 ps of
@@ -33,8 +33,8 @@ It reads setup +1.7 ps at SS with TNS 0 and hold +2.9 ps in the flow's own readi
 trim-6, patch-2). **final-19 is not signed off.** Its sign-off (signoff-14, started 20:55 UTC
 by the same `make signoff`) had not finished when this pass's records were committed, and drc
 fails there. The deck marks M4.S.1 twice where a router patch on net23591 ends 18 nm above the
-M4 pad of a VDD via stack, 1 nm into its projection (pending row `fathom_sic:drc`). Setup
-+3.5 ps at SS and hold +2.9 ps at FF in its timing reports, and lvs, rtl, equiv, gatesim,
+M4 pad of a VDD via stack, 1 nm into its projection (pending row `fathom_sic:drc`). Its
+timing reports read setup +3.5 ps at SS and hold +2.9 ps at FF, and lvs, rtl, equiv, gatesim,
 electrical and slack pass.
 
 The tenth pass (record `runs/tenth-pass.rst`) added three things to the flow after the second
