@@ -151,8 +151,7 @@ Sign-off of final-19 (signoff-14, unfinished)
 =============================================
 
 ``make -k -j 3 signoff`` started ``signoff run signoff/fathom_sic.toml -j 10 --record`` on
-final-19 at 20:55 UTC. When these records were committed (22:20 UTC) its last timing sessions
-were still running. These checks had reported:
+final-19 at 20:55 UTC. At 22:20 UTC these checks had reported:
 
 .. code-block:: text
 
@@ -201,17 +200,20 @@ So the wire end has no clean place on that track between the via stack and net18
 Three hand routes of the jog (patch-3c to patch-3e, each in a session of its own on trim-6)
 moved its far VIA23 and VIA34 one, two and three M3 tracks east along the run, so that the new
 M4 end lies clear of both vias. The router's checker found shorts with the neighbours there:
-``_014679_`` on M3 one track east, and ``_058997_`` on M2 two and three tracks east. The net
-needs another route there (the jog's far via moved along the run, or the net routed again
-with the via stack as a wider obstruction). That was not done in this pass, and the miss is
-listed in ``signoff/pending`` as ``fathom_sic:drc``.
+``_014679_`` on M3 one track east, and ``_058997_`` on M2 two and three tracks east. A sixth trial (patch-3f) put an M4 obstruction over the via pad, widened by 24 nm along the
+track, destroyed net23591's wire alone and ran ``detailed_route`` on the database. The router
+routed the net again in 24 minutes on 6 threads with 0 violations and touched no other net's
+wire, and after the obstruction was removed its checker marked nothing around the net. Neither
+the patch stage nor a deck run on that database was done in this pass, and the miss is listed
+in ``signoff/pending`` as ``fathom_sic:drc``.
+
+signoff-14 ended at 22:40 UTC with **SIGNOFF FAIL**: 27 checks pass, and routing and drc fail,
+both at this one place. routing lists ``rules/Lef58EolKeepOut/M4`` and
+``rules/Metal_Spacing/M4``, VDD and net23591 at (245.704, 137.991) um.
 
 Not run or not finished
 =======================
 
-* signoff-14's remaining checks (clocks, sdc, constrained, exceptions, crossings, power,
-  routing, record and the rest) had not reported. Its verdict can be no better than SIGNOFF
-  OPEN, since drc fails.
 * The ECO revision on final-19 (eco-final-19, 4 threads) changed 1,408 of 118,100 standard
   cells (1.19%) and read setup -15.4 ps at SS, TNS -68.4 ps, and hold +4.9 ps at FF under the
   ECO budgets at global route. Its detailed route was running when these records were

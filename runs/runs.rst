@@ -1206,13 +1206,13 @@ does not give. Each run's record is named in the last column.
      - ``eleventh-pass.rst``
    * - signoff-14
      - final-19
-     - whole sign-off (-j 10, ``--record``) from ``make -k -j 3 signoff``, unfinished at the records' commit
+     - whole sign-off (-j 10, ``--record``) from ``make -k -j 3 signoff``, 20:55 to 22:40 UTC
      - +3.5
      - -
      - +2.9
      - -
      - M4.S.1 twice
-     - drc fails (net23591's patch by a VDD via stack); lvs, rtl, equiv, gatesim, electrical, slack pass
+     - **SIGNOFF FAIL**: 27 pass; drc and routing fail at net23591's patch by a VDD via stack
      - ``eleventh-pass.rst``
    * - patch-3a to patch-3e
      - trim-6
@@ -1225,6 +1225,16 @@ does not give. Each run's record is named in the last column.
      - 3, 2, 1, 1 and 3 router markers
      - not landed; spacing and end-of-line markers at the via stack (3a, 3b), shorts with
        neighbours (3c to 3e)
+     - ``eleventh-pass.rst``
+   * - patch-3f
+     - trim-6
+     - M4 obstruction over the via pad, net23591's wire destroyed, ``detailed_route`` (6 threads, 24 min)
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations, 0 markers around the net
+     - not yet in the flow; no deck run on it
      - ``eleventh-pass.rst``
    * - eco-final-19
      - final-19

@@ -30,9 +30,8 @@ no stage of the base changed) and did not repeat it. Every stage up to the first
 round repeated the sixth pass's figures, and so did the second round (eco-20, -44.4 ps), where
 final-18 had come from another (eco-18, -57.4 ps). The same later stages then gave final-19.
 It reads setup +1.7 ps at SS with TNS 0 and hold +2.9 ps in the flow's own reading (slew-2,
-trim-6, patch-2). **final-19 is not signed off.** Its sign-off (signoff-14, started 20:55 UTC
-by the same `make signoff`) had not finished when this pass's records were committed, and drc
-fails there. The deck marks M4.S.1 twice where a router patch on net23591 ends 18 nm above the
+trim-6, patch-2). **final-19 is not signed off.** Its sign-off (signoff-14, by the same `make
+signoff`) ended in SIGNOFF FAIL with 27 checks passing and drc and routing failing at one place. The deck marks M4.S.1 twice where a router patch on net23591 ends 18 nm above the
 M4 pad of a VDD via stack, 1 nm into its projection (pending row `fathom_sic:drc`). Its
 timing reports read setup +3.5 ps at SS and hold +2.9 ps at FF, and lvs, rtl, equiv, gatesim,
 electrical and slack pass.
@@ -95,7 +94,7 @@ into the skid registers in final-5). The frozen outline at 50% starting utilizat
 | static IR drop | 2.5% per rail | 1.12% VDD (7.87 mV), 1.12% VSS (7.84 mV) at 169.0 mW on the workload at TT | signoff-13 |
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-13 |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-7 |
-| DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF PASS** on final-18 (signoff-13): 29 checks pass, none fails. On final-19, the rebuild from an empty build folder, drc fails (M4.S.1 twice, signoff-14, unfinished). Before: SIGNOFF FAIL on final-16 (signoff-11: electrical, rtl, record) and on final-13 (signoff-8: slack, clocks, electrical) | signoff-13, signoff-14, signoff-11, signoff-8 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF PASS** on final-18 (signoff-13): 29 checks pass, none fails. On final-19, the rebuild from an empty build folder, drc and routing fail at one router patch (signoff-14, SIGNOFF FAIL, 27 checks pass). Before: SIGNOFF FAIL on final-16 (signoff-11: electrical, rtl, record) and on final-13 (signoff-8: slack, clocks, electrical) | signoff-13, signoff-14, signoff-11, signoff-8 |
 | ECO revision | within 4% of cells, its own budgets | On final-19 (eleventh pass, unfinished): 1.19% of standard cells added, resized or moved (1,408 of 118,100), setup -15.4 ps at SS and hold +4.9 ps at FF under the ECO budgets at global route (-13.9 ps and +5.3 ps after its repair, on the placement estimate); detailed routing unfinished, then the new flavour stage `eco_trim`. On final-18 (run eco-final-18, unfinished): 1.04% of standard cells added, resized or moved (1,230 of 118,085), setup +5.8 ps at SS under the ECO budgets and hold +4.7 ps at FF at global route; detailed routing unfinished. Earlier: eco-final-7, routed with 0 violations, 0.35% changed, setup -38.4 ps. Not signed off: its sign-off has never finished | eco-final-19, eco-final-18, eco-final-7 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
