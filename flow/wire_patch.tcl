@@ -6,6 +6,13 @@
 # Every router patch of a signal net that touches or overlaps a supply shape on its layer is
 # dropped here, the wire is written again without it, and the router's checker is run on a box
 # around each change, which must hold no marker.
+# A patch can also end within the layer's spacing of a supply via across the wire's direction,
+# with their projections overlapping by a nanometre: final-19's net23591 ran its M4 patch from
+# x = 245.703 um, 18 nm above the M4 pad of a VDD via stack that ends at 245.704 um. The deck
+# marks M4.S.1 there and the router's checker marks spacing and end-of-line keep-out, though
+# detailed routing ended clean (signoff-14). Cutting the patch back leaves other markers, so
+# such a net loses its wire and is routed again alone, with an obstruction over the via pad
+# widened by the layer's spacing along the track, which is removed afterwards.
 source flow/setup.tcl
 set route_dir $::env(ROUTE_BUILD)
 set report_dir $route_dir/reports
@@ -74,6 +81,35 @@ proc touching {box layer} {
   return ""
 }
 
+# The first supply shape on the layer that lies within gap of the box across the layer's
+# direction and overlaps it along it, without touching it.
+proc near {box layer gap} {
+  global supply bin tech
+  lassign $box x1 y1 x2 y2
+  set horizontal [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"}]
+  foreach bx [list [expr {($x1 - $gap) / $bin}] [expr {($x2 + $gap) / $bin}]] {
+    foreach by [list [expr {($y1 - $gap) / $bin}] [expr {($y2 + $gap) / $bin}]] {
+      if {![dict exists $supply $layer,$bx,$by]} {
+        continue
+      }
+      foreach shape [dict get $supply $layer,$bx,$by] {
+        lassign $shape a1 b1 a2 b2 name
+        if {$horizontal} {
+          set across [expr {max($b1 - $y2, $y1 - $b2)}]
+          set along [expr {min($x2, $a2) - max($x1, $a1)}]
+        } else {
+          set across [expr {max($a1 - $x2, $x1 - $a2)}]
+          set along [expr {min($y2, $b2) - max($y1, $b1)}]
+        }
+        if {$across > 0 && $across < $gap && $along > 0} {
+          return $shape
+        }
+      }
+    }
+  }
+  return ""
+}
+
 # ROUTES AS WRITTEN
 # The wire's patches are read back from a DEF of the database: the wire decoder gives their
 # offsets only by reference, which the scripting interface does not return.
@@ -125,6 +161,47 @@ dict for {name statements} $routes {
       dict lappend changed $name $statement
       puts "wire_patch: $name: $layer patch $box meets $other"
     }
+  }
+}
+
+# PATCHES WITHIN SPACING OF SUPPLY SHAPES
+set crowded [dict create]
+dict for {name statements} $routes {
+  if {[dict exists $changed $name]} {
+    continue
+  }
+  foreach statement $statements {
+    if {![regexp {^(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)$} $statement -> layer x y dx1 dy1 dx2 dy2]} {
+      continue
+    }
+    set box [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    set shape [near $box $layer [[$tech findLayer $layer] getSpacing]]
+    if {$shape ne ""} {
+      dict lappend crowded $name [list $layer $shape $box]
+      puts "wire_patch: $name: $layer patch $box within spacing of [lindex $shape 4] at [lrange $shape 0 3]"
+    }
+  }
+}
+set obstructions {}
+dict for {name found} $crowded {
+  foreach entry $found {
+    lassign $entry layer_name shape box
+    lassign $shape a1 b1 a2 b2 other
+    set layer [$tech findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lappend obstructions [odb::dbObstruction_create $block $layer [expr {$a1 - $spacing}] $b1 [expr {$a2 + $spacing}] $b2]
+    } else {
+      lappend obstructions [odb::dbObstruction_create $block $layer $a1 [expr {$b1 - $spacing}] $a2 [expr {$b2 + $spacing}]]
+    }
+  }
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+if {[dict size $crowded] > 0} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $report_dir/${patch_stage}_drc.rpt -droute_end_iter 10 -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
   }
 }
 
@@ -256,7 +333,26 @@ dict for {name dropped} $changed {
   puts "wire_patch: $name: $found router markers in $box"
   incr markers $found
 }
-puts "$patch_stage: [dict size $changed] nets with patches on supply shapes"
+dict for {name found} $crowded {
+  set x1 ""
+  foreach entry $found {
+    lassign [lindex $entry 2] bx1 by1 bx2 by2
+    if {$x1 eq ""} {
+      lassign [list $bx1 $by1 $bx2 $by2] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, $bx1)}]
+    set y1 [expr {min($y1, $by1)}]
+    set x2 [expr {max($x2, $bx2)}]
+    set y2 [expr {max($y2, $by2)}]
+  }
+  set box [list [expr {$x1 - 5000}] [expr {$y1 - 2000}] [expr {$x2 + 5000}] [expr {$y2 + 2000}]]
+  set report $report_dir/${patch_stage}_[regsub -all {[^A-Za-z0-9]} $name _].rpt
+  drt::check_drc -output_file $report -box $box
+  set found_markers [llength [regexp -all -inline {violation type} [exec cat $report]]]
+  puts "wire_patch: $name: routed again, $found_markers router markers in $box"
+  incr markers $found_markers
+}
+puts "$patch_stage: [dict size $changed] nets with patches on supply shapes, [dict size $crowded] routed again past supply shapes"
 if {$markers > 0} {
   error "wire_patch: $markers router markers around the changed wires"
 }
