@@ -175,11 +175,12 @@ table gives the case, what the test showed and what was changed.
      - Both streams carry the slot number modulo 4 with their slot start
        (``mf_slot_id``, ``gram_slot_id``). After a core reset each input discards beats up
        to its first slot start, and the two numbers decide: Gram one ahead drops the
-       symbol slot, one behind drops the Gram slot, two apart drops both. Each drop sets
+       symbol slot, one or two behind drops the Gram slot. The input holds ``mf_ready``
+       while its stream is two slots ahead, so no other difference arises. Each drop sets
        ERROR bit 3. The check is made after a core reset only, because in normal running
        the Gram slot is loaded a slot early and cannot wait for its symbols.
      - bench run ``test=slot_pairing`` (Gram ahead, Gram behind after a partial Gram
-       slot, numbers two apart), model tests ``test_first_slots_after_reset_pair_by_number``,
+       slot, numbers two apart, Gram two slots behind after a late Gram slot), model tests ``test_first_slots_after_reset_pair_by_number``,
        ``test_later_slots_pair_in_order``,
        ``test_beats_before_the_first_slot_start_are_discarded``
    * - SR-2

@@ -111,10 +111,9 @@ belong to the bus's own pipeline. The chip counts them as two cycles of latency,
 ``pt_in_*`` to ``pt_out_*``. The budget on each side is 315 ps of the 900 ps period for
 the neighbour, in both revisions.
 
-A core reset of Fathom-SIC clears the valid of both stages. Valid beats in the stages or
-at ``pt_in_*`` during the reset are dropped, and the data bits keep flowing. The chip
-should therefore reset Fathom-SIC's core only together with the bus, or when the bus
-carries nothing.
+The two stages have no reset. A core reset of Fathom-SIC neither drops nor delays a
+beat of the bus, so the chip can reset the core while the bus carries traffic. After
+power-up the valid carries meaning from the second core_clk edge on.
 
 
 Clocks and resets
@@ -165,7 +164,8 @@ chain    clock       flops    ``scan_out`` against
 ======== =========== ======== =======================
 
 That is 15,363 scan flops, and a load takes 2,157 shift cycles (21.6 us at 10 ns). The first
-stages of the synchronizers stay outside the chains. The ECO revision adds no flop and
+stages of the crossing synchronizers stay outside the chains, while both flops of the core
+reset synchronizer are scan flops in a core_clk chain. The ECO revision adds no flop and
 leaves the chains as they are, but the simulation has not been run on it.
 
 

@@ -103,7 +103,9 @@ the same way, so that a symbol slot and its Gram slot have the same number.
 The input holds two symbol banks. A beat is written to the bank being filled, and after
 192 beats that bank waits for processing. While both banks hold a symbol, the input
 takes up to two more beats into its skid register and then holds ``mf_ready`` at 0 until
-processing releases a bank. At full rate it takes one beat a cycle.
+processing releases a bank. At full rate it takes one beat a cycle. The input also holds
+``mf_ready`` at 0 while its stream is two slots ahead of the Gram stream (see Slot
+pairing after a core reset).
 
 Framing follows a beat counter that resets to 0 and wraps after 192 beats:
 
@@ -113,6 +115,9 @@ Framing follows a beat counter that resets to 0 and wraps after 192 beats:
   symbol and sets ERROR bit 0,
 * ``mf_slot_start`` is read only on the beat that starts a symbol, by either rule.
   Elsewhere it is ignored.
+
+The rules are applied when a beat is written to a bank, which can be a symbol time after
+its transfer while both banks are full, and ERROR bit 0 is set then.
 
 Gram stream
 -----------
@@ -146,9 +151,11 @@ diagonal. The design does not check that the matrix is Hermitian.
 
 The first Gram slot after a core reset goes to buffer 0, and each slot start after that
 to the other buffer. A buffer is held for the symbols of its slot until the next symbol
-slot starts, so the Gram stream can run at most one slot ahead. A slot start beat for a
-buffer still held waits with ``gram_ready`` at 0. Within a slot ``gram_ready`` can also
-fall while the inversion engine reads the same buffer.
+slot starts, so the Gram stream can run at most one slot ahead. The loader counts the
+beats at its port, and while the next beat would start a slot in a buffer still held,
+``gram_ready`` is 0, so that beat is not transferred until the symbol stream starts its
+next slot. Within a slot ``gram_ready`` can also fall while the inversion engine or the
+lanes read the same matrix macro.
 
 Framing follows the loader's position in the slot, which starts at the header of RB 0
 after a core reset:
@@ -158,31 +165,48 @@ after a core reset:
 * a beat with ``gram_slot_start`` at any other position restarts the current slot at
   the header of RB 0 in the same buffer, clears the buffer's RBs, and sets ERROR bit 1.
 
-After a restart the stream stays paired with the symbol slots. RBs that the engine had
-already inverted from the interrupted words keep those inverses.
+A restart waits in the loader, with ``gram_ready`` at 0 once its skid register is full,
+while the engine and the lanes start no new RB. It is taken once the engine has
+finished the RB that it was inverting and the lanes have finished the RB that they were
+reading, and only then are the buffer's RBs cleared and rewritten. After a restart the
+stream stays paired with the symbol slots. RBs that the engine finished before the
+restart was taken keep their inverses from the interrupted words, and every other RB is
+inverted from the new words. The lanes start an RB only while its Gram words and its
+inverse are both valid. When the restart hits the slot that the lanes process, every RB
+that they read before it is taken is cancelled with the interrupted words and every RB
+after it with the new words, each with its own inverse as above.
 
 Slot pairing after a core reset
 -------------------------------
 
 A core reset loses whatever the buffers held, while the sources keep running. The
 matched-filter source is then usually inside a slot, and the Gram source may be a slot
-ahead (its next slot was loaded before the reset) or behind (it was late). So after a
-core reset each input discards its beats up to its first slot start: a beat with
-``mf_sym_start`` and ``mf_slot_start`` both 1, and a beat with ``gram_slot_start``. Each
-then holds that beat until the other has reached its own, and the two slot numbers
-decide:
+ahead (its next slot was loaded before the reset) or up to two slots behind (it was late
+while the symbol banks filled). So after a core reset each input discards its beats up
+to its first slot start: a beat with ``mf_sym_start`` and ``mf_slot_start`` both 1, and
+a beat with ``gram_slot_start``. Each then holds that beat until the other has reached
+its own, and the two slot numbers decide.
+
+The design keeps the streams within these bounds while it runs. The Gram buffers hold
+the Gram stream at most one slot ahead (see Gram stream). The matched-filter input holds
+``mf_ready`` at 0 while the symbol slot starts that it has taken since the pair was kept
+exceed the Gram slot starts taken by two, until the next Gram slot starts. Such a hold
+comes only with a late Gram slot, while the lanes wait for it anyway. The first slot
+numbers after a core reset therefore differ by -2 to +1, which two bits tell apart:
 
 ======================================= ===============================================
 Gram number minus symbol number, mod 4  outcome
 ======================================= ===============================================
 0                                       both slots are kept and processed as a pair
 1 (Gram a slot ahead)                   the symbol slot is dropped
+2 (Gram two slots behind)               the Gram slot is dropped
 3 (Gram a slot behind)                  the Gram slot is dropped
-2                                       both slots are dropped
 ======================================= ===============================================
 
 A dropped slot is taken and discarded up to its stream's next slot start, with no
-output, and the numbers are compared again there. Every drop sets ERROR bit 3. Once a
+output, and the numbers are compared again there. Every drop sets ERROR bit 3. Beats
+discarded before the first slot start or in a dropped slot are not checked for framing,
+so they set neither ERROR bit 0 nor bit 1. Once a
 pair is kept, the streams are paired in order until the next core reset, and the slot
 numbers are no longer read. The check is made after a core reset only, because in
 normal running the Gram stream works a slot ahead of the symbols, and its slot start
@@ -282,7 +306,10 @@ Field meanings:
   symbol. After a slot shorter than syms_per_slot, the next slot keeps the v of the
   last slot that reached its count.
 * STATUS.configured is 1 once the core has taken a configuration since its reset.
-  STATUS.busy is 1 while a symbol is in process.
+  STATUS.busy is 1 from the time a complete symbol is in the input until two cycles
+  after its third sweep has been issued, also while the symbol waits for its inverse, a
+  configuration or room in the output, and it is 0 for at least one cycle between
+  symbols.
 * SYM_COUNT counts symbols whose last output beat was taken, and SLOT_COUNT the slots
   that the core started. Both count from 0 after a core reset and wrap.
 * ERROR bits are sticky. Bit 0 is set by mf framing (a symbol start missing or early),
@@ -330,7 +357,10 @@ slot k itself.
 
 Software can rely on one rule. A configuration written before the first beat of a slot's
 first symbol is taken is active for that slot. A write after that beat applies from that
-slot or the next, and the order is free.
+slot or the next, and the order is free. The first slot after a core reset is the
+exception for V_INIT, V_MIN, S_MIN, MU_MIN and v_fix: it is inverted with the values of
+the first configuration word that the core takes after its reset, which the core asks
+for at once.
 
 Status
 ------
@@ -340,8 +370,10 @@ handshake, repeated continuously. A read returns values at most 20 hclk cycles o
 While the core is in reset no status is sent, so the registers keep the last status from
 before the reset. They show the core's reset state (STATUS, SYM_COUNT and SLOT_COUNT 0)
 within 20 hclk cycles after the core leaves reset. Error events between two status
-transfers are collected in core_clk, so no event is lost, and the hclk side ORs them into
-ERROR.
+transfers are collected in core_clk, and the hclk side ORs them into ERROR, so no event
+is lost while the core runs. A core reset clears the events collected in core_clk and can
+withdraw a status transfer in flight, so error events of the last 20 hclk cycles before a
+core reset can be lost.
 
 
 Resets
@@ -367,7 +399,8 @@ flop's setup and hold window, 1.8 ns and some tens of picoseconds at the specifi
 The core then sees at least two reset cycles, one for every edge at which the pin was low.
 A shorter pulse may be missed or give a single reset cycle.
 
-A core reset alone returns every core_clk register to reset. Both symbol banks and the
+A core reset alone returns every core_clk register to reset, except the two pass-through
+stages. Both symbol banks and the
 output queue are emptied, the Gram and inverse buffers are marked empty, and the next
 Gram slot goes to buffer 0. Symbols, Gram slots and output beats in flight are lost,
 and the first slots of both streams are paired by number. The
@@ -398,8 +431,7 @@ output              during core reset                    first cycle after core 
 ``out_header``      0 from the third low edge            0                                  unchanged
 ``out_last``        0 from the third low edge            0                                  unchanged
 ``out_data``        no meaning                           no meaning                         unchanged
-``pt_out_valid``    0 from the third low edge            0, then ``pt_in_valid`` two        unchanged
-                                                         cycles late
+``pt_out_valid``    ``pt_in_valid`` two cycles late      ``pt_in_valid`` two cycles late    unchanged
 ``pt_out_data``     keeps flowing, two cycles late       keeps flowing                      unchanged
 ``ahb_hrdata``      unchanged                            unchanged                          ID from the first hclk edge
 ``ahb_hreadyout``   1                                    1                                  1
@@ -411,10 +443,9 @@ A low edge is a rising core_clk edge at which ``core_rst_n`` is low, and "0 from
 second low edge" means 0 just after that edge. Beats that the streams transfer at the
 first two low edges are lost with the reset.
 
-A core reset drops ``pt_out_valid``. Valid beats in the two stages when the reset takes
-effect, and those at ``pt_in`` at a core_clk edge while the core is in reset, are lost.
-A beat at ``pt_in`` in the first cycle after the release leaves ``pt_out`` two cycles
-later as usual. The data path of the bus has no reset.
+The pass-through stages have no reset, so a core reset neither drops nor delays a beat
+of the bus. ``pt_out_valid`` follows ``pt_in_valid`` two core_clk cycles late from the
+second edge after power-up, and carries no meaning before.
 
 First access after a reset
 --------------------------
@@ -450,7 +481,8 @@ a beat without ``mf_sym_start`` at count 0       taken as subcarrier 0 of a new 
 ``mf_slot_start`` on a beat that starts no       ignored
 symbol
 ``gram_slot_start`` missing at RB 0              a new slot starts in the other buffer, ERROR bit 1 is set
-``gram_slot_start`` at any other beat            the slot restarts in the same buffer, ERROR bit 1 is set
+``gram_slot_start`` at any other beat            the slot restarts in the same buffer once the engine and the
+                                                 lanes have finished their current RBs, ERROR bit 1 is set
 first symbol and Gram slots after a core reset   paired by slot number, see Slot pairing after a core
 with different numbers                           reset, ERROR bit 3 is set for every slot dropped
 symbol slot start after a core reset before any  the beat waits, and ``mf_ready`` falls, until the Gram

@@ -264,29 +264,48 @@ Per RB the engine runs these steps, with its matrices in the 64-word scratch:
    \mathrm{rsqrt}(d_j)` gives :math:`1/L_{jj} = r_j \cdot 2^{-8-u_j/2}`, and
    :math:`L_{ij} = \mathrm{ext}(\mathrm{ext}(\Sigma, 8 + u_j/2) \cdot r_j, 17)` as 14-bit
    Q0.13. The diagonal word keeps :math:`u_j/2` and :math:`r_j`.
-#. Scalars. :math:`\sqrt v = \mathrm{ext}(v_c\,r_v, 14 + u_v)` with
-   :math:`(r_v, u_v) = \mathrm{rsqrt}(2 v_c)`, and :math:`\sigma = s/v` as a 16-bit
-   mantissa with its own exponent.
+#. Scalars. :math:`(r_v, u_v) = \mathrm{rsqrt}(2 v_c)` and
+   :math:`\sqrt v = \mathrm{ext}(v_c\,r_v, 14 + u_v)`. With
+   :math:`q_v = \mathrm{ext}(r_v^2, 16)` and :math:`n_s = 16 - \mathrm{bitlen}(s_c)`,
+   :math:`\sigma = s/v` has the 16-bit mantissa
+   :math:`\sigma_m = \mathrm{ext}(2^{n_s} s_c\,q_v, 16)` and the exponent
+   :math:`e_\sigma = -13 - n_s - u_v`, so that :math:`\sigma = \sigma_m 2^{e_\sigma}`.
 #. Triangular inverse, scaled by :math:`\sqrt v` so that :math:`B' = vB` comes out
-   directly. Its diagonal is :math:`\rho_j = \sqrt v / L_{jj}` with one block exponent
-   :math:`e_L = u_v/2 - \min_j(u_j)/2 + 9` for the triangle, which puts the largest
+   directly. Its diagonal is :math:`\rho_j = \mathrm{ext}(\sqrt v\,r_j, 18 + (u_j -
+   u_{min})/2)` with :math:`u_{min} = \min_j u_j` and one block exponent
+   :math:`e_L = u_v/2 - u_{min}/2 + 9` for the triangle, which puts the largest
    :math:`\rho` in :math:`[2^{12}, 2^{14})` and leaves 2 to 8 times headroom in 14 bits
-   for the growth of the off-diagonal entries. Row by row in place,
-   :math:`M'_{ij} = \mathrm{ext}(-\mathrm{ext}(\Sigma_k L_{ik} M'_{kj}, 8 + u_i/2) \cdot
-   r_i, 17)`.
-#. Multiply-back. :math:`e_B = \mathrm{clamp}(\mathrm{bitlen}(\max \text{diagonal sum})
+   for the growth of the off-diagonal entries. Row by row in place, for :math:`i > j`,
+   :math:`M'_{ij} = \mathrm{ext}(-\mathrm{ext}(\Sigma_{k=j}^{i-1} L_{ik} M'_{kj}, 8 +
+   u_i/2) \cdot r_i, 17)` as 14-bit Q0.13, with :math:`M'_{jj} = \rho_j`. As in the
+   factor, :math:`L` and the off-diagonal :math:`M'` enter the MAC as Q0.15, that is
+   code x 4, and :math:`\rho` as it is.
+#. Multiply-back. The column entries are :math:`c_{ki} = \rho_i` for :math:`k = i` and
+   :math:`M'_{ki}` as Q0.15 (code x 4) for :math:`k > i`.
+   :math:`e_B = \mathrm{clamp}(\mathrm{bitlen}(\max_i \Sigma_{k \ge i} |c_{ki}|^2)
    - 31 - e_A + 2e_L, -16, 15)`, taken from the largest diagonal of :math:`B'`, which
    bounds every off-diagonal entry. The mantissas are
-   :math:`m_{ij} = \mathrm{ext}(\Sigma_k \overline{M'_{ki}} M'_{kj}, 18 + e_A + e_B -
-   2e_L)`, clamped at ±8191.
-#. Per-layer terms, from the stored mantissas that the lanes use.
-   :math:`x = s B_{kk}` (Q0.16), :math:`\mu = \mathrm{clamp}(1 - x, \mathrm{MU\_MIN},
-   1 - 2^{-15})`, :math:`1/\mu = \mathrm{ext}(r^2, 19 + u)` from
-   :math:`(r, u) = \mathrm{rsqrt}(\mu)`, in Q5.11. With the off-row energy
-   :math:`O_k = \sum_{j \ne k} |m_{kj}|^2`, :math:`a = \sigma^2 O_k` and
-   :math:`a' = a\,(1/\mu)^2`. Then :math:`b/v = x - x^2 - a`, clamped at 0, and
-   :math:`b' = v\,(b/v)\,(1/\mu)^2`. :math:`a'` and :math:`b'` are Q2.14 and saturate at
-   0xFFFF.
+   :math:`m_{ij} = \mathrm{ext}(\Sigma_{k \ge i} \overline{c_{ki}} c_{kj}, 18 + e_A + e_B -
+   2e_L)` for :math:`j \le i`, clamped at ±8191.
+#. Per-layer terms, from the stored mantissas that the lanes use. Every result is
+   clamped at 0 and 0xFFFF, and shifts computed from exponents are limited to -16..47.
+
+   * :math:`x = \mathrm{ext}(\sigma_m \mathrm{Re}(m_{kk}), -(e_\sigma + e_B + 4))`, which
+     is :math:`s B_{kk}` in Q0.16.
+   * :math:`\mu = \mathrm{clamp}(2^{16} - x, 2\,\mathrm{MU\_MIN}, 2^{16} - 2)` in Q0.16,
+     :math:`(r_\mu, u_\mu) = \mathrm{rsqrt}(\mu)`, :math:`1/\mu =
+     \mathrm{ext}(r_\mu^2, 19 + u_\mu)` in Q5.11 and :math:`q = \mathrm{ext}(r_\mu^2, 16)`.
+   * The off-row energy :math:`O_k = \sum_{j \ne k} |m_{kj}|^2` is normalized by
+     :math:`n_O = \max(\mathrm{bitlen}(O_k) - 16, 0)` to
+     :math:`E = \mathrm{ext}(O_k, n_O)`, and :math:`E_\sigma = \mathrm{ext}(E\,\sigma_m,
+     16)` with the exponent :math:`e_a = n_O + 2e_\sigma + 2e_B`.
+   * :math:`a = \sigma^2 O_k = \mathrm{ext}(E_\sigma \sigma_m, -(e_a + 8))` in Q0.16, and
+     :math:`b/v = \mathrm{ext}(2^{16} x - x^2 - 2^{16} a, 16)` in Q0.16, which is
+     :math:`x - x^2 - a` clamped at 0.
+   * :math:`a' = a\,(1/\mu)^2 = \mathrm{ext}(\mathrm{ext}(\mathrm{ext}(E_\sigma \sigma_m,
+     16)\,q, 16)\,q, -(e_a + 10 - 2u_\mu))` in Q2.14.
+   * :math:`b' = v\,(b/v)\,(1/\mu)^2 = \mathrm{ext}(\mathrm{ext}(\mathrm{ext}((b/v)\,v_c,
+     15)\,q, 15 + u_\mu)\,q, 15 + u_\mu)` in Q2.14.
 
 The engine's unit bench (``tb/unit/sic_inverse_tb.sv``) checks the RTL bit for bit
 against the model on 208 RBs, and measured 1,235 cycles an RB with every store cycle
@@ -328,8 +347,8 @@ mu = 0.3335 and an SINR of 100.5 against 1/s = 99.9.
 Soft-symbol estimator
 ---------------------
 
-The estimator works on integers throughout, and every right shift rounds half up (add
-half, then floor) unless said otherwise. Its constants are computed from real values by
+The estimator works on integers throughout. A right shift with its own rounding term
+(:math:`+ 2^k`) rounds half up, and a right shift without one is a floor. Its constants are computed from real values by
 one table generator, which also writes the RTL's tables.
 
 Per RB, layer and sweep, when the RB's terms arrive, it forms the noise variance and its
@@ -342,7 +361,8 @@ reciprocal:
   :math:`\mathrm{RECIP}[i] = \mathrm{round}(2^{24}/(256.5 + i))`, so that
   :math:`1/n_v = R \cdot 2^{-2-p}` within :math:`2^{-9}`,
 * the SINR code is 0xFFFF for :math:`p < 2`, :math:`R` for :math:`p = 2`, and
-  :math:`\min(\mathtt{0xFFFF}, R \gg (p - 2))` above, so that the real SINR is code / 16,
+  :math:`\min(\mathtt{0xFFFF}, (R + 2^{p-3}) \gg (p - 2))` for :math:`p > 2`, so that the
+  real SINR is code / 16,
 * the posterior gain :math:`2d^2/n_v` as a 12-bit mantissa and a right shift.
   :math:`P = R \cdot \mathrm{KD} + 2^{14}`, :math:`h = P \gg 27`,
   mantissa :math:`C = P \gg (15 + h)` and shift :math:`S = p + \mathrm{KX} + 3 - h`.
@@ -387,12 +407,13 @@ constant    QPSK   16-QAM 64-QAM 256-QAM
 d^2         1/2    1/10   1/42   1/170
 INV_D       1448   3238   6636   13351
 D_Q14       11585  5181   2528   1257
-KD          2048   3277   3121   3084
+KD          2048   3328   3072   3072
 KX          0      3      5      7
 =========== ====== ====== ====== ======
 
 :math:`\mathrm{INV\_D} = \mathrm{round}(1024/d)`, :math:`\mathrm{D\_Q14} =
-\mathrm{round}(16384\,d)`, and :math:`2d^2 = \mathrm{KD} \cdot 2^{-11-\mathrm{KX}}`.
+\mathrm{round}(16384\,d)`, and KD is a multiple of 256 with
+:math:`2d^2 \approx \mathrm{KD} \cdot 2^{-11-\mathrm{KX}}`.
 
 :math:`v_t` is 1.0 (0x8000) in sweep 1. In sweeps 2 and 3 it is
 :math:`(((\Sigma \gg 10) \cdot 21845) + 2^{14}) \gg 15`, where :math:`\Sigma` (26 bits)
@@ -446,7 +467,10 @@ symbol period, 35.7 us                      39,627
 The plan is 112 cycles a subcarrier. The sequencer as built issues the 128 MAC slots of
 a pass back to back and overlaps the pipeline fill with the next pass, so a symbol takes
 3 x 16 x 3 x 128 = 18,432 issue cycles and 5 cycles of hand-over between symbols, one
-more at a slot start.
+more at a slot start. This holds for syms_per_slot of 2 or more. With syms_per_slot = 1
+every symbol is the last of its slot, so the lanes wait for the engine and its 16 RBs of
+1,235 cycles set the period at about 20,000 cycles a symbol, inside the 39,627 of the
+bound.
 
 The bench's workload run measures the sustained rate as ``FIGURE symbol_cycles N``
 (cycles per symbol in steady state, with input always offered), and the specification's
@@ -460,8 +484,8 @@ and its unit bench measured 1,235 (1,236 at worst). It starts about 30 cycles in
 last symbol of a slot and must finish RB :math:`b` before the lanes reach RB :math:`b`
 in sweep 1 of the next slot's first symbol, 18,438 + 384 :math:`b` cycles after that
 symbol's start. RB :math:`b` is ready after 30 + 1,235 (:math:`b` + 1) cycles, which is
-earlier for every RB (RB 15 after 19,790 cycles against 24,198), so the lanes do not
-wait for the engine in steady state. The last RBs of a slot are inverted after the next
+earlier for every RB (RB 15 after 19,790 cycles against 24,198), so with syms_per_slot
+of 2 or more the lanes do not wait for the engine in steady state. The last RBs of a slot are inverted after the next
 slot has started, which the configuration rule of the section Residual variance allows
 for.
 
@@ -605,12 +629,13 @@ next Gram slot into the other parity, and during the last symbol of slot :math:`
 engine inverts slot :math:`k+1` into inverse[:math:`(k+1) \,\mathrm{mod}\, 2`], one RB in at most
 1,344 cycles.
 
-The loader's parity follows ``gram_slot_start``. It resets to 1 and toggles on every
-beat that carries the flag, so the first Gram slot after reset goes to parity 0. Each
-parity has a busy flag, set when a Gram slot starts in it and cleared when the sequencer
-releases that parity. The sequencer releases the parity of a slot when the next slot
-starts. A Gram slot start waits while its parity is busy, so the Gram stream runs at
-most one slot ahead of the symbols.
+The loader's parity resets to 1 and toggles at every new Gram slot, so the first Gram
+slot after reset goes to parity 0. Each parity has a busy flag, set when a Gram slot
+starts in it and cleared when the sequencer releases that parity. The sequencer releases
+the parity of a slot when the next slot starts. The loader counts the beats at its port,
+and while the next beat would start a slot in a busy parity, ``gram_ready`` is 0. So the
+Gram stream runs at most one slot ahead of the symbols, and a slot start for a busy
+parity is never transferred.
 
 Each buffer has a valid bit per RB, cleared by reset:
 
@@ -636,7 +661,8 @@ exactly one a slot. Slots are inverted in order, slot :math:`n` into parity :mat
 0 to 15 in order. An RB starts when the credit is above zero, a configuration is active,
 and its Gram RB is valid. The credit falls after RB 15.
 
-The lanes start an RB in a sweep only when its inverse RB is valid.
+The lanes start an RB in a sweep only when its inverse RB and its Gram RB are both
+valid.
 
 Each 256x128 macro has one port and three requesters. The priority is fixed per macro:
 
@@ -698,8 +724,16 @@ symbol index stops at 31. The engine and the buffers stay paired, because the cr
 the parity follow slot starts, not the count.
 
 A Gram slot start that comes early, before RB 15 of the slot is complete, restarts the
-slot in its own parity and clears that parity's valid bits. The loader's parity thus
-stays in step with the slot count of the engine and the sequencer. A missing slot start
+slot in its own parity and clears that parity's Gram valid bits. The loader's parity
+thus stays in step with the slot count of the engine and the sequencer. The restart
+beat waits in the loader's head register, and while it waits neither the engine nor the
+lanes start an RB. It is taken once the engine is idle and seven cycles have passed
+since the lanes' last MAC slot, which covers the broadcast's reads of that RB. So no
+reader meets an RB whose bit is clear, and every RB is read from one set of words. RBs
+that the engine finished before the restart keep their inverses from the interrupted
+words, and the others are inverted from the new words. The lanes cancel each RB that
+they start before the restart with the interrupted words and each later one with the
+new words. A missing slot start
 at the header of RB 0 is taken as a slot start in the other parity as usual. Both set
 ERROR bit 1.
 
@@ -710,15 +744,30 @@ Everything after the two inputs pairs the n-th symbol slot with the n-th Gram sl
 order is lost in a core reset while the sources keep running: the Gram of the next slot
 may already have been loaded and be lost with the buffers, or the Gram source may be
 late. Both streams therefore carry the slot number modulo 4 with their slot start
-(``mf_slot_id``, ``gram_slot_id``). Two bits tell a stream that is one slot ahead from
-one that is one behind, which a parity bit cannot.
+(``mf_slot_id``, ``gram_slot_id``).
+
+The first slot start of each stream after the reset follows the last one that it
+transferred before, so the two numbers differ as the last slot starts taken before the
+reset did. Two bits tell four differences apart, so the design keeps that difference
+within -2 to +1 while it runs:
+
+* the Gram stream runs at most one slot ahead, because a slot start for a busy parity
+  is not transferred,
+* ``sic_slot_pair`` counts the symbol slot starts taken at the input's port minus the
+  new Gram slots taken at the loader's port, from the kept pair on, and the input holds
+  ``mf_ready`` at 0 while that count is 2.
+
+Without the count, a late Gram slot at syms_per_slot = 1 lets the input take two symbol
+slots into its banks and the start of a third into its skid, and the numbers after a
+reset differ by -3, which reads as one slot ahead. The hold comes only while the lanes
+wait for the late Gram slot, so it costs no throughput.
 
 After a core reset the input and the Gram loader discard beats up to their first slot
 start and hold it there. ``sic_slot_pair`` compares the two numbers once both are
 held. Equal numbers are kept, and from then on both units take their streams as before.
 With the Gram slot one ahead, the input discards the symbol slot up to its next slot
-start. With it one behind, the loader discards the Gram slot likewise. Two apart, both
-are discarded. Each drop sets ERROR bit 3. A dropped slot never reaches a buffer, so
+start. With it one or two behind, the loader discards the Gram slot likewise, and the
+numbers are compared again at the next slot start. Each drop sets ERROR bit 3. A dropped slot never reaches a buffer, so
 nothing behind the inputs changes, and the first kept slot is the first slot after reset
 (buffer 0, V_INIT).
 
@@ -769,7 +818,8 @@ resets last at least two cycles, so that every gated register is reset too.
 
 What each reset does alone:
 
-* ``core_rst_n`` returns every core_clk register to reset. Buffers are empty, valid bits
+* ``core_rst_n`` returns every core_clk register to reset, except the two pass-through
+  stages, which have none and keep passing the bus. Buffers are empty, valid bits
   and busy flags are cleared, the engine's credit is 1 with its first slot marked first
   after reset, and the output queue is emptied. Data in flight is lost, including beats
   taken at the two edges before the reset takes effect. ``mf_ready``, ``gram_ready`` and
@@ -813,8 +863,9 @@ Modes and scan
 The SDC modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 ``scan_en`` and ``scan_mode`` are 1, and every port gets 30% of the period. There are
 eight chains. Chains 0 to 6 hold core_clk flops and chain 7 the hclk flops, so each chain
-stays inside one clock domain. No chain ends on the first stage of a synchronizer, and
-those first stages stay plain flops outside the chains. In run place-1 the chains were
+stays inside one clock domain. The first stages of the crossing synchronizers
+(``sic_sync``) stay plain flops outside the chains, and no chain ends on one. Both flops
+of the core reset synchronizer are scan flops in a core_clk chain. In run place-1 the chains were
 7 x 2,033 core_clk flops and 267 hclk flops, so a load took 2,033 shift cycles, 20.3 us
 at 10 ns. ``scan_en`` reaches its 14,811 SE pins through a tree of three levels, built by
 location (16 pins under a BUFx6f, 12 of those under a BUFx12f, 8 of those under a

@@ -13,7 +13,7 @@ output beat.
 Model tests
 ===========
 
-``make model-test`` runs the model's tests (99 in all). The system tests show the output's mean
+``make model-test`` runs the model's tests (101 in all). The system tests show the output's mean
 squared error falling over the three sweeps on the test channels (diagonal, the correlated pair
 of the design review inside eight layers, and Rayleigh channels from 16 antennas), the SINR of a
 diagonal Gram matrix against its analytic value, the symbol returned by correct priors without
@@ -39,7 +39,9 @@ Bench runs
      - a late Gram slot (OP-4) and back-to-back Gram slots (LM-5)
    * - ``+test=core_reset +seed=3``
      - ``core_rst_n`` alone in mid-traffic and with the input idle at beat 100, the first slot
-       after each reset, an access on every port in the first cycle after it (LM-1, LM-2, LM-4)
+       after each reset, an access on every port in the first cycle after it (LM-1, LM-2, LM-4),
+       and a reset in a slot of three symbols while Gram slot 2 waits at the pins for its
+       buffer, after which both sources go on where they stood and symbol slot 1 is dropped
    * - ``+test=ahb_reset +seed=4``
      - ``ahb_hresetn`` alone twice in mid-traffic, with a write and a read in the first hclk
        cycle after the release
@@ -52,14 +54,17 @@ Bench runs
      - ERROR bits 0 to 2 and write-1-to-clear, a slot longer than ``syms_per_slot``
    * - ``+test=slot_pairing``
      - core resets while both sources keep running: the Gram stream a slot ahead, a slot
-       behind after a partial Gram slot, and numbered two apart, each with its drops and
-       ERROR bit 3 (SR-1)
+       behind after a partial Gram slot, numbered two apart (the Gram slot and then the symbol
+       slot are dropped), and two slots behind after the symbol stream stopped at a late Gram
+       slot, each with its drops and ERROR bit 3 (SR-1)
    * - ``+test=short_reset``
      - a core reset of two core_clk cycles between two hclk edges, with 256-QAM and a
        non-default V_INIT, and the next slot offered in the first cycle after it (SR-3)
    * - ``+test=buffer_reuse``
      - a Gram slot that comes after the engine was given its slot, and the next Gram slot
-       offered while its buffer is still read (SR-2)
+       offered while its buffer is still read (SR-2), then after a core reset a Gram slot sent
+       again from its start 6 cycles after its RB 0, while the engine inverts that RB (RB 0
+       keeps the inverse of the first words and is cancelled with the new ones, ERROR bit 1)
    * - ``+test=slot_length``
      - a full slot of two symbols after a one-symbol slot, then a slot of 3 symbols where 4
        are configured, with the next slot held back until its output is complete, and two
@@ -67,24 +72,32 @@ Bench runs
 
 Every run also checks the register reset values, the port states during and after each reset,
 that ``mf_ready``, ``gram_ready`` and ``out_valid`` change only at core_clk edges (SR-4), the
-pass-through delay and that an output beat never changes while ``out_ready`` is 0. Assertions in
-the RTL check in every run that the Gram and inverse buffers are written only while their valid
-bits are clear and read only while they are set (SR-2). All twelve runs pass.
+pass-through delay of data and valid at every edge, core resets included, and that an output
+beat never changes while ``out_ready`` is 0. Two checks count the slot starts taken at the pins
+in each segment, less the slots that the pairing drops. A new Gram slot must not be taken
+before the symbol slot whose start frees its buffer has taken its whole first symbol, and
+``mf_ready`` must be 0 while the symbol stream is two slot starts ahead of the Gram stream.
+Assertions in the RTL check in every run that the Gram and inverse buffers are written only
+while their valid bits are clear and read only while they are set (SR-2). All twelve runs pass.
 ``FIGURE symbol_cycles`` is 18,437 against the specification's 39,627. The twelve runs took
-51 s of simulation together in sign-off with six cores on a loaded machine, more than the 40 s
-that keeps the gate-level and mutant runs short. The longest are ``test=slot_length`` (6.2 s,
-eight symbols in five slots) and ``test=slot_pairing`` (5.9 s).
+33.4 s of simulation together in run sources-1 (lock, design, bench, coverage and mutants on
+six cores, beside the layout flow), within the 40 s that keeps the gate-level and mutant runs
+short. The longest are ``test=slot_pairing`` (5.2 s, six segments) and ``test=slot_length``
+(4.5 s, eight symbols in five slots).
 
 Coverage and mutants
 ====================
 
-In the sign-off run of the fifth pass (its RTL checks, run signoff-6a), coverage is 99.0% of
-lines (3,388 of 3,422) and 97.8% of branches (1,852 of 1,894). Most of what is not reached are
+In run sources-1, on the RTL with the core reset and restart mends, coverage is 99.0% of
+lines (3,419 of 3,453) and 97.8% of branches (1,880 of 1,922). Most of what is not reached are
 the estimator's reciprocals for averages over 4 to 31 symbols, since no run counts more than
 three symbols of a slot. Sign-off's mutants: 27 of 30 over all modules and 15 of 20 in control
-logic are caught (90% against 85%, 75% against 70%; both pass). The sign-off run of the sixth
-pass (signoff-8) gave the same figures and left the same eight survivors, numbered here as in
-its list of mutants:
+logic are caught (90% against 85%, 75% against 70%; both pass). The survivors are the eight
+that the sign-off runs of the fifth and sixth passes (signoff-6a, signoff-8) left, numbered
+here as in the list of mutants. In an earlier run of the same draw on the new bench, mutant 18
+(the pairing unit's ``paired`` flag toggling) survived, because every slot start of the late
+Gram case fell on a counted cycle. Holding the late Gram slot until the output of the slot
+before it begins moved them, and sources-1 catches it.
 
 .. list-table::
    :header-rows: 1

@@ -7,9 +7,9 @@ link_design fathom_sic
 # The kit's scan_replace crashes, so every DFFHQN becomes the SDFH of its size by hand: same
 # clock, data and output nets. Scan input and scan enable stay open until the chains are
 # stitched after global placement: a 14,500-load scan_en net stalls the resizer inside the
-# placer, so it gets a tree by location then. Synchronizer first stages stay plain flops; the
-# reset synchronizer's flops have an asynchronous clear, which no scan flop has, so they are
-# DFFASRHQN and stay as well.
+# placer, so it gets a tree by location then. The first stages of the crossing synchronizers
+# stay plain flops. The reset synchronizer's two flops are plain flops like the rest of the
+# core and are replaced too, so its first stage sits in a core_clk chain.
 set stage_file [open $build_dir/sync_first_stages.txt]
 set first_stages [split [string trim [read $stage_file]] "\n"]
 close $stage_file

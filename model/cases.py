@@ -8,6 +8,7 @@ import numpy as np
 import fathom
 import lane
 from fathom import Config, LAYERS, RBS, SUBCARRIERS, SUBCARRIERS_PER_RB, OUT_BEATS_PER_SYMBOL
+from fathom import GRAM_BEATS_PER_RB, GRAM_BEATS_PER_SLOT
 
 ANTENNAS = 16
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -19,6 +20,9 @@ OP_AHB_RESET = 2
 
 FLAG_FIGURE = 1
 FLAG_SHORT_RESET = 2
+
+CARRY_MF = 1
+CARRY_GRAM = 2
 
 LEVELS = (2, 4, 8, 16)
 ENERGY = tuple(2 * (levels * levels - 1) / 3 for levels in LEVELS)
@@ -215,12 +219,19 @@ class Segment:
     automatic_writes: bool = True
     mf_gates: dict = field(default_factory=dict)
     gram_gates: dict = field(default_factory=dict)
+    gram_delays: dict = field(default_factory=dict)
+    carry: int = 0
+    restart_inverted: int = 0
     expected: list = None
     drops: int = 0
+    mf_drops: int = 0
+    gram_drops: int = 0
     mf: list = None
     gram: list = None
     mf_override: list = None
     gram_override: list = None
+    model_mf: list = None
+    model_gram: list = None
 
 
 @dataclass
@@ -232,6 +243,12 @@ class Run:
     out_stall_pct: int = 0
     flags: int = 0
     error_bits: int = 0
+
+
+def numbered_slot(rng, config, number, symbols=1):
+    slot = build_slot(rng, config, uniform_channels("rayleigh", 0.01), symbols)
+    slot.number = number
+    return slot
 
 
 def slot_first_beats(segment):
@@ -282,11 +299,17 @@ def finish(run):
     schedule_configs(run.segments, fathom.RESET_CONFIG)
     for segment in run.segments:
         segment.events = sorted(segment.events + status_reads(segment), key=lambda event: event[0])
-        segment.mf = segment.mf_override or mf_beats(segment.slots)
-        segment.gram = segment.gram_override or gram_beats(segment.slots)
-        model = fathom.Fathom()
-        segment.expected = model.run(segment.mf, segment.gram, [slot.config for slot in segment.slots])
+        segment.mf = mf_beats(segment.slots) if segment.mf_override is None else segment.mf_override
+        segment.gram = gram_beats(segment.slots) if segment.gram_override is None else segment.gram_override
+        # A carried stream goes on after the reset with the beats that the last segment left, so
+        # the model is given the streams as the design sees them after the reset.
+        model = fathom.Fathom(segment.restart_inverted)
+        model_mf = segment.mf if segment.model_mf is None else segment.model_mf
+        model_gram = segment.gram if segment.model_gram is None else segment.model_gram
+        segment.expected = model.run(model_mf, model_gram, [slot.config for slot in segment.slots])
         segment.drops = model.drops
+        segment.mf_drops = model.mf_drops
+        segment.gram_drops = model.gram_drops
         for carrier in range(segment.partial_beats):
             first = int(carrier == 0)
             segment.mf.append((fathom.pack_mf_beat(segment.partial[carrier]), first, first, len(segment.slots)))
@@ -324,8 +347,24 @@ def core_reset(rng):
     idle.partial_beats = 100
     idle.reset_beat = 2 * OUT_BEATS_PER_SYMBOL
     idle.reset_delay = 3000
+    long = config.changed(syms_per_slot=3)
+    single = config.changed(syms_per_slot=1)
+    held = [numbered_slot(rng, long, 0, 3), numbered_slot(rng, single, 1), numbered_slot(rng, single, 2)]
+    # Gram slot 2 is offered while slot 0 holds its buffer and must wait at the pins. After the
+    # reset it is still the Gram source's next slot, one ahead of the symbol source's slot 1,
+    # which is dropped.
+    early = Segment(held[:1])
+    early.mf_override = mf_beats(held)
+    early.gram_override = gram_beats(held)
+    early.model_mf = mf_beats(held[:1])
+    early.reset_beat = 100
+    waiting = Segment(held[2:], carry=CARRY_MF | CARRY_GRAM)
+    waiting.mf_override = []
+    waiting.gram_override = []
+    waiting.model_mf = mf_beats(held[1:])
+    waiting.model_gram = gram_beats(held[2:])
     last = Segment([build_slot(rng, config.changed(mod=0xFFFF), uniform_channels("correlated", 0.01), 2)])
-    return Run("core_reset", [first, idle, last], out_stall_pct=30)
+    return Run("core_reset", [first, idle, early, waiting, last], out_stall_pct=30, error_bits=8)
 
 
 def register_reads(trigger, config):
@@ -411,12 +450,6 @@ def framing_errors(rng):
     return Run("framing_errors", [segment], error_bits=7)
 
 
-def numbered_slot(rng, config, number, symbols=1):
-    slot = build_slot(rng, config, uniform_channels("rayleigh", 0.01), symbols)
-    slot.number = number
-    return slot
-
-
 def slot_pairing(rng):
     config = Config(syms_per_slot=1, mod=0x1B1B)
     slots = [numbered_slot(rng, config, number, 2 if number == 1 else 1) for number in range(9)]
@@ -434,12 +467,29 @@ def slot_pairing(rng):
     behind.mf_override = mf_beats(slots[5:7])
     behind.gram_override = [(data, 0, 3) for data, _, _ in gram_beats([slots[3]])[100:]]
     behind.gram_override += gram_beats(slots[4:7])
-    # Slot numbers two apart cannot be told apart as ahead or behind, so both slots go.
+    # Gram slot 5 against symbol slot 7 is taken as two behind and dropped, and then Gram slot 8
+    # is one ahead of symbol slot 7, which is dropped too.
     apart = Segment([slots[8]])
     apart.mf_override = mf_beats(slots[7:9])
     stray = numbered_slot(rng, config, 5)
     apart.gram_override = gram_beats([stray, slots[8]])
-    return Run("slot_pairing", [ahead, lost, behind, apart], error_bits=8)
+    # Gram slot 10 is late, and the symbol stream stops once it has taken the start of slot 11.
+    # After the reset the symbol source goes on inside slot 11, so the Gram stream is two slots
+    # behind and its slots 10 and 11 are dropped.
+    later = [numbered_slot(rng, config, number) for number in range(9, 13)]
+    late = Segment(later[:1])
+    late.mf_override = mf_beats(later)
+    late.model_mf = mf_beats(later[:1])
+    late.reset_beat = fathom.OUT_BEATS_PER_SYMBOL
+    late.reset_delay = 500
+    # Slot 10 is held until slot 9's output begins, so that its slot starts do not come a fixed
+    # number of cycles after the pairing.
+    late.mf_gates[1] = 1
+    resumed = Segment(later[3:], carry=CARRY_MF)
+    resumed.mf_override = []
+    resumed.model_mf = mf_beats(later[2:3])[1:] + mf_beats(later[3:])
+    resumed.gram_override = gram_beats(later[1:])
+    return Run("slot_pairing", [ahead, lost, behind, apart, late, resumed], error_bits=8)
 
 
 def short_reset(rng):
@@ -457,7 +507,19 @@ def buffer_reuse(rng):
     # slot 2, and slot 3's Gram follows at once, while slot 1 still reads its own buffer.
     segment = Segment(slots)
     segment.gram_gates[2] = OUT_BEATS_PER_SYMBOL + 1
-    return Run("buffer_reuse", [segment])
+    # Slot 1's Gram is sent again from its start a few cycles after RB 0 came, while the engine
+    # inverts RB 0. That RB keeps the inverse of the first words and is cancelled with the new.
+    fixed = config.changed(v_fix=1)
+    pair = [build_slot(rng, fixed, uniform_channels("rayleigh", 0.01), 1) for _ in range(2)]
+    first = gram_beats([build_slot(rng, fixed, uniform_channels("correlated", 0.01), 1)])
+    gram = gram_beats(pair)
+    restarted = Segment(pair, restart_inverted=1)
+    restarted.gram_override = gram[:GRAM_BEATS_PER_SLOT]
+    restarted.gram_override += [(data, start, 1) for data, start, _ in first[:GRAM_BEATS_PER_RB]]
+    restarted.gram_override += gram[GRAM_BEATS_PER_SLOT:]
+    restarted.gram_gates[1] = 1
+    restarted.gram_delays[GRAM_BEATS_PER_SLOT + GRAM_BEATS_PER_RB] = 6
+    return Run("buffer_reuse", [segment, restarted], error_bits=2)
 
 
 def slot_length(rng):
@@ -499,7 +561,8 @@ def write_run(run, root):
     for segment in run.segments:
         symbols = sum(len(slot.y) for slot in segment.slots)
         meta += [len(segment.mf), len(segment.gram), len(segment.expected), len(segment.events),
-                 segment.reset_beat, segment.reset_delay, symbols, len(segment.slots)]
+                 segment.reset_beat, segment.reset_delay, symbols, len(segment.slots), segment.carry,
+                 segment.mf_drops, segment.gram_drops]
         mf_slot = -1
         for data, sym_start, slot_start, number in segment.mf:
             begins = sym_start and slot_start
@@ -507,10 +570,11 @@ def write_run(run, root):
             gate = segment.mf_gates.get(mf_slot, 0) if begins else 0
             mf_lines.append(hex_line((gate << 260) | (number << 258) | (slot_start << 257) | (sym_start << 256) | data, 73))
         gram_slot = -1
-        for data, slot_start, number in segment.gram:
+        for index, (data, slot_start, number) in enumerate(segment.gram):
             gram_slot += slot_start
             gate = segment.gram_gates.get(gram_slot, 0) if slot_start else 0
-            gram_lines.append(hex_line((gate << 131) | (number << 129) | (slot_start << 128) | data, 41))
+            delay = segment.gram_delays.get(index, 0)
+            gram_lines.append(hex_line((delay << 163) | (gate << 131) | (number << 129) | (slot_start << 128) | data, 43))
         for data, header, last in segment.expected:
             out_lines.append(hex_line((last << 161) | (header << 160) | data, 41))
         for trigger, op, address, data in segment.events:

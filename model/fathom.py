@@ -194,6 +194,20 @@ def split_symbols(mf_beats):
     return slots
 
 
+@dataclass
+class GramSlot:
+    rbs: list
+    interrupted: list
+
+
+def rb_words(beats):
+    rbs = []
+    for rb in range(len(beats) // GRAM_BEATS_PER_RB):
+        first = GRAM_BEATS_PER_RB * rb
+        rbs.append((beats[first + 1:first + GRAM_BEATS_PER_RB], beats[first] & 0xFFFF))
+    return rbs
+
+
 def split_gram(gram_beats):
     slots = []
     count = 0
@@ -201,21 +215,14 @@ def split_gram(gram_beats):
         if not slots and not slot_start:
             continue
         if slot_start and count:
-            raise ValueError("Gram slot restarted after %d beats" % count)
-        if count == 0:
-            slots.append((slot_id, []))
+            slots[-1] = (slot_id, [], slots[-1][1])
+        elif count == 0:
+            slots.append((slot_id, [], []))
         slots[-1][1].append(data)
-        count = (count + 1) % GRAM_BEATS_PER_SLOT
+        count = 1 if slot_start else (count + 1) % GRAM_BEATS_PER_SLOT
     if count:
         raise ValueError("last Gram slot has %d beats" % count)
-    result = []
-    for slot_id, beats in slots:
-        rbs = []
-        for rb in range(RBS):
-            first = GRAM_BEATS_PER_RB * rb
-            rbs.append((beats[first + 1:first + GRAM_BEATS_PER_RB], beats[first] & 0xFFFF))
-        result.append((slot_id, rbs))
-    return result
+    return [(slot_id, GramSlot(rb_words(beats), rb_words(interrupted))) for slot_id, beats, interrupted in slots]
 
 
 def pair_slots(mf_slots, gram_slots):
@@ -228,9 +235,9 @@ def pair_slots(mf_slots, gram_slots):
         if gram_ahead == 0:
             break
         drops += 1
-        if gram_ahead in (1, 2):
+        if gram_ahead == 1:
             mf_index += 1
-        if gram_ahead in (2, 3):
+        else:
             gram_index += 1
     symbols = [symbols for _, symbols in mf_slots[mf_index:]]
     grams = [rbs for _, rbs in gram_slots[gram_index:]]
@@ -252,7 +259,8 @@ class SymbolTrace:
 
 
 class Fathom:
-    def __init__(self):
+    def __init__(self, restart_inverted=0):
+        self.restart_inverted = restart_inverted
         self.reset()
 
     def reset(self):
@@ -261,6 +269,8 @@ class Fathom:
         self.inverses = []
         self.trace = []
         self.drops = 0
+        self.mf_drops = 0
+        self.gram_drops = 0
         self.slot_v_codes = []
 
     def inversion_config(self, configs, slot):
@@ -271,18 +281,26 @@ class Fathom:
             return config.v_init
         return self.estimator.v_value(rb)
 
-    def invert_slot(self, gram_rbs, config, slot):
+    # The engine keeps the inverses that it finished from the words of an interrupted slot, and
+    # restart_inverted says how many RBs that was.
+    def invert_slot(self, gram, config, slot):
         result = []
         self.slot_v_codes.append([self.slot_v(config, slot, rb) for rb in range(RBS)])
         for rb in range(RBS):
-            gram_words, s_code = gram_rbs[rb]
+            gram_words, s_code = gram.rbs[rb]
+            if rb < min(self.restart_inverted, len(gram.interrupted)):
+                gram_words, s_code = gram.interrupted[rb]
             v_code = self.slot_v_codes[-1][rb]
             words = inverse.invert_rb(gram_words, s_code, v_code, config.v_min, config.s_min, config.mu_min)
             result.append(decode_inverse(words))
         return result
 
     def run(self, mf_beats, gram_beats, configs):
-        mf_slots, gram_slots, self.drops = pair_slots(split_symbols(mf_beats), split_gram(gram_beats))
+        mf_split = split_symbols(mf_beats)
+        gram_split = split_gram(gram_beats)
+        mf_slots, gram_slots, self.drops = pair_slots(mf_split, gram_split)
+        self.mf_drops = len(mf_split) - len(mf_slots)
+        self.gram_drops = len(gram_split) - len(gram_slots)
         if len(gram_slots) < len(mf_slots):
             raise ValueError("%d mf slots but %d Gram slots" % (len(mf_slots), len(gram_slots)))
         if len(configs) < len(mf_slots):
@@ -294,7 +312,7 @@ class Fathom:
             slot_inverse = self.invert_slot(gram_slots[slot], inverse_config, slot)
             self.inverses.append(slot_inverse)
             for index, y in enumerate(symbols):
-                beats.extend(self.symbol(y, slot_inverse, gram_slots[slot], config, slot, index))
+                beats.extend(self.symbol(y, slot_inverse, gram_slots[slot].rbs, config, slot, index))
         return beats
 
     def symbol(self, y, slot_inverse, gram_rbs, config, slot, index):
@@ -357,5 +375,5 @@ class Fathom:
             self.store[l, address] = (word & ~mask) | (data & mask)
 
 
-def run(mf_beats, gram_beats, configs):
-    return Fathom().run(mf_beats, gram_beats, configs)
+def run(mf_beats, gram_beats, configs, restart_inverted=0):
+    return Fathom(restart_inverted).run(mf_beats, gram_beats, configs)

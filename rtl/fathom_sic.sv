@@ -71,7 +71,6 @@ module fathom_sic #(
     .WIDTH(513)
   ) u_pt_a (
     .clk(core_clk),
-    .rst_n(core_reset_n),
     .in_data(pt_in_data),
     .in_valid(pt_in_valid),
     .out_data(pt_middle_data),
@@ -82,7 +81,6 @@ module fathom_sic #(
     .WIDTH(513)
   ) u_pt_b (
     .clk(core_clk),
-    .rst_n(core_reset_n),
     .in_data(pt_middle_data),
     .in_valid(pt_middle_valid),
     .out_data(pt_out_data),
@@ -147,6 +145,9 @@ module fathom_sic #(
   logic       pair_accept;
   logic       mf_pair_drop;
   logic       gram_pair_drop;
+  logic       mf_slot_taken;
+  logic       gram_slot_taken;
+  logic       mf_lead_hold;
 
   sic_slot_pair u_slot_pair (
     .clk(core_clk),
@@ -155,6 +156,9 @@ module fathom_sic #(
     .mf_id(mf_pair_id),
     .gram_wait(gram_pair_wait),
     .gram_id(gram_pair_id),
+    .mf_slot_taken(mf_slot_taken),
+    .gram_slot_taken(gram_slot_taken),
+    .mf_hold(mf_lead_hold),
     .accept(pair_accept),
     .mf_drop(mf_pair_drop),
     .gram_drop(gram_pair_drop),
@@ -186,6 +190,8 @@ module fathom_sic #(
     .pair_id(mf_pair_id),
     .pair_accept(pair_accept),
     .pair_drop(mf_pair_drop),
+    .slot_taken(mf_slot_taken),
+    .lead_hold(mf_lead_hold),
     .sym_avail(sym_avail),
     .sym_slot_start(sym_slot_start),
     .sym_release(sym_release),
@@ -202,6 +208,9 @@ module fathom_sic #(
   logic [7:0]   l_addr;
   logic [127:0] l_wdata;
   logic         l_gnt;
+  logic         restart_hold;
+  logic         engine_idle;
+  logic         lanes_idle;
   logic [1:0]   slot_release;
   logic [31:0]  gram_rb_valid;
   logic         s_par;
@@ -234,6 +243,9 @@ module fathom_sic #(
     .pair_id(gram_pair_id),
     .pair_accept(pair_accept),
     .pair_drop(gram_pair_drop),
+    .slot_taken(gram_slot_taken),
+    .restart_hold(restart_hold),
+    .readers_idle(engine_idle & lanes_idle),
     .l_en(l_en),
     .l_par(l_par),
     .l_addr(l_addr),
@@ -289,6 +301,8 @@ module fathom_sic #(
     .e_gnt(e_gnt),
     .e_rdata(e_rdata),
     .gram_valid(gram_rb_valid),
+    .restart_hold(restart_hold),
+    .idle(engine_idle),
     .s_par(s_par),
     .s_rb(s_rb),
     .s_value(s_value),
@@ -338,6 +352,9 @@ module fathom_sic #(
     .cfg_syms_per_slot(cfg_syms_per_slot),
     .cfg_apply(cfg_apply),
     .inv_valid(inv_valid),
+    .gram_valid(gram_rb_valid),
+    .restart_hold(restart_hold),
+    .lanes_idle(lanes_idle),
     .open_next(open_next),
     .slot_release(slot_release),
     .tok_valid(tok_valid),

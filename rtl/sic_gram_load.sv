@@ -13,6 +13,10 @@ module sic_gram_load (
   output logic [1:0]   pair_id,
   input  logic         pair_accept,
   input  logic         pair_drop,
+  output logic         slot_taken,
+
+  output logic         restart_hold,
+  input  logic         readers_idle,
 
   output logic         l_en,
   output logic         l_par,
@@ -50,6 +54,8 @@ module sic_gram_load (
   logic         skid_load;
   logic         skid_valid_next;
   logic         take;
+  logic         pin_new_slot;
+  logic         buffer_held_next;
 
   assign pin_take = gram_valid & ready_q;
   assign head_free = !head_valid | take;
@@ -91,7 +97,7 @@ module sic_gram_load (
       if (head_free)
         head_valid <= skid_valid | pin_take;
       skid_valid <= skid_valid_next;
-      ready_q <= !skid_valid_next;
+      ready_q <= !skid_valid_next & !(pin_new_slot & buffer_held_next);
     end
   end
 
@@ -117,6 +123,25 @@ module sic_gram_load (
       paired <= 1'b1;
   end
 
+  // The position of the next beat at the pins. A beat at position 0 starts a new slot in the
+  // other buffer, so it is not taken while that buffer is held, and a slot start elsewhere
+  // restarts the slot in its own buffer. Before the pair is kept both buffers are free.
+  logic [8:0] pin_position;
+  logic [8:0] pin_position_next;
+
+  assign pin_position_next = !pin_take ? pin_position
+                             : gram_slot_start ? 9'd1
+                             : (pin_position == 9'd271) ? 9'd0 : pin_position + 9'd1;
+  assign pin_new_slot = pin_position_next == 9'd0;
+  assign slot_taken = paired & pin_take & (pin_position == 9'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pin_position <= 9'd0;
+    else
+      pin_position <= pin_position_next;
+  end
+
   // SLOT AND RB POSITION
 
   logic       write_par;
@@ -140,8 +165,12 @@ module sic_gram_load (
 
   // A new slot waits until the sequencer has released its buffer. A slot start in the
   // middle of a slot restarts that slot in its own buffer, so that the buffers stay in
-  // step with the slot count of the engine and the sequencer.
-  assign header_take = paired & head_valid & is_header & !(slot_zero & busy[!write_par]);
+  // step with the slot count of the engine and the sequencer. The restart holds the engine
+  // and the lanes at their next RB and waits until neither reads the buffers, because it
+  // clears the RBs' bits and overwrites them.
+  assign restart_hold = paired & head_valid & head_slot_start & !slot_zero;
+  assign header_take = paired & head_valid & is_header & !(slot_zero & busy[!write_par])
+                       & !(restart_hold & !readers_idle);
   assign word_take = l_en & l_gnt;
   assign take = header_take | word_take | discard;
 
@@ -175,17 +204,22 @@ module sic_gram_load (
     end
   end
 
+  logic [1:0] busy_next;
+  logic       write_par_next;
+
+  for (genvar p = 0; p < 2; p++) begin : g_busy
+    assign busy_next[p] = (header_take && slot_zero && header_par == 1'(p)) ? 1'b1
+                          : slot_release[p] ? 1'b0 : busy[p];
+  end
+
+  assign write_par_next = header_take ? header_par : write_par;
+  assign buffer_held_next = (paired | pair_accept) & busy_next[!write_par_next];
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       busy <= 2'b00;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (header_take && slot_zero && header_par == 1'(p))
-          busy[p] <= 1'b1;
-        else if (slot_release[p])
-          busy[p] <= 1'b0;
-      end
-    end
+    else
+      busy <= busy_next;
   end
 
   // EXPONENT OF G
@@ -292,6 +326,9 @@ module sic_gram_load (
       slot_starts_in_released_buffer: assert (!(header_take && slot_zero)
                                               || rb_valid[16*header_par +: 16] == 16'd0);
       beat_taken_into_empty_skid: assert (!pin_take || !skid_valid);
+      new_slot_taken_into_free_buffer: assert (!(pin_take && pin_position == 9'd0 && paired
+                                                 && busy[!write_par]));
+      restart_waits_for_readers: assert (!(header_take && restart_hold) || readers_idle);
     end
   end
 

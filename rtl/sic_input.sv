@@ -17,6 +17,8 @@ module sic_input #(
   output logic [1:0]           pair_id,
   input  logic                 pair_accept,
   input  logic                 pair_drop,
+  output logic                 slot_taken,
+  input  logic                 lead_hold,
 
   output logic                 sym_avail,
   output logic                 sym_slot_start,
@@ -91,7 +93,7 @@ module sic_input #(
       if (head_free)
         head_valid <= skid_valid | pin_take;
       skid_valid <= skid_valid_next;
-      ready_q <= !skid_valid_next;
+      ready_q <= !skid_valid_next & !lead_hold;
     end
   end
 
@@ -119,6 +121,21 @@ module sic_input #(
       paired <= 1'b0;
     else if (pair_accept)
       paired <= 1'b1;
+  end
+
+  // Slot starts as the beats are taken, for the lead over the Gram stream. The count follows
+  // the framing rules of the placement below, from the paired slot start on.
+  logic [7:0] pin_count;
+  logic [7:0] pin_index;
+
+  assign pin_index = mf_sym_start ? 8'd0 : pin_count;
+  assign slot_taken = paired & pin_take & mf_slot_start & (pin_index == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pin_count <= 8'd0;
+    else if (pin_take)
+      pin_count <= (pin_index == 8'(LAST_BEAT)) ? 8'd0 : pin_index + 8'd1;
   end
 
   // BEAT PLACEMENT

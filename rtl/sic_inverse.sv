@@ -10,6 +10,8 @@ module sic_inverse (
   input  logic          e_gnt,
   input  logic [127:0]  e_rdata,
   input  logic [31:0]   gram_valid,
+  input  logic          restart_hold,
+  output logic          idle,
   output logic          s_par,
   output logic [3:0]    s_rb,
   input  logic [15:0]   s_value,
@@ -59,7 +61,8 @@ module sic_inverse (
 
   // SLOT AND RB ORDER
   assign ready_rb = gram_valid[{parity, rb}];
-  assign start = !core_busy && !core_done && slot_open && configured && ready_rb;
+  assign start = !core_busy && !core_done && slot_open && configured && ready_rb && !restart_hold;
+  assign idle = !core_busy && !core_done;
   assign slot_end = core_done && (rb == 4'd15);
   assign s_par = parity;
   assign s_rb = rb;

@@ -16,6 +16,9 @@ module sic_seq (
 
   // inversion engine
   input  logic [31:0] inv_valid,
+  input  logic [31:0] gram_valid,
+  input  logic        restart_hold,
+  output logic        lanes_idle,
   output logic        open_next,
   output logic [1:0]  slot_release,
 
@@ -84,7 +87,10 @@ module sic_seq (
   logic sweep_end;
   logic symbol_end;
 
-  assign hold_rb = run_slot == 7'd0 && run_pass == 2'd0 && !inv_valid[{par, run_rb}];
+  // An RB starts only while both its buffers are valid and no Gram restart waits, and a
+  // restart goes ahead only once the broadcast has read the last word of the RB before.
+  assign hold_rb = run_slot == 7'd0 && run_pass == 2'd0
+                   && (!inv_valid[{par, run_rb}] || !gram_valid[{par, run_rb}] || restart_hold);
   assign hold_output = run_slot == 7'd64 && run_sweep == 2'd3 && !out_room;
   assign issue = state == RUN && !hold_rb && !hold_output;
   assign pass_end = run_slot == 7'd127;
@@ -93,7 +99,7 @@ module sic_seq (
   assign symbol_end = sweep_end && run_sweep == 2'd3;
 
   always_ff @(posedge clk) begin
-    if (state == OPEN) begin
+    if (!rst_n || state == OPEN) begin
       run_sweep <= 2'd1;
       run_rb <= 4'd0;
       run_pass <= 2'd0;
@@ -111,6 +117,19 @@ module sic_seq (
       end
     end
   end
+
+  logic [2:0] read_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_tail <= 3'd0;
+    else if (issue)
+      read_tail <= 3'd7;
+    else if (read_tail != 3'd0)
+      read_tail <= read_tail - 3'd1;
+  end
+
+  assign lanes_idle = run_slot == 7'd0 && run_pass == 2'd0 && read_tail == 3'd0 && !issue;
 
   always_ff @(posedge clk) begin
     tok_filter <= run_slot[6];

@@ -8,6 +8,10 @@ module sic_slot_pair (
   input  logic       gram_wait,
   input  logic [1:0] gram_id,
 
+  input  logic       mf_slot_taken,
+  input  logic       gram_slot_taken,
+  output logic       mf_hold,
+
   output logic       accept,
   output logic       mf_drop,
   output logic       gram_drop,
@@ -21,8 +25,9 @@ module sic_slot_pair (
   assign decide = mf_wait & gram_wait & !(accept | mf_drop | gram_drop);
   assign gram_ahead = gram_id - mf_id;
 
-  // Gram one slot ahead drops the matched-filter slot, one behind drops the Gram slot, and
-  // two apart cannot tell which, so both go.
+  // The lead below keeps the symbol stream at most two slots ahead of the Gram stream, and the
+  // Gram buffers keep the Gram stream at most one ahead, so a difference of 2 or 3 means that
+  // the Gram slot is behind and 1 that it is ahead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept <= 1'b0;
@@ -30,11 +35,42 @@ module sic_slot_pair (
       gram_drop <= 1'b0;
     end else begin
       accept <= decide & (gram_ahead == 2'd0);
-      mf_drop <= decide & (gram_ahead == 2'd1 | gram_ahead == 2'd2);
-      gram_drop <= decide & (gram_ahead == 2'd3 | gram_ahead == 2'd2);
+      mf_drop <= decide & (gram_ahead == 2'd1);
+      gram_drop <= decide & (gram_ahead == 2'd2 | gram_ahead == 2'd3);
     end
   end
 
   assign err_pairing = mf_drop | gram_drop;
+
+  // SYMBOL LEAD
+
+  // Slot starts taken at the two inputs since the pair was kept. The symbol input takes no beat
+  // while its stream is two slots ahead, so that the first slot starts after another core reset
+  // are between two slots behind and one slot ahead of each other.
+  logic       paired;
+  logic [2:0] lead;
+  logic [2:0] lead_next;
+
+  assign lead_next = lead + 3'(mf_slot_taken) - 3'(gram_slot_taken);
+  assign mf_hold = lead_next == 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      paired <= 1'b0;
+      lead <= 3'd0;
+    end else begin
+      if (accept)
+        paired <= 1'b1;
+      if (paired)
+        lead <= lead_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && paired) begin
+      symbol_lead_within_bounds: assert (lead == 3'd0 || lead == 3'd1 || lead == 3'd2 || lead == 3'b111);
+      no_symbol_slot_past_lead: assert (!(lead == 3'd2 && mf_slot_taken));
+    end
+  end
 
 endmodule

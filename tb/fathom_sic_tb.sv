@@ -9,8 +9,10 @@ module fathom_sic_tb;
   localparam int META_DEPTH = 128;
   localparam int MAX_SEGMENTS = 8;
   localparam int META_HEADER = 6;
-  localparam int META_PER_SEGMENT = 8;
+  localparam int META_PER_SEGMENT = 11;
   localparam logic [31:0] NEVER = 32'hFFFF_FFFF;
+  localparam int GRAM_BEATS_PER_SLOT = 272;
+  localparam int SUBCARRIERS = 192;
 
   localparam int OP_WRITE = 0;
   localparam int OP_READ = 1;
@@ -18,6 +20,9 @@ module fathom_sic_tb;
 
   localparam int FLAG_FIGURE = 1;
   localparam int FLAG_SHORT_RESET = 2;
+
+  localparam int CARRY_MF = 1;
+  localparam int CARRY_GRAM = 2;
 
   // REGISTER MAP
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -117,7 +122,7 @@ module fathom_sic_tb;
 
   // VECTORS
   logic [291:0] mf_mem [MF_DEPTH];
-  logic [162:0] gram_mem [GRAM_DEPTH];
+  logic [170:0] gram_mem [GRAM_DEPTH];
   logic [161:0] out_mem [OUT_DEPTH];
   logic [79:0] event_mem [EVENT_DEPTH];
   logic [31:0] meta [META_DEPTH];
@@ -139,6 +144,9 @@ module fathom_sic_tb;
   int reset_delay [MAX_SEGMENTS];
   int symbol_count [MAX_SEGMENTS];
   int slot_count [MAX_SEGMENTS];
+  int carry [MAX_SEGMENTS];
+  int mf_dropped [MAX_SEGMENTS];
+  int gram_dropped [MAX_SEGMENTS];
   int mf_base [MAX_SEGMENTS];
   int gram_base [MAX_SEGMENTS];
   int out_base [MAX_SEGMENTS];
@@ -193,7 +201,10 @@ module fathom_sic_tb;
   end
 
   // MATCHED-FILTER DRIVER
+  // A segment that carries a stream goes on with the beats that the segment before left untaken,
+  // which lie just below its own, so its index starts below 0.
   int mf_index = 0;
+  int mf_first = 0;
   int mf_segment = 0;
   longint mf_first_cycle = -1;
 
@@ -203,12 +214,13 @@ module fathom_sic_tb;
 
     offered = mf_valid;
     if (mf_segment != segment) begin
+      mf_index = (carry[segment] & CARRY_MF) != 0 ? mf_base[mf_segment] + mf_index - mf_base[segment] : 0;
+      mf_first = mf_index;
       mf_segment = segment;
-      mf_index = 0;
       mf_first_cycle = -1;
       offered = 1'b0;
     end else if (mf_valid && mf_ready) begin
-      if (mf_index == 0) begin
+      if (mf_index == mf_first) begin
         mf_first_cycle = cycle;
       end
       mf_index++;
@@ -217,7 +229,7 @@ module fathom_sic_tb;
 
     if (!offered) begin
       beat = mf_mem[mf_base[mf_segment] + mf_index];
-      if (drive && mf_index < mf_count[mf_segment] && (mf_index == 0 || !chance(mf_gap_pct))
+      if (drive && mf_index < mf_count[mf_segment] && (mf_index == mf_first || !chance(mf_gap_pct))
           && int'(beat[291:260]) <= received[mf_segment]) begin
         {mf_slot_id, mf_slot_start, mf_sym_start, mf_data} <= beat[259:0];
         mf_valid <= 1'b1;
@@ -228,33 +240,39 @@ module fathom_sic_tb;
   end
 
   // GRAM DRIVER
+  // A beat with a delay is offered that many cycles after the transfer of the beat before.
   int gram_index = 0;
+  int gram_first = 0;
   int gram_segment = 0;
   longint gram_first_cycle = -1;
+  longint gram_taken_cycle = 0;
 
   always @(posedge core_clk) begin
     bit offered;
-    logic [162:0] beat;
+    logic [170:0] beat;
 
     offered = gram_valid;
     if (gram_segment != segment) begin
+      gram_index = (carry[segment] & CARRY_GRAM) != 0 ? gram_base[gram_segment] + gram_index - gram_base[segment] : 0;
+      gram_first = gram_index;
       gram_segment = segment;
-      gram_index = 0;
       gram_first_cycle = -1;
       offered = 1'b0;
     end else if (gram_valid && gram_ready) begin
-      if (gram_index == 0) begin
+      if (gram_index == gram_first) begin
         gram_first_cycle = cycle;
       end
       gram_index++;
+      gram_taken_cycle = cycle;
       offered = 1'b0;
     end
 
     if (!offered) begin
       beat = gram_mem[gram_base[gram_segment] + gram_index];
       if (drive && gram_index < gram_count[gram_segment]
-          && (gram_index == 0 || !chance(gram_gap_pct))
-          && int'(beat[162:131]) <= received[gram_segment]) begin
+          && (gram_index == gram_first || !chance(gram_gap_pct))
+          && int'(beat[162:131]) <= received[gram_segment]
+          && cycle >= gram_taken_cycle + longint'(beat[170:163])) begin
         {gram_slot_id, gram_slot_start, gram_data} <= beat[130:0];
         gram_valid <= 1'b1;
       end else begin
@@ -323,6 +341,66 @@ module fathom_sic_tb;
     end
   end
 
+  // SLOT STARTS AT THE PINS
+  // Slot starts taken in the segment, less those that the pairing drops. A Gram slot is new when
+  // its first beat comes at position 0 of the loader's count, and a slot start elsewhere restarts
+  // the slot. A new Gram slot needs the buffer that the slot two back holds until the next symbol
+  // slot starts, which needs that slot's whole first symbol, so the Gram stream leads the symbol
+  // slots with a whole first symbol by one at most. The symbol stream may lead by two slot
+  // starts, and mf_ready is then 0 until the next Gram slot starts.
+  int lead_segment = 0;
+  int mf_slots = 0;
+  int mf_slots_whole = 0;
+  int mf_beat = 0;
+  bit mf_first_symbol = 1'b0;
+  int gram_slots = 0;
+  int gram_position = -1;
+
+  always @(posedge core_clk) begin
+    int mf_kept;
+    int gram_kept;
+
+    if (lead_segment != segment) begin
+      lead_segment = segment;
+      mf_slots = 0;
+      mf_slots_whole = 0;
+      mf_beat = 0;
+      mf_first_symbol = 1'b0;
+      gram_slots = 0;
+      gram_position = -1;
+    end
+    mf_kept = mf_slots > mf_dropped[segment] ? mf_slots - mf_dropped[segment] : 0;
+    gram_kept = gram_slots > gram_dropped[segment] ? gram_slots - gram_dropped[segment] : 0;
+    if (checking && core_rst_n && mf_kept - gram_kept >= 2 && mf_ready === 1'b1) begin
+      fail($sformatf("mf_ready 1 while the symbol stream is two slots ahead (%0d symbol and %0d Gram slots)",
+                     mf_kept, gram_kept));
+    end
+
+    if (mf_valid && mf_ready) begin
+      if (mf_sym_start) begin
+        mf_slots += mf_slot_start;
+        mf_first_symbol = mf_slot_start;
+        mf_beat = 0;
+      end
+      mf_beat++;
+      if (mf_beat == SUBCARRIERS && mf_first_symbol) begin
+        mf_slots_whole++;
+      end
+    end
+    if (gram_valid && gram_ready && (gram_slot_start || gram_position >= 0)) begin
+      if (gram_position <= 0) begin
+        gram_slots++;
+        gram_kept = gram_slots > gram_dropped[segment] ? gram_slots - gram_dropped[segment] : 0;
+        mf_kept = mf_slots_whole > mf_dropped[segment] ? mf_slots_whole - mf_dropped[segment] : 0;
+        if (checking && gram_kept - mf_kept > 1) begin
+          fail($sformatf("new Gram slot taken while its buffer is held (%0d Gram slots, %0d symbol slots with a whole first symbol)",
+                         gram_kept, mf_kept));
+        end
+      end
+      gram_position = gram_slot_start ? 1 : (gram_position + 1) % GRAM_BEATS_PER_SLOT;
+    end
+  end
+
   // PORTS CHANGE ONLY AT CORE_CLK EDGES
   logic [2:0] ports_after_edge;
 
@@ -344,7 +422,6 @@ module fathom_sic_tb;
 
   // PASS-THROUGH
   logic [512:0] pt_sent [2];
-  int pt_quiet = 0;
 
   always @(posedge core_clk) begin
     logic [511:0] data;
@@ -353,16 +430,12 @@ module fathom_sic_tb;
       if (pt_out_data !== pt_sent[1][511:0]) begin
         fail($sformatf("pass-through data %h, sent two cycles earlier %h", pt_out_data, pt_sent[1][511:0]));
       end
-      if (pt_quiet >= 4 && pt_out_valid !== pt_sent[1][512]) begin
+      if (pt_out_valid !== pt_sent[1][512]) begin
         fail($sformatf("pass-through valid %b, sent two cycles earlier %b", pt_out_valid, pt_sent[1][512]));
-      end
-      if (reset_edges >= 3 && pt_out_valid !== 1'b0) begin
-        fail("pass-through valid is 1 in core reset");
       end
     end
     pt_sent[1] <= pt_sent[0];
     pt_sent[0] <= {pt_in_valid, pt_in_data};
-    pt_quiet <= core_rst_n ? pt_quiet + 1 : 0;
 
     for (int word = 0; word < 16; word++) begin
       data[32 * word +: 32] = $urandom;
@@ -501,6 +574,9 @@ module fathom_sic_tb;
       reset_delay[seg] = meta[position + 5];
       symbol_count[seg] = meta[position + 6];
       slot_count[seg] = meta[position + 7];
+      carry[seg] = meta[position + 8];
+      mf_dropped[seg] = meta[position + 9];
+      gram_dropped[seg] = meta[position + 10];
       mf_base[seg] = seg == 0 ? 0 : mf_base[seg - 1] + mf_count[seg - 1];
       gram_base[seg] = seg == 0 ? 0 : gram_base[seg - 1] + gram_count[seg - 1];
       out_base[seg] = seg == 0 ? 0 : out_base[seg - 1] + out_count[seg - 1];
@@ -547,12 +623,12 @@ module fathom_sic_tb;
       end
       begin
         repeat (8) @(posedge core_clk);
-        if (mf_count[seg] > 0 && mf_mem[mf_base[seg]][291:260] == 0
+        if (mf_first < mf_count[seg] && mf_mem[mf_base[seg] + mf_first][291:260] == 0
             && mf_first_cycle != release_edge + 2) begin
           fail($sformatf("first mf transfer at edge %0d after the core reset release, expected 3",
                          mf_first_cycle - release_edge + 1));
         end
-        if (gram_count[seg] > 0 && gram_mem[gram_base[seg]][162:131] == 0
+        if (gram_first < gram_count[seg] && gram_mem[gram_base[seg] + gram_first][162:131] == 0
             && gram_first_cycle != release_edge + 2) begin
           fail($sformatf("first Gram transfer at edge %0d after the core reset release, expected 3",
                          gram_first_cycle - release_edge + 1));

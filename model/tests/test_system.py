@@ -246,7 +246,8 @@ def numbered(numbers):
     ([5, 6], [5, 6], ["slot 5", "slot 6"], 0),
     ([5, 6, 7], [6, 7], ["slot 6", "slot 7"], 1),
     ([5, 6], [4, 5, 6], ["slot 5", "slot 6"], 1),
-    ([5, 6], [7, 6], ["slot 6"], 1),
+    ([7, 8], [5, 6, 7, 8], ["slot 7", "slot 8"], 2),
+    ([7, 8], [5, 8], ["slot 8"], 2),
 ])
 def test_first_slots_after_reset_pair_by_number(mf_numbers, gram_numbers, kept, drops):
     symbols, grams, dropped = fathom.pair_slots(numbered(mf_numbers), numbered(gram_numbers))
@@ -258,6 +259,25 @@ def test_first_slots_after_reset_pair_by_number(mf_numbers, gram_numbers, kept, 
 def test_later_slots_pair_in_order():
     symbols, grams, dropped = fathom.pair_slots(numbered([5, 7]), numbered([5, 6]))
     assert (symbols, grams, dropped) == (["slot 5", "slot 7"], ["slot 5", "slot 6"], 0)
+
+
+def test_restarted_gram_slot_keeps_the_first_inverses():
+    config = Config(syms_per_slot=1, v_fix=1)
+    rng = np.random.default_rng(4)
+    built = [cases.build_slot(rng, config, cases.uniform_channels("rayleigh", 0.01), 1) for _ in range(2)]
+    gram = cases.gram_beats(built[1:])
+    restarted = cases.gram_beats(built[:1])[:2 * fathom.GRAM_BEATS_PER_RB + 5] + gram
+    mf = cases.mf_beats(built[1:])
+    reference = fathom.Fathom()
+    reference.run(mf, gram, [config])
+    interrupted = fathom.Fathom()
+    interrupted.run(mf, cases.gram_beats(built[:1]), [config])
+    model = fathom.Fathom(restart_inverted=1)
+    beats = model.run(mf, restarted, [config])
+    assert model.inverses[0][0].words == interrupted.inverses[0][0].words
+    assert [rb.words for rb in model.inverses[0][1:]] == [rb.words for rb in reference.inverses[0][1:]]
+    assert beats != fathom.Fathom().run(mf, gram, [config])
+    assert fathom.Fathom().run(mf, restarted, [config]) == fathom.Fathom().run(mf, gram, [config])
 
 
 def test_beats_before_the_first_slot_start_are_discarded():
