@@ -439,10 +439,12 @@ listed with the run that showed it and what was done.
        ends 18 nm above a VDD via stack's M4 pad, 1 nm into its projection, and the kit's deck
        marks M4.S.1 there (signoff-14). The router's own checker marks it on a fresh check, and
        the patch stage only takes patches that touch a supply shape.
-     - Not fixed (pending row fathom_sic:drc). Cutting the patch back leaves other router
-       markers (two trials, eleventh pass record). The net needs another route past the via
-       stack, and a check of every patch against the deck's spacing to supply shapes is needed
-       in the patch stage.
+     - Fixed in the patch stage. Cutting the patch back left other router markers (two
+       trials, eleventh pass record), so the stage now finds every patch within the layer's
+       spacing of a supply shape across the track, puts an obstruction over the shape widened
+       by that spacing along the track, and routes the net again alone. On trim-6 that moved
+       net23591 to another track with 0 router markers (patch-4), and the sign-off of final-20
+       (signoff-15) passed routing and found no M4.S.1 there.
    * - IM-19
      - On final-19 only three registers lie more than 80 ps after the earliest core_clk sink at
        SS (``u_broadcast.store_address[3]``, ``[5]`` and ``mac_row[0]``, 523.4 to 525.2 ps,
