@@ -20,7 +20,10 @@ take no setup path below min(SETUP_FLOOR, its measured slack - SETUP_LOSS): a la
 register often captures failing paths too (u_gram_load's head registers on droute-13), and the
 setup repair by flavour after the trim works on what they lose. A register that no ancestor can
 help is left. A second step swaps ancestors of the launch registers of setup misses under the
-same guards, where no port register leaves the window.
+same guards, where no port register leaves the window. A third takes the sinks latest past the
+spread limit (the specification's skew less a margin, over every sink, at every corner) and swaps
+the one ancestor of each that most reduces the spread, under the same guards and window, where
+the swap makes no sink near the earliest one earlier.
 
 Before choosing, a swap whose subtree launches a hold path that is now under HOLD_MARGIN but was
 not before any swap (paths against first-paths) is undone and blocked: the gains are estimates.
@@ -43,6 +46,8 @@ TOLERANCE = 0.5      # ps a path may lose against its floor: the mean's own shif
 SETUP_WINDOW_MARGIN = 2.0  # ps kept against the window by the setup step (estimates held within 2 ps)
 SETUP_TARGET = 5.0    # ps of setup slack that the setup step works to on each path
 SETUP_PATHS = 300     # setup misses whose launch branches are tried
+SPREAD_PS = 80.0      # specification: skew within core_clk, over registers and SRAM clock pins
+SPREAD_MARGIN_PS = 4.0
 
 
 def read_table(path):
@@ -75,6 +80,7 @@ class Tree:
         self.macro = np.array([row["macro"] == "1" for row in sinks])
         self.port = np.array([row["port"] == "1" for row in sinks]) & ~self.macro
         self.latency = np.array([[float(row[c]) for c in CORNERS] for row in sinks])
+        self.measured = len(sinks)  # clock gates that end paths are added after these
         self.leaf = [self.index.get(row["leaf"], -1) for row in sinks]
         # A sink whose clock pin no tree cell drives keeps its latency.
         self.untreed = sum(1 for leaf in self.leaf if leaf < 0)
@@ -284,8 +290,52 @@ def choose(tree, paths, first_paths, window=WINDOW_PS):
             state.sink_gain = gain
             swaps[cell] = tree.master[cell].replace("_ASAP7_75t_L", "_ASAP7_75t_SL")
 
+    # Spread over every sink: pull the latest in while the earliest stays.
+    spread_limit = SPREAD_PS - SPREAD_MARGIN_PS
+    window_limit = max(limit, np.abs(state.excess(state.sink_gain)).max())
+    late_stuck = set()
+    measured = tree.measured
+    while True:
+        arrival = (tree.latency - state.sink_gain)[:measured]
+        spread = arrival.max(axis=0) - arrival.min(axis=0)
+        base = np.clip(spread - spread_limit, 0, None)
+        if base.max() <= 0:
+            break
+        c = int(np.argmax(base))
+        order = [s_ for s_ in np.argsort(-arrival[:, c]) if s_ not in late_stuck]
+        worst = order[0] if order and arrival[order[0], c] - arrival[:, c].min() > spread_limit else None
+        if worst is None:
+            break
+        best = None
+        for cell in tree.ancestors[worst]:
+            if not tree.candidate[cell] or tree.swapped[cell] or cell in swaps or cell in blocked:
+                continue
+            gain = state.trial(cell)
+            new_arrival = (tree.latency - gain)[:measured]
+            if (new_arrival.min(axis=0) < arrival.min(axis=0) - 1e-6).any():
+                continue
+            new_base = np.clip(new_arrival.max(axis=0) - new_arrival.min(axis=0) - spread_limit, 0, None)
+            if new_arrival[worst, c] >= arrival[worst, c] - 1e-6 or new_base.sum() > base.sum() + 1e-6:
+                continue
+            if np.abs(state.excess(gain)).max() > window_limit:
+                continue
+            if not state.allowed(gain, cell):
+                continue
+            score = (new_base.sum(), tree.under[cell].size)
+            if best is None or score < best[0]:
+                best = (score, cell, gain)
+        if best is None:
+            late_stuck.add(worst)
+            continue
+        state.sink_gain = best[2]
+        swaps[best[1]] = tree.master[best[1]].replace("_ASAP7_75t_L", "_ASAP7_75t_SL")
+
     offset = state.excess(state.sink_gain)
     slack = state.path_slack(state.sink_gain)
+    arrival = (tree.latency - state.sink_gain)[:measured]
+    for c, corner in enumerate(CORNERS):
+        lines.append(f"vt_trim: estimate at {corner}: spread over all sinks "
+                     f"{arrival[:, c].max() - arrival[:, c].min():.1f} ps")
     for c, corner in enumerate(CORNERS):
         lines.append(f"vt_trim: estimate at {corner}: port registers {offset[:, c].min():+.1f} to "
                      f"{offset[:, c].max():+.1f} ps from the mean")
@@ -304,8 +354,8 @@ def report(tree):
     offset = lat[tree.port] - mean
     for c, corner in enumerate(CORNERS):
         over = int((np.abs(offset[:, c]) > WINDOW_PS).sum())
-        spread = lat[tree.registers, c].max() - lat[tree.registers, c].min()
-        print(f"vt_trim: measured at {corner}: registers' mean {mean[c]:.1f} ps, spread {spread:.1f} ps; "
+        spread = lat[:, c].max() - lat[:, c].min()
+        print(f"vt_trim: measured at {corner}: registers' mean {mean[c]:.1f} ps, spread over all sinks {spread:.1f} ps; "
               f"port registers {offset[:, c].min():+.1f} to {offset[:, c].max():+.1f} ps from the mean, "
               f"{over} of {offset.shape[0]} outside {WINDOW_PS:g} ps")
     swapped = int(tree.swapped.sum())

@@ -76,3 +76,17 @@ def test_short_row_is_refused(tmp_path):
                              "--sinks", str(tmp_path / "sinks.tsv"), "--report"], capture_output=True, text=True)
     assert result.returncode != 0
     assert "fields" in result.stderr
+
+
+def test_late_sink_is_pulled_in_without_moving_the_earliest(tmp_path):
+    # An SRAM clock pin 78 ps after the registers, on a leaf of its own: only that leaf may
+    # change, since every cell above it also drives the earliest registers.
+    (tmp_path / "cells.tsv").write_text(CELLS + "lm\tBUFx12_ASAP7_75t_L\tb\t1\t6\t3\t4\n")
+    rows = sinks(0).replace("m0/clk\tm0\tlb\t1\t0\t520\t320\t420", "m0/clk\tm0\tlm\t1\t0\t578\t320\t420")
+    (tmp_path / "sinks.tsv").write_text(rows)
+    (tmp_path / "paths.tsv").write_text("check\tcorner\tstart\tend\tslack\n")
+    tree = vt_trim.Tree(tmp_path / "cells.tsv", tmp_path / "sinks.tsv")
+    paths = vt_trim.Paths(tmp_path / "paths.tsv", tree)
+    swaps, lines = vt_trim.choose(tree, paths, paths)
+    assert {tree.names[cell] for cell in swaps} == {"lm"}
+    assert any("estimate at slow: spread over all sinks 72.0 ps" in line for line in lines)
