@@ -211,6 +211,33 @@ signoff-14 ended at 22:40 UTC with **SIGNOFF FAIL**: 27 checks pass, and routing
 both at this one place. routing lists ``rules/Lef58EolKeepOut/M4`` and
 ``rules/Metal_Spacing/M4``, VDD and net23591 at (245.704, 137.991) um.
 
+After the records landed
+========================
+
+The patch stage took patch-3f as a rule (commit c8284cf). It now also finds every router patch
+that lies within the layer's spacing of a supply shape across the track and overlaps it along
+the track, puts an obstruction over the shape widened by that spacing along the track,
+destroys the net's wire, runs ``detailed_route`` and removes the obstructions. The router's
+checker must then find no marker in a box around each such net.
+
+``make patch finish ROUTE_THREADS=12`` on trim-6 (patch-4) found net23591 alone, routed it
+again on another track in 4 min 39 s with 0 violations, and its checker found 0 markers. The
+final stage (final-20) read setup +1.7 ps with TNS 0 and hold +2.9 ps, as final-19.
+
+``signoff run signoff/fathom_sic.toml -j 14 --record`` on final-20 (signoff-15, 22:58 to 00:30
+UTC) ended in SIGNOFF FAIL with 28 checks passing:
+
+.. code-block:: text
+
+   FAIL  drc          pending/*: nothing fails under the pending row fathom_sic:drc, remove it
+   PASS  routing, lvs, equiv, rtl, gatesim, electrical, slack, clocks and the rest
+   setup +3.5 ps (SS), hold +2.9 ps (FF), 168.9 mW, IR drop 1.12%, drc_violations 0
+
+So final-20 meets every check, and only the pending row, which the committed flow no longer
+needs, stood in the way. The row was removed (commit 691c195), but sign-off was not run again
+on final-20, because the RTL changed next (twelfth pass). Its ``runs/signoff.csv`` rows were
+not committed. The own checks on final-20 read as on final-19: routed skew 85.1 ps at SS.
+
 Not run or not finished
 =======================
 

@@ -1246,6 +1246,57 @@ does not give. Each run's record is named in the last column.
      - -
      - 1,408 of 118,100 standard cells changed (1.19%); 162 out_* registers moved
      - ``eleventh-pass.rst``
+   * - patch-4
+     - trim-6
+     - patch stage of commit c8284cf (``make patch finish``, 12 threads): net23591 routed again
+       past an obstruction over the VDD via pad
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations, 0 markers around the net
+     - 1 net routed again, 4 min 39 s
+     - ``eleventh-pass.rst``
+   * - final-20
+     - patch-4
+     - final stage, extracted
+     - +1.7
+     - 0
+     - +2.9
+     - -
+     - -
+     - as final-19; routed skew 85.1 ps at SS
+     - ``eleventh-pass.rst``
+   * - signoff-15
+     - final-20
+     - whole sign-off (-j 14, ``--record``), 22:58 to 00:30 UTC
+     - +3.5
+     - -
+     - +2.9
+     - -
+     - 0
+     - **SIGNOFF FAIL**: 28 pass; drc fails only because nothing fails under its pending row
+     - ``eleventh-pass.rst``
+   * - sources-1
+     - RTL of commit a57cfde (core reset and restart mends)
+     - sign-off's lock, design, bench, coverage and mutants (-j 6)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all pass; bench 33.4 s of simulation, coverage 99.0% / 97.8%, mutants 27/30 and 15/20
+     - ``twelfth-pass.rst``
+   * - trim-skew-1
+     - slew-2 (copy)
+     - clock trim with the spread step of commit 07041a9, own folder, 3 threads
+     - +3.5
+     - 0
+     - +2.9
+     - -
+     - -
+     - routed skew 75.9 ps at SS and 70.6 ps at FF (own check on slew-2's extraction)
+     - ``twelfth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

@@ -1,0 +1,118 @@
+==============================================================
+Twelfth pass: core reset and Gram restart mends, laid out again
+==============================================================
+
+Simulation at the stream ports of the design as laid out in the eleventh pass (commit 6c0db3e)
+found four defects, each of which needed an RTL change, so the base revision was laid out again
+from synthesis. Figures are at SS unless a corner is named.
+
+Defects and mends
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - cause
+     - mend
+   * - A Gram slot start for a buffer still held was transferred with the beat after it, and
+       ``gram_ready`` fell only then. A core reset while the two beats sat in the loader lost
+       them, so the Gram stream started two slots past the symbol stream, and both slots were
+       dropped at every later pair of slot starts.
+     - The loader tested the buffer only when the beat reached its head register, and the
+       pairing dropped both streams at a difference of 2, which every later pair repeats.
+     - The loader counts the beats at its port and holds ``gram_ready`` at 0 while the next
+       beat would start a slot in a held buffer.
+   * - After a core reset behind a late Gram slot at syms_per_slot = 1, the symbol stream
+       was three slot starts ahead, which the 2-bit numbers read as one behind, so every
+       later symbol slot was equalized with the Gram of four slots before.
+     - The pairing table assumed the streams at most one slot apart, while the input holds
+       two symbols and a slot start in its skid behind a late Gram slot.
+     - ``sic_slot_pair`` counts symbol slot starts taken minus new Gram slots taken since
+       the kept pair, and the input holds ``mf_ready`` while that lead is 2. The first slot
+       numbers after a reset then differ by -2 to +1: 1 drops the symbol slot, 2 and 3 the
+       Gram slot.
+   * - A Gram restart while the engine inverted an RB of that buffer cleared the RB's bit
+       and overwrote its words, so the engine read a cleared RB and inverted it from two
+       sets of words, and the lanes could read a cleared RB too.
+     - The engine tests the Gram bit only when it starts an RB, and the sequencer started
+       an RB for the lanes on the inverse bit alone.
+     - The restart waits at the loader's head and holds the engine and the lanes at their
+       next RB until the engine is idle and the lanes' last MAC slot is seven cycles past.
+       The lanes start an RB only with its Gram and inverse bits both set.
+   * - A core reset dropped the valid beats of the pass-through bus, which has no ready.
+     - ``sic_pt_stage`` cleared its valid on the core reset.
+     - The stages have no reset.
+
+Each has a test in the top-level bench that fails on the RTL of commit c8284cf and passes on
+commit a57cfde (the bench stays at twelve runs):
+
+.. code-block:: text
+
+   pass-through check, every run     ERROR at cycle 3: pass-through valid 0, sent two cycles earlier 1
+   held-buffer monitor (core_reset)  ERROR at cycle 87650: new Gram slot taken while its buffer is held
+                                     (3 Gram slots, 1 symbol slots with a whole first symbol), then
+                                     BENCH FAIL: watchdog at cycle 269999, 0 output beats in segment 3
+   lead monitor (slot_pairing)       ERROR at cycle 193256: mf_ready 1 while the symbol stream is two
+                                     slots ahead (3 symbol and 1 Gram slots)
+   restart (buffer_reuse)            Assertion failed in fathom_sic_tb.dut.engine_reads_loaded_rb
+
+On the old RTL the held-buffer monitor also fails in the workload, ahb_reset, clamps,
+config_change, framing_errors and slot_length runs, so the early transfer happened in normal
+running, where it did no harm until a core reset. The old-RTL runs of items 1 to 3 used a copy
+of the bench with the pass-through check switched off, since that check stops every run at
+cycle 3.
+
+Run sources-1 (``signoff run --only lock,design,bench,coverage,mutants -j 6``) passed all five
+checks: 33.4 s of simulation for the twelve runs, coverage 99.0% of lines and 97.8% of
+branches, mutants 27 of 30 and 15 of 20 with the eight survivors of earlier passes. The
+four-state run (``make xcheck``) passes on the mended RTL.
+
+Not tested: a restart while the lanes already read the restarted slot. The RTL assertions
+cover it in every run, but no run reaches it, and the model cannot say which RB visits took
+which words. Only one restart delay (6 cycles after RB 0) is run.
+
+Layout
+======
+
+``make -k -j 3 signoff SIGNOFF_ARGS=--record ROUTE_THREADS=12 SIGNOFF_JOBS=10 ECO_THREADS=4``
+was started at 01:10 UTC on 2026-12-24 on the RTL of commit a57cfde (the same RTL, before it
+was committed), from the build folder of the eleventh pass, so every stage from synthesis on
+ran again. Runs place-16 onwards.
+
+Spread over all sinks in the clock trim
+=======================================
+
+On final-19 and final-20 only three registers lay more than 80 ps after the earliest core_clk
+sink at SS, so the clock trim gained a third step (commit 07041a9). It takes the latest sink
+past 76 ps (the specification's 80 ps less 4 ps) at the corner that exceeds most, and swaps the
+one ancestor of it that most reduces the spread, under the trim's hold and setup guards and its
+port window, and only where no sink near the earliest one moves. A unit test checks that a late
+SRAM clock pin on a leaf of its own gets that leaf alone.
+
+Trial trim-skew-1 ran the stage with the new step on the eleventh pass's slew-2 (a copy of its
+database and extraction, 3 threads), and ``flow/routed_skew.tcl`` with ``checks/skew.py``
+measured the result on the same extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trim-6 (final-19)
+     - trim-skew-1
+   * - skew over core_clk registers and SRAM clock pins, SS
+     - 85.1 ps
+     - 75.9 ps
+   * - the same at FF
+     - 75.6 ps
+     - 70.6 ps
+   * - port registers from the mean, SS / FF
+     - -21.5..+33.9 / -12.6..+40.6 ps
+     - -21.4..+33.9 / -12.6..+40.6 ps
+   * - setup at SS, TNS, hold
+     - +3.5 ps, 0, +2.9 ps
+     - +3.5 ps, 0, +2.9 ps
+
+The plan's 30 ps for port registers is still missed (57 at SS and 338 at FF over it), as before.
+The main run of this pass takes the step in its trim stage, which reads ``flow/vt_trim.py`` when
+it runs.
