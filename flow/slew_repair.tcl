@@ -142,7 +142,7 @@ if {$count == 0} {
   write_db $route_dir/$slew_stage.odb
   file copy -force $report_dir/$slew_input.spef $report_dir/$slew_stage.spef
   report_stage $slew_stage
-  return
+  exit
 }
 
 # Only the new buffers move into legal places.
