@@ -1297,6 +1297,66 @@ does not give. Each run's record is named in the last column.
      - -
      - routed skew 75.9 ps at SS and 70.6 ps at FF (own check on slew-2's extraction)
      - ``twelfth-pass.rst``
+   * - place-16 to groute-18
+     - RTL of commit a57cfde, build folder of the eleventh pass
+     - synthesis to global route and its repair (``make -k -j 3 signoff``, 12 routing threads)
+     - -102.2
+     - -3,785.0
+     - -23.2
+     - -
+     - -
+     - placement -6.2 ps with ideal clocks, utilization 52.1%; tree -22.9 ps
+     - ``twelfth-pass.rst``
+   * - droute-16
+     - groute-18
+     - detailed route, 32 min on 12 threads, extracted
+     - -107.2
+     - -4,786.0
+     - -16.6
+     - -
+     - 0
+     - -
+     - ``twelfth-pass.rst``
+   * - eco-21, eco-22
+     - droute-16
+     - the two post-route rounds (2,030 and 666 nets changed)
+     - -65.9
+     - -2,839.4
+     - +3.8
+     - -
+     - 0
+     - after eco-21: -87.7 ps, hold -25.1 ps
+     - ``twelfth-pass.rst``
+   * - slew-3
+     - eco-22
+     - slew stage: no pin over 0.300 ns (first try stopped on a Tcl error, fixed in 2fd92c6)
+     - -65.9
+     - -2,839.4
+     - +3.8
+     - -
+     - -
+     - routes kept
+     - ``twelfth-pass.rst``
+   * - trim-7
+     - slew-3
+     - clock trim with the spread step, setup and slew repair by flavour
+     - -41.5
+     - -203.2
+     - +2.9
+     - -
+     - -
+     - tree 117.3 ps at SS over all sinks; 183 port registers past 45 ps at FF; 268 data cells to SLVT
+     - ``twelfth-pass.rst``
+   * - patch-5, final-21
+     - trim-7
+     - patch stage (no net) and final stage, extracted
+     - -41.5
+     - -186.7
+     - -11.2 (final stage's reading)
+     - -
+     - -
+     - -
+     - ``twelfth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

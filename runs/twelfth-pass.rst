@@ -116,3 +116,96 @@ measured the result on the same extraction:
 The plan's 30 ps for port registers is still missed (57 at SS and 338 at FF over it), as before.
 The main run of this pass takes the step in its trim stage, which reads ``flow/vt_trim.py`` when
 it runs.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (run)
+     - wall time
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+   * - synthesis to placement (place-16)
+     - 13 min
+     - -6.2 (ideal clocks)
+     - -60.0
+     - -
+   * - tree and its repair (cts-16)
+     - 13 min
+     - -22.9
+     - -45.7
+     - -17.2 (7,554 hold cells)
+   * - leaf balancing and repair on global routes (groute-18)
+     - 14 min
+     - -102.2
+     - -3,785.0
+     - -23.2
+   * - detailed route (droute-16, 12 threads, 0 violations), extracted
+     - 32 min
+     - -107.2
+     - -4,786.0
+     - -16.6
+   * - first post-route round (eco-21), 2,030 nets changed
+     - 53 min
+     - -87.7
+     - -4,114.0
+     - -25.1
+   * - second post-route round (eco-22), 666 nets changed
+     - 47 min
+     - -65.9
+     - -2,839.4
+     - +3.8
+   * - slew stage (slew-3): no load pin over 0.300 ns, routes kept
+     - 1 min
+     - -65.9
+     - -2,839.4
+     - +3.8
+   * - clock trim with the spread step, setup and slew by flavour (trim-7)
+     - 9 min
+     - -41.5
+     - -203.2
+     - +2.9
+   * - patch stage (patch-5): no patch on or near a supply shape
+     - 3 min
+     - -
+     - -
+     - -
+   * - final stage (final-21), extracted
+     - 4 min
+     - -41.5
+     - -186.7
+     - -11.2
+
+Placement read better than in the eleventh pass (-6.2 ps against -20.3 ps), but from the tree on
+every stage read worse: -107.2 ps after detailed routing against -83.6 ps, and -65.9 ps after
+the second round against -44.4 ps. The slew stage first stopped with a Tcl error: with no pin to
+repair it wrote its database and then called ``return`` outside a procedure. Commit 2fd92c6
+ends it with ``exit``, and the make was started again at 04:22 UTC from that stage.
+
+After the trim the paths under 0 ps are these (``5_5_trim_setup.txt``):
+
+.. code-block:: text
+
+   u_soft.u_average.add_value[1] -> sweep_sum[25]          -41.5 ps
+   u_soft.u_average.add_value[1] -> sweep_sum[24], [23]    -35.5, -23.3 ps
+   u_reset_sync.stage[1] -> u_soft.u_capture_gate copies   -19.5 to -17.4 ps
+   u_soft.u_dim.z_3[2] -> u_gain_mult.partial_high[25]     -5.8 ps
+   u_inverse.rb[0] -> u_inverse.u_clock_gate.u_cell_r72    -0.1 ps
+
+The sweep sum adds a 16-bit value into 26 bits in one cycle. Synthesis maps adders through the
+Kogge-Stone carry map, but the mapper's area recovery left this one as a ripple of 13 majority
+gates and a chain of OR3 gates for the upper bits, about 700 ps of logic, and its launch
+register is clocked about 75 ps after the capture register (droute-16: 520.5 against 443.1
+ps). The reset paths run from the synchronizer's second flop, clocked at 533 ps, through the
+reset's buffer tree into the ``!rst_n`` term of clock-gate enables whose gates are clocked at
+about 390 ps. Before the post-route rounds these were the worst paths (-87.7 ps after eco-21),
+and the trim brought them to -19.5 ps.
+
+The trim measured the tree of this layout at 117.3 ps over all sinks at SS and 98.5 ps at FF,
+with port registers at -37.4..+28.6 ps from the mean at SS and up to +49.6 ps at FF, 183 of them
+past sign-off's 45 ps. It found no ancestor that could move 259 port registers in its first
+round without breaking a guard. The spread step moved little, because the earliest sinks share
+their ancestors with most of the late ones.

@@ -9,50 +9,37 @@ triangular factor, triangular inverse and multiply-back, and four lanes share it
 broadcast. The block is ASAP7 at 900 ps (1.11 GHz at SS), hardened flat as `fathom_sic`, with
 17 SRAM macros.
 
-![layout of final-18](doc/img/layout-final.png)
+![layout of final-21](doc/img/layout-final.png)
 
-The routed layout of final-18 (drawn by `flow/picture.py` from its DEF): the matrix block's
+The routed layout of final-21 (drawn by `flow/picture.py` from its DEF): the matrix block's
 Gram and inverse buffers in the middle, the lanes' symbol banks and soft stores in the west and
 east columns, the scratch at the south edge, the pass-through pins in red on the west and east
 edges and the stream and AHB pins on the north and south edges.
 
-**The base revision is signed off on final-18, which the committed flow does not rebuild.** The whole sign-off of final-18 (run signoff-13, flow of
-commit 1de1649, 06:48 to 09:39 UTC on 2026-12-23) ended in **SIGNOFF PASS**: 29 checks pass
-and frozen, antenna, levels, faults and record have nothing to judge. Setup is +5.8 ps at SS
-with no failing endpoint, hold +3.4 ps at FF, the core_clk port registers lie within 42.7 ps of
-the mean arrival at every corner, and drc, lvs, routing, rtl, equiv, gatesim and electrical pass
-(`runs/summary_fathom_sic.rst`). The specification's skew target of 80 ps is missed (own check,
-below). The ECO revision is not signed off.
+**No layout of the current RTL is signed off.** Commit a57cfde mended four defects at the
+stream ports (below, RTL freeze), so the twelfth pass laid the base revision out again from
+synthesis (record `runs/twelfth-pass.rst`, `make -k -j 3 signoff` from 01:10 UTC on
+2026-12-24). Its final database, final-21, misses setup: the flow reads -41.5 ps at SS (TNS
+-186.7 ps) after the clock trim (trim-7), and -11.2 ps of hold on input paths in the final
+stage's own reading. The worst path is the estimator's 26-bit sweep sum, which synthesis left
+as a ripple of majority gates, and the next ones are the core reset's paths into early-clocked
+clock-gate enables. The tree of this placement also spreads 117.3 ps at SS, and 183 port
+registers lie past sign-off's 45 ps at FF. SIGNOFF_STATUS
 
-final-18 came from a build folder continued across sessions. The eleventh pass rebuilt the
-flow from an empty build folder (record `runs/eleventh-pass.rst`, commits 6c0db3e to 06c671a,
-no stage of the base changed) and did not repeat it. Every stage up to the first post-route
-round repeated the sixth pass's figures, and so did the second round (eco-20, -44.4 ps), where
-final-18 had come from another (eco-18, -57.4 ps). The same later stages then gave final-19.
-It reads setup +1.7 ps at SS with TNS 0 and hold +2.9 ps in the flow's own reading (slew-2,
-trim-6, patch-2). **final-19 is not signed off.** Its sign-off (signoff-14, by the same `make
-signoff`) ended in SIGNOFF FAIL with 27 checks passing and drc and routing failing at one place. The deck marks M4.S.1 twice where a router patch on net23591 ends 18 nm above the
-M4 pad of a VDD via stack, 1 nm into its projection (pending row `fathom_sic:drc`). Its
-timing reports read setup +3.5 ps at SS and hold +2.9 ps at FF, and lvs, rtl, equiv, gatesim,
-electrical and slack pass.
+On the RTL before the mends (commit 6c0db3e), final-18 ended in
+**SIGNOFF PASS** (signoff-13, 29 checks, setup +5.8 ps, hold +3.4 ps), but it came from a build
+folder continued across sessions, and the committed flow does not rebuild it. The rebuild from
+an empty build folder gave final-19, and with the patch stage of commit c8284cf final-20. Its
+sign-off (signoff-15) passed 28 checks, and drc failed only because its pending row
+`fathom_sic:drc` no longer had anything to cover (setup +3.5 ps at SS, hold +2.9 ps at FF). The
+row was removed, but sign-off was not repeated on that RTL.
 
-The tenth pass (record `runs/tenth-pass.rst`) added three things to the flow after the second
-post-route round. A slew stage buffers the far loads of nets above 0.300 ns at SS on the
-extracted routes and routes the block again along its old global routes (slew-1). The clock
-trim by flavour then runs with a setup step that takes as many launch ancestors as a path needs
-(trim-5). A patch stage moves one net's track change out of the core, where the router's patch
-touched a VSS via stack (patch-1). On final-18 the flow reads setup +5.8 ps at SS with TNS 0,
-and the port registers sit at -16.1 to +38.3 ps from the mean at SS and up to +42.7 ps at FF.
+Own checks on final-19 and final-20 pass except the routed skew (85.1 ps at SS against the
+specification's 80 ps). The clock trim now also pulls the latest sinks in (commit 07041a9), which
+took that layout to 75.9 ps at SS and 70.6 ps at FF with setup and hold as before (trial
+trim-skew-1 on slew-2), but the tree of final-21 is much wider.
 
-Own checks on final-19: utilization (49.93%), pins, macros, layers, Vt mix (2.5% SLVT), scan
-chains, clock-gate copies, the scan-shift simulation through all 15,363 scan flops and the
-four-state run pass. The skew check on the routed tree fails at SS. core_clk spreads 85.1 ps at
-SS and 75.6 ps at FF against the specification's 80 ps, and 57 port registers at SS and 338 at
-FF lie more than 30 ps from the mean. On final-18 the same check read 122.2 ps and 86.2 ps. The
-post-route rounds move launching registers to earlier leaves and the trim only pulls late
-branches in, so no stage raises the early end of the tree.
-
-Records of earlier passes: `runs/tenth-pass.rst`, `runs/ninth-pass.rst`, `runs/eighth-pass.rst`, `runs/seventh-pass.rst`, `runs/sixth-pass.rst`,
+Records of earlier passes: `runs/eleventh-pass.rst`, `runs/tenth-pass.rst`, `runs/ninth-pass.rst`, `runs/eighth-pass.rst`, `runs/seventh-pass.rst`, `runs/sixth-pass.rst`,
 `runs/fifth-pass.rst`, `runs/fourth-pass.rst`, `runs/third-pass.rst`, `runs/second-pass.rst`,
 `runs/frozen-pass.rst`, `runs/first-full-pass.rst`; sign-off figures:
 `runs/summary_fathom_sic.rst`, `runs/signoff.csv`; misses: `signoff/pending`; run names refer to
@@ -64,12 +51,21 @@ Records of earlier passes: `runs/tenth-pass.rst`, `runs/ninth-pass.rst`, `runs/e
 RTL freeze is declared at commit e83a414: the second review's fixes (commit 580b989) and the
 registers that the first full pass's global-route timing called for (commits e6e548a and
 e83a414). From here an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. Since the freeze one change was made: the Gram loader's skid registers
-load every accepted beat, because runs signoff-2 and groute-6 put their enable, which waited for
-the store's grant, at the head of the setup misses. The bench passes with it and an assertion
-of the skid being empty on every accepted beat. With it the skid registers left the setup
-misses; `b_inv` still leads into the head registers (-20.0 ps in run final-7, against -89.0 ps
-into the skid registers in final-5). The frozen outline at 50% starting utilization (floorplan of run place-6):
+named in its commit. Since the freeze two changes were made:
+
+- The Gram loader's skid registers load every accepted beat, because runs signoff-2 and
+  groute-6 put their enable, which waited for the store's grant, at the head of the setup
+  misses. The bench passes with it and an assertion of the skid being empty on every
+  accepted beat. With it the skid registers left the setup misses.
+- Commit a57cfde mends four defects that simulation at the ports found, each with a test
+  that fails on the RTL before it (record `runs/twelfth-pass.rst`). The pass-through stages
+  have no reset, so a core reset keeps the bus's valid beats. A Gram slot start for a held
+  buffer is no longer transferred. The symbol stream is held at two slots ahead of the Gram
+  stream, so the pairing after a core reset reads its 2-bit numbers right. A Gram restart
+  waits until the engine and the lanes have finished their current RBs, and the lanes start
+  an RB only with its Gram words valid.
+
+The frozen outline at 50% starting utilization (floorplan of run place-6):
 
 | figure | value |
 |---|---|
