@@ -102,7 +102,7 @@ module fathom_sic_xcheck_tb;
 
   // VECTORS
   reg [291:0] mf_mem [0:WORKLOAD_MF_LINES-1];
-  reg [162:0] gram_mem [0:WORKLOAD_GRAM_LINES-1];
+  reg [171:0] gram_mem [0:WORKLOAD_GRAM_LINES-1];
 
   // RUN STATE
   reg     checking = 1'b0;
