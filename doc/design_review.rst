@@ -451,5 +451,20 @@ listed with the run that showed it and what was done.
        against 440.1 ps), so the routed spread misses the specification's 80 ps by 5.1 ps. The
        clock trim chooses its swaps for the port registers' window and for setup, not for the
        spread over all sinks.
-     - Not changed. The trim could take the spread over all sinks as a second bound (pending
-       row own:skew_routed).
+     - The trim takes the spread over all sinks as a third step (commit 07041a9). On the
+       layout of final-19 it gave 75.9 ps at SS and 70.6 ps at FF with setup and hold
+       unchanged (trim-skew-1). On final-21 the tree spreads 117.3 ps at SS, where the earliest
+       sinks share their ancestors with most late ones, and the step moved little (pending row
+       own:skew_routed).
+   * - IM-20
+     - final-21, the first layout of the RTL with the core reset and restart mends, misses
+       setup by 41.5 ps after the trim. The estimator's sweep sum (16 bits added into 26 in
+       one cycle) was mapped as a ripple of majority gates, about 700 ps, and its launch
+       register is clocked about 75 ps after its capture register. The core reset reaches the
+       ``!rst_n`` term of clock-gate enables whose gates are clocked about 140 ps before the
+       synchronizer (-19.5 ps after the trim). Earlier passes met setup on the same two kinds
+       of path by a few picoseconds, so they decide closure from one placement to the next.
+     - Not fixed. The sweep sum needs an adder that the mapper keeps fast, or a split of its
+       carry into the next cycle where the readers allow it. The gate enables can take the
+       reset from a register placed by the gates. Both are RTL or synthesis changes for the
+       next pass (pending row fathom_sic:slack).

@@ -1357,6 +1357,16 @@ does not give. Each run's record is named in the last column.
      - -
      - -
      - ``twelfth-pass.rst``
+   * - signoff-16
+     - final-21
+     - whole sign-off (-j 10, ``--record``) from ``make -k -j 3 signoff``, from 04:40 UTC
+     - -41.5
+     - -
+     - -11.0
+     - -
+     - 0 (drc passes)
+     - slack, clocks and electrical fail; 24 checks pass by landing; routing and verdict not in
+     - ``twelfth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

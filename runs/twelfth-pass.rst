@@ -209,3 +209,43 @@ with port registers at -37.4..+28.6 ps from the mean at SS and up to +49.6 ps at
 past sign-off's 45 ps. It found no ancestor that could move 259 port registers in its first
 round without breaking a guard. The spread step moved little, because the earliest sinks share
 their ancestors with most of the late ones.
+
+Sign-off of final-21
+====================
+
+The make's sign-off (signoff-16, ``-j 10 --record``) started at 04:40 UTC beside the views and
+the ECO revision. These checks had reported when the records landed:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, structure, bench, design, coverage, crossings, grid, lvs,
+         placement, equiv, gatesim, drc, mutants, rtl, power, macros, parasitics, corners,
+         ir, exceptions, constrained, sdc
+   FAIL  slack        setup/func/SS -41.5 ps, add_value[1] -> sweep_sum[25], 11 endpoints
+                      hold/func/FF -11.0 ps, mf_data[232] -> u_input.skid_data[232], 131 endpoints
+                      hold/func/SS -10.7 ps, scan_in[5] -> u_output.out_data[118]/SI
+   FAIL  clocks       port_skew/func/FF 49.6 ps (at most 45), u_pt_a.out_data[505], 183 registers
+                      slew/func/TT 82.2 ps (at most 60), u_inverse.u_core.u_mac.out_valid, 2 pins
+   FAIL  electrical   port_buffers: scan_in[5], scan_in[6] meet logic with no buffer
+
+The routing check and the verdict had not come. The equivalence of the final netlist with the
+mended RTL, the gate-level runs of the new bench and the RTL check pass, so the mends hold in
+the layout, and the misses are those of timing and of this placement's tree. In the final DEF,
+``scan_in[5]`` runs straight to the first scan flop of its chain, where ``scan_in[4]`` has a hold
+buffer; which stage removed its port buffer was not traced. The three misses are rows of
+``signoff/pending``, and design review IM-20 gives the two setup causes.
+
+The own checks on final-21 pass except the routed skew: utilization, pins, macros, layers, Vt
+mix (2.8% SLVT, 3,243 of 117,857 cells), scan chains, clock-gate copies, the four-state run and
+the scan-shift simulation through all 15,387 scan flops. The skew check reads 117.3 ps at SS
+and 98.5 ps at FF against 80 ps, with 245 and 236 port registers more than 30 ps from the mean.
+
+Not finished
+============
+
+* The ECO revision on final-21 changed 1,554 of 117,857 standard cells (1.32%) and read setup
+  -34.0 ps at SS and hold +4.3 ps at FF under the ECO budgets at global route. Its detailed
+  route was running when the records landed, and its views and sign-off had not run.
+* The base views of final-21 were written by the same make.
+* CI dry run: ``HOME`` empty, ``FLOW_THREADS=3 .ci/run`` in a fresh clone of commit 5a1494d,
+  beside the layout flow: 8 passed, 0 failed, in 15 minutes.

@@ -24,7 +24,13 @@ synthesis (record `runs/twelfth-pass.rst`, `make -k -j 3 signoff` from 01:10 UTC
 stage's own reading. The worst path is the estimator's 26-bit sweep sum, which synthesis left
 as a ripple of majority gates, and the next ones are the core reset's paths into early-clocked
 clock-gate enables. The tree of this placement also spreads 117.3 ps at SS, and 183 port
-registers lie past sign-off's 45 ps at FF. SIGNOFF_STATUS
+registers lie past sign-off's 45 ps at FF. Its sign-off (signoff-16, by the same
+`make signoff`, 04:40 UTC on) fails slack (setup -41.5 ps, hold -11.0 ps at FF on 131 mf_data
+inputs and -10.7 ps at SS on `scan_in[5]`), clocks (the FF port window, 49.6 ps against 45 ps,
+and 82.2 ps of clock slew at TT on two pins) and electrical (`scan_in[5]` and `scan_in[6]`
+unbuffered). lvs, drc, equiv, gatesim, rtl, ir and 20 more checks pass; its routing check and
+verdict had not come when these records landed. All three misses are rows of
+`signoff/pending`, and design review IM-20 gives the causes.
 
 On the RTL before the mends (commit 6c0db3e), final-18 ended in
 **SIGNOFF PASS** (signoff-13, 29 checks, setup +5.8 ps, hold +3.4 ps), but it came from a build
@@ -77,21 +83,21 @@ The frozen outline at 50% starting utilization (floorplan of run place-6):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | **+5.8 ps at sign-off, TNS 0** on final-18 (signoff-13). Eleventh pass, from an empty build folder: -44.4 ps after the second round (eco-20), -27.7 ps after the slew stage (slew-2), +3.5 ps after the trim (trim-6), +1.7 ps in the final stage's reading of final-19, whose sign-off had not finished. Tenth pass: -57.4 ps after the second post-route round (eco-18), -39.1 ps after the slew stage (slew-1), +5.8 ps after the clock trim by flavour (trim-5). Placement -20.3 ps with ideal clocks (place-13/14). Sixth pass: -44.4 ps at sign-off (signoff-8 on final-13) | signoff-13, eco-20, slew-2, trim-6, final-19, eco-18, slew-1, trim-5, place-14, signoff-8 |
-| hold at FF (and SS) | met | **+3.4 ps at FF**, +5.1 ps at SS, met in both modes at sign-off on final-18 (signoff-13). The final stage's own reading, with all three corners in one session, shows -1.8 ps at FF on input paths, because its port-budget reference register lies 26.7 ps before the FF mean; sign-off picks that register at each corner alone | signoff-13, final-18 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | **-41.5 ps at sign-off on final-21** (signoff-16, RTL of a57cfde), 11 endpoints on the sweep sum; -6.2 ps at placement (place-16), -65.9 ps after the second round (eco-22), -41.5 ps after the trim (trim-7). On the RTL before the mends: +3.5 ps at sign-off on final-20 (signoff-15) and +5.8 ps on final-18 (signoff-13) | signoff-16, place-16, eco-22, trim-7, signoff-15, signoff-13 |
+| hold at FF (and SS) | met | **-11.0 ps at FF** on 131 mf_data input paths and -10.7 ps at SS on scan_in[5] on final-21 (signoff-16). +2.9 ps at FF on final-20 (signoff-15), +3.4 ps on final-18 (signoff-13) | signoff-16, signoff-15, signoff-13 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
-| skew within core_clk | 80 ps | **85.1 ps at SS** (missed), 75.6 ps at FF over core_clk registers and SRAM clock pins on final-19's extraction (own check `make skew-routed`). 122.2 ps at SS and 86.2 ps at FF on final-18. Before the clock trim on the same routes 104.9 ps (slew-1, measured by the trim); 105.2 ps on final-13 (signoff-8); 62.5 ps over registers after leaf balancing on the global routes (groute-15); 71.0 ps at SS on placement estimates at the tree stage (cts-13) | final-19, final-18, slew-1, signoff-8, groute-15, cts-13 |
-| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | **38.3 ps at SS, 35.3 ps at TT, 42.7 ps at FF** (sign-off's clocks check passes, signoff-13); 85 port registers at SS and 367 at FF lie over the plan's 30 ps (own check). On final-19 the flow reads -21.5 to +33.9 ps at SS and -12.6 to +40.6 ps at FF, 57 and 338 registers over 30 ps (own check). Before the trim +64.1 ps at SS (slew-1); 63.7 ps at SS on final-13 (signoff-8) | signoff-13, final-18, final-19, slew-1, signoff-8 |
-| SLVT share | at most 35% of cells | 2.5% of the cells on final-19 (own check, 2,970 of 118,100); 2.6% on final-18 | final-19, final-18 |
+| skew within core_clk | 80 ps | **117.3 ps at SS, 98.5 ps at FF** (missed) over core_clk registers and SRAM clock pins on final-21 (own check `make skew-routed`). The trim's spread step took the eleventh pass's layout from 85.1 to 75.9 ps at SS and 70.6 ps at FF (trim-skew-1 on slew-2); 122.2 ps at SS on final-18 | final-21, trim-skew-1, final-19, final-18 |
+| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | final-21: -37.4 to +28.6 ps at SS and up to +49.6 ps at FF in the flow's reading (`u_pt_a.out_data[505]`), 245 registers at SS and 236 at FF over 30 ps (own check); sign-off's clocks check fails at FF (49.6 ps, 183 registers, signoff-16). On the RTL before the mends: 38.3 ps at SS and 42.7 ps at FF (signoff-13 on final-18, passes) | final-21, signoff-16, signoff-13 |
+| SLVT share | at most 35% of cells | 2.8% of the cells on final-21 (own check, 3,243 of 117,857); 2.5% on final-19 | final-21, final-19 |
 | floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization (own check on final-18) | place-14, final-18 |
 | signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-13 |
 | static IR drop | 2.5% per rail | 1.12% VDD (7.87 mV), 1.12% VSS (7.84 mV) at 169.0 mW on the workload at TT | signoff-13 |
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-13 |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-7 |
-| DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF PASS** on final-18 (signoff-13): 29 checks pass, none fails. On final-19, the rebuild from an empty build folder, drc and routing fail at one router patch (signoff-14, SIGNOFF FAIL, 27 checks pass). Before: SIGNOFF FAIL on final-16 (signoff-11: electrical, rtl, record) and on final-13 (signoff-8: slack, clocks, electrical) | signoff-13, signoff-14, signoff-11, signoff-8 |
-| ECO revision | within 4% of cells, its own budgets | On final-19 (eleventh pass, unfinished): 1.19% of standard cells added, resized or moved (1,408 of 118,100), setup -15.4 ps at SS and hold +4.9 ps at FF under the ECO budgets at global route (-13.9 ps and +5.3 ps after its repair, on the placement estimate); detailed routing unfinished, then the new flavour stage `eco_trim`. On final-18 (run eco-final-18, unfinished): 1.04% of standard cells added, resized or moved (1,230 of 118,085), setup +5.8 ps at SS under the ECO budgets and hold +4.7 ps at FF at global route; detailed routing unfinished. Earlier: eco-final-7, routed with 0 violations, 0.35% changed, setup -38.4 ps. Not signed off: its sign-off has never finished | eco-final-19, eco-final-18, eco-final-7 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | final-21 (signoff-16): **not signed off**: slack, clocks and electrical fail, and lvs, drc, equiv, gatesim, rtl and ir pass; routing had not reported at landing. On the RTL before the mends: SIGNOFF PASS on final-18 (signoff-13); final-20 (signoff-15) passed 28 checks and failed drc only on a stale pending row | signoff-16, signoff-15, signoff-13 |
+| ECO revision | within 4% of cells, its own budgets | On final-21 (twelfth pass, unfinished): 1.32% of standard cells added, resized or moved (1,554 of 117,857), setup -34.0 ps at SS and hold +4.3 ps at FF under the ECO budgets at global route; detailed routing was running at landing. On final-19: 1.19%, -15.4 ps at global route (eco-final-19). The last routed ECO revision is eco-final-7 (0.35%, 0 violations, -38.4 ps). Not signed off: its sign-off has never finished | eco-final-21, eco-final-19, eco-final-7 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
 with four lanes, and the specification carries that figure (`runs/synth-1-trial.rst`).
@@ -100,10 +106,9 @@ with four lanes, and the specification carries that figure (`runs/synth-1-trial.
 
 No release has been made. Release 1.0 needs one `make signoff` from a clean checkout with an
 empty build folder that rebuilds both revisions, their views and both sign-offs, and then
-`signoff run --release` on both configurations. The base revision is at SIGNOFF PASS (signoff-13
-on final-18, from a build folder that was continued across sessions, not from an empty one).
-The rebuild from an empty build folder gave final-19, whose sign-off had not finished when the
-eleventh pass's records were committed, and the ECO revision's sign-off has never finished. Every open item is listed in `signoff/pending`.
+`signoff run --release` on both configurations. The current RTL's base revision (final-21)
+misses setup, hold, the FF port window and two port buffers, so neither revision of it is signed
+off. Every open item is listed in `signoff/pending`.
 
 ## Using the repository
 
@@ -111,7 +116,7 @@ eleventh pass's records were committed, and the ECO revision's sign-off has neve
 |---|---|
 | `make ci` | the test command: model tests, the flow's Python tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on that database, the own floorplan and scan checks and the scan-shift simulation on it, the four-state run |
 | `make place` | synthesis, scan replacement, floorplan, macros, pins, power grid, placement and its reports under `build/flow/` |
-| `make cts groute droute eco slew trim patch finish` | clock tree, the shift-mode hold stage, global and detailed routing, the two post-route rounds (`make eco` builds both), the slew repair on the extracted routes with routing again (`flow/slew_repair.tcl`), the clock trim by flavour with its setup and slew repairs by flavour (no routing; `flow/vt_trim.tcl`), the wires of router patches that meet supply shapes (`flow/wire_patch.tcl`), final database and GDS under `build/route/` |
+| `make cts groute droute eco slew trim patch finish` | clock tree, the shift-mode hold stage, global and detailed routing, the two post-route rounds (`make eco` builds both), the slew repair on the extracted routes with routing again (`flow/slew_repair.tcl`), the clock trim by flavour for the port window and the spread over all sinks, with its setup and slew repairs by flavour (no routing; `flow/vt_trim.tcl`), the wires of router patches that meet supply shapes or lie within spacing of them (`flow/wire_patch.tcl`), final database and GDS under `build/route/` |
 | `make eco-finish eco-timing eco-check` | the ECO revision on the routed base (with `make eco-trim`, flavour swaps on the routed ECO's extraction), its timing per mode and corner, and its change check, under `build/eco/` |
 | `make views` | the hand-off views of both revisions, the base's under `build/views/` and the ECO revision's under `build/views/fathom_sic_eco/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlists, SPEF, SDC per mode (`make views-base`, `make views-eco` for one) |
 | `make pin-tables` | the pin table of each revision's final database, per die edge, into `doc/` |
