@@ -802,6 +802,12 @@ edges, and a neighbour that keeps running through our reset never sees them move
 its setup window. In scan mode the synchronizer passes the pin through, so the reset is
 controlled from the pin in test.
 
+A third flop beside the second stage samples the same first stage, so it holds the same
+value on every edge. It feeds only the reset term of the clock-gate enables (a gated
+register must see clock edges while it is reset). Those gates are clocked ahead of the
+registers, and from the second stage their paths ran through the buffer tree of the whole
+reset: twelfth pass, -19.5 ps after the clock trim. The copy has a few dozen loads.
+
 The synchronizer catches a low level on the pin that covers a rising edge with the first
 flop's setup and hold time met. The core needs two reset cycles (see below), so
 ``core_rst_n`` must be low for at least two core_clk periods plus that window, which is

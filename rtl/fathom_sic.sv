@@ -51,12 +51,14 @@ module fathom_sic #(
   // RESET
 
   logic core_reset_n;
+  logic core_gate_reset_n;
 
   sic_reset_sync u_reset_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_sync_n(core_reset_n)
+    .rst_sync_n(core_reset_n),
+    .rst_gate_n(core_gate_reset_n)
   );
 
   // Scan chains are stitched by the flow.
@@ -179,6 +181,7 @@ module fathom_sic #(
   ) u_input (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .gate_rst_n(core_gate_reset_n),
     .scan_en(scan_en),
     .mf_data(mf_data),
     .mf_valid(mf_valid),
@@ -293,6 +296,7 @@ module fathom_sic #(
   sic_inverse u_inverse (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .gate_rst_n(core_gate_reset_n),
     .scan_en(scan_en),
     .e_select(e_select),
     .e_we(e_we),
@@ -478,6 +482,7 @@ module fathom_sic #(
     sic_lane u_lane (
       .clk(core_clk),
       .rst_n(core_reset_n),
+      .gate_rst_n(core_gate_reset_n),
       .scan_en(scan_en),
       .lane_enable(lane_enable),
       .store_read(store_read[SIDE]),
@@ -525,6 +530,7 @@ module fathom_sic #(
   ) u_soft (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .gate_rst_n(core_gate_reset_n),
     .scan_en(scan_en),
     .terms_valid(terms_valid),
     .terms_rb(terms_rb),

@@ -4,6 +4,7 @@ module sic_input #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 gate_rst_n,
   input  logic                 scan_en,
 
   input  logic [255:0]         mf_data,
@@ -247,7 +248,7 @@ module sic_input #(
     // The beat register is clocked when a beat is loaded and while it shifts.
     sic_clock_gate u_gate (
       .clk(clk),
-      .enable(pack_load[l] | lane_busy[l] | !rst_n),
+      .enable(pack_load[l] | lane_busy[l] | !gate_rst_n),
       .test_enable(scan_en),
       .gated_clk(pack_clk)
     );

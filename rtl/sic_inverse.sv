@@ -2,6 +2,7 @@
 module sic_inverse (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          gate_rst_n,
   input  logic          scan_en,
   output logic [3:0]    e_select,
   output logic          e_we,
@@ -151,7 +152,7 @@ module sic_inverse (
   // CLOCK GATE
   sic_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(core_busy | core_done | start | !rst_n),
+    .enable(core_busy | core_done | start | !gate_rst_n),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );

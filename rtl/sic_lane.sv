@@ -2,6 +2,7 @@
 module sic_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_rst_n,
   input  logic        scan_en,
   input  logic        lane_enable,
 
@@ -47,7 +48,7 @@ module sic_lane (
 
   sic_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(lane_enable | !rst_n),
+    .enable(lane_enable | !gate_rst_n),
     .test_enable(scan_en),
     .gated_clk(lane_clk)
   );

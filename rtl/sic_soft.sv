@@ -4,6 +4,7 @@ module sic_soft #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 gate_rst_n,
   input  logic                 scan_en,
 
   input  logic                 terms_valid,
@@ -64,7 +65,7 @@ module sic_soft #(
 
   sic_clock_gate u_gate (
     .clk(clk),
-    .enable(busy | res_valid | terms_valid | sweep_start | !rst_n),
+    .enable(busy | res_valid | terms_valid | sweep_start | !gate_rst_n),
     .test_enable(scan_en),
     .gated_clk(unit_clk)
   );
@@ -77,7 +78,7 @@ module sic_soft #(
 
   sic_clock_gate u_capture_gate (
     .clk(unit_clk),
-    .enable(res_valid | !rst_n),
+    .enable(res_valid | !gate_rst_n),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
   );
@@ -164,14 +165,14 @@ module sic_soft #(
 
     sic_clock_gate u_terms_gate (
       .clk(unit_clk),
-      .enable((terms_valid && terms_rb[0] == bank[0]) | !rst_n),
+      .enable((terms_valid && terms_rb[0] == bank[0]) | !gate_rst_n),
       .test_enable(scan_en),
       .gated_clk(bank_clk[bank])
     );
 
     sic_clock_gate u_gain_gate (
       .clk(unit_clk),
-      .enable((gain_valid && gain_bank == bank[0]) | !rst_n),
+      .enable((gain_valid && gain_bank == bank[0]) | !gate_rst_n),
       .test_enable(scan_en),
       .gated_clk(gain_clk[bank])
     );
@@ -205,6 +206,7 @@ module sic_soft #(
   sic_soft_terms u_terms (
     .clk(unit_clk),
     .rst_n(rst_n),
+    .gate_rst_n(gate_rst_n),
     .scan_en(scan_en),
     .terms_valid(terms_valid),
     .terms_rb(terms_rb),
@@ -333,7 +335,7 @@ module sic_soft #(
 
   sic_clock_gate u_estimate_gate (
     .clk(unit_clk),
-    .enable(estimate_wanted | !rst_n),
+    .enable(estimate_wanted | !gate_rst_n),
     .test_enable(scan_en),
     .gated_clk(estimate_clk)
   );
@@ -451,6 +453,7 @@ module sic_soft #(
   sic_soft_average u_average (
     .clk(unit_clk),
     .rst_n(rst_n),
+    .gate_rst_n(gate_rst_n),
     .scan_en(scan_en),
     .cfg_v_min(cfg_v_min),
     .cfg_syms_per_slot(cfg_syms_per_slot),

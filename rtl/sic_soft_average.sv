@@ -2,6 +2,7 @@
 module sic_soft_average (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_rst_n,
   input  logic        scan_en,
 
   input  logic [15:0] cfg_v_min,
@@ -157,11 +158,23 @@ module sic_soft_average (
 
   // SWEEP SUM
 
+  // The sum goes through an adder level of its own: mapped flat, it came out as a ripple of
+  // majority gates, about 700 ps at the slow corner.
+  logic [25:0] sweep_sum_next;
+
+  sic_adder #(
+    .WIDTH(26)
+  ) u_sweep_adder (
+    .a(sweep_sum),
+    .b(26'(add_value)),
+    .sum(sweep_sum_next)
+  );
+
   always_ff @(posedge clk) begin
     if (apply) begin
       sweep_sum <= '0;
     end else if (add_valid) begin
-      sweep_sum <= sweep_sum + 26'(add_value);
+      sweep_sum <= sweep_sum_next;
     end
   end
 
@@ -205,14 +218,14 @@ module sic_soft_average (
 
   sic_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_enable | !rst_n),
+    .enable(head_enable | !gate_rst_n),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
 
   sic_clock_gate u_ring_gate (
     .clk(clk),
-    .enable(ring_enable | !rst_n),
+    .enable(ring_enable | !gate_rst_n),
     .test_enable(scan_en),
     .gated_clk(ring_clk)
   );
@@ -338,7 +351,7 @@ module sic_soft_average (
 
   sic_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(hold_enable | !rst_n),
+    .enable(hold_enable | !gate_rst_n),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );

@@ -2,6 +2,7 @@
 module sic_soft_terms (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_rst_n,
   input  logic         scan_en,
 
   input  logic         terms_valid,
@@ -41,7 +42,7 @@ module sic_soft_terms (
 
   sic_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(terms_valid | !rst_n),
+    .enable(terms_valid | !gate_rst_n),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
   );
@@ -308,7 +309,7 @@ module sic_soft_terms (
 
   sic_clock_gate u_sinr_gate (
     .clk(clk),
-    .enable(sinr_shift | !rst_n),
+    .enable(sinr_shift | !gate_rst_n),
     .test_enable(scan_en),
     .gated_clk(sinr_clk)
   );

@@ -1365,7 +1365,7 @@ does not give. Each run's record is named in the last column.
      - -11.0
      - -
      - 0 (drc passes)
-     - slack, clocks and electrical fail; 24 checks pass by landing; routing and verdict not in
+     - slack, clocks and electrical fail; 24 checks pass; the routing check and the verdict were lost when the machine was replaced during the run
      - ``twelfth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL

@@ -246,6 +246,9 @@ Not finished
 * The ECO revision on final-21 changed 1,554 of 117,857 standard cells (1.32%) and read setup
   -34.0 ps at SS and hold +4.3 ps at FF under the ECO budgets at global route. Its detailed
   route was running when the records landed, and its views and sign-off had not run.
+* The machine was replaced while signoff-16's routing check and the ECO revision's detailed
+  route ran. Their results and the build folder were lost; the next pass (thirteenth) starts
+  from an empty build folder.
 * The base views of final-21 were written by the same make.
 * CI dry run: ``HOME`` empty, ``FLOW_THREADS=3 .ci/run`` in a fresh clone of commit 5a1494d,
   beside the layout flow: 8 passed, 0 failed, in 15 minutes.

@@ -28,6 +28,7 @@ module input_tb;
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .gate_rst_n(rst_n),
     .scan_en(1'b0),
     .mf_data(mf_data),
     .mf_valid(mf_valid),

@@ -41,6 +41,7 @@ module sic_inverse_tb;
   sic_inverse dut (
     .clk(clk),
     .rst_n(rst_n),
+    .gate_rst_n(rst_n),
     .scan_en(1'b0),
     .e_select(e_select),
     .e_we(e_we),

@@ -40,7 +40,7 @@ module sic_soft_tb;
   logic [15:0]  cfg_v_min = 16'h0040;
   logic [4:0]   cfg_syms_per_slot = 5'd14;
 
-  sic_soft dut (.*, .scan_en(1'b0));
+  sic_soft dut (.*, .gate_rst_n(rst_n), .scan_en(1'b0));
 
   always #0.45 clk = !clk;
 
