@@ -74,32 +74,49 @@ if {$stage eq "4_1_cts"} {
   set_wire_rc -clock -layer M5
   set block [ord::get_db_block]
 
-  # SCAN OUTPUT PORT BUFFERS
-  # buffer_ports runs before the chains are stitched, while tie cells drive scan_out, and the
-  # stitch hands the port to the chain's last flop; only ports whose wire the resizer buffered
-  # got a buffer (signoff-4: scan_out[6] and scan_out[7] without). Every scan_out port that a
-  # flop or a shared net drives gets a buffer of its own beside its pin.
+  # SCAN PORT BUFFERS
+  # buffer_ports runs before the chains are stitched, while tie cells drive scan_out and nothing
+  # reads scan_in, and the stitch hands each port to a chain's end flop; only ports whose wire
+  # the resizer buffered got a buffer (signoff-4: scan_out[6] and scan_out[7] without; signoff-16:
+  # scan_in[5] and scan_in[6] ran straight to their first flops). Every scan port that does not
+  # meet exactly one buffer gets a buffer of its own beside its pin.
   foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
+    set port_name [$bterm getName]
+    if {![string match scan_out* $port_name] && ![string match scan_in* $port_name]} {
       continue
     }
+    set is_input [string match scan_in* $port_name]
     set net [$bterm getNet]
-    set driver [$net getFirstOutput]
-    set inputs 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        incr inputs
+    if {$net eq "NULL"} {
+      error "cts: scan port $port_name has no net"
+    }
+    set buffered_alone 0
+    if {$is_input} {
+      set iterms [$net getITerms]
+      if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        set buffered_alone 1
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      set inputs 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && $inputs == 0} {
+        set buffered_alone 1
       }
     }
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && $inputs == 0} {
+    if {$buffered_alone} {
       continue
     }
     set box [$bterm getBBox]
     set core [$block getCoreArea]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
-    # The port keeps its net, whose name the netlist gives the port: the driver and the other
-    # loads move to a new inner net. With the port moved to a new net instead, the written
+    # The port keeps its net, whose name the netlist gives the port: the other pins on it move
+    # to a new inner net. With the port moved to a new net instead, the written
     # netlist had two nets named scan_out[0..4] (loops and fighting drivers in run signoff-5,
     # unknown bits at five chain ends in the scan-shift simulation of final-9).
     regsub -all {[][]} [$bterm getName] _ base
@@ -110,9 +127,14 @@ if {$stage eq "4_1_cts"} {
     foreach iterm [$net getITerms] {
       $iterm connect $inner
     }
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-    puts "cts: [$bterm getName] gets port buffer [$buffer getName]"
+    if {$is_input} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    puts "cts: $port_name gets port buffer [$buffer getName]"
   }
 
   # SRAM CLOCK PINS

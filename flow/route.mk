@@ -66,9 +66,15 @@ INPUTS_5_5_trim := flow/vt_trim.tcl flow/vt_trim.py flow/post_route.tcl flow/clo
 $(ROUTE_BUILD)/5_5_trim.odb: $(ROUTE_BUILD)/5_4_slew.odb $(ROUTE_BUILD)/stamps/5_5_trim
 	$(call route_stage,5_5_trim,$(OPENROAD) flow/vt_trim.tcl)
 
+# Hold in a new session after the trim, with the port budgets set on the trimmed tree, and
+# routing again where it changed nets (flow/hold_round.tcl).
+INPUTS_5_5_hold := flow/hold_round.tcl flow/post_route.tcl flow/wire_rc.tcl flow/hold.tcl flow/reroute.tcl flow/route.tcl $(TIMING_SETUP)
+$(ROUTE_BUILD)/5_5_hold.odb: $(ROUTE_BUILD)/5_5_trim.odb $(ROUTE_BUILD)/stamps/5_5_hold
+	$(call route_stage,5_5_hold,$(OPENROAD) flow/hold_round.tcl)
+
 # Router patches that meet supply shapes, and the wires around them (flow/wire_patch.tcl).
 INPUTS_5_6_patch := flow/wire_patch.tcl $(FLOW_SETUP)
-$(ROUTE_BUILD)/5_6_patch.odb: $(ROUTE_BUILD)/5_5_trim.odb $(ROUTE_BUILD)/stamps/5_6_patch
+$(ROUTE_BUILD)/5_6_patch.odb: $(ROUTE_BUILD)/5_5_hold.odb $(ROUTE_BUILD)/stamps/5_6_patch
 	$(call route_stage,5_6_patch,$(OPENROAD) flow/wire_patch.tcl)
 
 INPUTS_6_final := flow/finish.tcl flow/picture.py $(TIMING_SETUP)
@@ -76,13 +82,14 @@ $(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_6_patch.odb $(ROUTE_BUILD)/stamps/6
 	$(call route_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 # The tree stage's skew check; it fails on a miss of the specification's 80 ps or 30 ps.
-.PHONY: cts groute droute eco slew trim patch finish skew
+.PHONY: cts groute droute eco slew trim hold patch finish skew
 cts: $(ROUTE_BUILD)/4_2_cts_repair.odb
 groute: $(ROUTE_BUILD)/5_1_groute.odb
 droute: $(ROUTE_BUILD)/5_2_droute.odb
 eco: $(ROUTE_BUILD)/5_4_eco.odb
 slew: $(ROUTE_BUILD)/5_4_slew.odb
 trim: $(ROUTE_BUILD)/5_5_trim.odb
+hold: $(ROUTE_BUILD)/5_5_hold.odb
 patch: $(ROUTE_BUILD)/5_6_patch.odb
 finish: $(ROUTE_BUILD)/6_final.gds
 
