@@ -57,6 +57,22 @@ proc report_skew {name} {
   }
 }
 
+# The spread of core_clk arrivals over registers and SRAM clock pins, in seconds: the widest of
+# the corners loaded.
+proc sink_spread {} {
+  set times [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    dict for {corner seconds} $corners {
+      dict lappend times $corner $seconds
+    }
+  }
+  set spread 0.0
+  dict for {corner values} $times {
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+  }
+  return $spread
+}
+
 # A tree buffer in front of the given pin, at x y in database units, made in the database.
 proc add_balance_buffer {iterm x y} {
   set block [ord::get_db_block]

@@ -42,6 +42,10 @@ if {$stage eq "5_0_balance"} {
   estimate_parasitics -global_routing
   report_stage 5_0_before_balance
   report_skew 5_0_before_balance
+  # The balancing is kept only where it narrows the tree: on the thirteenth pass's placement it
+  # moved 66 leaves up and the spread at SS grew from 100.2 ps to 183.0 ps (421.6 to 604.6 ps).
+  set spread_before [sink_spread]
+  write_db $route_dir/5_0_unbalanced.odb
 
   global_route -start_incremental
   balance_leaves 25e-12
@@ -51,7 +55,16 @@ if {$stage eq "5_0_balance"} {
   estimate_parasitics -global_routing
   report_stage 5_0_balance
   report_skew 5_0_balance
-  write_db $route_dir/5_0_balance.odb
+  set spread_after [sink_spread]
+  if {$spread_after < $spread_before} {
+    puts [format "5_0_balance: spread %.1f ps after the balancing, %.1f ps before; kept" \
+      [expr {$spread_after * 1e12}] [expr {$spread_before * 1e12}]]
+    write_db $route_dir/5_0_balance.odb
+  } else {
+    puts [format "5_0_balance: spread %.1f ps after the balancing, %.1f ps before; the tree is kept as it was" \
+      [expr {$spread_after * 1e12}] [expr {$spread_before * 1e12}]]
+    file copy -force $route_dir/5_0_unbalanced.odb $route_dir/5_0_balance.odb
+  }
 }
 
 if {$stage eq "5_1_groute"} {

@@ -57,7 +57,7 @@ Records of earlier passes: `runs/eleventh-pass.rst`, `runs/tenth-pass.rst`, `run
 RTL freeze is declared at commit e83a414: the second review's fixes (commit 580b989) and the
 registers that the first full pass's global-route timing called for (commits e6e548a and
 e83a414). From here an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. Since the freeze two changes were made:
+named in its commit. Since the freeze three changes were made:
 
 - The Gram loader's skid registers load every accepted beat, because runs signoff-2 and
   groute-6 put their enable, which waited for the store's grant, at the head of the setup
@@ -70,6 +70,11 @@ named in its commit. Since the freeze two changes were made:
   stream, so the pairing after a core reset reads its 2-bit numbers right. A Gram restart
   waits until the engine and the lanes have finished their current RBs, and the lanes start
   an RB only with its Gram words valid.
+- Commit d54341d answers the two setup causes of final-21 (design review IM-20, record
+  `runs/thirteenth-pass.rst`). The estimator's sweep sum goes through the adder level that
+  synthesis maps alone, and the clock-gate enables take the core reset from a third
+  synchronizer flop, beside the second stage and sampling the same first stage, so both hold
+  the same value on every edge and the function is unchanged.
 
 The frozen outline at 50% starting utilization (floorplan of run place-6):
 
@@ -116,7 +121,7 @@ off. Every open item is listed in `signoff/pending`.
 |---|---|
 | `make ci` | the test command: model tests, the flow's Python tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on that database, the own floorplan and scan checks and the scan-shift simulation on it, the four-state run |
 | `make place` | synthesis, scan replacement, floorplan, macros, pins, power grid, placement and its reports under `build/flow/` |
-| `make cts groute droute eco slew trim patch finish` | clock tree, the shift-mode hold stage, global and detailed routing, the two post-route rounds (`make eco` builds both), the slew repair on the extracted routes with routing again (`flow/slew_repair.tcl`), the clock trim by flavour for the port window and the spread over all sinks, with its setup and slew repairs by flavour (no routing; `flow/vt_trim.tcl`), the wires of router patches that meet supply shapes or lie within spacing of them (`flow/wire_patch.tcl`), final database and GDS under `build/route/` |
+| `make cts groute droute eco slew trim hold patch finish` | clock tree, the shift-mode hold stage, global and detailed routing, the two post-route rounds (`make eco` builds both), the slew repair on the extracted routes with routing again (`flow/slew_repair.tcl`), the clock trim by flavour for the port window and the spread over all sinks, with its setup and slew repairs by flavour (no routing; `flow/vt_trim.tcl`), hold in a new session after the trim with routing again where nets change (`flow/hold_round.tcl`), the wires of router patches that meet supply shapes or lie within spacing of them (`flow/wire_patch.tcl`), final database and GDS under `build/route/` |
 | `make eco-finish eco-timing eco-check` | the ECO revision on the routed base (with `make eco-trim`, flavour swaps on the routed ECO's extraction), its timing per mode and corner, and its change check, under `build/eco/` |
 | `make views` | the hand-off views of both revisions, the base's under `build/views/` and the ECO revision's under `build/views/fathom_sic_eco/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlists, SPEF, SDC per mode (`make views-base`, `make views-eco` for one) |
 | `make pin-tables` | the pin table of each revision's final database, per die edge, into `doc/` |
