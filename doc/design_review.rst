@@ -464,7 +464,19 @@ listed with the run that showed it and what was done.
        ``!rst_n`` term of clock-gate enables whose gates are clocked about 140 ps before the
        synchronizer (-19.5 ps after the trim). Earlier passes met setup on the same two kinds
        of path by a few picoseconds, so they decide closure from one placement to the next.
-     - Not fixed. The sweep sum needs an adder that the mapper keeps fast, or a split of its
-       carry into the next cycle where the readers allow it. The gate enables can take the
-       reset from a register placed by the gates. Both are RTL or synthesis changes for the
-       next pass (pending row fathom_sic:slack).
+     - Fixed in RTL (commit d54341d). The sweep sum goes through ``sic_adder``, which
+       synthesis maps as a level of its own, and the gate enables take the reset from a third
+       synchronizer flop that samples the same first stage as the second, so both hold the
+       same value on every edge. In the thirteenth pass neither kind of path is among the
+       worst at any stage (the engine's ``rb`` and ``parity`` paths are; records in the
+       thirteenth pass).
+   * - IM-21
+     - The port budgets are set against a register near the registers' mean clock arrival,
+       which a session chooses when it reads the SDC. The clock trim moves the tree inside
+       that session, so its readings of port paths keep the old reference. On trim-8 the
+       mean moved 16.1 ps earlier at SS, and the trim read setup -6.1 ps on ``gram_valid``
+       paths and hold +5.7 ps, where a new session on the same database reads +5.2 ps and
+       -0.6 ps. On final-21 the hold miss (-11.2 ps) came to light only at the final stage.
+     - Stage 5_5_hold (commit ce85b40) reads the trimmed database in a new session and
+       repairs hold there, routing the changed nets again. The trim's own guards still
+       work on the old reference within its session; they are not changed.
