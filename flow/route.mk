@@ -72,9 +72,14 @@ INPUTS_5_5_hold := flow/hold_round.tcl flow/post_route.tcl flow/wire_rc.tcl flow
 $(ROUTE_BUILD)/5_5_hold.odb: $(ROUTE_BUILD)/5_5_trim.odb $(ROUTE_BUILD)/stamps/5_5_hold
 	$(call route_stage,5_5_hold,$(OPENROAD) flow/hold_round.tcl)
 
+# Setup by flavour on the hold stage's extraction: no routing (flow/setup_swap.tcl).
+INPUTS_5_5_setup := flow/setup_swap.tcl flow/post_route.tcl flow/hold.tcl flow/reroute.tcl flow/route.tcl $(TIMING_SETUP)
+$(ROUTE_BUILD)/5_5_setup.odb: $(ROUTE_BUILD)/5_5_hold.odb $(ROUTE_BUILD)/stamps/5_5_setup
+	$(call route_stage,5_5_setup,$(OPENROAD) flow/setup_swap.tcl)
+
 # Router patches that meet supply shapes, and the wires around them (flow/wire_patch.tcl).
 INPUTS_5_6_patch := flow/wire_patch.tcl $(FLOW_SETUP)
-$(ROUTE_BUILD)/5_6_patch.odb: $(ROUTE_BUILD)/5_5_hold.odb $(ROUTE_BUILD)/stamps/5_6_patch
+$(ROUTE_BUILD)/5_6_patch.odb: $(ROUTE_BUILD)/5_5_setup.odb $(ROUTE_BUILD)/stamps/5_6_patch
 	$(call route_stage,5_6_patch,$(OPENROAD) flow/wire_patch.tcl)
 
 INPUTS_6_final := flow/finish.tcl flow/picture.py $(TIMING_SETUP)
@@ -82,7 +87,7 @@ $(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/5_6_patch.odb $(ROUTE_BUILD)/stamps/6
 	$(call route_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 # The tree stage's skew check; it fails on a miss of the specification's 80 ps or 30 ps.
-.PHONY: cts groute droute eco slew trim hold patch finish skew
+.PHONY: cts groute droute eco slew trim hold setup patch finish skew
 cts: $(ROUTE_BUILD)/4_2_cts_repair.odb
 groute: $(ROUTE_BUILD)/5_1_groute.odb
 droute: $(ROUTE_BUILD)/5_2_droute.odb
@@ -90,6 +95,7 @@ eco: $(ROUTE_BUILD)/5_4_eco.odb
 slew: $(ROUTE_BUILD)/5_4_slew.odb
 trim: $(ROUTE_BUILD)/5_5_trim.odb
 hold: $(ROUTE_BUILD)/5_5_hold.odb
+setup: $(ROUTE_BUILD)/5_5_setup.odb
 patch: $(ROUTE_BUILD)/5_6_patch.odb
 finish: $(ROUTE_BUILD)/6_final.gds
 

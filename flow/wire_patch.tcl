@@ -18,7 +18,7 @@ set route_dir $::env(ROUTE_BUILD)
 set report_dir $route_dir/reports
 file mkdir $report_dir
 
-set patch_input 5_5_hold
+set patch_input 5_5_setup
 set patch_stage 5_6_patch
 read_db $route_dir/$patch_input.odb
 set block [ord::get_db_block]
