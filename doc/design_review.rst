@@ -480,3 +480,13 @@ listed with the run that showed it and what was done.
      - Stage 5_5_hold (commit ce85b40) reads the trimmed database in a new session and
        repairs hold there, routing the changed nets again. The trim's own guards still
        work on the old reference within its session; they are not changed.
+   * - IM-22
+     - The reset copy of commit d54341d samples the synchronizer's first stage beside the
+       second stage, so the first stage feeds two flops. A first stage that fans out can
+       resolve differently in its two loads, and sign-off's crossings check fails it
+       (signoff-17 on final-22).
+     - Not fixed. The copy must sample the last stage instead, with the core's own reset
+       taken from a register beside it so that both stay equal (one more cycle of reset
+       latency, which the specification, the interface document and the bench must follow),
+       or the copy goes and the gate enables take the reset as before. Either needs a new
+       layout (pending row fathom_sic:crossings).

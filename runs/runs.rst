@@ -1367,6 +1367,46 @@ does not give. Each run's record is named in the last column.
      - 0 (drc passes)
      - slack, clocks and electrical fail; 24 checks pass; the routing check and the verdict were lost when the machine was replaced during the run
      - ``twelfth-pass.rst``
+   * - place-17 to eco-24
+     - -
+     - thirteenth pass, from an empty build folder: placement, tree, global and detailed route, two post-route rounds
+     - -26.0 (eco-24)
+     - -347.2
+     - +3.5
+     - -
+     - -
+     - -6.5 at placement, -1.5 after the tree, -102.7 at global route, -120.1 extracted
+     - ``thirteenth-pass.rst``
+   * - slew-4, trim-8, hold-1, setup-1
+     - eco-24
+     - slew stage, clock trim, hold stage in a new session, setup by flavour
+     - +8.2
+     - 0
+     - +3.9
+     - -
+     - -
+     - trim-8 read -6.1 ps in its own session and +5.2 ps in a new one
+     - ``thirteenth-pass.rst``
+   * - patch-6, final-22
+     - setup-1
+     - patch stage (no net) and final stage, extracted
+     - +8.2
+     - 0
+     - +3.9
+     - -
+     - -
+     - -
+     - ``thirteenth-pass.rst``
+   * - signoff-17
+     - final-22
+     - whole sign-off (-j 10, ``--record``) from ``make -k -j 3 signoff``
+     - +4.3
+     - -
+     - -8.9 (shift, FF)
+     - -
+     - 0 (drc passes)
+     - FAIL: crossings (reset copy on the first stage), electrical (pending row left over); slack and clocks open on one item each; 25 checks pass
+     - ``thirteenth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

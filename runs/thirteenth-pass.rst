@@ -123,3 +123,71 @@ stage reads it, the same database has setup +5.2 ps with TNS 0 and hold -0.6 ps,
 trim's +5.7 ps: the two readings differ by what the mean moved, in opposite directions for
 setup and hold on the input paths. The hold stage then added 10 cells and routed 20 nets
 again.
+   * - hold stage (hold-1): 10 cells, 20 nets, routed again
+     - -0.3
+     - -0.3
+     - +3.9
+   * - setup by flavour (setup-1): 21 cells to SLVT, no routing
+     - +8.2
+     - 0
+     - +3.9
+   * - patch stage (patch-6, no net) and final stage (final-22), extracted
+     - +8.2
+     - 0
+     - +3.9
+
+After the hold stage one endpoint read -0.3 ps (``u_inverse.parity`` to
+``u_inverse.u_core.s_clamped[13]``), since that stage routes every net again along its old
+global route. Stage 5_5_setup (commit 04c57bf) changes the cells of setup paths under 5 ps to
+SLVT on that extraction, with hold kept at 3 ps and no routing. The make was started again at
+10:53 UTC for it (at 10:59 after a first stop on a corner name).
+
+Sign-off of final-22
+====================
+
+``signoff-17`` (``-j 10 --record``, from the make, 11:09 to 12:38 UTC) ended in
+**SIGNOFF FAIL**: 25 checks pass; crossings and electrical fail, and slack and clocks fail
+under their pending rows.
+
+.. code-block:: text
+
+   FAIL  crossings   reset/core_rst_n: stage 1 of 2 (u_reset_sync.stage[0]) must feed one
+                     flip-flop of its own clock and nothing else, and feeds
+                     u_reset_sync.gate_stage, u_reset_sync.stage[1]
+   FAIL  electrical  nothing fails under the pending row fathom_sic:electrical:port_buffers
+   OPEN  slack       hold/shift/FF -8.9 ps, core_rst_n to u_reset_sync.stage[0]/D, 1 endpoint
+   OPEN  clocks      slew/func/TT and shift/TT 80.1 ps (at most 60), u_inverse.rb[1]/CLK, 1 pin
+                     port_skew/func/FF 51.9 ps (at most 45), u_inverse.u_core.cache_imag[2][10]
+
+Setup passes in every mode and corner (func: +4.3 ps at SS, +104.1 ps at TT, +149.3 ps at FF)
+and hold in the functional mode (+11.1 ps at SS, +5.7 ps at FF). lvs, drc, routing, equiv,
+gatesim, rtl, ir (1.13%), power (172.7 mW) and the rest pass. Figures from its
+``report.json``; ``runs/signoff.csv`` is left as it was, since the run did not pass.
+
+* crossings: the reset copy of commit d54341d samples the synchronizer's first stage, and the
+  synchroniser scheme allows each stage but the last to feed only the next flop. This is a
+  defect of that commit, found only here: the check reads the final netlist, and the pass was
+  started before any netlist existed. It needs an RTL change and a new layout (design review
+  IM-22, pending row fathom_sic:crossings).
+* electrical: the scan_in port buffers are all in place, so the pending row has nothing left
+  to cover; it is removed.
+* slack: the one shift-mode hold miss is the reset pin into the first synchronizer flop. The
+  shift-mode hold stage repairs paths from the scan ports only.
+* clocks: ``u_inverse.rb[1]`` is the launch register that the second post-route round moved in
+  front of its leaf buffer, and its clock pin now hangs on the leaf's input net.
+
+Own checks on final-22 (same make): utilization, pins, macros, layers, Vt mix, scan chains
+(15,388 scan flops), the four-state run and the scan-shift simulation pass. The routed skew
+fails: 107.2 ps at SS and 93.5 ps at FF, with 9 port registers at SS more than 30 ps from the
+mean. The gate-copy check fails: ``u_inverse.u_clock_gate.u_cell_r41`` and ``u_cell`` take
+their enables from two different drivers; it passed on the placed database of this pass.
+
+Not finished
+============
+
+* The ECO revision on final-22 was routing when these records landed; its sign-off did not
+  run. With the base failing crossings on the same RTL, it cannot pass either.
+* The next pass needs the reset copy taken from the synchronizer's last stage, or dropped
+  (IM-22), then the full flow again; the three single-item misses above need a hold repair of
+  the reset pin in the shift mode, a guard on the register moves for clock slew, and a look at
+  the one late port register.

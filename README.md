@@ -9,28 +9,38 @@ triangular factor, triangular inverse and multiply-back, and four lanes share it
 broadcast. The block is ASAP7 at 900 ps (1.11 GHz at SS), hardened flat as `fathom_sic`, with
 17 SRAM macros.
 
-![layout of final-21](doc/img/layout-final.png)
+![layout of final-22](doc/img/layout-final.png)
 
-The routed layout of final-21 (drawn by `flow/picture.py` from its DEF): the matrix block's
+The routed layout of final-22 (drawn by `flow/picture.py` from its DEF): the matrix block's
 Gram and inverse buffers in the middle, the lanes' symbol banks and soft stores in the west and
 east columns, the scratch at the south edge, the pass-through pins in red on the west and east
 edges and the stream and AHB pins on the north and south edges.
 
-**No layout of the current RTL is signed off.** Commit a57cfde mended four defects at the
-stream ports (below, RTL freeze), so the twelfth pass laid the base revision out again from
-synthesis (record `runs/twelfth-pass.rst`, `make -k -j 3 signoff` from 01:10 UTC on
-2026-12-24). Its final database, final-21, misses setup: the flow reads -41.5 ps at SS (TNS
--186.7 ps) after the clock trim (trim-7), and -11.2 ps of hold on input paths in the final
-stage's own reading. The worst path is the estimator's 26-bit sweep sum, which synthesis left
-as a ripple of majority gates, and the next ones are the core reset's paths into early-clocked
-clock-gate enables. The tree of this placement also spreads 117.3 ps at SS, and 183 port
-registers lie past sign-off's 45 ps at FF. Its sign-off (signoff-16, by the same
-`make signoff`, 04:40 UTC on) fails slack (setup -41.5 ps, hold -11.0 ps at FF on 131 mf_data
-inputs and -10.7 ps at SS on `scan_in[5]`), clocks (the FF port window, 49.6 ps against 45 ps,
-and 82.2 ps of clock slew at TT on two pins) and electrical (`scan_in[5]` and `scan_in[6]`
-unbuffered). lvs, drc, equiv, gatesim, rtl, ir and 20 more checks pass; its routing check and
-verdict had not come when these records landed. All three misses are rows of
-`signoff/pending`, and design review IM-20 gives the causes.
+**No layout of the current RTL is signed off.** The thirteenth pass (record
+`runs/thirteenth-pass.rst`, `make -k -j 3 signoff` from an empty build folder, 06:26 to 12:38
+UTC on 2026-12-24) laid out the RTL of commit d54341d, which answers the two setup causes of
+final-21 (design review IM-20). Its final database, final-22, reads setup +8.2 ps and hold
++3.9 ps in the flow. Its sign-off (signoff-17) ended in **SIGNOFF FAIL** with 25 checks
+passing. Setup passes in every mode and corner (+4.3 ps at SS) and functional hold passes
+(+5.7 ps at FF). Four items miss:
+
+- crossings: the reset copy that d54341d added for the clock-gate enables samples the
+  synchronizer's first stage, which may feed only the next flop (design review IM-22, pending
+  row `fathom_sic:crossings`). It is a defect of the RTL and needs a new layout.
+- slack: hold in the shift mode at FF, -8.9 ps, on the reset pin into the synchronizer's first
+  flop (one endpoint).
+- clocks: 80.1 ps of clock slew at TT on `u_inverse.rb[1]` (60 ps allowed), and one port
+  register, 51.9 ps from the mean at FF (45 ps allowed).
+- electrical failed only on its pending row, which had nothing left to cover (all scan ports
+  are buffered now); the row is removed.
+
+The own routed-skew check misses (107.2 ps at SS, 93.5 ps at FF, against 80 ps), and the gate-copy
+check fails on two enable drivers of the engine's gate. lvs, drc, routing, equiv, gatesim, rtl,
+ir and power pass. Misses are rows of `signoff/pending`.
+
+The twelfth pass (final-21, signoff-16) is recorded in `runs/twelfth-pass.rst`: setup -41.5 ps
+on the sweep sum and the reset paths into clock-gate enables, which the thirteenth pass no
+longer shows.
 
 On the RTL before the mends (commit 6c0db3e), final-18 ended in
 **SIGNOFF PASS** (signoff-13, 29 checks, setup +5.8 ps, hold +3.4 ps), but it came from a build
@@ -45,7 +55,7 @@ specification's 80 ps). The clock trim now also pulls the latest sinks in (commi
 took that layout to 75.9 ps at SS and 70.6 ps at FF with setup and hold as before (trial
 trim-skew-1 on slew-2), but the tree of final-21 is much wider.
 
-Records of earlier passes: `runs/eleventh-pass.rst`, `runs/tenth-pass.rst`, `runs/ninth-pass.rst`, `runs/eighth-pass.rst`, `runs/seventh-pass.rst`, `runs/sixth-pass.rst`,
+Records of earlier passes: `runs/twelfth-pass.rst`, `runs/eleventh-pass.rst`, `runs/tenth-pass.rst`, `runs/ninth-pass.rst`, `runs/eighth-pass.rst`, `runs/seventh-pass.rst`, `runs/sixth-pass.rst`,
 `runs/fifth-pass.rst`, `runs/fourth-pass.rst`, `runs/third-pass.rst`, `runs/second-pass.rst`,
 `runs/frozen-pass.rst`, `runs/first-full-pass.rst`; sign-off figures:
 `runs/summary_fathom_sic.rst`, `runs/signoff.csv`; misses: `signoff/pending`; run names refer to
@@ -88,12 +98,12 @@ The frozen outline at 50% starting utilization (floorplan of run place-6):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | **-41.5 ps at sign-off on final-21** (signoff-16, RTL of a57cfde), 11 endpoints on the sweep sum; -6.2 ps at placement (place-16), -65.9 ps after the second round (eco-22), -41.5 ps after the trim (trim-7). On the RTL before the mends: +3.5 ps at sign-off on final-20 (signoff-15) and +5.8 ps on final-18 (signoff-13) | signoff-16, place-16, eco-22, trim-7, signoff-15, signoff-13 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | **+4.3 ps at sign-off on final-22** (signoff-17, RTL of d54341d); -6.5 ps at placement (place-17), -26.0 ps after the second round (eco-24), +8.2 ps at the final stage. final-21 (RTL of a57cfde): -41.5 ps (signoff-16) | signoff-17, place-17, eco-24, final-22, signoff-16 |
 | hold at FF (and SS) | met | **-11.0 ps at FF** on 131 mf_data input paths and -10.7 ps at SS on scan_in[5] on final-21 (signoff-16). +2.9 ps at FF on final-20 (signoff-15), +3.4 ps on final-18 (signoff-13) | signoff-16, signoff-15, signoff-13 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
-| skew within core_clk | 80 ps | **117.3 ps at SS, 98.5 ps at FF** (missed) over core_clk registers and SRAM clock pins on final-21 (own check `make skew-routed`). The trim's spread step took the eleventh pass's layout from 85.1 to 75.9 ps at SS and 70.6 ps at FF (trim-skew-1 on slew-2); 122.2 ps at SS on final-18 | final-21, trim-skew-1, final-19, final-18 |
+| skew within core_clk | 80 ps | **107.2 ps at SS, 93.5 ps at FF** (missed) over core_clk registers and SRAM clock pins on final-22 (own check `make skew-routed`); 117.3 ps at SS on final-21; the trim's spread step took the eleventh pass's layout to 75.9 ps at SS (trim-skew-1) | final-22, final-21, trim-skew-1 |
 | port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | final-21: -37.4 to +28.6 ps at SS and up to +49.6 ps at FF in the flow's reading (`u_pt_a.out_data[505]`), 245 registers at SS and 236 at FF over 30 ps (own check); sign-off's clocks check fails at FF (49.6 ps, 183 registers, signoff-16). On the RTL before the mends: 38.3 ps at SS and 42.7 ps at FF (signoff-13 on final-18, passes) | final-21, signoff-16, signoff-13 |
 | SLVT share | at most 35% of cells | 2.8% of the cells on final-21 (own check, 3,243 of 117,857); 2.5% on final-19 | final-21, final-19 |
 | floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization (own check on final-18) | place-14, final-18 |
