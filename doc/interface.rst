@@ -387,9 +387,9 @@ behind it is in reset.
 Core reset
 ----------
 
-``core_rst_n`` may change at any time. Two flip-flops on core_clk sample it, and their
-output is the core's reset, so the core enters reset at the second rising edge at which
-the pin is low and leaves it at the second rising edge at which the pin is high (one edge
+``core_rst_n`` may change at any time. Two flip-flops on core_clk sample it, and a third
+register behind them holds the core's reset, so the core enters reset at the third rising
+edge at which the pin is low and leaves it at the third rising edge at which the pin is high (one edge
 later if the pin changes within the first flop's setup window). The stream handshakes are
 gated by this registered reset alone, so a neighbour that keeps running sees them change
 only at core_clk edges.
@@ -425,9 +425,9 @@ Outputs during and after reset
 =================== ==================================== ================================== ==========================
 output              during core reset                    first cycle after core reset       during and after AHB reset
 =================== ==================================== ================================== ==========================
-``mf_ready``        0 from the second low edge           1                                  unchanged
-``gram_ready``      0 from the second low edge           1                                  unchanged
-``out_valid``       0 from the second low edge           0, until the first beat is ready   unchanged
+``mf_ready``        0 from the third low edge            1                                  unchanged
+``gram_ready``      0 from the third low edge            1                                  unchanged
+``out_valid``       0 from the third low edge            0, until the first beat is ready   unchanged
 ``out_header``      0 from the third low edge            0                                  unchanged
 ``out_last``        0 from the third low edge            0                                  unchanged
 ``out_data``        no meaning                           no meaning                         unchanged
@@ -440,8 +440,8 @@ output              during core reset                    first cycle after core 
 =================== ==================================== ================================== ==========================
 
 A low edge is a rising core_clk edge at which ``core_rst_n`` is low, and "0 from the
-second low edge" means 0 just after that edge. Beats that the streams transfer at the
-first two low edges are lost with the reset.
+third low edge" means 0 just after that edge. Beats that the streams transfer at the
+first three low edges are lost with the reset.
 
 The pass-through stages have no reset, so a core reset neither drops nor delays a beat
 of the bus. ``pt_out_valid`` follows ``pt_in_valid`` two core_clk cycles late from the
@@ -450,9 +450,9 @@ second edge after power-up, and carries no meaning before.
 First access after a reset
 --------------------------
 
-* After a core reset, ``mf_ready`` and ``gram_ready`` rise after the second core_clk
+* After a core reset, ``mf_ready`` and ``gram_ready`` rise after the third core_clk
   edge that follows the rise of ``core_rst_n``, so a beat offered then is taken at the
-  third edge. Beats before each stream's first slot start are discarded. The first slot
+  fourth edge. Beats before each stream's first slot start are discarded. The first slot
   pair that is kept goes to bank 0 and buffer 0.
 * After an AHB reset, an address phase in the first hclk cycle in which
   ``ahb_hresetn`` is 1 is taken, and its data phase completes as usual. A write to a

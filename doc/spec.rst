@@ -793,8 +793,9 @@ Hold is also met at the fast corner.
 Resets
 ------
 
-``core_rst_n`` enters core_clk through ``sic_reset_sync``, two plain flops that sample
-the pin, so the core reset asserts as well as releases on clock edges. Every other core
+``core_rst_n`` enters core_clk through ``sic_reset_sync``: two plain flops sample the
+pin, and a register behind the second holds the core reset, so the core reset asserts as
+well as releases on clock edges. Every other core
 register takes the synchronizer's output as a synchronous reset, because no ASAP7 scan
 flop has an asynchronous one. The gates of ``mf_ready``, ``gram_ready`` and
 ``out_valid`` use the same registered reset, so these outputs change only at core_clk
@@ -802,17 +803,19 @@ edges, and a neighbour that keeps running through our reset never sees them move
 its setup window. In scan mode the synchronizer passes the pin through, so the reset is
 controlled from the pin in test.
 
-A third flop beside the second stage samples the same first stage, so it holds the same
-value on every edge. It feeds only the reset term of the clock-gate enables (a gated
-register must see clock edges while it is reset). Those gates are clocked ahead of the
-registers, and from the second stage their paths ran through the buffer tree of the whole
-reset: twelfth pass, -19.5 ps after the clock trim. The copy has a few dozen loads.
+A copy of that register samples the same second stage, so it holds the same value on
+every edge. It feeds only the reset term of the clock-gate enables (a gated register must
+see clock edges while it is reset). Those gates are clocked ahead of the registers, and
+from the core reset their paths ran through the buffer tree of the whole reset: twelfth
+pass, -19.5 ps after the clock trim. The copy has a few dozen loads. Both registers sit
+behind the second stage, because a synchronizer's first stage may feed only the next
+flop.
 
 The synchronizer catches a low level on the pin that covers a rising edge with the first
 flop's setup and hold time met. The core needs two reset cycles (see below), so
 ``core_rst_n`` must be low for at least two core_clk periods plus that window, which is
 1.8 ns and some tens of picoseconds at the specified clock. The core enters reset at the
-second edge at which the pin is low, and stays in reset for one cycle per low edge.
+third edge at which the pin is low, and stays in reset for one cycle per low edge.
 
 ``ahb_hresetn`` follows AHB. It is released synchronously to hclk, so the hclk logic
 takes it directly as a synchronous reset and can accept a transfer in the first cycle
@@ -828,8 +831,8 @@ What each reset does alone:
   stages, which have none and keep passing the bus. Buffers are empty, valid bits
   and busy flags are cleared, the engine's credit is 1 with its first slot marked first
   after reset, and the output queue is emptied. Data in flight is lost, including beats
-  taken at the two edges before the reset takes effect. ``mf_ready``, ``gram_ready`` and
-  ``out_valid`` are 0 from the second edge at which the pin is low until the release has
+  taken at the three edges before the reset takes effect. ``mf_ready``, ``gram_ready`` and
+  ``out_valid`` are 0 from the third edge at which the pin is low until the release has
   passed the synchronizer. A transfer is possible in the first cycle after release, and
   the first slots of both streams are paired by number (section Slot pairing after
   reset). The core then asks hclk for the configuration and runs on reset values until it

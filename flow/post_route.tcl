@@ -62,7 +62,7 @@ proc remove_unloaded_buffers {insts} {
 # arrival, and one buffer up moves a register by about 25 ps at SS. With late_ports above zero
 # (seconds), a port register more than that after the registers' mean at SS moves too, since
 # the move brings it toward the mean.
-proc clock_earlier {setup_margin hold_margin {count 300} {late_ports 0}} {
+proc clock_earlier {setup_margin hold_margin {count 300} {late_ports 0} {slew_bound 65}} {
   set inputs {}
   foreach port [all_inputs] {
     if {![regexp {^(core_clk|hclk|core_rst_n|scan_.*)$} [get_full_name $port]]} {
@@ -130,16 +130,37 @@ proc clock_earlier {setup_margin hold_margin {count 300} {late_ports 0}} {
     if {$setup < $setup_margin || $hold < $hold_margin} {
       continue
     }
-    lappend moves $clock [[[$leaf getInst] findITerm A] getNet]
+    lappend moves $clock [[[$leaf getInst] findITerm A] getNet] [dict get $pins CLK]
   }
   set leaves {}
-  foreach {clock input} $moves {
+  set undo {}
+  foreach {clock input pin} $moves {
     lappend leaves [[[$clock getNet] getFirstOutput] getInst]
+    lappend undo $clock [$clock getNet] $pin
     $clock connect $input
   }
+  # A register on the net in front of its leaf shares that net's slew. In the thirteenth pass
+  # u_inverse.rb[1] moved there and saw 80.1 ps at TT against the specification's 60 ps
+  # (signoff-17). Each moved clock pin is timed on the placement estimate at the slow corner,
+  # and a move whose pin sees more than the bound (ps) goes back to its leaf. The slow corner's
+  # slews are above the typical ones, so 65 ps there keeps the typical 60 ps with room for the
+  # estimate's error.
+  set moved 0
+  if {[llength $undo] > 0} {
+    estimate_parasitics -placement
+    foreach {clock net pin} $undo {
+      set slew [get_property $pin slew_max]
+      if {$slew > $slew_bound} {
+        puts [format "clock_earlier: %s back on its leaf, %.1f ps of slew in front of it" [get_full_name $pin] $slew]
+        $clock connect $net
+      } else {
+        incr moved
+      }
+    }
+  }
   remove_unloaded_buffers $leaves
-  puts "clock_earlier: [expr {[llength $moves] / 2}] of [dict size $starts] launching registers moved in front of their leaf"
-  return [expr {[llength $moves] / 2}]
+  puts "clock_earlier: $moved of [dict size $starts] launching registers moved in front of their leaf"
+  return $moved
 }
 
 # SRAM clock pins that arrive late move up one level of the tree. The tree stage gives each SRAM

@@ -44,12 +44,18 @@ proc report_ports {name} {
 }
 
 set inputs [report_ports 4_3_shift_before]
+# The reset pin's path gets a wider margin. Its only endpoint is the synchronizer's first flop,
+# which no later stage times in shift: the thirteenth pass left it at +10.1 ps here and sign-off
+# read -8.9 ps at FF on the routed, trimmed tree (signoff-17). The functional mode gives the pin
+# 900 ps with no hold check, so the extra delay costs nothing there.
 # Each round re-times the paths, since one cell may not cover a long miss.
-for {set round 1} {$round <= 4} {incr round} {
-  if {[mend_hold 10 $inputs shift_hold] == 0} {
-    break
+foreach {margin from} [list 40 [get_ports core_rst_n] 10 $inputs] {
+  for {set round 1} {$round <= 4} {incr round} {
+    if {[mend_hold $margin $from shift_hold] == 0} {
+      break
+    }
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
 }
 detailed_placement
 check_placement -verbose

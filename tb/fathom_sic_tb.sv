@@ -327,14 +327,14 @@ module fathom_sic_tb;
     end
   end
 
-  // The pin is sampled at two edges before the core is in reset, so the ports are 0 from the
-  // third edge at which it is low.
+  // The pin passes the synchronizer's two stages and the core reset register before the core is
+  // in reset, so the ports are 0 from the fourth edge at which it is low.
   always @(posedge core_clk) begin
     if (core_rst_n) begin
       reset_edges <= 0;
     end else begin
       reset_edges <= reset_edges + 1;
-      if (reset_edges >= 2 && (mf_ready !== 1'b0 || gram_ready !== 1'b0 || out_valid !== 1'b0)) begin
+      if (reset_edges >= 3 && (mf_ready !== 1'b0 || gram_ready !== 1'b0 || out_valid !== 1'b0)) begin
         fail($sformatf("core reset at a clock edge: mf_ready %b gram_ready %b out_valid %b",
                        mf_ready, gram_ready, out_valid));
       end
@@ -587,7 +587,7 @@ module fathom_sic_tb;
 
   // SEGMENTS
   // The reset falls between core_clk edges. A short reset is two core_clk cycles long and lies
-  // between a rising and the next falling edge of hclk. Beats taken in the two cycles before
+  // between a rising and the next falling edge of hclk. Beats taken in the three cycles before
   // the core is in reset belong to the old segment, so the streams switch only after them.
   task automatic assert_core_reset(input int seg);
     if ((flags & FLAG_SHORT_RESET) != 0) begin
@@ -605,7 +605,7 @@ module fathom_sic_tb;
       #(period_ns * 0.3);
       core_rst_n = 1'b0;
     end
-    repeat (2) @(posedge core_clk);
+    repeat (3) @(posedge core_clk);
     #(period_ns * 0.2);
     segment = seg;
   endtask
@@ -624,13 +624,13 @@ module fathom_sic_tb;
       begin
         repeat (8) @(posedge core_clk);
         if (mf_first < mf_count[seg] && mf_mem[mf_base[seg] + mf_first][291:260] == 0
-            && mf_first_cycle != release_edge + 2) begin
-          fail($sformatf("first mf transfer at edge %0d after the core reset release, expected 3",
+            && mf_first_cycle != release_edge + 3) begin
+          fail($sformatf("first mf transfer at edge %0d after the core reset release, expected 4",
                          mf_first_cycle - release_edge + 1));
         end
         if (gram_first < gram_count[seg] && gram_mem[gram_base[seg] + gram_first][162:131] == 0
-            && gram_first_cycle != release_edge + 2) begin
-          fail($sformatf("first Gram transfer at edge %0d after the core reset release, expected 3",
+            && gram_first_cycle != release_edge + 3) begin
+          fail($sformatf("first Gram transfer at edge %0d after the core reset release, expected 4",
                          gram_first_cycle - release_edge + 1));
         end
       end
