@@ -485,8 +485,8 @@ listed with the run that showed it and what was done.
        second stage, so the first stage feeds two flops. A first stage that fans out can
        resolve differently in its two loads, and sign-off's crossings check fails it
        (signoff-17 on final-22).
-     - Not fixed. The copy must sample the last stage instead, with the core's own reset
-       taken from a register beside it so that both stay equal (one more cycle of reset
-       latency, which the specification, the interface document and the bench must follow),
-       or the copy goes and the gate enables take the reset as before. Either needs a new
-       layout (pending row fathom_sic:crossings).
+     - Fixed in the RTL (commit 53bc668): the core reset and the copy are two registers that
+       both sample the second stage, so they stay equal and the first stage feeds only the
+       second. The core enters reset one edge later, at the third low edge; the
+       specification, the interface document and the bench follow, and the bench passes
+       (bench-r1). The layout of the fourteenth pass carries it.

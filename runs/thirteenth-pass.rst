@@ -179,8 +179,10 @@ gatesim, rtl, ir (1.13%), power (172.7 mW) and the rest pass. Figures from its
 Own checks on final-22 (same make): utilization, pins, macros, layers, Vt mix, scan chains
 (15,388 scan flops), the four-state run and the scan-shift simulation pass. The routed skew
 fails: 107.2 ps at SS and 93.5 ps at FF, with 9 port registers at SS more than 30 ps from the
-mean. The gate-copy check fails: ``u_inverse.u_clock_gate.u_cell_r41`` and ``u_cell`` take
-their enables from two different drivers; it passed on the placed database of this pass.
+mean. The gate-copy check passes (289 clock gates, 268 copies). An earlier version of this
+record said it failed: that line of the log came from ``make gate-copies-bad``, the test that
+moves one copy's enable on purpose and must fail, which it did. The check was run again on the
+kept databases of this pass, from the tree's repair to final-22, and passes on each.
 
 Not finished
 ============

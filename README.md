@@ -34,8 +34,7 @@ passing. Setup passes in every mode and corner (+4.3 ps at SS) and functional ho
 - electrical failed only on its pending row, which had nothing left to cover (all scan ports
   are buffered now); the row is removed.
 
-The own routed-skew check misses (107.2 ps at SS, 93.5 ps at FF, against 80 ps), and the gate-copy
-check fails on two enable drivers of the engine's gate. lvs, drc, routing, equiv, gatesim, rtl,
+The own routed-skew check misses (107.2 ps at SS, 93.5 ps at FF, against 80 ps). lvs, drc, routing, equiv, gatesim, rtl,
 ir and power pass. Misses are rows of `signoff/pending`.
 
 The twelfth pass (final-21, signoff-16) is recorded in `runs/twelfth-pass.rst`: setup -41.5 ps
