@@ -6,16 +6,19 @@ set stage $::env(ROUTE_STAGE)
 set ::tree_buffer BUFx12_ASAP7_75t_L
 
 # Each register's clock latency at both corners, and whether it sits on a port path, for
-# checks/skew.py. Scan ports and the reset are held or bounded apart, so they do not count.
+# checks/skew.py. The scan data ports count, as in sign-off's port window: in the functional
+# mode they have budgets on core_clk, and signoff-17 found a chain's first flop,
+# u_inverse.u_core.cache_imag[2][10], 51.9 ps after the mean at FF, where the trim had not seen
+# it. scan_en and scan_mode are held by case analysis, and the reset is bounded apart.
 proc write_arrivals {file_name} {
   set inputs {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {![regexp {^(core_clk|hclk|core_rst_n|scan_.*)$} $name]} {
+    if {![regexp {^(core_clk|hclk|core_rst_n|scan_en|scan_mode)$} $name]} {
       lappend inputs $port
     }
   }
-  set outputs [get_ports {mf_ready gram_ready out_data* out_valid out_header out_last pt_out_* ahb_hrdata* ahb_hreadyout ahb_hresp}]
+  set outputs [get_ports {mf_ready gram_ready out_data* out_valid out_header out_last pt_out_* ahb_hrdata* ahb_hreadyout ahb_hresp scan_out*}]
   set port_registers [dict create]
   foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
     if {[$pin is_top_level_port]} {

@@ -65,11 +65,11 @@ proc remove_unloaded_buffers {insts} {
 proc clock_earlier {setup_margin hold_margin {count 300} {late_ports 0} {slew_bound 65}} {
   set inputs {}
   foreach port [all_inputs] {
-    if {![regexp {^(core_clk|hclk|core_rst_n|scan_.*)$} [get_full_name $port]]} {
+    if {![regexp {^(core_clk|hclk|core_rst_n|scan_en|scan_mode)$} [get_full_name $port]]} {
       lappend inputs $port
     }
   }
-  set outputs [get_ports {mf_ready gram_ready out_data* out_valid out_header out_last pt_out_* ahb_hrdata* ahb_hreadyout ahb_hresp}]
+  set outputs [get_ports {mf_ready gram_ready out_data* out_valid out_header out_last pt_out_* ahb_hrdata* ahb_hreadyout ahb_hresp scan_out*}]
   set port_registers [dict create]
   foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
     if {![$pin is_top_level_port]} {

@@ -76,11 +76,11 @@ proc tree_pins {inst} {
 proc port_register_names {} {
   set inputs {}
   foreach port [all_inputs] {
-    if {![regexp {^(core_clk|hclk|core_rst_n|scan_.*)$} [get_full_name $port]]} {
+    if {![regexp {^(core_clk|hclk|core_rst_n|scan_en|scan_mode)$} [get_full_name $port]]} {
       lappend inputs $port
     }
   }
-  set outputs [get_ports {mf_ready gram_ready out_data* out_valid out_header out_last pt_out_* ahb_hrdata* ahb_hreadyout ahb_hresp}]
+  set outputs [get_ports {mf_ready gram_ready out_data* out_valid out_header out_last pt_out_* ahb_hrdata* ahb_hreadyout ahb_hresp scan_out*}]
   set names [dict create]
   foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
     if {![$pin is_top_level_port]} {
