@@ -66,7 +66,7 @@ Records of earlier passes: `runs/twelfth-pass.rst`, `runs/eleventh-pass.rst`, `r
 RTL freeze is declared at commit e83a414: the second review's fixes (commit 580b989) and the
 registers that the first full pass's global-route timing called for (commits e6e548a and
 e83a414). From here an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. Since the freeze three changes were made:
+named in its commit. Since the freeze four changes were made:
 
 - The Gram loader's skid registers load every accepted beat, because runs signoff-2 and
   groute-6 put their enable, which waited for the store's grant, at the head of the setup
@@ -81,9 +81,14 @@ named in its commit. Since the freeze three changes were made:
   an RB only with its Gram words valid.
 - Commit d54341d answers the two setup causes of final-21 (design review IM-20, record
   `runs/thirteenth-pass.rst`). The estimator's sweep sum goes through the adder level that
-  synthesis maps alone, and the clock-gate enables take the core reset from a third
-  synchronizer flop, beside the second stage and sampling the same first stage, so both hold
-  the same value on every edge and the function is unchanged.
+  synthesis maps alone, and the clock-gate enables take the core reset from a copy register
+  of their own.
+- Commit 53bc668 moves that copy behind the synchronizer's second stage, beside a new core
+  reset register, because sign-off's crossings check found the first stage feeding two flops
+  (design review IM-22, signoff-17). Both registers sample the second stage and hold the same
+  value on every edge. The core now enters reset at the third low edge of `core_rst_n`, one
+  edge later than before. The bench checks that edge and the first transfer after the release,
+  and it fails on the RTL before the change (bench run oldrst).
 
 The frozen outline at 50% starting utilization (floorplan of run place-6):
 
