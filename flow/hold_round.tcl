@@ -1,17 +1,14 @@
-# HOLD AND SETUP AFTER THE CLOCK TRIM (stage 5_5_hold)
+# HOLD AFTER THE CLOCK TRIM (stage 5_5_hold)
 # The port budgets are set against the register nearest the registers' mean clock arrival, chosen
 # when the SDC is read (at_mean_arrival). The clock trim (flow/vt_trim.tcl) moves the tree in the
 # session that read it, so its last reading keeps the old reference register, while the final
 # stage reads the SDC again and takes one near the new mean. On final-21 the trim read hold at
 # +2.9 ps and the final stage -11.2 ps at FF, on the matched-filter inputs into the input's skid
 # registers (signoff-16: -11.0 ps, 131 endpoints).
-# The same holds for setup: on the fourteenth pass the trim read +6.2 ps and a new session -8.3 ps,
-# on four paths from mf_valid into the input's head registers (final-23).
 # This stage reads the trim's database in a new session, so the budgets follow the trimmed tree
-# as in sign-off, repairs setup to a 15 ps margin and hold to a 5 ps margin with the tree kept,
-# and routes the changed nets again (flow/reroute.tcl). The setup margin covers what routing the
-# changed nets again costs against the placement estimate of the repair. With no endpoint under
-# either margin it writes the trim's database unchanged, with the extraction that the trim read.
+# as in sign-off, repairs hold alone to a 5 ps margin with the tree kept, and routes the changed
+# nets again (flow/reroute.tcl). With no hold miss under the margin it writes the trim's
+# database unchanged, with the extraction that the trim read.
 source flow/post_route.tcl
 
 set hold_input 5_5_trim
@@ -19,8 +16,6 @@ set hold_stage 5_5_hold
 # The trim changes flavours only, so the slew stage's extraction is exact for its routes.
 set hold_spef $report_dir/5_4_slew.spef
 set hold_margin 5
-set setup_margin 15
-set setup_limit 5
 
 load_routed $route_dir/$hold_input.odb
 set block [ord::get_db_block]
@@ -33,10 +28,8 @@ foreach corner $::corners {
 report_stage ${hold_stage}_before
 
 set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-if {$worst_hold >= $hold_margin && $worst_setup >= $setup_limit} {
-  puts [format "%s: hold WNS %.1f ps, setup WNS %.1f ps, no endpoint under %d ps and %d ps; the routes are kept" \
-    $hold_stage $worst_hold $worst_setup $hold_margin $setup_limit]
+if {$worst_hold >= $hold_margin} {
+  puts [format "%s: hold WNS %.1f ps, no endpoint under %d ps; the routes are kept" $hold_stage $worst_hold $hold_margin]
   write_db $route_dir/$hold_stage.odb
   file copy -force $hold_spef $report_dir/$hold_stage.spef
   report_stage $hold_stage
@@ -59,9 +52,6 @@ foreach inst [clock_tree_cells] {
   }
 }
 set_dont_use [get_lib_cells */ICG*]
-if {$worst_setup < $setup_limit} {
-  repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100
-}
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin
 mend_hold $hold_margin
@@ -98,7 +88,7 @@ foreach net [$block getNets] {
 }
 puts "$hold_stage: $new_cells cells added, [dict size $changed] nets changed by the repair"
 if {[dict size $changed] == 0} {
-  puts [format "%s: hold WNS %.1f ps, setup WNS %.1f ps, and the repairs changed no net; the routes are kept" $hold_stage $worst_hold $worst_setup]
+  puts [format "%s: hold WNS %.1f ps under the margin, and the repair changed no net; the routes are kept" $hold_stage $worst_hold]
   write_db $route_dir/$hold_stage.odb
   file copy -force $hold_spef $report_dir/$hold_stage.spef
   report_stage $hold_stage

@@ -37,6 +37,21 @@ proc slvt_twin {master} {
   return ${base}_ASAP7_75t_SL
 }
 
+# The SLVT twin of a flip-flop. Flops change only where a setup path under the margin starts or
+# ends at them: on final-23 four paths from mf_valid into u_input.head_data stayed at -8.3 to
+# -3.9 ps with every other cell on them already SLVT. The SLVT flop has a shorter setup time and
+# a faster clock-to-output, and the hold step below puts it back where a hold path loses its
+# margin. Its footprint and pins are those of the LVT flop, so no route changes.
+proc flop_twin {master} {
+  if {![regexp {^((DFF|SDF)[A-Za-z0-9]*)_ASAP7_75t_L$} $master -> base]} {
+    return ""
+  }
+  if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]] == 0} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_SL
+}
+
 proc swap_master {name master} {
   replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
 }
@@ -59,6 +74,20 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   set paths 0
   foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
     incr paths
+    foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {[$end is_top_level_port]} {
+        continue
+      }
+      set name [get_full_name [$end instance]]
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $wanted $name]} {
+        continue
+      }
+      set twin [flop_twin [[$inst getMaster] getName]]
+      if {$twin ne ""} {
+        dict set wanted $name $twin
+      }
+    }
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[$pin is_top_level_port]} {
