@@ -52,6 +52,17 @@ proc flop_twin {master} {
   return ${base}_ASAP7_75t_SL
 }
 
+# The database instance of a timing path's pin. The database keeps a bracket in an instance name
+# escaped (u_input.head_data\[36\]$_DFFE_PP_) and the timer does not, so a lookup by the timer's
+# name misses every cell whose name holds a bracket, as all flops' names do.
+proc db_inst {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getInst]
+}
+
 proc swap_master {name master} {
   replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
 }
@@ -78,9 +89,12 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       if {[$end is_top_level_port]} {
         continue
       }
-      set name [get_full_name [$end instance]]
-      set inst [[ord::get_db_block] findInst $name]
-      if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $wanted $name]} {
+      set inst [db_inst $end]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [$inst getName]
+      if {[$inst isDoNotTouch] || [dict exists $wanted $name]} {
         continue
       }
       set twin [flop_twin [[$inst getMaster] getName]]
@@ -93,12 +107,15 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       if {[$pin is_top_level_port]} {
         continue
       }
-      set name [get_full_name [$pin instance]]
+      set inst [db_inst $pin]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [$inst getName]
       if {[dict exists $tree_names $name] || [dict exists $wanted $name]} {
         continue
       }
-      set inst [[ord::get_db_block] findInst $name]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      if {[$inst isDoNotTouch]} {
         continue
       }
       set twin [slvt_twin [[$inst getMaster] getName]]
@@ -125,9 +142,12 @@ foreach corner {fast slow typical} {
       if {[$pin is_top_level_port]} {
         continue
       }
-      set name [get_full_name [$pin instance]]
-      set inst [[ord::get_db_block] findInst $name]
-      if {$inst ne "NULL" && [dict get $before $name] ne [[$inst getMaster] getName]} {
+      set inst [db_inst $pin]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [$inst getName]
+      if {[dict get $before $name] ne [[$inst getMaster] getName]} {
         swap_master $name [dict get $before $name]
         incr undone
       }
