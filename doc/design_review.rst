@@ -490,3 +490,23 @@ listed with the run that showed it and what was done.
        second. The core enters reset one edge later, at the third low edge; the
        specification, the interface document and the bench follow, and the bench passes
        (bench-r1). The layout of the fourteenth pass carries it.
+   * - IM-23
+     - The setup stage by flavour (``flow/setup_swap.tcl``) found each cell of a path by the
+       timer's instance name. The database keeps brackets escaped
+       (``u_input.head_data\[36\]$_DFFE_PP_``) and the timer's names do not, so every cell
+       with a bracket in its name, all flops among them, was skipped by the swaps and by the
+       stage's hold undo alike. On final-23 the four worst paths had no other cell left to
+       change.
+     - Fixed (commit 0e221c5): the stage takes each cell from its pin's database instance,
+       and flops at either end of a path under the margin may change to SLVT, with the same
+       hold undo. setup-3: -8.3 ps to +0.6 ps, 49 cells. The clock trim
+       (``flow/vt_trim.tcl``) looks cells up by name in its hold undo as well; it was not
+       changed in this pass, and its swaps are of tree cells, whose names hold no brackets.
+   * - IM-24
+     - The content stamps of all route stages are written when a make starts. A stage script
+       edited while that make runs is used by the stage if the stage has not started, but its
+       stamp keeps the old content, so the next make of any target that depends on the stage
+       runs it again. In the fourteenth pass ``make skew`` in the own checks ran the tree
+       stages a second time (same figures) and would have run every later stage.
+     - Not fixed in the flow. The records of the fourteenth pass say how the build folder
+       was set right. A stage script is not to be edited while a make that runs it is alive.

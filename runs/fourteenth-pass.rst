@@ -59,3 +59,99 @@ branches covered and the same six mutant survivors as sources-2. The four-state 
 
 CI dry run of 6e76311 (fresh clone, empty ``HOME``, ``FLOW_THREADS=3``, under ``nice``): 8
 passed, 0 failed, in about 21 minutes beside the flow.
+
+Layout
+======
+
+``make -k -j 3 signoff SIGNOFF_ARGS=--record ROUTE_THREADS=12 SIGNOFF_JOBS=10 ECO_THREADS=4``
+started at 15:01 UTC on the RTL of 53bc668, over the build folder of the thirteenth pass; the
+RTL change made every stage run again from synthesis. The flow changes of 1ec7220 were
+committed at 15:11, while global placement ran, so every stage from the tree on ran with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (run)
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+   * - synthesis to placement (place-18)
+     - -5.2 (ideal clocks)
+     - -60.4
+     - -
+   * - tree and its repair (cts-18)
+     - -0.6
+     - -0.6
+     - +4.9 (7,745 hold cells)
+   * - shift hold stage: the reset pin's path to 40 ps (1 cell), 30 other port paths
+     - -
+     - -
+     - +10.0 from ports (shift)
+   * - global route, no balancing (5_0 kept the tree), and its repair (groute-20)
+     - -30.6
+     - -2,743.2
+     - +9.6
+   * - detailed route (droute-18, 12 threads, 0 violations), extracted
+     - -44.6
+     - -2,544.4
+     - -14.5
+   * - first post-route round (eco-25), 2,899 nets changed
+     - -37.1
+     - -267.6
+     - -12.2
+   * - second post-route round (eco-26), 367 nets changed
+     - -25.8
+     - -211.4
+     - +4.5
+   * - slew stage (slew-5): 1 buffer, 2 nets, routed again
+     - -25.3
+     - -251.0
+     - +4.0
+   * - clock trim with its setup repair by flavour (trim-9), the trim's own reading
+     - +6.2
+     - 0
+     - +5.1
+   * - the same database in a new session (hold-2: no hold miss, routes kept)
+     - -8.3
+     - -35.8
+     - +7.3
+   * - setup by flavour, cells only (setup-2, 31 cells), patch-7 (no net), final-23
+     - -8.3
+     - -21.7
+     - +7.3
+   * - setup by flavour with flops (setup-3, 49 cells, 0e221c5)
+     - +0.6
+     - 0
+     - +6.2
+
+The tree on the global routes spread 67.9 ps at SS before the leaf balancing and 88.3 ps after
+it, so the 5_0 stage kept the tree as it was. The first post-route round moved 10 launch
+registers in front of their leaves; two of them, ``u_inverse.rb[0]`` and ``rb[3]``, went back
+to their leaves with 77.3 ps and 76.4 ps of slew on the net in front (the new guard), and in the
+second round ``rb[0]`` again. The trim held all 2,008 port registers within 45 ps at every
+corner (-15.8 to +36.2 ps at SS, -10.5 to +32.3 ps at FF) and took the spread over all sinks to
+75.7 ps at SS, 59.6 ps at FF and 63.9 ps at TT.
+
+As in the thirteenth pass, the trim's own reading was better than that of a new session (+6.2
+against -8.3 ps): the port budgets are set against a register chosen when the SDC is read, and
+the trim moved the tree after that (design review IM-21). The misses were four paths from the
+``mf_valid`` input into ``u_input.head_data`` (-8.3 to -3.9 ps), through the wide net of the
+input's enable, with every cell already SLVT but the capture flops.
+
+* hold-3 and hold-4: the hold stage was given a setup repair (``repair_timing -setup``, 15 ps
+  margin) in its new session (ab9a18e). Both runs stopped with signal 11 in the global router's
+  callback on the resizer's first move (a pin swap, and with pin swaps left out a size-up). The
+  change was taken out (ee5af32).
+* setup-2 (ee5af32) let the flavour stage change the flops at both ends of a path under its
+  margin. It changed nothing more: the stage found each cell by the timer's name, which lacks
+  the escaped brackets of the database's names, so it had skipped every flop since it was
+  written (design review IM-23).
+* setup-3 (0e221c5) finds each cell by its pin's database instance: +0.6 ps at SS, TNS 0, hold
+  +6.2 ps, 49 cells changed flavour.
+
+Stage 4_1 to 4_3 ran a second time at 18:30, from ``make skew`` among the own checks of the
+first sign-off start: the content stamps of the tree stage had been written at 15:01, before
+1ec7220 changed its script. The second run printed the same figures as the first (cts-18 and
+the shift hold stage above), and the make was stopped before it reached the balance stage. The
+databases from the balance stage on were kept, with their dates set after the tree stage's, and
+stamps that match the scripts that made them.

@@ -1407,6 +1407,66 @@ does not give. Each run's record is named in the last column.
      - 0 (drc passes)
      - FAIL: crossings (reset copy on the first stage), electrical (pending row left over); slack and clocks open on one item each; 25 checks pass
      - ``thirteenth-pass.rst``
+   * - bench-r1, oldrst, sources-3
+     - RTL of 53bc668
+     - design and bench; the bench on the synchronizer of d54341d; lock, design, bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-r1 passes (16 runs); oldrst fails on the first transfer after release (edge 3, expected 4), as it must; sources-3 passes, 99.0% lines, 97.8% branches, same six survivors
+     - ``fourteenth-pass.rst``
+   * - place-18 to eco-26
+     - -
+     - fourteenth pass: placement, tree, global and detailed route, two post-route rounds
+     - -25.8 (eco-26)
+     - -211.4
+     - +4.5
+     - -
+     - 0 (droute-18)
+     - -5.2 at placement, -0.6 after the tree, -30.6 at global route, -44.6 extracted
+     - ``fourteenth-pass.rst``
+   * - slew-5, trim-9, hold-2, setup-2, patch-7, final-23
+     - eco-26
+     - slew stage, clock trim, hold stage (no change), setup by flavour without flops, patch, final
+     - -8.3
+     - -21.7
+     - +7.3
+     - -
+     - -
+     - trim-9 read +6.2 ps in its own session; four paths from mf_valid into u_input.head_data in a new one
+     - ``fourteenth-pass.rst``
+   * - crossings-23
+     - final-23
+     - ``signoff run --only crossings -j 2``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 of 7 items pass; the seventh is the pending row, with nothing left to cover
+     - ``fourteenth-pass.rst``
+   * - hold-3, hold-4
+     - trim-9
+     - hold stage with a setup repair (ab9a18e)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signal 11 in the global router's callback on the resizer's first move; taken out
+     - ``fourteenth-pass.rst``
+   * - setup-3, patch-8, final-24
+     - hold-2
+     - setup by flavour with flops (0e221c5), patch (no net), final, extracted
+     - +0.6
+     - 0
+     - +6.2
+     - -
+     - -
+     - 49 cells changed flavour
+     - ``fourteenth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
