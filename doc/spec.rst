@@ -1146,8 +1146,10 @@ bumps at 30 um. The drop at the workload's power waits for the routed design.
 
 LVT is the main Vt, for the flops and the clock tree. SLVT is used on critical paths and
 may be at most 35% of cells. Run place-1 used SLVT for 713 cells (0.7%) and place-3 for
-68 (0.1%). The flops and clock gates stay LVT, because the SLVT flops, latches and clock
-gates are barred from repair.
+68 (0.1%). The clock gates and latches stay LVT, because their SLVT cells are barred from
+repair. The flops stay LVT too, except where a setup path under 5 ps at SS starts or ends
+at one after the clock trim: the setup stage by flavour may change such a flop to SLVT,
+with its hold paths kept at 3 ps. On final-24 that is 18 flops (setup-3).
 
 
 Clock tree
