@@ -152,21 +152,21 @@ directly, and ``scan_en`` opens every clock gate. ``scan_in[i]`` feeds chain i a
 ``scan_out[i]`` ends it. Each chain stays inside one clock domain.
 
 The scan-shift simulation of make signoff traced and shifted every chain of the base
-revision's final database (final-18, with run signoff-13; the same on final-13):
+revision's final database (final-24, fourteenth pass, with the sign-off run of that pass):
 
 ======== =========== ======== =======================
 chain    clock       flops    ``scan_out`` against
                               ``scan_in``
 ======== =========== ======== =======================
-0 to 5   core_clk    2,157    inverted
-6        core_clk    2,152    same polarity
+0 to 6   core_clk    2,160    same polarity
 7        hclk        269      inverted
 ======== =========== ======== =======================
 
-That is 15,363 scan flops, and a load takes 2,157 shift cycles (21.6 us at 10 ns). The first
+That is 15,389 scan flops, and a load takes 2,160 shift cycles (21.6 us at 10 ns). The first
 stages of the crossing synchronizers stay outside the chains, while both flops of the core
-reset synchronizer are scan flops in a core_clk chain. The ECO revision adds no flop and
-leaves the chains as they are, but the simulation has not been run on it.
+reset synchronizer and the two registers behind it are scan flops in core_clk chains. The
+ECO revision adds no flop and leaves the chains as they are, but the simulation has not been
+run on it.
 
 
 Power

@@ -9,33 +9,33 @@ triangular factor, triangular inverse and multiply-back, and four lanes share it
 broadcast. The block is ASAP7 at 900 ps (1.11 GHz at SS), hardened flat as `fathom_sic`, with
 17 SRAM macros.
 
-![layout of final-22](doc/img/layout-final.png)
+![layout of final-24](doc/img/layout-final.png)
 
-The routed layout of final-22 (drawn by `flow/picture.py` from its DEF): the matrix block's
+The routed layout of final-24 (drawn by `flow/picture.py` from its DEF): the matrix block's
 Gram and inverse buffers in the middle, the lanes' symbol banks and soft stores in the west and
 east columns, the scratch at the south edge, the pass-through pins in red on the west and east
 edges and the stream and AHB pins on the north and south edges.
 
-**No layout of the current RTL is signed off.** The thirteenth pass (record
-`runs/thirteenth-pass.rst`, `make -k -j 3 signoff` from an empty build folder, 06:26 to 12:38
-UTC on 2026-12-24) laid out the RTL of commit d54341d, which answers the two setup causes of
-final-21 (design review IM-20). Its final database, final-22, reads setup +8.2 ps and hold
-+3.9 ps in the flow. Its sign-off (signoff-17) ended in **SIGNOFF FAIL** with 25 checks
-passing. Setup passes in every mode and corner (+4.3 ps at SS) and functional hold passes
-(+5.7 ps at FF). Four items miss:
+**Fourteenth pass: sign-off of final-24 running at landing.** The fourteenth pass (record
+`runs/fourteenth-pass.rst`, `make -k -j 3 signoff` from 15:01 UTC on 2026-12-24) laid out the
+RTL of commit 53bc668, whose reset copy no longer samples the synchronizer's first stage
+(design review IM-22). Its final database, final-24, reads setup +0.6 ps at SS and hold
++6.2 ps in the flow. Its sign-off (signoff-18, `-j 10 --record`, from 19:23 UTC) had passed
+these checks when this was written: lock, rebuilt, size, structure, design, bench, coverage,
+placement, equiv, gatesim, mutants, rtl, parasitics, electrical, slack (36 of 36 items),
+corners and grid. crossings passed on final-23 (run crossings-23), the same netlist but for
+the flavours of 49 cells. The rest had not reported, and no verdict is on record.
 
-- crossings: the reset copy that d54341d added for the clock-gate enables samples the
-  synchronizer's first stage, which may feed only the next flop (design review IM-22, pending
-  row `fathom_sic:crossings`). It is a defect of the RTL and needs a new layout.
-- slack: hold in the shift mode at FF, -8.9 ps, on the reset pin into the synchronizer's first
-  flop (one endpoint).
-- clocks: 80.1 ps of clock slew at TT on `u_inverse.rb[1]` (60 ps allowed), and one port
-  register, 51.9 ps from the mean at FF (45 ps allowed).
-- electrical failed only on its pending row, which had nothing left to cover (all scan ports
-  are buffered now); the row is removed.
+The own checks on final-24 pass (utilization, pins, macros, layers, Vt mix, scan chains,
+clock-gate copies, the four-state run, the scan-shift simulation), except the plan's 30 ps
+window for port registers: 224 of 2,008 lie outside it at SS (up to +36.2 ps) and 146 at FF.
+The routed skew meets the specification's 80 ps (75.7 ps at SS, 59.6 ps at FF). The Vt-mix
+check failed first on the 18 flops that the setup stage made SLVT, and its rule was changed
+(commit 29f7c45, specification Vt mix). Misses are rows of `signoff/pending`.
 
-The own routed-skew check misses (107.2 ps at SS, 93.5 ps at FF, against 80 ps). lvs, drc, routing, equiv, gatesim, rtl,
-ir and power pass. Misses are rows of `signoff/pending`.
+The thirteenth pass (final-22, signoff-17, record `runs/thirteenth-pass.rst`) ended in
+SIGNOFF FAIL on crossings (IM-22) and one item each of shift hold, clock slew and the FF port
+window, which this pass's flow changes answer.
 
 The twelfth pass (final-21, signoff-16) is recorded in `runs/twelfth-pass.rst`: setup -41.5 ps
 on the sweep sum and the reset paths into clock-gate enables, which the thirteenth pass no
@@ -102,21 +102,21 @@ The frozen outline at 50% starting utilization (floorplan of run place-6):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | **+4.3 ps at sign-off on final-22** (signoff-17, RTL of d54341d); -6.5 ps at placement (place-17), -26.0 ps after the second round (eco-24), +8.2 ps at the final stage. final-21 (RTL of a57cfde): -41.5 ps (signoff-16) | signoff-17, place-17, eco-24, final-22, signoff-16 |
-| hold at FF (and SS) | met | **-11.0 ps at FF** on 131 mf_data input paths and -10.7 ps at SS on scan_in[5] on final-21 (signoff-16). +2.9 ps at FF on final-20 (signoff-15), +3.4 ps on final-18 (signoff-13) | signoff-16, signoff-15, signoff-13 |
+| setup at SS, core_clk 900 ps | met at sign-off; WNS of -45 ps or better at placement | **+6.2 ps at SS in sign-off's slack check on final-24** (signoff-18, RTL of 53bc668, 36 of 36 items pass); -5.2 ps at placement (place-18), -25.8 ps after the second round (eco-26), +0.6 ps at the final stage. final-22: +4.3 ps (signoff-17) | signoff-18, place-18, eco-26, final-24, signoff-17 |
+| hold at FF (and SS) | met | **+6.2 ps at FF** in the functional mode and +2.6 ps at FF in the shift mode (the reset pin into the synchronizer's first flop) on final-24 (signoff-18). final-22 missed shift hold by 8.9 ps (signoff-17) | signoff-18, signoff-17 |
 | hclk 4 ns, asynchronous | timed, crossings bounded | sign-off's sdc, constrained and crossings pass | signoff-3 |
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
-| skew within core_clk | 80 ps | **107.2 ps at SS, 93.5 ps at FF** (missed) over core_clk registers and SRAM clock pins on final-22 (own check `make skew-routed`); 117.3 ps at SS on final-21; the trim's spread step took the eleventh pass's layout to 75.9 ps at SS (trim-skew-1) | final-22, final-21, trim-skew-1 |
-| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | final-21: -37.4 to +28.6 ps at SS and up to +49.6 ps at FF in the flow's reading (`u_pt_a.out_data[505]`), 245 registers at SS and 236 at FF over 30 ps (own check); sign-off's clocks check fails at FF (49.6 ps, 183 registers, signoff-16). On the RTL before the mends: 38.3 ps at SS and 42.7 ps at FF (signoff-13 on final-18, passes) | final-21, signoff-16, signoff-13 |
-| SLVT share | at most 35% of cells | 2.8% of the cells on final-21 (own check, 3,243 of 117,857); 2.5% on final-19 | final-21, final-19 |
+| skew within core_clk | 80 ps | **75.7 ps at SS, 59.6 ps at FF** over core_clk registers and SRAM clock pins on final-24 (own check `make skew-routed`); 107.2 ps at SS on final-22 | final-24, final-22 |
+| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | final-24 in the flow's reading: -15.8 to +36.2 ps at SS, -10.5 to +32.3 ps at FF; 224 registers at SS and 146 at FF over the plan's 30 ps (own check, missed), none over 45 ps. Sign-off's clocks check had not reported at landing. final-22: one register at 51.9 ps at FF (signoff-17) | final-24, signoff-17 |
+| SLVT share | at most 35% of cells | 2.2% of the cells on final-24 (own check, 2,622 of 116,588, 18 of them flops); 2.8% on final-21 | final-24, final-21 |
 | floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization (own check on final-18) | place-14, final-18 |
 | signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-13 |
 | static IR drop | 2.5% per rail | 1.12% VDD (7.87 mV), 1.12% VSS (7.84 mV) at 169.0 mW on the workload at TT | signoff-13 |
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-13 |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-7 |
-| DRC, LVS, full sign-off | SIGNOFF PASS | final-21 (signoff-16): **not signed off**: slack, clocks and electrical fail, and lvs, drc, equiv, gatesim, rtl and ir pass; routing had not reported at landing. On the RTL before the mends: SIGNOFF PASS on final-18 (signoff-13); final-20 (signoff-15) passed 28 checks and failed drc only on a stale pending row | signoff-16, signoff-15, signoff-13 |
-| ECO revision | within 4% of cells, its own budgets | On final-21 (twelfth pass, unfinished): 1.32% of standard cells added, resized or moved (1,554 of 117,857), setup -34.0 ps at SS and hold +4.3 ps at FF under the ECO budgets at global route; detailed routing was running at landing. On final-19: 1.19%, -15.4 ps at global route (eco-final-19). The last routed ECO revision is eco-final-7 (0.35%, 0 violations, -38.4 ps). Not signed off: its sign-off has never finished | eco-final-21, eco-final-19, eco-final-7 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | final-24 (signoff-18): running at landing; 17 checks passed by then, among them slack, equiv, gatesim, rtl and electrical. final-22 (signoff-17): SIGNOFF FAIL on crossings, with drc, lvs and routing passing. On the RTL before the mends: SIGNOFF PASS on final-18 (signoff-13) | signoff-18, signoff-17, signoff-13 |
+| ECO revision | within 4% of cells, its own budgets | On final-24 (fourteenth pass, eco-final-24, unfinished): setup -61.8 ps at SS and hold +5.0 ps at FF under the ECO budgets at global route; detailed routing was running at landing. On final-21 (twelfth pass, unfinished): 1.32% of standard cells added, resized or moved (1,554 of 117,857), setup -34.0 ps at SS and hold +4.3 ps at FF under the ECO budgets at global route; detailed routing was running at landing. On final-19: 1.19%, -15.4 ps at global route (eco-final-19). The last routed ECO revision is eco-final-7 (0.35%, 0 violations, -38.4 ps). Not signed off: its sign-off has never finished | eco-final-21, eco-final-19, eco-final-7 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
 with four lanes, and the specification carries that figure (`runs/synth-1-trial.rst`).
@@ -125,9 +125,11 @@ with four lanes, and the specification carries that figure (`runs/synth-1-trial.
 
 No release has been made. Release 1.0 needs one `make signoff` from a clean checkout with an
 empty build folder that rebuilds both revisions, their views and both sign-offs, and then
-`signoff run --release` on both configurations. The current RTL's base revision (final-21)
-misses setup, hold, the FF port window and two port buffers, so neither revision of it is signed
-off. Every open item is listed in `signoff/pending`.
+`signoff run --release` on both configurations. The current RTL's base revision (final-24)
+was in sign-off at landing, and its final database comes from a build folder in which the
+databases from the tree's balance stage on were kept across two restarts of the make
+(fourteenth pass record). The ECO revision of final-24 was being routed at landing and has no
+sign-off. Every open item is listed in `signoff/pending`.
 
 ## Using the repository
 
