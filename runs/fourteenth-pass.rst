@@ -172,3 +172,28 @@ flops stay LVT. The rule now keeps clock gates LVT and counts SLVT flops (29f7c4
 check passes on final-24 (2,622 SLVT of 116,588 cells, 2.2%, 18 flops) and on CI's placed
 database, and fails on a copy of CI's placed database with one clock gate changed to
 ``ICGx1_ASAP7_75t_SL``.
+
+Sign-off of final-24
+====================
+
+``signoff-18`` (``-j 10 --record``, from the make, 19:23 to 20:42 UTC) ended in
+**SIGNOFF PASS**. Every check passed but frozen, antenna, levels, faults and record, which had
+nothing to judge (N/A). Setup is +6.2 ps at SS in the functional mode (``u_inverse.rb[0]`` to
+``u_inverse.u_core.s_clamped[13]``), hold +6.2 ps at FF in the functional mode and +2.6 ps at FF
+in the shift mode, on the reset pin into ``u_reset_sync.stage[0]``: the shift hold stage gave
+that path 40 ps on placement estimates, and the routed, trimmed tree took about 37 ps of it.
+crossings passes 6 of 6 items, clocks, drc, lvs and routing pass, and the IR drop is 1.12% per
+rail at 166.8 mW. ``runs/signoff.csv`` and ``runs/summary_fathom_sic.rst`` are renewed from
+this run.
+
+Not finished
+============
+
+* final-24 comes from a build folder continued through three starts of the make after the
+  trim, and once with kept databases whose dates were set after the tree stage's (Layout
+  above). One make from an empty build folder has not been run on 53bc668 and later commits.
+* The ECO revision of final-24 read setup -61.8 ps at SS at global route (eco-final-24) and
+  was in detailed routing at landing; it has no sign-off.
+* The plan's 30 ps port window is missed (own check, 224 registers at SS).
+* The shift-mode hold margin of the reset pin is 2.6 ps at FF; the shift hold stage's
+  estimate does not see what the routed, trimmed tree costs there.

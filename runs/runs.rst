@@ -1467,6 +1467,16 @@ does not give. Each run's record is named in the last column.
      - -
      - 49 cells changed flavour
      - ``fourteenth-pass.rst``
+   * - signoff-18
+     - final-24
+     - whole sign-off (-j 10, ``--record``) from ``make -k -j 3 signoff``
+     - +6.2
+     - 0
+     - +6.2 (+2.6 shift, FF)
+     - -
+     - 0 (drc passes)
+     - **SIGNOFF PASS**
+     - ``fourteenth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

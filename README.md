@@ -16,15 +16,17 @@ Gram and inverse buffers in the middle, the lanes' symbol banks and soft stores 
 east columns, the scratch at the south edge, the pass-through pins in red on the west and east
 edges and the stream and AHB pins on the north and south edges.
 
-**Fourteenth pass: sign-off of final-24 running at landing.** The fourteenth pass (record
-`runs/fourteenth-pass.rst`, `make -k -j 3 signoff` from 15:01 UTC on 2026-12-24) laid out the
-RTL of commit 53bc668, whose reset copy no longer samples the synchronizer's first stage
-(design review IM-22). Its final database, final-24, reads setup +0.6 ps at SS and hold
-+6.2 ps in the flow. Its sign-off (signoff-18, `-j 10 --record`, from 19:23 UTC) had passed
-these checks when this was written: lock, rebuilt, size, structure, design, bench, coverage,
-placement, equiv, gatesim, mutants, rtl, parasitics, electrical, slack (36 of 36 items),
-corners and grid. crossings passed on final-23 (run crossings-23), the same netlist but for
-the flavours of 49 cells. The rest had not reported, and no verdict is on record.
+**The base revision of the current RTL is signed off: SIGNOFF PASS on final-24 (signoff-18).**
+The fourteenth pass (record `runs/fourteenth-pass.rst`, `make -k -j 3 signoff` from 15:01 UTC
+on 2026-12-24) laid out the RTL of commit 53bc668, whose reset copy no longer samples the
+synchronizer's first stage (design review IM-22). Its sign-off (`-j 10 --record`, 19:23 to
+20:42 UTC) passed every check, N/A aside (frozen, antenna, levels, faults, record): setup
++6.2 ps at SS, hold +6.2 ps at FF (+2.6 ps in the shift mode), crossings, clocks, drc, lvs,
+routing, equiv, gatesim, rtl, electrical, IR drop 1.12% per rail at 166.8 mW. Summary:
+`runs/summary_fathom_sic.rst`. final-24 comes from a build folder in which the make was stopped
+and started again three times at the stages after the clock trim, and the databases from the
+balance stage on were kept once with their dates set right (record, Layout); one make from an
+empty build folder has not been run on this commit.
 
 The own checks on final-24 pass (utilization, pins, macros, layers, Vt mix, scan chains,
 clock-gate copies, the four-state run, the scan-shift simulation), except the plan's 30 ps
@@ -108,14 +110,14 @@ The frozen outline at 50% starting utilization (floorplan of run place-6):
 | uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in both SDCs, 10% on the typical-only SRAMs; sdc passes | signoff-3 |
 | port budgets | north in 360 ps, south out 405 ps, pass-through 315 ps, AHB 1.8 ns | set from the mean clock arrival in both SDCs; sdc passes | signoff-3 |
 | skew within core_clk | 80 ps | **75.7 ps at SS, 59.6 ps at FF** over core_clk registers and SRAM clock pins on final-24 (own check `make skew-routed`); 107.2 ps at SS on final-22 | final-24, final-22 |
-| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | final-24 in the flow's reading: -15.8 to +36.2 ps at SS, -10.5 to +32.3 ps at FF; 224 registers at SS and 146 at FF over the plan's 30 ps (own check, missed), none over 45 ps. Sign-off's clocks check had not reported at landing. final-22: one register at 51.9 ps at FF (signoff-17) | final-24, signoff-17 |
+| port registers against the mean arrival | 30 ps (plan), 45 ps (sign-off) | final-24 in the flow's reading: -15.8 to +36.2 ps at SS, -10.5 to +32.3 ps at FF; 224 registers at SS and 146 at FF over the plan's 30 ps (own check, missed), none over 45 ps; sign-off's clocks check passes (signoff-18). final-22: one register at 51.9 ps at FF (signoff-17) | final-24, signoff-17 |
 | SLVT share | at most 35% of cells | 2.2% of the cells on final-24 (own check, 2,622 of 116,588, 18 of them flops); 2.8% on final-21 | final-24, final-21 |
 | floorplan | 2:1, long side west to east, 50% starting utilization | core 321.7 x 160.9 um (frozen outline), 49.93% starting utilization (own check on final-18) | place-14, final-18 |
 | signal layers | M1 to M7 | M2 to M7, clock M4 to M7; routing passes | signoff-13 |
-| static IR drop | 2.5% per rail | 1.12% VDD (7.87 mV), 1.12% VSS (7.84 mV) at 169.0 mW on the workload at TT | signoff-13 |
-| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-13 |
+| static IR drop | 2.5% per rail | 1.12% VDD (7.87 mV), 1.12% VSS (7.83 mV) at 166.8 mW on the workload at TT on final-24 | signoff-18 |
+| throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-18 |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-7 |
-| DRC, LVS, full sign-off | SIGNOFF PASS | final-24 (signoff-18): running at landing; 17 checks passed by then, among them slack, equiv, gatesim, rtl and electrical. final-22 (signoff-17): SIGNOFF FAIL on crossings, with drc, lvs and routing passing. On the RTL before the mends: SIGNOFF PASS on final-18 (signoff-13) | signoff-18, signoff-17, signoff-13 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF PASS on final-24** (signoff-18, RTL of 53bc668). final-22 (signoff-17): SIGNOFF FAIL on crossings, with drc, lvs and routing passing. On the RTL before the mends: SIGNOFF PASS on final-18 (signoff-13) | signoff-18, signoff-17, signoff-13 |
 | ECO revision | within 4% of cells, its own budgets | On final-24 (fourteenth pass, eco-final-24, unfinished): setup -61.8 ps at SS and hold +5.0 ps at FF under the ECO budgets at global route; detailed routing was running at landing. On final-21 (twelfth pass, unfinished): 1.32% of standard cells added, resized or moved (1,554 of 117,857), setup -34.0 ps at SS and hold +4.3 ps at FF under the ECO budgets at global route; detailed routing was running at landing. On final-19: 1.19%, -15.4 ps at global route (eco-final-19). The last routed ECO revision is eco-final-7 (0.35%, 0 violations, -38.4 ps). Not signed off: its sign-off has never finished | eco-final-21, eco-final-19, eco-final-7 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
@@ -126,9 +128,8 @@ with four lanes, and the specification carries that figure (`runs/synth-1-trial.
 No release has been made. Release 1.0 needs one `make signoff` from a clean checkout with an
 empty build folder that rebuilds both revisions, their views and both sign-offs, and then
 `signoff run --release` on both configurations. The current RTL's base revision (final-24)
-was in sign-off at landing, and its final database comes from a build folder in which the
-databases from the tree's balance stage on were kept across two restarts of the make
-(fourteenth pass record). The ECO revision of final-24 was being routed at landing and has no
+is signed off (signoff-18), but from a build folder continued across restarts of the make
+(fourteenth pass record), not from one clean make. The ECO revision of final-24 was being routed at landing and has no
 sign-off. Every open item is listed in `signoff/pending`.
 
 ## Using the repository
