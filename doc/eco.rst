@@ -94,7 +94,9 @@ OpenSTA cannot replace in one session, so the functional part reads this databas
 #. Re-estimate the clock leaves of the moved registers. A moved register keeps its leaf, so its
    clock wire grows with the move. One that ends more than 30 ps from the mean arrival, and
    further out than in the base, goes halfway back with its cells, up to three times, and then
-   to its base place. Legalize every moved cell with the rest locked.
+   to its base place.
+#. Build the enable trees of ``mf_valid`` and ``gram_valid`` again (see below). Legalize every
+   moved and new cell with the rest locked.
 #. Take a placement estimate for the nets of every moved cell and report again.
 #. Keep the clock tree (every buffer, inverter and clock gate below the clock ports) from the
    repair. Then ``repair_design``, ``repair_timing`` for setup with 25 ps of margin, and for

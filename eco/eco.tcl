@@ -519,6 +519,250 @@ for {set round 0} {$round <= 3} {incr round} {
     }
   }
 }
+# STREAM VALID FAN-OUT
+# Under the ECO's input budgets the valid inputs' enable trees bind. In the base, gram_valid
+# reached its input buffer over 130 um of port wire and its 265 skid enables through buffers of
+# 45 and 57 loads (-78.3 ps at SS), and mf_valid reached 520 enables over 127 um. Each valid
+# input's buffer moves to its pin. Every enable tree of 64 or more loads within three gates of it
+# is taken down and built again from groups of at most 16 nearby loads, the gates on the way move
+# to the middle of their loads, and a long pin wire gets a repeater.
+set fanout_limit 16
+set fanout_least 64
+set fanout_depth 3
+set fanout_cell BUFx6f_ASAP7_75t_L
+set fanout_repeat_cell BUFx12f_ASAP7_75t_L
+set fanout_repeat 40
+set fanout_cells {}
+
+# The loads that must see the enable first, those with the earliest required time in the base
+# (up to 16, within 40 ps of the earliest), get a buffer of their own on the root gate. Loads
+# taken straight onto the root (run eco-fanout-2) slowed the root on the wide mf_valid trees.
+set fanout_critical 16
+set fanout_window 40e-12
+
+proc tree_of {net} {
+  set leaves {}
+  set buffers {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set below [output_net $inst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [movable $inst]
+        && $below ne "NULL" && [llength [$below getBTerms]] == 0} {
+      lassign [tree_of $below] more inner
+      lappend leaves {*}$more
+      lappend buffers $inst {*}$inner
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return [list $leaves $buffers]
+}
+
+# Loads are {iterm x y}; each split halves the longer side of their box at the median.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc centre_of {loads} {
+  set count [llength $loads]
+  return [list [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / $count}]]
+}
+
+proc load_places {net {skip {}}} {
+  return [lmap iterm [loads_of $net] {
+    if {[pin_name $iterm] in $skip} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]
+}
+
+proc pin_name {iterm} {
+  return "[sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+# The pin's slack makes the timer find the required times that the path iterators read.
+proc required_at {iterm} {
+  set pin [get_pins [pin_name $iterm]]
+  get_property $pin slack_max
+  set required {}
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        set time [[$paths next] required]
+        if {$time > 0} {
+          lappend required $time
+        }
+      }
+      $paths finish
+    }
+  }
+  return [expr {[llength $required] > 0 ? [tcl::mathfunc::min {*}$required] : 1.0}]
+}
+
+proc add_buffer {net_name group name net {cell {}}} {
+  global fanout_cell
+  if {$cell eq ""} {
+    set cell $fanout_cell
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [centre_of $group] x y
+  set pins [lmap load $group {get_pins [pin_name [lindex $load 0]]}]
+  # insert_buffer appends a number to the names that it is given.
+  set result [insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name $net]
+  set buffer [$block findInst [get_full_name $result]]
+  if {$buffer eq "NULL"} {
+    error "eco: no instance for $name after insert_buffer"
+  }
+  return [list $buffer $x $y]
+}
+
+# Returns the new buffers. The driver keeps at most limit loads or tree buffers, and the
+# critical loads' buffer.
+proc build_tree {driver prefix critical} {
+  global fanout_limit
+  set added {}
+  set loads [load_places [output_net $driver] $critical]
+  if {[llength $critical] > 0} {
+    set group [lmap iterm [loads_of [output_net $driver]] {
+      if {[pin_name $iterm] ni $critical} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      list $iterm $x $y
+    }]
+    lassign [add_buffer [[output_net $driver] getName] $group ${prefix}_critical ${prefix}_net_critical] buffer
+    lappend added $buffer
+  }
+  set level 0
+  while {[llength $loads] > $fanout_limit} {
+    incr level
+    set net_name [[output_net $driver] getName]
+    set next {}
+    set index 0
+    foreach group [split_loads $loads $fanout_limit] {
+      incr index
+      lassign [add_buffer $net_name $group ${prefix}_${level}_$index ${prefix}_net_${level}_$index] buffer x y
+      lappend added $buffer
+      lappend next [list [$buffer findITerm A] $x $y]
+    }
+    set loads $next
+  }
+  return $added
+}
+
+foreach port {mf_valid gram_valid} {
+  set term [$block findBTerm $port]
+  set input_loads [loads_of [$term getNet]]
+  set input_buffer [[lindex $input_loads 0] getInst]
+  if {[llength $input_loads] != 1 || ![string match BUF* [[$input_buffer getMaster] getName]]} {
+    error "eco: $port has no single input buffer"
+  }
+
+  # Input buffer beside its pin, 2 um inside the core
+  set pin_box [[lindex [$term getBPins] 0] getBBox]
+  set margin [expr {2 * $dbu}]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin - [[$input_buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin - $row_height)}]
+  place_at [list $input_buffer] $x $y
+  lappend fanout_cells $input_buffer
+
+  # Enable trees within reach
+  set roots [dict create]
+  set path_gates {}
+  set front [list [list $input_buffer 0]]
+  while {[llength $front] > 0} {
+    set front [lassign $front item]
+    lassign $item gate depth
+    lassign [tree_of [output_net $gate]] leaves buffers
+    if {[llength $leaves] >= $fanout_least} {
+      dict set roots [$gate getName] $buffers
+      continue
+    }
+    if {$gate ne $input_buffer} {
+      lappend path_gates $gate
+    }
+    if {$depth >= $fanout_depth} {
+      continue
+    }
+    foreach iterm $leaves {
+      set inst [$iterm getInst]
+      if {![is_register $inst] && [movable $inst] && [output_net $inst] ne "NULL"
+          && ![dict exists $roots [$inst getName]] && $inst ni $path_gates} {
+        lappend front [list $inst [expr {$depth + 1}]]
+      }
+    }
+  }
+
+  # Critical loads, read before any tree changes
+  set critical_pins [dict create]
+  dict for {name buffers} $roots {
+    lassign [tree_of [output_net [$block findInst $name]]] leaves
+    set timed [lsort -real -index 1 [lmap iterm $leaves {list [pin_name $iterm] [required_at $iterm]}]]
+    set earliest [lindex $timed 0 1]
+    set critical {}
+    foreach item [lrange $timed 0 [expr {$fanout_critical - 1}]] {
+      if {[lindex $item 1] < $earliest + $fanout_window} {
+        lappend critical [lindex $item 0]
+      }
+    }
+    dict set critical_pins $name $critical
+    puts [format "eco: %s tree from %s, earliest required %.1f ps at %s" $port $name [expr {$earliest * 1e12}] [lindex $timed 0 0]]
+  }
+
+  set tree_index 0
+  dict for {name buffers} $roots {
+    incr tree_index
+    set root [$block findInst $name]
+    set removed_names [lmap inst $buffers {sta_name $inst}]
+    if {[llength $removed_names] > 0} {
+      remove_buffers {*}$removed_names
+    }
+    set leaf_count [llength [loads_of [output_net $root]]]
+    set critical [dict get $critical_pins $name]
+    set added [build_tree $root eco_fanout_${port}_$tree_index $critical]
+    place_at [list $root] {*}[centre_of [load_places [output_net $root]]]
+    lappend fanout_cells $root {*}$added
+    puts "eco: $port tree $tree_index from $name, $leaf_count loads ([llength $critical] critical), [llength $buffers] buffers removed, [llength $added] added"
+  }
+
+  # Gates between the input buffer and the trees, the last first
+  foreach gate [lreverse $path_gates] {
+    place_at [list $gate] {*}[centre_of [load_places [output_net $gate]]]
+    lappend fanout_cells $gate
+  }
+
+  # A pin wire longer than 40 um gets a repeater halfway to the gates, so that the repair does
+  # not have to find it (run eco-fanout-7 read 102.9 ps on one NAND2 at the wire's end, and a
+  # repeater beside the gates 92.3 ps in eco-fanout-8).
+  set input_net [output_net $input_buffer]
+  set gates [load_places $input_net]
+  lassign [centre_of $gates] x y
+  lassign [$input_buffer getLocation] buffer_x buffer_y
+  set length [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+  if {$length > $fanout_repeat * $dbu} {
+    lassign [add_buffer [$input_net getName] $gates eco_fanout_${port}_repeater eco_fanout_${port}_net_repeater $fanout_repeat_cell] repeater
+    place_at [list $repeater] [expr {($x + $buffer_x) / 2}] [expr {($y + $buffer_y) / 2}]
+    lappend fanout_cells $repeater
+    puts [format "eco: %s repeater halfway along %.1f um of pin wire" $port [expr {$length / double($dbu)}]]
+  }
+}
+
 legalize_changed
 
 # EXTRACTED PARASITICS
@@ -532,7 +776,7 @@ foreach corner $::corners {
 # The moved cells' nets, clock leaves included, take the placement estimate again, in place of
 # the base's extracted wires.
 set moved_nets [dict create]
-foreach inst [concat [lmap name $port_buffers {$block findInst $name}] $moved_cells] {
+foreach inst [concat [lmap name $port_buffers {$block findInst $name}] $moved_cells $fanout_cells] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
