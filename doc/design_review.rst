@@ -510,3 +510,14 @@ listed with the run that showed it and what was done.
        stages a second time (same figures) and would have run every later stage.
      - Not fixed in the flow. The records of the fourteenth pass say how the build folder
        was set right. A stage script is not to be edited while a make that runs it is alive.
+   * - IM-25
+     - The ECO tightens the stream inputs to 450 ps, and its repair kept the base's buffer
+       trees behind ``mf_valid`` and ``gram_valid``: the ``gram_valid`` pin lies 125 um from
+       its input buffer, and its 265 skid enables hung on two buffers of 45 and 57 loads. On
+       final-24 the ECO reached -60.5 ps at SS after repair and -61.8 ps at global route
+       (eco-final-24).
+     - Fixed in the ECO script (commit bea303d): the input buffers move to their pins, a long
+       pin wire gets a repeater halfway, and the six enable trees are built again with the
+       earliest-required loads on a buffer of their own (ECO document, Valid enable trees).
+       eco-fanout-11: -5.7 ps after repair. The base's own flow keeps its trees, since the
+       base budgets of 360 ps are met.

@@ -112,6 +112,39 @@ OpenSTA cannot replace in one session, so the functional part reads this databas
    the rest on the base's extraction. ``eco/route.tcl`` then routes the block in detail in a
    session of its own, along those guides.
 
+Valid enable trees
+------------------
+
+Under the ECO budgets the paths from ``mf_valid`` and ``gram_valid`` bind, because each valid
+input enables every skid and head register of its stream. On final-24 they missed by 89.4 ps
+(378 endpoints from ``mf_valid``) and 78.3 ps (239 from ``gram_valid``). The ``gram_valid`` pin
+lies at x 297.8 um, 125 um east of its input buffer, so the port's own driver took 52.8 ps on
+the pin wire, and its 265 skid enables hung on two buffers with 45 and 57 loads (118.2 ps on
+the second). The repair alone only reached -60.5 ps from there (eco-final-24). The script
+therefore builds these trees again before the repair:
+
+#. The input buffer moves next to its pin, 2 um inside the core.
+#. From the input buffer forward, through at most three gates, every net whose buffer tree
+   has 64 loads or more is a tree root. Six roots are found: the skid enable and the two
+   head-load nets of each stream (520, 260 and 260 loads for ``mf_valid``, 265, 131 and 131
+   for ``gram_valid``).
+#. For each root, the loads are ranked by their required time before the trees change. Those
+   within 40 ps of the earliest, at most 16, get one buffer of their own on the root, so that
+   the deep logic behind them (the slot pairing and ``ready_q``) sees the enable one level
+   earlier.
+#. The tree's buffers are removed. The other loads are split at the median of the longer side
+   of their box until each group has at most 16, and each group gets a BUFx6f at its centre.
+   A level with more than 16 buffers is grouped again in the same way.
+#. The root and the gates between it and the input buffer move to the middle of their loads,
+   and a pin wire over 40 um gets a BUFx12f halfway between the input buffer and those gates.
+
+The repair then sizes the new cells. A strong buffer between a weak root gate and its tree cost
+13 to 17 ps in two trials (eco-fanout-4 and eco-fanout-10), and a repeater placed beside the
+gates instead of halfway took 92.3 ps on the 124 um wire (eco-fanout-8), so neither is used.
+Each trial was run once, and the repair's result moved by several ps between runs that
+differed only in these choices, so the figures in the record (fifteenth pass) compare
+structures, not settings.
+
 The resizer runs without incremental global routing. On a detailed-routed database it stopped
 at its first change with GRT-0703 ("No segment was found in the routing that connects to the
 pin position"), also after a full global route in the same session and with the moved nets'
@@ -405,3 +438,15 @@ route. The long ``out_ready`` wire of run eco-final-7 (99.6 um from the input bu
 enable gate), which the placement estimate underrated, is gone, but whether detailed routing
 takes back more than 4 ps has not been measured: detailed routing, extraction and the
 sign-off run of this round are still to be made.
+
+Routed revision of final-24
+---------------------------
+
+Run eco-final-25 (fifteenth pass) is the ECO of final-24 with the rebuilt enable trees, routed
+and extracted. It changes 1,681 of 116,588 standard cells (1.44%) by ``checks/eco_changes.py``,
+which passes, and its detailed route ends with 0 violations. Timed with the ECO constraints on
+its own SPEF it misses setup by 28.2 ps at SS, on ``gram_valid`` into the Gram loader's head
+registers (-6.6 ps at global route), and shift-mode hold by 13.6 ps at FF, on ``mf_data``
+inputs whose base hold cells the functional repair made faster. As in run eco-final-7, which
+read -10.6 ps of shift-mode hold at FF, the shift mode is timed before the functional repair
+and not again, so the script does not yet guard it.

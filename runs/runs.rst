@@ -1477,6 +1477,16 @@ does not give. Each run's record is named in the last column.
      - 0 (drc passes)
      - **SIGNOFF PASS**
      - ``fourteenth-pass.rst``
+   * - eco-fanout-1 to eco-fanout-11
+     - shift-hold database of eco-final-24
+     - ECO script to its repair, valid enable trees rebuilt (ten structures)
+     - -5.7 to -29.6
+     - -23.5 to -2,681.8
+     - +5.0
+     - -
+     - -
+     - eco-fanout-11 committed (bea303d): -6.6 ps at global route, 1.41% of cells changed
+     - ``fifteenth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

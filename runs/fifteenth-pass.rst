@@ -1,0 +1,158 @@
+=================================================
+Fifteenth pass: the ECO revision's valid fan-out
+=================================================
+
+The fourteenth pass signed off the base revision (final-24, signoff-18). Its ECO revision
+(eco-final-24) read setup -61.8 ps at SS at global route and was never routed to the end. This
+pass finds the cause, changes the ECO script (bea303d) and lays the ECO revision out from
+final-24. Figures are at SS unless a corner is named.
+
+Cause
+=====
+
+Under the ECO budgets (450 ps on stream inputs) final-24 reads -90.6 ps at SS before any ECO
+change, all of it on paths from the stream inputs. A session on final-24 with the ECO
+constraints and the base SPEF counted the failing endpoints by start:
+
+=================== ========== ===========
+start               endpoints  worst (ps)
+=================== ========== ===========
+``mf_valid``        378        -89.4
+``mf_sym_start``    6          -83.3
+``gram_valid``      239        -78.3
+``mf_slot_start``   4          -72.0
+``out_ready``       23         -51.9
+=================== ========== ===========
+
+The worst ``gram_valid`` path in the base:
+
+.. code-block:: text
+
+     1   26.5   95.1   52.8 1034.9 ^ gram_valid (in)
+     3    2.5   22.3   32.2 1067.1 ^ input249/Y (BUFx2_ASAP7_75t_SL)
+     3    3.0   22.1   26.3 1093.4 ^ _113938_/Y (AND2x2_ASAP7_75t_SL)
+    45   49.9  119.4   42.9 1136.3 ^ place15091/Y (BUFx5_ASAP7_75t_SL)
+    57   56.1  115.8  118.2 1254.5 ^ place15089/Y (BUFx6f_ASAP7_75t_SL)
+     1    0.7   34.5   52.4 1306.9 v _116625_/Y (NOR2x1_ASAP7_75t_L)
+   ...
+                             -78.3   slack (VIOLATED)
+
+The pin is at x 297.8 um and its input buffer at x 172.2 um, so the port's own driver drives
+125 um of pin wire. The skid enable ``pin_take`` reaches its 265 loads through two buffers of
+45 and 57 loads. ``mf_valid`` reaches 520 skid enables over 127 um in the same way. The ECO's
+repair kept this structure and stopped at -60.5 ps (eco-final-24).
+
+Trials
+======
+
+Each trial ran ``eco/eco.tcl`` on the shift-hold database of eco-final-24, in a study folder
+with 7 or 8 threads, as far as its report after repair (``eco_2_repair``). Setup at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - enable trees
+     - WNS (ps)
+     - TNS (ps)
+   * - eco-final-24
+     - the base's
+     - -60.5
+     - -9,483.9
+   * - eco-fanout-1
+     - input buffer at the pin, trees rebuilt from groups of 16
+     - -12.9 (-13.3 at global route)
+     - -39.3
+   * - eco-fanout-2
+     - as 1, six earliest-required loads straight on the root
+     - -11.8
+     - -198.8
+   * - eco-fanout-3
+     - as 1, 16 loads on a critical buffer (required times unread, so the 16 were arbitrary)
+     - -14.5
+     - -88.2
+   * - eco-fanout-4
+     - as 1, a BUFx12f between each root gate and its tree
+     - -29.6
+     - -329.4
+   * - eco-fanout-5
+     - as 3 with that buffer
+     - -14.5
+     - -35.6
+   * - eco-fanout-7
+     - critical buffer with required times read, buffer after the root
+     - -29.5
+     - -2,681.8
+   * - eco-fanout-8
+     - as 7, repeater beside the gates
+     - -26.5
+     - -2,206.9
+   * - eco-fanout-9
+     - as 8, no buffer after the root
+     - -27.3
+     - -1,124.3
+   * - eco-fanout-10
+     - as 7, repeater halfway along the pin wire
+     - -18.9
+     - -811.9
+   * - eco-fanout-11
+     - as 10, no buffer after the root (committed, bea303d)
+     - -5.7 (-6.6 at global route)
+     - -23.5 (-35.1)
+
+eco-fanout-6 was stopped: its log read every required time as 1e12 ps. The path iterators
+read the last search, which had not computed required times at the loads, so the script now
+asks each load's slack first. In eco-fanout-7 the input buffer at the pin drove the wire to
+the gates alone, and the NAND2 at its end took 102.9 ps. A repeater beside the gates took
+92.3 ps for the same 124 um (eco-fanout-8); halfway along, it took 43.0 ps (eco-fanout-11).
+The buffer after a weak root gate cost 13 to 17 ps in both pairs that compare it (4 against
+1, 10 against 11), so it is not used.
+
+Each trial ran once. The repair's result moved by several ps between trials that differed in
+one choice, so the table compares structures and is no measure of small differences.
+
+The worst path of eco-fanout-11 after repair runs from ``gram_valid`` through the repeater
+(43.0 ps), the ``pin_take`` NAND2 at the end of the wire (60.2 ps), the head-load root and the
+critical buffer into a head register (-5.7 ps). The change count is 1,582 standard cells added,
+resized or moved and 57 removed, 1.41% of 116,588.
+
+ECO revision eco-final-25
+=========================
+
+``make eco-signoff ECO_THREADS=12 SIGNOFF_ARGS=--record`` started at 23:54 UTC on commit bea303d,
+from the base's final-24 (unchanged since the fourteenth pass; every stamp of the base stages
+matches its inputs). The shift hold session added 102 cells, as in eco-final-24, and the ECO
+session read the same figures as eco-fanout-11 at 12 threads: -5.7 ps after repair, -6.6 ps at
+global route, 1,582 cells added, resized or moved and 57 removed (1.41%). The detailed route
+took 29 minutes and ended with 0 violations. The trim changed 46 cells to SLVT and left setup
+at -28.2 ps, and the finish stage, which times the base budgets, read +1.6 ps.
+
+``make eco-timing`` on the final SPEF with the ECO constraints:
+
+.. code-block:: text
+
+   eco_timing: func slow setup WNS -28.2 ps, TNS -870.5 ps
+   eco_timing: func slow hold WNS 11.4 ps, TNS 0.0 ps
+   eco_timing: func fast setup WNS 121.9 ps, TNS 0.0 ps
+   eco_timing: func fast hold WNS 2.3 ps, TNS 0.0 ps
+   eco_timing: shift slow hold WNS -7.5 ps, TNS -12.6 ps
+   eco_timing: shift fast hold WNS -13.6 ps, TNS -42.6 ps
+
+Two misses remain.
+
+* Setup, -28.2 ps at SS, all on ``gram_valid`` paths into the head registers. The routes read
+  21.6 ps worse than the global-route estimate: the ``pin_take`` NAND2 at the end of the
+  repeated pin wire takes 76.4 ps (60.2 ps on the estimate), and the head-load AOI21 still
+  drives its tree through a resizer buffer and the critical buffer (70.6 ps) before the
+  OA211 of each head register. The path has four gates and three buffers behind 120 um of pin
+  wire, and a single root gate serves all 131 loads.
+* Shift hold, -13.6 ps at FF, from ``mf_data[72]``, ``mf_data[59]``, ``mf_data[58]`` and
+  ``mf_slot_start`` into their skid registers. The shift hold session ran before the functional
+  repair, and that repair, under the 450 ps input budget, changed the base's hold cells on these
+  data inputs (``hold29262`` and ``hold23400`` from HB4xp67 in LVT to BUFx4 in SLVT) and the
+  input buffer to SLVT. No later step times the shift mode before routing.
+
+A trial with every hold cell kept from the functional repair (eco-fanout-12, 9,596 cells, 3
+threads, stopped after the repair) read -31.9 ps at SS: ``mf_valid`` then reaches its control
+registers through three HB4xp67 cells in LVT (86.4, 81.9 and 66.9 ps) that the repair otherwise
+resizes. Keeping every hold cell is therefore no answer to the shift-mode miss.
