@@ -521,3 +521,16 @@ listed with the run that showed it and what was done.
        earliest-required loads on a buffer of their own (ECO document, Valid enable trees).
        eco-fanout-11: -5.7 ps after repair. The base's own flow keeps its trees, since the
        base budgets of 360 ps are met.
+   * - IM-26
+     - The SDC's port budgets count from a reference register that ``at_mean_arrival`` picks
+       when the SDC is read. The ECO's timing stage read the SDC before the SPEF, so the
+       reference came from a tree without wires: on eco-final-25 it read -28.2 ps on
+       ``gram_valid`` and +9.7 ps on ``out_valid``, where sign-off read +1.6 ps and -19.2 ps.
+       The ECO session and its trim read the SDC before any parasitics as well, and so do the
+       base stages that read it with the database (``load_design``). The ECO's repair thus
+       probably saw the inputs about 29 ps worse and the outputs about 29 ps better than
+       sign-off, which would explain why it left ``out_valid`` at -19.2 ps; that reading of the
+       repair session was not measured.
+     - The ECO's timing stage reads the SDC after the SPEF (fifteenth pass); read so, the same
+       database gives -19.9 ps on ``out_valid``, +1.3 ps on the inputs and -8.0 ps of hold at
+       FF, within 1 ps of sign-off. The trim and the base's stages are not changed yet.

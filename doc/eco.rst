@@ -444,9 +444,10 @@ Routed revision of final-24
 
 Run eco-final-25 (fifteenth pass) is the ECO of final-24 with the rebuilt enable trees, routed
 and extracted. It changes 1,681 of 116,588 standard cells (1.44%) by ``checks/eco_changes.py``,
-which passes, and its detailed route ends with 0 violations. Timed with the ECO constraints on
-its own SPEF it misses setup by 28.2 ps at SS, on ``gram_valid`` into the Gram loader's head
-registers (-6.6 ps at global route), and shift-mode hold by 13.6 ps at FF, on ``mf_data``
-inputs whose base hold cells the functional repair made faster. As in run eco-final-7, which
-read -10.6 ps of shift-mode hold at FF, the shift mode is timed before the functional repair
-and not again, so the script does not yet guard it.
+which passes, and its detailed route ends with 0 violations. Its sign-off (signoff-eco-1) passes
+frozen, equiv, rtl and crossings, and the stream inputs meet the ECO budget (+1.6 ps at SS on
+``gram_valid``). It fails setup on ``out_valid`` (-19.2 ps at SS, from the core reset register),
+hold at FF on four ``mf_data`` inputs (-7.2 ps, whose base hold cells the functional repair made
+faster), the clock slew limit on 76 moved registers (85.4 ps at TT), the slew limit on 24
+pins, and routing, drc and lvs on the routed geometry. The fifteenth pass record lists the
+items.

@@ -11,11 +11,15 @@ source $::platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set ::clock_tree_built 1
-read_sdc [dict get {func constraints/func_eco.sdc shift constraints/shift.sdc} $mode]
-set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $eco_dir/6_final.spef
 }
+
+# The SDC picks the port budgets' reference register when it is read, so it comes after the
+# SPEF. Read before it, the reference was 29 ps off the mean on eco-final-25 (-28.2 ps on
+# gram_valid where sign-off read +1.6 ps, +9.7 ps on out_valid where it read -19.2 ps).
+read_sdc [dict get {func constraints/func_eco.sdc shift constraints/shift.sdc} $mode]
+set_propagated_clock [all_clocks]
 
 # SLACK PER CORNER
 foreach corner $corners {

@@ -127,32 +127,96 @@ global route, 1,582 cells added, resized or moved and 57 removed (1.41%). The de
 took 29 minutes and ended with 0 violations. The trim changed 46 cells to SLVT and left setup
 at -28.2 ps, and the finish stage, which times the base budgets, read +1.6 ps.
 
-``make eco-timing`` on the final SPEF with the ECO constraints:
+``make eco-timing`` on the final SPEF with the ECO constraints read -28.2 ps of setup at SS on
+``gram_valid`` paths and -13.6 ps of shift-mode hold at FF. Those figures are wrong for the port
+paths: the stage read the SDC before the SPEF, and the SDC picks the reference register of the
+port budgets when it is read (design review IM-26). With the SDC read after the SPEF, the same
+database reads as sign-off does within 1 ps:
 
 .. code-block:: text
 
-   eco_timing: func slow setup WNS -28.2 ps, TNS -870.5 ps
-   eco_timing: func slow hold WNS 11.4 ps, TNS 0.0 ps
-   eco_timing: func fast setup WNS 121.9 ps, TNS 0.0 ps
-   eco_timing: func fast hold WNS 2.3 ps, TNS 0.0 ps
-   eco_timing: shift slow hold WNS -7.5 ps, TNS -12.6 ps
-   eco_timing: shift fast hold WNS -13.6 ps, TNS -42.6 ps
+   eco_timing: func slow setup WNS -19.9 ps, TNS -19.9 ps
+   eco_timing: func fast hold WNS -8.0 ps, TNS -20.1 ps
+   eco_timing: func stream ports, paths from them, setup WNS 1.3 ps
+   eco_timing: func stream ports, paths to them, setup WNS -19.9 ps
+   eco_timing: shift fast hold WNS -0.3 ps, TNS -0.3 ps
 
-Two misses remain.
+The trim stage reads the SDC the same way, so its 38 setup swaps went to ``gram_valid`` paths
+that were not failing. The input paths, the target of the trials, meet the ECO budget on the
+routed revision (+1.6 ps in sign-off).
 
-* Setup, -28.2 ps at SS, all on ``gram_valid`` paths into the head registers. The routes read
-  21.6 ps worse than the global-route estimate: the ``pin_take`` NAND2 at the end of the
-  repeated pin wire takes 76.4 ps (60.2 ps on the estimate), and the head-load AOI21 still
-  drives its tree through a resizer buffer and the critical buffer (70.6 ps) before the
-  OA211 of each head register. The path has four gates and three buffers behind 120 um of pin
-  wire, and a single root gate serves all 131 loads.
-* Shift hold, -13.6 ps at FF, from ``mf_data[72]``, ``mf_data[59]``, ``mf_data[58]`` and
-  ``mf_slot_start`` into their skid registers. The shift hold session ran before the functional
-  repair, and that repair, under the 450 ps input budget, changed the base's hold cells on these
-  data inputs (``hold29262`` and ``hold23400`` from HB4xp67 in LVT to BUFx4 in SLVT) and the
-  input buffer to SLVT. No later step times the shift mode before routing.
+Sign-off
+--------
+
+The sign-off run of the make (signoff-eco-1, ``-j 12 --record``, 01:00 to 02:27 UTC) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fathom_sic_eco (not signed off): 24 passed; failed: routing, drc, lvs, slack,
+   clocks, electrical; not applicable: antenna, levels, faults, record
+
+Frozen (ports, logic, clock tree, outline, pins, pin order), equiv, rtl, crossings, gatesim,
+placement, macros, grid, power, IR (1.12% per rail at 167.0 mW), sdc, constrained, exceptions
+and the change goal (1.50% by sign-off's count, 4% allowed) pass. ``checks/eco_changes.py``
+passes with 1,681 of 116,588 standard cells changed (1.44%). The failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what sign-off read
+     - cause, as far as found
+   * - slack
+     - setup -19.2 ps at SS on one endpoint, ``u_reset_sync.core_stage`` to ``out_valid``;
+       hold -7.2 ps at FF and -3.6 ps at TT on four endpoints from ``mf_data[72]``,
+       ``mf_data[59]``, ``mf_data[58]`` and ``mf_slot_start``
+     - The ``out_valid`` gate (a NOR2, 113.5 ps) drives the wire to the east pin. The ECO's
+       repair read its output budgets about 29 ps too generously (IM-26). The hold cells of
+       the four inputs were made faster by the functional repair after the shift hold session.
+   * - clocks
+     - clock slew 85.4 ps at TT on ``u_output.out_data[18]/CLK`` (60 ps allowed), 76 pins over
+     - The moved output registers keep their base leaves. The script holds their arrival
+       inside 30 ps of the mean but does not look at slew.
+   * - electrical
+     - 24 pins over the 0.32 ns slew limit at SS (worst ``u_output.header[43]/SI``, 0.359 ns)
+       and 27 at FF
+     - The scan wires between moved output registers, which keep their chain order.
+   * - routing
+     - corner spacing on M2 (995), M3 (10,005), M4 (2,333), M5 (163) and M6 (4), and 36
+       end-of-line keep-out markers, where the detailed route ended with 0 violations
+     - Not found. The base's routes, made by the same ``detailed_route`` command, pass.
+   * - drc
+     - V1.M2.EN.2 (27,142 in the sampled windows), M3.S.6 (2,559), M2.S.6 (284), V1.S.3,
+       M4.S.2, M2.S.2, and 15 database wires on M2 missing from the GDS
+     - Not found. At (251.937, 13.545) um the base has an M2 stub beside its VIA12, and the
+       ECO stacks VIA12 and VIA23 there with no M2 beyond the cut's pad. The two GDS files
+       use the same via definitions and the same layer map.
+   * - lvs
+     - the same 15 wires missing from the GDS; the other six items pass
+     - As for drc.
+
+The summary is ``runs/summary_fathom_sic_eco.rst`` and the figures are in ``runs/signoff.csv``
+(``--record``).
 
 A trial with every hold cell kept from the functional repair (eco-fanout-12, 9,596 cells, 3
 threads, stopped after the repair) read -31.9 ps at SS: ``mf_valid`` then reaches its control
 registers through three HB4xp67 cells in LVT (86.4, 81.9 and 66.9 ps) that the repair otherwise
 resizes. Keeping every hold cell is therefore no answer to the shift-mode miss.
+
+A study with the root gates cloned, one copy beside each group of loads in place of a group
+buffer (eco-fanout-13, 3 threads, stopped at global route), read -2.7 ps after the repair with
+TNS -4.3 ps, against -5.7 ps and -23.5 ps for the committed script. It is not committed: it has
+not been routed, and its reading has the same reference fault as the others.
+
+Open
+====
+
+* The ECO revision is not signed off. Its next round needs the SDC read after the parasitics in
+  the ECO session and the trim (IM-26), the shift mode timed again after the functional repair,
+  a slew guard on the moved registers' clock and scan wires, and the cause of the routing and
+  drc markers, which the base's routes do not show.
+* One make from an empty build folder has not been run on the RTL of 53bc668 or on this ECO
+  script.
+* The eco-timing stage now reads the SDC after the SPEF (this pass). The committed stage was
+  not run by make on eco-final-25; the figures above come from a copy of it run by hand with
+  the same change, in a study folder.

@@ -1487,6 +1487,26 @@ does not give. Each run's record is named in the last column.
      - -
      - eco-fanout-11 committed (bea303d): -6.6 ps at global route, 1.41% of cells changed
      - ``fifteenth-pass.rst``
+   * - eco-final-25
+     - final-24, ECO script of bea303d
+     - ECO to GDS, routed (12 threads) and extracted, from ``make eco-signoff``
+     - -19.2 (sign-off)
+     - -19.2
+     - -7.2
+     - -
+     - 0 (router)
+     - 1.44% of cells changed
+     - ``fifteenth-pass.rst``
+   * - signoff-eco-1
+     - eco-final-25
+     - whole sign-off of the ECO revision (-j 12, ``--record``)
+     - -19.2
+     - -19.2
+     - -7.2 (FF)
+     - -
+     - drc, lvs and routing fail
+     - SIGNOFF FAIL: routing, drc, lvs, slack, clocks, electrical
+     - ``fifteenth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,

@@ -16,52 +16,27 @@ Gram and inverse buffers in the middle, the lanes' symbol banks and soft stores 
 east columns, the scratch at the south edge, the pass-through pins in red on the west and east
 edges and the stream and AHB pins on the north and south edges.
 
-**The base revision of the current RTL is signed off: SIGNOFF PASS on final-24 (signoff-18).**
-The fourteenth pass (record `runs/fourteenth-pass.rst`, `make -k -j 3 signoff` from 15:01 UTC
-on 2026-12-24) laid out the RTL of commit 53bc668, whose reset copy no longer samples the
-synchronizer's first stage (design review IM-22). Its sign-off (`-j 10 --record`, 19:23 to
-20:42 UTC) passed every check, N/A aside (frozen, antenna, levels, faults, record): setup
-+6.2 ps at SS, hold +6.2 ps at FF (+2.6 ps in the shift mode), crossings, clocks, drc, lvs,
-routing, equiv, gatesim, rtl, electrical, IR drop 1.12% per rail at 166.8 mW. Summary:
-`runs/summary_fathom_sic.rst`. final-24 comes from a build folder in which the make was stopped
-and started again three times at the stages after the clock trim, and the databases from the
-balance stage on were kept once with their dates set right (record, Layout); one make from an
-empty build folder has not been run on this commit.
+**The base revision is signed off: SIGNOFF PASS on final-24 (signoff-18, RTL of commit
+53bc668, record `runs/fourteenth-pass.rst`).** Setup +6.2 ps at SS, hold +6.2 ps at FF (+2.6 ps
+in the shift mode), crossings, clocks, drc, lvs, routing, equiv, gatesim and rtl pass, and the
+IR drop is 1.12% per rail at 166.8 mW (`runs/summary_fathom_sic.rst`). final-24 comes from a
+build folder in which the make was stopped and started again after the clock trim; one make
+from an empty build folder has not been run on this commit.
 
-The own checks on final-24 pass (utilization, pins, macros, layers, Vt mix, scan chains,
-clock-gate copies, the four-state run, the scan-shift simulation), except the plan's 30 ps
-window for port registers: 224 of 2,008 lie outside it at SS (up to +36.2 ps) and 146 at FF.
-The routed skew meets the specification's 80 ps (75.7 ps at SS, 59.6 ps at FF). The Vt-mix
-check failed first on the 18 flops that the setup stage made SLVT, and its rule was changed
-(commit 29f7c45, specification Vt mix). Misses are rows of `signoff/pending`.
+**The ECO revision is not signed off.** The fifteenth pass (record `runs/fifteenth-pass.rst`)
+found why its setup had stopped at -61.8 ps (design review IM-25) and builds the valid inputs'
+enable trees again in the ECO script (commit bea303d). Laid out from final-24 (eco-final-25,
+1.44% of the standard cells changed, 0 router violations), its sign-off (signoff-eco-1) ended in
+SIGNOFF FAIL: frozen, equiv, rtl, crossings, IR and the change goal pass, and the stream inputs
+meet the ECO budget (+1.6 ps at SS), but setup misses by 19.2 ps on `out_valid`, hold by 7.2 ps
+at FF on four paths from `mf_data` and `mf_slot_start`, clock and signal slew on the moved output
+registers, and routing, drc and lvs report corner spacing, via enclosure and 15 missing M2 wires
+that the base's routes do not show. Summary: `runs/summary_fathom_sic_eco.rst`.
 
-The thirteenth pass (final-22, signoff-17, record `runs/thirteenth-pass.rst`) ended in
-SIGNOFF FAIL on crossings (IM-22) and one item each of shift hold, clock slew and the FF port
-window, which this pass's flow changes answer.
-
-The twelfth pass (final-21, signoff-16) is recorded in `runs/twelfth-pass.rst`: setup -41.5 ps
-on the sweep sum and the reset paths into clock-gate enables, which the thirteenth pass no
-longer shows.
-
-On the RTL before the mends (commit 6c0db3e), final-18 ended in
-**SIGNOFF PASS** (signoff-13, 29 checks, setup +5.8 ps, hold +3.4 ps), but it came from a build
-folder continued across sessions, and the committed flow does not rebuild it. The rebuild from
-an empty build folder gave final-19, and with the patch stage of commit c8284cf final-20. Its
-sign-off (signoff-15) passed 28 checks, and drc failed only because its pending row
-`fathom_sic:drc` no longer had anything to cover (setup +3.5 ps at SS, hold +2.9 ps at FF). The
-row was removed, but sign-off was not repeated on that RTL.
-
-Own checks on final-19 and final-20 pass except the routed skew (85.1 ps at SS against the
-specification's 80 ps). The clock trim now also pulls the latest sinks in (commit 07041a9), which
-took that layout to 75.9 ps at SS and 70.6 ps at FF with setup and hold as before (trial
-trim-skew-1 on slew-2), but the tree of final-21 is much wider.
-
-Records of earlier passes: `runs/twelfth-pass.rst`, `runs/eleventh-pass.rst`, `runs/tenth-pass.rst`, `runs/ninth-pass.rst`, `runs/eighth-pass.rst`, `runs/seventh-pass.rst`, `runs/sixth-pass.rst`,
-`runs/fifth-pass.rst`, `runs/fourth-pass.rst`, `runs/third-pass.rst`, `runs/second-pass.rst`,
-`runs/frozen-pass.rst`, `runs/first-full-pass.rst`; sign-off figures:
-`runs/summary_fathom_sic.rst`, `runs/signoff.csv`; misses: `signoff/pending`; run names refer to
-`runs/runs.rst`.
-
+The own checks on final-24 pass except the plan's 30 ps window for port registers: 224 of 2,008
+lie outside it at SS (up to +36.2 ps) and 146 at FF, all inside sign-off's 45 ps. The routed skew
+meets the specification's 80 ps (75.7 ps at SS, 59.6 ps at FF). Every miss is a row of
+`signoff/pending`. Each pass has its record under `runs/`, and `runs/runs.rst` names every run.
 
 ## RTL freeze
 
@@ -118,7 +93,7 @@ The frozen outline at 50% starting utilization (floorplan of run place-6):
 | throughput | at most 39,627 cycles a symbol | 18,437 (`FIGURE symbol_cycles`, bench workload) | signoff-18 |
 | size | about 90,000 cells (corrected plan), ceiling 100,000 | 92,760 standard cells synthesized with every register kept; the size check passes | place-10, signoff-7 |
 | DRC, LVS, full sign-off | SIGNOFF PASS | **SIGNOFF PASS on final-24** (signoff-18, RTL of 53bc668). final-22 (signoff-17): SIGNOFF FAIL on crossings, with drc, lvs and routing passing. On the RTL before the mends: SIGNOFF PASS on final-18 (signoff-13) | signoff-18, signoff-17, signoff-13 |
-| ECO revision | within 4% of cells, its own budgets | On final-24 (fourteenth pass, eco-final-24, unfinished): setup -61.8 ps at SS and hold +5.0 ps at FF under the ECO budgets at global route; detailed routing was running at landing. On final-21 (twelfth pass, unfinished): 1.32% of standard cells added, resized or moved (1,554 of 117,857), setup -34.0 ps at SS and hold +4.3 ps at FF under the ECO budgets at global route; detailed routing was running at landing. On final-19: 1.19%, -15.4 ps at global route (eco-final-19). The last routed ECO revision is eco-final-7 (0.35%, 0 violations, -38.4 ps). Not signed off: its sign-off has never finished | eco-final-21, eco-final-19, eco-final-7 |
+| ECO revision | within 4% of cells, its own budgets | **SIGNOFF FAIL on eco-final-25** (signoff-eco-1): 1.44% of standard cells changed (own check), 1.50% by sign-off's count; frozen, equiv and rtl pass; stream inputs +1.6 ps at SS; setup -19.2 ps at SS on `out_valid`, hold -7.2 ps at FF; clock slew 85.4 ps at TT on moved registers; routing, drc and lvs fail on the routed geometry. eco-final-24 had read -61.8 ps at global route | signoff-eco-1, eco-final-25, eco-final-24 |
 
 The planned size of 50,000 cells was an estimate; synthesis gives about 90,000 standard cells
 with four lanes, and the specification carries that figure (`runs/synth-1-trial.rst`).
@@ -127,10 +102,9 @@ with four lanes, and the specification carries that figure (`runs/synth-1-trial.
 
 No release has been made. Release 1.0 needs one `make signoff` from a clean checkout with an
 empty build folder that rebuilds both revisions, their views and both sign-offs, and then
-`signoff run --release` on both configurations. The current RTL's base revision (final-24)
-is signed off (signoff-18), but from a build folder continued across restarts of the make
-(fourteenth pass record), not from one clean make. The ECO revision of final-24 was being routed at landing and has no
-sign-off. Every open item is listed in `signoff/pending`.
+`signoff run --release` on both configurations. The base revision is signed off (signoff-18),
+but from a build folder continued across restarts of the make; the ECO revision fails its
+sign-off (signoff-eco-1). Every open item is listed in `signoff/pending`.
 
 ## Using the repository
 
