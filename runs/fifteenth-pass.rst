@@ -208,6 +208,9 @@ buffer (eco-fanout-13, 3 threads, stopped at global route), read -2.7 ps after t
 TNS -4.3 ps, against -5.7 ps and -23.5 ps for the committed script. It is not committed: it has
 not been routed, and its reading has the same reference fault as the others.
 
+CI dry run of fbabf52 (fresh clone, empty ``HOME``, ``FLOW_THREADS=8``, nothing else running):
+8 passed, 0 failed, in 9 minutes 46 seconds.
+
 Open
 ====
 
