@@ -10,14 +10,15 @@ that matches its floorplan, 36 instances in all, 18 for each carrier.
 
 The ports and registers are specified in the Fathom-SIC interface document, and the
 floorplan, clocking and power plan in the Fathom-SIC specification. The base revision has
-passed sign-off (run signoff-13); the ECO revision has not. Where each stands, and what was not
-run, is given at the end.
+passed sign-off (run signoff-18 on final-24); the ECO revision has not (signoff-eco-1 on
+eco-final-25 fails routing, drc, lvs, slack, clocks and electrical). Where each stands, and what
+was not run, is given at the end.
 
-Figures below name the run that made them. For the base revision that is the final database
-of run final-18 and its sign-off run signoff-13 (earlier figures name final-13 and signoff-8). For the ECO revision it is the database of run
-eco-final-7 and a sign-off run on it that was stopped before its end; the ECO revision has not
-been built on final-12 or final-13 to a finished sign-off. The generated tables
-(*Pins of fathom_sic*, *Pins of fathom_sic_eco* and *Sign-off summary of fathom_sic*) are
+Figures below name the run that made them. Most base figures come from final-18 and its
+sign-off run signoff-13 (earlier ones from final-13 and signoff-8) and were not read again on
+final-24. ECO figures come from eco-final-7 and a sign-off run on it that was stopped before
+its end, unless eco-final-25 or signoff-eco-1 is named. The generated tables
+(*Pins of fathom_sic*, *Pins of fathom_sic_eco* and the sign-off summaries of both revisions) are
 rewritten by ``make pin-tables`` and ``make summaries`` from each new run and take precedence
 over the figures copied here.
 
@@ -197,8 +198,8 @@ VSS drop                 7.84 mV, 1.12%         signoff-13
 The power includes 110.0 mW for the 17 macros (signoff-8), from what the kit's typical-only
 SRAM views give at the workload's activity and the specification's figure for the macros, so it
 and the drop are estimates.
-The ECO revision's drop and power have not been measured, because its sign-off run was
-stopped before it reached them.
+The ECO revision drops 1.12% on each rail at 167.0 mW (signoff-eco-1 on eco-final-25), with
+the same estimate behind it.
 
 
 SRAM timing
@@ -239,9 +240,9 @@ revisions are delivered. The ECO revision differs from the base in:
 
 The pass-through (315 ps both sides), AHB-Lite (1.8 ns) and scan budgets stay. The ECO is a
 script on the routed base database. RTL, clock tree, SRAMs and pass-through flops are
-unchanged, and at most 4% of the standard-cell instances are added, resized or moved (0.35%
-in eco-final-7). The ECO revision is proved equivalent to the base RTL, so the interface
-document holds for both. The ECO revision note gives the change and its figures.
+unchanged, and at most 4% of the standard-cell instances are added, resized or moved (1.44%
+in eco-final-25). Sign-off proves the ECO revision equivalent to the synthesized netlist and to
+the RTL (equiv and rtl pass in signoff-eco-1), so the interface document holds for both. The ECO revision note gives the change and its figures.
 
 
 Hand-off views
@@ -271,27 +272,27 @@ Each folder also holds ``MANIFEST.txt`` with the size and checksum of the databa
 that its views came from. The timing views are written from an SDC without a driving cell on
 the clock port, so that the chip's own clock driver is not counted twice. The kit ships no
 GDS for the fakeram macros, so they are empty cells in the block's GDS and must be merged at
-the chip level. The base revision's views were built by ``make views-base`` from final-18;
-the ECO revision's last views are those of eco-final-7.
+the chip level. The base revision's views were built by ``make views-base`` from final-24 and
+the ECO revision's by ``make views-eco`` from eco-final-25 (their manifests hold the checksums).
 
 
 Status and what was not run
 ===========================
 
-The base revision is signed off. Run signoff-13 on final-18 ended in SIGNOFF PASS: 29 checks
-pass, and frozen, antenna, levels, faults and record have nothing to judge. Setup is +5.8 ps at
-SS with no failing endpoint and hold +3.4 ps at FF, in both modes (Sign-off summary of
-fathom_sic). The own checks pass on final-18 except the skew check on the routed tree, which
-reads 122.2 ps at SS against the specification's 80 ps; sign-off's port-skew check, which the
-port budgets rest on, passes. The views are those of final-18.
+The base revision is signed off. Run signoff-18 on final-24 ended in SIGNOFF PASS, with frozen,
+antenna, levels, faults and record having nothing to judge: setup +6.2 ps at SS, hold +6.2 ps
+at FF in the functional mode and +2.6 ps in the shift mode, IR drop 1.12% per rail (Sign-off
+summary of fathom_sic). The own checks pass on final-24 except the plan's 30 ps window for the
+port registers (224 of 2,008 outside it at SS, none outside sign-off's 45 ps). The routed skew
+is 75.7 ps at SS against the specification's 80 ps.
 
-The ECO revision is not signed off either. Its sign-off run on eco-final-7 was stopped before
-its end. Its timing records are complete: setup -44.2 ps at SS in func, 181 endpoints,
--2,056.5 ps in all, on stream input paths under the 450 ps budget, and hold +4.0 ps at FF in
-both modes. IR drop and power were not run, and no check of that run has a verdict, so
-``make summaries`` stops on the ECO revision and no summary of it exists yet. The ECO's
-450 ps and 495 ps budgets do not bind in sign-off's constraint check, because the locked
-limits hold only the base budgets (ECO revision note, Sign-off configuration).
+The ECO revision is not signed off. Run signoff-eco-1 on eco-final-25 passes frozen, equiv,
+rtl, crossings, IR and the change goal, and the stream inputs meet their 450 ps budget
+(+1.6 ps at SS). It fails setup on ``out_valid`` (-19.2 ps at SS), hold on four paths from
+``mf_data`` and ``mf_slot_start`` (-7.2 ps at FF), clock slew on the moved output registers
+(85.4 ps at TT), signal slew on 24 pins, and routing, drc and lvs on its routed geometry
+(Sign-off summary of fathom_sic_eco, ECO revision note). Its views are built, but they describe
+a revision that is not signed off.
 
 Not run for either revision:
 
