@@ -528,9 +528,12 @@ listed with the run that showed it and what was done.
        ``gram_valid`` and +9.7 ps on ``out_valid``, where sign-off read +1.6 ps and -19.2 ps.
        The ECO session and its trim read the SDC before any parasitics as well, and so do the
        base stages that read it with the database (``load_design``). The ECO's repair thus
-       probably saw the inputs about 29 ps worse and the outputs about 29 ps better than
-       sign-off, which would explain why it left ``out_valid`` at -19.2 ps; that reading of the
-       repair session was not measured.
-     - The ECO's timing stage reads the SDC after the SPEF (fifteenth pass); read so, the same
-       database gives -19.9 ps on ``out_valid``, +1.3 ps on the inputs and -8.0 ps of hold at
-       FF, within 1 ps of sign-off. The trim and the base's stages are not changed yet.
+       saw the inputs about 30 ps worse and the outputs about 30 ps better than sign-off, and
+       left ``out_valid`` at -19.2 ps.
+     - The ECO's timing stage, its session and its trim read the SDC after the parasitics
+       (fifteenth pass). Read so, eco-final-25 gives -19.9 ps on ``out_valid``, +1.3 ps on the
+       inputs and -8.0 ps of hold at FF, within 1 ps of sign-off. The changed trim took
+       eco-final-25's routes from -19.9 ps to -6.0 ps (study trim-1), and the changed ECO
+       session reads -59.3 ps on final-24 before its edits and +9.6 ps at SS after its repair
+       (study eco-fanout-14), against -90.6 ps and -5.7 ps before. Neither has been routed in a
+       make. The base's stages are not changed.

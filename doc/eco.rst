@@ -451,3 +451,10 @@ hold at FF on four ``mf_data`` inputs (-7.2 ps, whose base hold cells the functi
 faster), the clock slew limit on 76 moved registers (85.4 ps at TT), the slew limit on 24
 pins, and routing, drc and lvs on the routed geometry. The fifteenth pass record lists the
 items.
+
+The ECO session, its trim and its timing stage read the SDC after the parasitics since that
+run, because the SDC picks the port budgets' reference register when it is read (design review
+IM-26). Read before them, the reference lay about 30 ps off the mean, so the repair saw the
+stream inputs 30 ps worse and the outputs 30 ps better than sign-off. With the change the ECO
+session reads +9.5 ps at SS at global route on final-24 (study eco-fanout-14); it has not yet
+been routed.

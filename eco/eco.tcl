@@ -24,8 +24,6 @@ source flow/wire_rc.tcl
 calibrated_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set ::clock_tree_built 1
-read_sdc constraints/func_eco.sdc
-set_propagated_clock [all_clocks]
 
 proc report_stage {name} {
   global report_dir
@@ -309,6 +307,11 @@ estimate_parasitics -placement
 foreach corner $::corners {
   read_spef -corner $corner $base_dir/$start.spef
 }
+
+# The SDC picks the port budgets' reference register when it is read, so it comes after the
+# base's parasitics (design review IM-26).
+read_sdc constraints/func_eco.sdc
+set_propagated_clock [all_clocks]
 if {[llength $shift_cells] > 0} {
   foreach net [get_nets -of_objects [get_pins -of_objects [get_cells eco_shift_hold_*]]] {
     est::estimate_parasitic_net $net

@@ -14,9 +14,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_routing_layers -signal M2-M7 -clock M4-M7
 set ::clock_tree_built 1
+# The SDC picks the port budgets' reference register when it is read, so it comes after the
+# extraction (design review IM-26).
+read_extracted eco_route
 read_sdc constraints/func_eco.sdc
 set_propagated_clock [all_clocks]
-read_extracted eco_route
 report_stage eco_trim_before
 
 proc slvt_twin {master} {

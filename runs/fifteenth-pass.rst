@@ -203,6 +203,33 @@ threads, stopped after the repair) read -31.9 ps at SS: ``mf_valid`` then reache
 registers through three HB4xp67 cells in LVT (86.4, 81.9 and 66.9 ps) that the repair otherwise
 resizes. Keeping every hold cell is therefore no answer to the shift-mode miss.
 
+The reference register
+-----------------------
+
+After sign-off, the ECO session and the trim were changed to read the SDC after the parasitics
+as well (design review IM-26), and each was run once in a study folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - input
+     - before, setup at SS (ps)
+     - after (ps)
+   * - trim-1, ``eco/trim.tcl`` changed, 3 threads
+     - eco-final-25's routes
+     - -19.9 (``out_valid``), hold -8.0 at FF
+     - -6.0, 28 cells to SLVT, hold -8.0
+   * - eco-fanout-14, ``eco/eco.tcl`` changed, 12 threads
+     - final-24 under the ECO budgets
+     - -90.6 read the old way, -59.3 now
+     - +9.6 after repair, +9.5 at global route, 1.27% changed
+
+The repair now sees ``out_valid`` as the ECO's worst output path, and the worst path after it
+starts at ``gram_data[120]``. The trim cannot mend the hold of the four ``mf_data`` paths,
+since it swaps cells only toward SLVT for setup. Neither change has been run through a make
+to sign-off.
+
 A study with the root gates cloned, one copy beside each group of loads in place of a group
 buffer (eco-fanout-13, 3 threads, stopped at global route), read -2.7 ps after the repair with
 TNS -4.3 ps, against -5.7 ps and -23.5 ps for the committed script. It is not committed: it has
@@ -214,9 +241,9 @@ CI dry run of fbabf52 (fresh clone, empty ``HOME``, ``FLOW_THREADS=8``, nothing 
 Open
 ====
 
-* The ECO revision is not signed off. Its next round needs the SDC read after the parasitics in
-  the ECO session and the trim (IM-26), the shift mode timed again after the functional repair,
-  a slew guard on the moved registers' clock and scan wires, and the cause of the routing and
+* The ECO revision is not signed off. Its next round runs the changed ECO session and trim
+  through a make, and still needs the shift mode timed again after the functional repair, a
+  slew guard on the moved registers' clock and scan wires, and the cause of the routing and
   drc markers, which the base's routes do not show.
 * One make from an empty build folder has not been run on the RTL of 53bc668 or on this ECO
   script.

@@ -1507,6 +1507,26 @@ does not give. Each run's record is named in the last column.
      - drc, lvs and routing fail
      - SIGNOFF FAIL: routing, drc, lvs, slack, clocks, electrical
      - ``fifteenth-pass.rst``
+   * - trim-1
+     - eco-final-25's routes
+     - ECO trim with the SDC read after the extraction (study)
+     - -6.0
+     - -6.0
+     - -8.0
+     - -
+     - -
+     - 28 cells to SLVT
+     - ``fifteenth-pass.rst``
+   * - eco-fanout-14
+     - shift-hold database of eco-final-25
+     - ECO script with the SDC read after the base SPEF, to global route (study)
+     - +9.5
+     - 0
+     - +5.0
+     - -
+     - -
+     - 1.27% of cells changed
+     - ``fifteenth-pass.rst``
 
 The functional runs of the first top are recorded in ``bench-first-top.rst``. On the frozen RTL
 (CI's run of ``make ci`` in a fresh clone at commit 8e87451) the bench's twelve runs pass,
