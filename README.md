@@ -31,7 +31,10 @@ SIGNOFF FAIL: frozen, equiv, rtl, crossings, IR and the change goal pass, and th
 meet the ECO budget (+1.6 ps at SS), but setup misses by 19.2 ps on `out_valid`, hold by 7.2 ps
 at FF on four paths from `mf_data` and `mf_slot_start`, clock and signal slew on the moved output
 registers, and routing, drc and lvs report corner spacing, via enclosure and 15 missing M2 wires
-that the base's routes do not show. Summary: `runs/summary_fathom_sic_eco.rst`.
+that the base's routes do not show. Summary: `runs/summary_fathom_sic_eco.rst`. Since that run
+the ECO session and its trim read the SDC after the parasitics (design review IM-26), and the
+ECO then reads +9.5 ps at SS at global route on final-24 (study eco-fanout-14); it has not been
+routed since.
 
 The own checks on final-24 pass except the plan's 30 ps window for port registers: 224 of 2,008
 lie outside it at SS (up to +36.2 ps) and 146 at FF, all inside sign-off's 45 ps. The routed skew
